@@ -1,0 +1,264 @@
+module mbist_port (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         mbist_en,
+    input  logic [2:0]   mbist_sel,
+    input  logic         mbist_a_men,
+    input  logic         mbist_a_wen,
+    input  logic         mbist_a_ren,
+    input  logic [7:0]   mbist_a_addr,
+    input  logic [31:0]  mbist_a_din,
+    input  logic [31:0]  mbist_a_bm,
+    input  logic         mbist_b_men,
+    input  logic         mbist_b_wen,
+    input  logic         mbist_b_ren,
+    input  logic [7:0]   mbist_b_addr,
+    input  logic [31:0]  mbist_b_din,
+    input  logic [31:0]  mbist_b_bm,
+    output logic         mbist_ready,
+    output logic [31:0]  mbist_a_dout,
+    output logic [31:0]  mbist_b_dout,
+    input  logic         drained,
+    output logic         bist_request,
+    output logic         func_block,
+    output logic         bist_en,
+    output logic         invalidate_all,
+    output logic [7:0]   macro_a_men,
+    output logic [7:0]   macro_a_wen,
+    output logic [7:0]   macro_a_ren,
+    output logic [7:0]   macro_b_men,
+    output logic [7:0]   macro_b_wen,
+    output logic [7:0]   macro_b_ren,
+    output logic [7:0]   bist_a_addr,
+    output logic [31:0]  bist_a_din,
+    output logic [31:0]  bist_a_bm,
+    output logic [7:0]   bist_b_addr,
+    output logic [31:0]  bist_b_din,
+    output logic [31:0]  bist_b_bm,
+    input  logic [255:0] macro_a_dout,
+    input  logic [255:0] macro_b_dout
+);
+
+    typedef enum logic [3:0] {
+        IDLE,
+        DRAIN,
+        BLOCK,
+        SWITCH_ON,
+        GUARD_ON,
+        READY,
+        LEAVE,
+        SWITCH_OFF,
+        GUARD_OFF,
+        INVALIDATE
+    } mode_t;
+
+    logic  enable_request;
+    mode_t mode;
+    mode_t mode_next;
+
+    // mode sequence
+    always_comb begin
+        mode_next = mode;
+        case (mode)
+            IDLE: begin
+                if (enable_request) begin
+                    mode_next = DRAIN;
+                end
+            end
+            DRAIN: begin
+                if (!enable_request) begin
+                    mode_next = IDLE;
+                end else if (drained) begin
+                    mode_next = BLOCK;
+                end
+            end
+            BLOCK: mode_next = SWITCH_ON;
+            SWITCH_ON: mode_next = GUARD_ON;
+            GUARD_ON: mode_next = READY;
+            READY: begin
+                if (!enable_request) begin
+                    mode_next = LEAVE;
+                end
+            end
+            LEAVE: mode_next = SWITCH_OFF;
+            SWITCH_OFF: mode_next = GUARD_OFF;
+            GUARD_OFF: mode_next = INVALIDATE;
+            default: mode_next = IDLE;
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_request <= 1'b0;
+            mode <= IDLE;
+            bist_request <= 1'b0;
+            func_block <= 1'b0;
+            bist_en <= 1'b0;
+            mbist_ready <= 1'b0;
+            invalidate_all <= 1'b0;
+        end else begin
+            enable_request <= mbist_en;
+            mode <= mode_next;
+            bist_request <= mode_next != IDLE;
+            func_block <= mode_next inside {BLOCK, SWITCH_ON, GUARD_ON, READY, LEAVE, SWITCH_OFF, GUARD_OFF, INVALIDATE};
+            bist_en <= mode_next inside {SWITCH_ON, GUARD_ON, READY, LEAVE};
+            mbist_ready <= mode_next == READY;
+            invalidate_all <= mode_next == INVALIDATE;
+        end
+    end
+
+    // port registers
+    logic        input_clk;
+    logic [2:0]  select;
+    logic        a_men;
+    logic        a_wen;
+    logic        a_ren;
+    logic        b_men;
+    logic        b_wen;
+    logic        b_ren;
+
+    clock_gate u_gate_input (
+        .clk         (clk),
+        .enable      (enable_request | bist_request),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select <= '0;
+            a_men <= 1'b0;
+            a_wen <= 1'b0;
+            a_ren <= 1'b0;
+            bist_a_addr <= '0;
+            bist_a_din <= '0;
+            bist_a_bm <= '0;
+            b_men <= 1'b0;
+            b_wen <= 1'b0;
+            b_ren <= 1'b0;
+            bist_b_addr <= '0;
+            bist_b_din <= '0;
+            bist_b_bm <= '0;
+        end else begin
+            select <= mbist_sel;
+            a_men <= mbist_a_men;
+            a_wen <= mbist_a_wen;
+            a_ren <= mbist_a_ren;
+            bist_a_addr <= mbist_a_addr;
+            bist_a_din <= mbist_a_din;
+            bist_a_bm <= mbist_a_bm;
+            b_men <= mbist_b_men;
+            b_wen <= mbist_b_wen;
+            b_ren <= mbist_b_ren;
+            bist_b_addr <= mbist_b_addr;
+            bist_b_din <= mbist_b_din;
+            bist_b_bm <= mbist_b_bm;
+        end
+    end
+
+    // macro enables, selected macro only
+    logic [7:0] selected;
+
+    always_comb begin
+        for (int macro = 0; macro < 8; macro++) begin
+            selected[macro] = mbist_ready && select == 3'(macro);
+        end
+    end
+
+    assign macro_a_men = selected & {8{a_men}};
+    assign macro_a_wen = selected & {8{a_wen}};
+    assign macro_a_ren = selected & {8{a_ren}};
+    assign macro_b_men = selected & {8{b_men}};
+    assign macro_b_wen = selected & {8{b_wen}};
+    assign macro_b_ren = selected & {8{b_ren}};
+
+    // read-back
+    logic a_read_issued;
+    logic b_read_issued;
+    logic a_read_captured;
+    logic b_read_captured;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_read_issued <= 1'b0;
+            b_read_issued <= 1'b0;
+            a_read_captured <= 1'b0;
+            b_read_captured <= 1'b0;
+        end else begin
+            a_read_issued <= mbist_ready & a_men & a_ren;
+            b_read_issued <= mbist_ready & b_men & b_ren;
+            a_read_captured <= a_read_issued;
+            b_read_captured <= b_read_issued;
+        end
+    end
+
+    logic       select_issued_clk;
+    logic       select_captured_clk;
+    logic [2:0] select_issued;
+    logic [2:0] select_captured;
+
+    clock_gate u_gate_select_issued (
+        .clk         (clk),
+        .enable      (mbist_ready & ((a_men & a_ren) | (b_men & b_ren))),
+        .test_enable (scan_en),
+        .gated_clk   (select_issued_clk)
+    );
+
+    clock_gate u_gate_select_captured (
+        .clk         (clk),
+        .enable      (a_read_issued | b_read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (select_captured_clk)
+    );
+
+    always_ff @(posedge select_issued_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_issued <= '0;
+        end else begin
+            select_issued <= select;
+        end
+    end
+
+    always_ff @(posedge select_captured_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_captured <= '0;
+        end else begin
+            select_captured <= select_issued;
+        end
+    end
+
+    logic a_out_clk;
+    logic b_out_clk;
+
+    clock_gate u_gate_a_out (
+        .clk         (clk),
+        .enable      (a_read_captured),
+        .test_enable (scan_en),
+        .gated_clk   (a_out_clk)
+    );
+
+    clock_gate u_gate_b_out (
+        .clk         (clk),
+        .enable      (b_read_captured),
+        .test_enable (scan_en),
+        .gated_clk   (b_out_clk)
+    );
+
+    always_ff @(posedge a_out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mbist_a_dout <= '0;
+        end else begin
+            mbist_a_dout <= macro_a_dout[32*select_captured +: 32];
+        end
+    end
+
+    always_ff @(posedge b_out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mbist_b_dout <= '0;
+        end else begin
+            mbist_b_dout <= macro_b_dout[32*select_captured +: 32];
+        end
+    end
+
+endmodule

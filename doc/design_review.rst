@@ -1,0 +1,155 @@
+========================
+Bomura-SVC Design Review
+========================
+
+The plan of the design was reviewed before any RTL was written. Concrete
+cases were worked through it step by step, and its budgets were recomputed.
+Each finding below changed the plan as stated, and the Bomura-SVC
+Specification describes the fixed design. A finding is closed only when the
+run in the last column passes. R12 to R14 were found by a second reading of
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A hit on slot 5 sat in the tag-stage register when the entry behind
+       it missed and slot 5 became the victim. Because a miss held edges 0
+       to 2, the hit waited through the refill and read the new tile. Passing
+       it on instead sent its held copy a second time.
+     - high
+     - The compare works on the address registers. A miss holds only the
+       entry and address registers, and the tag-stage register loads a
+       bubble.
+     - ``+test=victim``, with assertions of one pixel per entry in order and
+       no read of a victim after its choice
+   * - R2
+     - A valid flop in a group gated by its incoming valid was not clocked
+       by a bubble and kept its 1. A one-cycle gap in tvalid sent a pixel
+       twice, and each miss sent about 41 copies and overflowed the FIFO.
+     - high
+     - Valid flags are never clock-gated. Only data registers are.
+     - ``+test=backpressure``, counting pixels per line against entries, and
+       the mutant runs of the bench
+   * - R3
+     - In the first frame after reset with w = 0, source A was never
+       refilled. Its SRAM words were X in simulation, X times 0 is X, and
+       each such pixel failed the bit-exact compare.
+     - medium
+     - A bank with a zero weight is not looked up. The read data register
+       is reset to 0 and loads only for a read.
+     - ``+test=first_frame``, and the netlist runs of the bench from random
+       starts
+   * - R4
+     - x0 = 2047 needed texel 2048, which wrapped to column 0 or read the
+       next block row. y0 = 2047 with fy = 0 still fetched a row 16 MiB past
+       the base and could set ``status_rd_err`` for a legal LUT.
+     - high
+     - x0 = 2047 forces fx to 0 and y0 = 2047 forces fy to 0, and banks with
+       a zero weight are not needed. The model clamps in the same way.
+     - ``+test=edges``, checking the pixels and that no AR leaves the frame
+   * - R5
+     - ``mbist_en`` rose during hits and a refill. MEN was high around the
+       BIST_EN change, which the datasheet forbids, the rest of the refill was
+       lost while its slot stayed valid, and after a March test hits returned
+       the test pattern.
+     - high
+     - BIST entry drains the pipeline and refills first, MEN is low in the
+       cycle before and after each BIST_EN change, and BIST exit invalidates
+       all slots.
+     - ``+test=bist``, with an assertion on MEN around BIST_EN changes
+   * - R6
+     - With 8 slots a 16 x 8 tile was read as 32 beats from one address,
+       but frames are laid out in 8 x 8 blocks, so beat 4 returned the wrong
+       quad. With 32 slots, base + 128 returned the wrong half.
+     - medium
+     - The memory format is 8 x 8 blocks of 256 bytes for all settings. 8
+       slots fetch two 16-beat bursts back to back, 32 slots fetch half a
+       block in 8 beats.
+     - all bench runs at the chosen TILE_SLOTS, with a memory model that
+       lays frames out in blocks. No run at the other two settings is
+       defined yet.
+   * - R7
+     - Base 0x4000_0080 put a 256-byte burst across the 4 KiB boundary at
+       0x4000_1000. Base 0x4000_0008 misaligned all beats against the banks.
+     - medium
+     - Base bits [7:0] are ignored. All bursts are then 256-byte aligned.
+     - ``+test=config``, checking ARADDR after an unaligned base, with an
+       assertion that no burst crosses 4 KiB
+   * - R8
+     - A_DOUT of the nearest macro through an 8:1 mux to a register in the
+       west column needed 6.85 ns against 6.53 ns, and the farthest macro
+       about 1.9 ns more. The long wire also loaded DOUT and slowed the
+       functional read.
+     - high
+     - Both DOUT buses are captured beside each macro, selected in the next
+       cycle and registered at the north edge. The BIST read latency grows
+       by one cycle and is stated.
+     - ``+test=bist`` at the stated read latency, and setup in mode ``func``
+       at the slow corner on all DOUT paths
+   * - R9
+     - Clock to DOUT of 5.60 ns with load and derate, a 0.32 ns bypass mux
+       and a 0.30 ns scan flop setup left about 0.3 ns for wire, not the
+       0.8 ns that the plan assumed.
+     - medium
+     - In ``test_mode`` the scan enable of the read data registers is held
+       high instead of a mux on D. The SRAM clock arrives early by a
+       designed amount.
+     - routed setup slack at the slow corner on all paths from DOUT to the
+       read data registers, and the scan shift simulation through the chains
+       that hold those registers
+   * - R10
+     - Two 10 x 9 products, their sum and the rounding of the blend in one
+       stage came to 6.14 to 6.67 ns against 6.53 ns before the wire between
+       the two sources' registers.
+     - medium (estimate)
+     - Products and sum are in separate stages. The hit latency becomes 17
+       cycles.
+     - placed setup timing at the slow corner, and the latency figure of
+       ``+test=hit_latency``
+   * - R11
+     - The floorplan aligned banks 0 and 2, which the vertical lerp
+       combines. Banks 0 and 1, which the horizontal lerp combines, sat
+       703 um apart.
+     - low
+     - In each street banks 0 and 1 face each other in the west half and
+       banks 2 and 3 in the east half.
+     - the floorplan script and the CI floorplan check of macro names,
+       places and orientations
+   * - R12
+     - The credit limit was the number of free FIFO places (24), more than
+       the pipeline holds at one entry per cycle. After a stall of the pixel
+       port the extra entries stayed in the FIFO, since entries then arrive
+       and leave at one a cycle, and all later hits came out late.
+     - high
+     - The credit limit equals the occupancy at one entry per cycle (K = 19,
+       with the count taken after the previous edge).
+     - ``+test=hit_latency``, with output stalls of 1 to 5 cycles and the
+       latency back to 17 after each, and ``+test=sustained_workload``
+   * - R13
+     - The memory test controller could not tell when BIST mode had
+       started, because the drain takes as long as the traffic and refills
+       in flight. Requests sent too early were lost or fell into the guard
+       cycles.
+     - medium
+     - A registered north-edge output ``mbist_ready`` is set when BIST mode
+       has started, and the MEN inputs are ignored until then.
+     - ``+test=bist``
+   * - R14
+     - A camera writes each image into the same buffer, so the base did
+       not change between frames. Tiles of the previous image stayed valid
+       and were used in the next frame.
+     - high
+     - The first entry of a frame clears the valid bits of all slots of
+       both sources as it enters the address registers.
+     - ``+test=config``, changing the image under an unchanged base
+
+The review also recomputed the outline, the pin counts, the port paths, the
+tag compare path, the throughput at 8 and 16 slots and the static IR drop of
+the plan, and found that they hold.

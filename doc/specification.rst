@@ -1,0 +1,810 @@
+=========================
+Bomura-SVC Specification
+=========================
+
+Design
+======
+
+Bomura-SVC is the surround-view compositor of the camera-hub SoC. It warps
+and stitches four cameras into one 1280 x 720 bird's-eye view at 60 Hz for
+the head unit. A lookup (LUT) stream gives one entry per output pixel. For
+each entry the block fetches the bilinear footprint of two source cameras
+from a tile cache, filters and color-corrects both sources, blends them, and
+sends one 10:10:10 RGB pixel. Tiles that are not in the cache are fetched
+over an AXI4 read master.
+
+The block is one hard macro on IHP SG13G2, signed off as the single level
+``svc`` (top module ``svc``). It runs on one clock ``clk`` at 148.5 MHz
+(6.734 ns), which is twice the display pixel clock of 74.25 MHz. On hits it
+accepts one entry per cycle, and each hit leaves the block a fixed number of
+cycles after it was accepted, because the display mixer downstream has sized
+its overlay alignment for that latency. Tiles are held in eight two-port SRAM
+macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``), four banks for each source. The
+chip's memory test controller reaches them through a BIST port.
+
+Ports, beat formats, reset values and the behaviour seen at the ports are
+specified in the Bomura-SVC Interface document. This document describes how
+the block is built.
+
+Data formats
+============
+
+Coordinates are unsigned 11.5 fixed point. For a coordinate x, the texel
+column is x0 = x[15:5] (0 to 2047) and the fraction is fx = x[4:0] in 32nds,
+and y is split into y0 and fy in the same way. An entry carries the
+coordinates of source A and source B, the camera of each source and the blend
+weight w (0 to 255), which is the weight of source A in 256ths.
+
+A configuration beat is either a color beat or a base beat. A color beat
+loads the gain g (u2.8, 256 = 1.0) and the 3 x 3 matrix m (s2.8, 11-bit two's
+complement) of one camera. Row i of the matrix gives the output channel R, G
+or B for i = 0, 1, 2, and column j weighs the input channel in the same order.
+A base beat loads the frame base address of one camera. Base bits [7:0] are
+ignored. All bursts are then 256-byte aligned and none crosses a 4 KiB
+boundary.
+
+Texels and pixels are 32 bits wide with R in [29:20], G in [19:10] and
+B in [9:0]. A frame is stored in blocks of 8 x 8 texels (4 x 4 quads of 2 x 2
+texels, 256 bytes). One 16-byte beat carries one quad, that is one texel for
+each bank, where the texel at (x, y) is held by bank b = 2 (y mod 2) + (x mod
+2). The memory format does not depend on TILE_SLOTS.
+
+Arithmetic
+==========
+
+Footprint and weights
+---------------------
+
+If x0 = 2047 the fraction fx is forced to 0, and if y0 = 2047 the fraction fy
+is forced to 0. This clamps the footprint to the edge texel and keeps all
+lookups inside the texel space.
+
+The footprint is the four texels (x0 + dx, y0 + dy) with dx and dy in
+{0, 1}, and each of them lies in a different bank. Bank b, with px = b & 1 and
+py = b >> 1, holds the footprint texel (xb, yb)::
+
+    xb = ((x0 & 1) == px) ? x0 : x0 + 1
+    yb = ((y0 & 1) == py) ? y0 : y0 + 1
+
+Its horizontal weight is hw_b = 32 - fx when xb = x0 and fx otherwise. The
+vertical weight of its row is vw_b = 32 - fy when yb = y0 and fy otherwise.
+The weight of the row held by banks 0 and 1 is called vw_even, that of banks
+2 and 3 vw_odd.
+
+A bank is needed when hw_b and vw_b are both nonzero and, for source A, w is
+nonzero. A bank that is not needed is not looked up and causes no miss. When
+fx = 0 the banks at x0 + 1 are not needed, so x0 + 1 = 2048 is never looked
+up at the frame edge.
+
+Steps
+-----
+
+All steps round half up, by adding half of the weight of the dropped bits
+before the shift. Operations apply to R, G and B separately, where Tb is the
+texel read from bank b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 52 20
+
+   * - Edges
+     - Step
+     - Operation
+     - Result
+   * - 6, 7
+     - Horizontal lerp
+     - H_even = (T0 hw_0 + T1 hw_1 + 16) >> 5,
+       H_odd = (T2 hw_2 + T3 hw_3 + 16) >> 5
+     - 10 bits
+   * - 8, 9
+     - Vertical lerp
+     - V = (H_even vw_even + H_odd vw_odd + 16) >> 5
+     - 10 bits
+   * - 10
+     - Gain
+     - c = (V g + 128) >> 8
+     - 12 bits, not saturated
+   * - 11, 12
+     - Matrix
+     - out_i = (m_i0 c_0 + m_i1 c_1 + m_i2 c_2 + 128) >>> 8, arithmetic shift
+     - saturated to 0 to 1023
+   * - 14, 15
+     - Blend
+     - P = (A w + B (256 - w) + 128) >> 8
+     - 10 bits
+
+Only the matrix saturates. The largest gain result is (1023 x 1023 + 128) >> 8
+= 4088, which fits 12 bits.
+
+Swizzle on the weights
+----------------------
+
+The quad swizzle is applied to the weights rather than to the texels. Each
+bank's texel is multiplied by the weight of the footprint position that it
+holds, and the two products of a row are summed. Because the sums do not
+depend on the order of their terms, the result equals the footprint-ordered
+formula (T(x0, y0) (32 - fx) + T(x0 + 1, y0) fx + 16) >> 5 bit for bit, and
+the same holds for the vertical step. No 4:1 data mux sits behind the read
+data registers.
+
+The read data register of a bank is reset to 0 and loads only for a read.
+The data of a bank that is not needed is therefore the last word read by that
+bank, which is finite, and it is multiplied by a weight of 0 (or, for source A
+with w = 0, the whole source is blended with a weight of 0). No unwritten SRAM
+word reaches the arithmetic.
+
+Units
+=====
+
+Each module has a file of its name, ``rtl/<module>.sv``. SRAMs, clock gates
+and the reset synchronizer are used only through their wrappers. The cell
+figures are estimates. The counts measured at the first synthesis are
+recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 44 12
+
+   * - Module
+     - Instances in svc
+     - Function
+     - Estimated cells
+   * - ``lut_input``
+     - ``u_lut_input``
+     - skid buffer, registered ready, beat decode, entry register, credit
+       check, configuration hold
+     - 300
+   * - ``config_regs``
+     - ``u_config``
+     - gain, matrix and base of four cameras
+     - 900
+   * - ``address_unit``
+     - ``u_address``
+     - edge 1 address registers of both sources: tiles, quads, needed banks,
+       weights
+     - 1,200
+   * - ``tag_unit``
+     - ``u_tag_a``, ``u_tag_b``
+     - tags in flops, per-bank compare, victim choice, tag-stage register
+     - 3,500 each
+   * - ``refill_unit``
+     - ``u_refill``
+     - miss arbitration, AR and R channels, SRAM write requests, tag update,
+       ``status_rd_err``
+     - 1,500
+   * - ``sram_bank``
+     - ``u_bank_a0`` to ``u_bank_a3``, ``u_bank_b0`` to ``u_bank_b3``
+     - read address register, write registers, macro wrapper, read data
+       register, BIST capture registers
+     - 500 each
+   * - ``sram_2p_256x32``
+     - ``u_sram`` in each bank
+     - wrapper of the SRAM macro (instance ``u_macro``), DLY pins tied to 1
+     -
+   * - ``bilinear``
+     - ``u_bilinear_a``, ``u_bilinear_b``
+     - edges 6 to 9
+     - 5,000 each
+   * - ``color_correct``
+     - ``u_color_a``, ``u_color_b``
+     - edges 9 to 12: coefficient select, gain, matrix
+     - 4,500 each
+   * - ``blend``
+     - ``u_blend``
+     - edges 13 to 15
+     - 1,200
+   * - ``output_fifo``
+     - ``u_output``
+     - credit counter, output FIFO, pixel register
+     - 1,800
+   * - ``mbist_port``
+     - ``u_mbist``
+     - BIST input registers, mode sequence, read-back mux
+     - 800
+   * - ``pipe_delay``
+     - in svc
+     - valid-qualified delay lines for sidebands (weights, camera, w, tuser,
+       tlast)
+     -
+   * - ``clock_gate``
+     - in all units
+     - wrapper of ``sg13g2_slgcp_1``
+     -
+   * - ``reset_sync``
+     - ``u_reset_sync``
+     - two-flop reset synchronizer with test bypass
+     -
+
+The sum is about 38,000 cells with about 4,900 flops. A further 500 to 700
+hold delay cells are expected on the SRAM inputs, whose hold times at the
+slow corner are 0.85 ns on the address and 1.03 ns on the data. The macro of
+source A bank 2 is ``u_bank_a2.u_sram.u_macro``, and the floorplan finds the
+macros by these names.
+
+Pipeline
+========
+
+Edge n is the rising clock edge n cycles after the edge that loads an entry
+into the entry register (edge 0). Cycle n is the clock period that begins at
+edge n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - 0
+     - entry register, loaded from the port or from the skid buffer
+   * - 1
+     - address registers, per source and bank: tile, quad, needed, weights
+   * - 2
+     - tag-stage register, per bank: slot, read enable, quad. A miss loads a
+       bubble here.
+   * - 3
+     - read address register beside each SRAM (port A)
+   * - 4
+     - SRAM captures the read address (macro clock edge)
+   * - 5
+     - read data register beside DOUT
+   * - 6, 7
+     - horizontal lerp, products then sums
+   * - 8, 9
+     - vertical lerp, products then sum. The camera's coefficients are
+       selected into the pipeline at edge 9.
+   * - 10
+     - gain
+   * - 11, 12
+     - matrix products, then sum, round and saturation
+   * - 13
+     - both sources' results registered beside the blend (east column)
+   * - 14, 15
+     - blend products, then sum and round
+   * - 16
+     - output FIFO write
+   * - 17
+     - pixel register (``m_axis_pix_tvalid``, ``_tdata``, ``_tuser``,
+       ``_tlast``)
+
+An entry that hits is presented on the pixel port from edge 17. The hit
+latency is therefore 17 cycles against the specification's limit of 20. It
+does not vary between hits. The exact conditions under which it is guaranteed
+at the ports are given in the Interface document, section Hit latency.
+
+Stall
+-----
+
+The tag compare runs combinationally on the address registers and the tags.
+In a cycle in which any needed bank of the entry in the address registers
+misses, the entry register and the address registers hold (their clock-gate
+enables are off) and the tag-stage register loads a bubble. Entries already
+past edge 2 continue, and no stage after the tag stage can stall, the pixel
+side included. The entries ahead of a miss therefore leave the compare and
+read their SRAM words within two cycles, and a miss adds bubbles, never
+stages.
+
+Valid flags are never clock-gated, because a bubble must clear the stage
+that it enters. Only data registers sit behind clock gates, enabled by their
+stage's incoming valid or by a write enable.
+
+Skid buffer and ready
+---------------------
+
+``s_axis_lut_tready`` is a flop. It is 1 in cycle t + 1 only if the entry
+register is not held in cycle t and the skid buffer is empty at t + 1. A beat
+that is handshaken while the entry register is held goes into the skid
+buffer, and it leaves the skid buffer before any newer beat. The entry
+register is held by a tag miss, by a configuration beat waiting at edge 0, by
+credit exhaustion and by reset. BIST entry and BIST mode also stop the entry
+register from loading, but an entry already in it goes on (see BIST mode).
+
+Credit rule
+-----------
+
+An entry is outstanding from the edge that loads it into the entry register
+until the edge of its pixel handshake. The output FIFO keeps a count C of
+outstanding entries, updated at each edge. A pixel-producing entry may be
+loaded into the entry register at an edge only if C, as it stood after the
+previous edge, is below K = 19. The output FIFO holds at least K entries.
+Configuration beats take no credit.
+
+K follows from the occupancy of the pipeline at one entry per cycle. With
+``m_axis_pix_tready`` high, the entry loaded at edge n is presented from edge
+n + 17 and handed off at edge n + 18. After each edge m the entries
+loaded at edges m - 17 to m are outstanding, and C = 18 in steady state. The
+check cannot see the handshake that happens at the same edge as the load,
+because the count is a flop, and so K must be 18 + 1 = 19 to let one entry in
+at each edge.
+
+A larger K breaks the constant latency. Let K = 19 + e. A stall of the pixel
+port lets C grow to K while the pipeline keeps writing the FIFO. When the port
+runs again, pixels leave at one a cycle and entries arrive at one a cycle, so
+C stays at 18 + e and the e extra entries stay in the FIFO for good. All later
+hits wait behind them and their latency becomes 17 + e. With K = 19, C returns
+to 18 after the stall. The first entry loaded after that, at edge n, has 17
+older entries ahead of it, which leave at edges n + 1 to n + 17, and its pixel
+is in the pixel register at edge n + 17 again.
+
+Tile cache
+==========
+
+Tile shapes
+-----------
+
+The parameter TILE_SLOTS (8, 16 or 32, planned 16) sets the number of slots of
+each source. Each source has TILE_SLOTS fully associative slots with tags in
+flops and four SRAM banks. A tag is {valid, camera[1:0], ty, tx}. Bank b of a
+source holds the bank b texels of all slots of that source, and in each
+setting TILE_SLOTS times the quads per tile is 256, the depth of one macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 9 23 8 26
+
+   * - TILE_SLOTS
+     - Tile (texels)
+     - Quads
+     - Tile x, tile y
+     - Tag bits
+     - SRAM word address
+   * - 16
+     - 8 x 8, one block
+     - 16
+     - tx = x >> 3 (8 b), ty = y >> 3 (8 b)
+     - 19
+     - {slot[3:0], quad[3:0]}
+   * - 8
+     - 16 x 8, blocks 2 tx and 2 tx + 1
+     - 32
+     - tx = x >> 4 (7 b), ty = y >> 3 (8 b)
+     - 18
+     - {slot[2:0], half, quad[3:0]}
+   * - 32
+     - 8 x 4, upper or lower half of a block
+     - 8
+     - tx = x >> 3 (8 b), ty = y >> 2 (9 b)
+     - 20
+     - {slot[4:0], quad[2:0]}
+
+For the texel (xb, yb) of bank b, the quad inside the tile is {yb[2:1],
+xb[2:1]} with 16 and 8 slots, and half = xb[3] with 8 slots. With 32 slots the
+quad is {yb[1], xb[2:1]}. Beat k of a refill writes quad k of the tile. With 8
+slots the first burst fetches block 2 tx with half = 0 and the second burst
+block 2 tx + 1 with half = 1. With 32 slots one 8-beat burst fetches the upper
+half of the block (ty even) or the lower half (ty odd).
+
+Cells by setting
+----------------
+
+The setting is chosen at the first synthesis as the one whose cell count
+comes nearest 32,000 cells. The tag flops of both sources follow from the
+table above. The cell counts are measured at the first synthesis and
+recorded in runs/.
+
+.. list-table:: Cells by TILE_SLOTS setting
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - TILE_SLOTS
+     - Tag flops, both sources
+     - Cells, measured at the first synthesis (runs/)
+   * - 8
+     - 2 x 8 x 18 = 288
+     -
+   * - 16
+     - 2 x 16 x 19 = 608
+     -
+   * - 32
+     - 2 x 32 x 20 = 1,280
+     -
+
+Lookup and refill
+=================
+
+Tag compare and miss
+--------------------
+
+Each of the four banks of a source compares the tile of its texel {camera, ty,
+tx} against all valid slots of its source. A needed bank without a hit is a
+miss, and an entry with any miss stalls. A footprint that straddles tile edges
+needs up to four tiles in each source.
+
+Refill order
+------------
+
+The refill unit takes the first missing bank in the order source A banks 0 to
+3, then source B banks 0 to 3, and fetches the tile of that bank into the same
+source. Only one refill is outstanding at a time. The compare is repeated each
+cycle, and banks that share the refilled tile hit once its valid bit is set. A
+tile needed by both sources is fetched once for each source, because the
+sources have separate tags and banks.
+
+Victim
+------
+
+Each source has a round-robin pointer p, reset to 0. The candidates are the
+slots that no needed bank of that source in the stalled entry hits. The
+victim is the first invalid candidate at or after p (cyclically), or, if all
+candidates are valid, the first candidate at or after p. Then p becomes the
+victim plus 1. A candidate always exists, because at most three slots of a
+source are hit by the stalled entry and TILE_SLOTS is at least 8.
+
+The victim's valid bit is cleared when the victim is chosen, and its tag is
+written with the new tile. The valid bit is set in the cycle after the last
+beat of the tile has been written into the SRAMs.
+
+A victim is never read after it has been chosen. Let the miss be seen in cycle
+t. The entry ahead of it passed its compare in cycle t - 1 and entered the
+tag-stage register at edge t. Its read address register loads at edge t + 1
+and its SRAM captures the read at edge t + 2, and older entries have read
+earlier. No later entry can hit the victim, because its valid bit is clear
+from edge t + 1. The first SRAM write of the refill lands at edge t + 3 at the
+earliest, because the AR, the memory latency and the R input registers lie
+between. The testbench asserts that no slot is read between its choice as a
+victim and the setting of its valid bit.
+
+The AR is issued about three cycles after the miss and is held until
+``m_axi_arready``. With 8 slots the second AR is issued right after the
+first, before the first burst returns data.
+
+Frame start, configuration and base beats
+=========================================
+
+An entry with ``tuser[0]`` = 1 clears the valid bits of all slots of both
+sources at the edge that moves it into the address registers. Its lookup and
+all later ones then fetch the new image. This is needed because a camera can
+write each new image into the same buffer, where an unchanged base address
+does not mean unchanged data. No refill can be outstanding at that edge,
+because an entry leaves the address registers only once all its banks hit.
+
+A configuration beat waits in the entry register until no entry is in edges
+1 to 16 and no refill is outstanding. It then writes its registers and
+leaves, in stream order. It takes no credit and produces no pixel. Gains,
+matrices and bases are therefore stable while any entry is in flight, and
+the coefficient select at edge 9 needs no copy per entry. A base beat also
+invalidates all slots of its camera in both sources.
+
+BIST mode
+=========
+
+The ``mbist_*`` inputs are registered once at the north edge. A rise of
+``mbist_en`` starts the entry sequence below. While ``mbist_ready`` is 0, the
+BIST MEN inputs are forced low.
+
+.. list-table:: Entry into BIST mode
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - ``bist_request`` is set at the edge after ``mbist_en`` is sampled
+       high. No beat is loaded into the entry register from then on, and
+       ``s_axis_lut_tready`` goes low at the next edge. A beat handshaken in
+       the cycle before it falls goes into the skid buffer and waits there
+       until BIST mode has been left.
+   * - 2
+     - The block waits until no entry is in edges 0 to 5 and no refill is
+       outstanding. Entries past edge 5 and the pixel port are not waited
+       for.
+   * - 3
+     - All functional MEN inputs are forced low (``func_block``).
+   * - 4
+     - One cycle later, BIST_EN of all 16 macro ports goes high.
+   * - 5
+     - After one more guard cycle with all MEN inputs low, ``mbist_ready``
+       is set.
+
+The datasheet forbids any read or write in the cycle before and the cycle
+after a change of BIST_EN, and steps 3 to 5 provide that guard. While
+``mbist_ready`` is 1, macro ``mbist_sel`` gets ``mbist_a_men``, ``_wen`` and
+``_ren`` on its A BIST port and ``mbist_b_*`` on its B BIST port. Address,
+data and bit mask are broadcast to all macros, and the other macros get
+MEN = 0. Macro m = 4 x source + bank, with source A = 0.
+
+A fall of ``mbist_en`` clears ``mbist_ready`` and forces the BIST MEN inputs
+low. BIST_EN goes low one cycle later, and after one more guard cycle all
+slots of both sources are invalidated (``invalidate_all``) and LUT acceptance
+resumes. No tag may survive BIST mode, because the March test overwrites
+the tiles.
+
+Both data outputs of each macro are captured beside it in each cycle
+while BIST_EN is high, selected in the next cycle with ``mbist_sel`` delayed
+to match, and registered at the north edge. A long wire from DOUT to a mux in
+the west column would fail setup and load the functional read path. The extra
+cycle of latency avoids both. A request sampled at the north edge at edge n
+reaches the macro at edge n + 1, its DOUT is captured beside the macro at edge
+n + 2, and the selected word is registered at the north edge at edge n + 3.
+The read latency is therefore 3 cycles.
+
+Reset
+=====
+
+``rst_n`` low clears all flops asynchronously, data registers included. Its
+release is synchronized by the two flops of ``reset_sync``, and the block
+leaves reset at the second rising ``clk`` edge after ``rst_n`` rises. While it
+is in reset, ``s_axis_lut_tready``, ``m_axi_arvalid``, ``m_axi_rready``,
+``m_axis_pix_tvalid``, ``mbist_ready`` and ``status_rd_err`` are low, so no
+port accepts a transfer and no request is made. All tags are invalid after
+reset. The SRAM contents are not cleared, and the read data registers, reset
+to 0, keep unwritten words away from the arithmetic.
+
+The minimum low time of ``rst_n`` is 2 ``clk`` cycles with ``clk`` running.
+The clear needs no clock and no pipeline has to be flushed, because all flops
+have an asynchronous reset. The minimum is set by the synchronizer. Held low
+for two cycles, ``rst_n`` is seen low by both synchronizer flops at a clock
+edge, and the internal reset stays asserted across at least two rising edges
+before the release starts, whatever the phase of ``rst_n`` against ``clk``.
+A much shorter pulse could also fade on the buffered reset tree before it
+reaches distant flops. The block has one clock domain and one reset, and a
+reset of ``svc`` resets all of it.
+
+The memory bridge must be reset together with the block. AXI cannot cancel a
+burst, and R beats of a burst started before the reset would be taken as data
+of the next refill.
+
+In ``test_mode`` the synchronizer is bypassed and the internal reset is
+``rst_n`` itself, so the tester controls reset directly.
+
+Clocking
+========
+
+``clk`` is the only clock. Each register group sits behind an explicit
+``clock_gate`` instance, a wrapper of ``sg13g2_slgcp_1`` with GATE as the
+enable and SCE as the test enable. The enable is the stage's valid or the
+group's write enable, and ``scan_en`` drives all test enables so that the
+gated clocks run during scan shift.
+
+The SRAM clock pins, BIST clock pins included, hang on the register tree and
+receive the clock earlier than the registers beside them by a designed
+amount. The early clock helps both the read data setup and the large hold
+times of the SRAM inputs. The amount is set at clock-tree synthesis and is
+recorded in runs/.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 42
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 6.734 ns
+     - 0
+     - 0
+     - function and BIST
+   * - ``shift``
+     - 40 ns
+     - 1
+     - 1
+     - scan shift
+
+All flops are muxed scan flops. Eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, are stitched by location after placement. The RTL ties
+``scan_out`` to 0 until the stitching rewires it.
+
+In ``test_mode`` the scan enable of the read data registers is held high, so
+they capture their scan input instead of the SRAM output. This keeps a test
+mux off the read path, which has little margin. The SRAMs are covered by
+BIST instead. The reset synchronizer is bypassed in ``test_mode``.
+
+Floorplan
+=========
+
+Macro rows
+----------
+
+The eight macros (702.83 x 136.97 um each) have all pins on one long edge, on
+Metal2, and block Metal1 to Metal4. Data moves from west to east, so each
+source has a horizontal street with its four banks facing it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Row, north to south
+     - Macros, west and east
+     - Orientation
+   * - 1, flush with the north core edge
+     - A bank 0, A bank 2
+     - R0, pins down
+   * - street A
+     -
+     -
+   * - 2
+     - A bank 1, A bank 3
+     - MX, pins up
+   * - 3, back to back with row 2
+     - B bank 0, B bank 2
+     - R0, pins down
+   * - street B
+     -
+     -
+   * - 4, flush with the south core edge
+     - B bank 1, B bank 3
+     - MX, pins up
+
+The horizontal lerp combines banks 0 and 1 (even row) or banks 2 and 3 (odd
+row). Each pair faces across its street at the same x, so bit k of both
+texels meets at one x position. The even row is filtered in the west half of
+the street and the odd row in the east half, and the vertical lerp, gain and
+matrix join them. A west column holds the skid buffer, the address and tag
+units, the refill unit and the configuration and BIST registers. An east
+column holds the blend, the output FIFO and the pixel register. The macros are
+placed by script from their instance names, with a halo of 40 um on each pin
+edge.
+
+Pins and power
+--------------
+
+The LUT stream, the read master, ``clk``, ``rst_n`` and ``status_rd_err`` are
+on the west edge, with the clock and reset in the middle. The pixel stream is
+on the east edge. The BIST port is on the north edge above the west column,
+because the north macro row is flush with that edge. The test ports are on
+the south edge at its west end.
+
+The power grid has Metal1 rails, TopMetal1 straps running north to south and
+TopMetal2 straps running west to east, with the supply pins on TopMetal2.
+Metal5 straps cross the Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` of
+each macro. Signals are routed on Metal1 to Metal5.
+
+Sizes
+-----
+
+The cell area is estimated at 575,000 to 690,000 um2 with scan flops. These
+figures are replaced by those of the first synthesis, and the resulting
+outline is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Figure
+     - Arithmetic
+     - Result
+   * - Macro area
+     - 8 x 702.83 x 136.97
+     - 770,133 um2
+   * - Cells and macros
+     - 575,000 + 770,133 and 690,000 + 770,133
+     - 1,345,133 to 1,460,133 um2
+   * - Core at 53% utilization
+     - 1,345,133 / 0.53 and 1,460,133 / 0.53
+     - 2.54 to 2.75 mm2
+   * - Core at 1.5:1
+     - W = sqrt(1.5 A), H = W / 1.5
+     - 1,951 x 1,301 to 2,033 x 1,355 um
+   * - Street height between macro rows
+     - (1,301 - 4 x 136.97) / 2 and (1,355 - 4 x 136.97) / 2
+     - 376 to 404 um
+   * - Street height free for cells
+     - 376 - 2 x 40 and 404 - 2 x 40
+     - 296 to 324 um
+   * - Both columns
+     - 1,951 - 2 x 702.83 and 2,033 - 2 x 702.83
+     - 545 to 627 um
+   * - West column
+     - columns x 11,700 / 14,700 estimated cells
+     - 434 to 499 um
+   * - East column
+     - columns x 3,000 / 14,700 estimated cells
+     - 111 to 128 um
+   * - Cell density outside macros and halos
+     - 575,000 / (2,537,987 - 770,133 - 8 x 702.83 x 40)
+     - 37%
+
+The columns share the width beside the macro rows in proportion to the
+estimated cells of the units placed in them. With these widths the streets
+hold about 61% of the cells at about 42% density (350,000 um2 in
+2 x 1,405.66 x 296 um), and the columns about 32%, at the lower area estimate.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - Edge
+     - Pins
+     - Arithmetic
+     - Length used
+   * - west
+     - 316
+     - 316 x 0.42 um (Metal3 pitch)
+     - 133 of 1,301 um
+   * - north
+     - 219
+     - 219 x 0.48 um (Metal2 pitch)
+     - 105 um, above the west column
+   * - east
+     - 36
+     - 36 x 0.42 um
+     - 15 um
+   * - south
+     - 18
+     - 18 x 0.48 um
+     - 9 um, at the west end
+
+Budgets
+=======
+
+Timing
+------
+
+The usable period in mode ``func`` is 6.734 - 0.2 = 6.534 ns after the setup
+uncertainty. The hold uncertainty is 50 ps. All figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - SRAM clock to read data register
+     - Clock to DOUT is 5.32 ns in the datasheet and about 5.60 ns with load
+       and derate. With the scan flop setup of 0.30 ns, 6.534 - 5.60 - 0.30
+       = 0.63 ns is left for wire, plus the early SRAM clock.
+   * - Tag compare to clock-gate enables
+     - one cycle. The compare across all slots and the hold of the entry and
+       address registers are estimated at about 4.4 ns.
+   * - LUT, pixel, BIST and status ports
+     - 2.7 ns outside, leaving 6.734 - 2.7 - 0.2 = 3.83 ns inside to or
+       from the port flop
+   * - Read master ports
+     - 3.4 ns outside, leaving 6.734 - 3.4 - 0.2 = 3.13 ns inside
+   * - Ports in mode ``shift``
+     - 25% of 40 ns = 10 ns outside
+   * - Streets to east column
+     - a separate register stage (edge 13)
+   * - Blend
+     - products and sum in separate stages (edges 14 and 15)
+   * - Fanout of datapath registers
+     - at most 24 sinks after placement. The weight, fraction and coefficient
+       registers feed hundreds of multiplier inputs and are duplicated or
+       buffered to meet it.
+
+Throughput
+----------
+
+The sustained run has 16 lines of 1,280 entries (20,480 entries), one tile
+miss per 64 entries (320 misses) and a memory latency of 20 cycles. It must
+finish within the specification's 40,960 cycles. A hit costs one cycle. A
+miss costs about three cycles to the AR, the 20-cycle latency, one cycle per
+beat and three cycles for the last write, the tag update and the repeated
+compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - TILE_SLOTS
+     - Cycles per miss
+     - Run
+     - Margin
+   * - 16
+     - 3 + 20 + 16 + 3 = 42
+     - 20,480 + 320 x 42 = 33,920
+     - 17%
+   * - 8
+     - 3 + 20 + 32 + 3 = 58
+     - 20,480 + 320 x 58 = 39,040
+     - 4.7%
+   * - 32
+     - 3 + 20 + 8 + 3 = 34
+     - 20,480 + 320 x 34 = 31,360
+     - 23%
+
+The 17-cycle fill of the pipeline adds to each figure. With 8 slots the margin
+holds only because the second AR is issued before the first burst's data
+returns, which saves a second memory latency of 20 cycles per miss. The
+measured figure of the sustained run is recorded in runs/.
+
+Power
+-----
+
+Static IR drop is limited to 3% on each rail (VDD and VSS). The measured drop
+is recorded in runs/.

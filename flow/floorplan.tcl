@@ -1,0 +1,70 @@
+source flow/settings.tcl
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+load_libraries
+read_verilog $build_dir/synth/svc.v
+link_design svc
+
+# synthesis leftovers
+remove_buffers
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+# cell and macro area
+# each flop is counted at the area of its scan twin, because scan replacement follows and the
+# starting utilization must hold for the netlist that is placed
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set scan_twin [$db findMaster sg13g2_s[string range [$master getName] 7 end]]
+    if {[$master isSequential] && $scan_twin ne "NULL"} {
+        set master $scan_twin
+        incr flops
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# outline
+foreach lib [$db getLibs] {
+    set core_site [$lib findSite $site]
+    if {$core_site ne "NULL"} break
+}
+set site_width [expr {double([$core_site getWidth]) / $dbu}]
+set row_height [expr {double([$core_site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+puts [format "cells %.0f um2 (%d flops at scan area), macros %.0f um2, core %.1f x %.1f um, utilization %.2f%%" \
+    $cell_area $flops $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
+    -site $site
+
+# tracks
+# Metal1 to Metal5 share the cell grid (0.48 um sites, 0.42 um pin pitch), which the platform's tracks miss
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/svc.odb

@@ -1,0 +1,40 @@
+set build_dir build/svc
+
+# views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $sram_dir/lef/$sram_master.lef]
+set corner_libs [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.5
+set core_margin 10.0
+set site CoreSite
+
+# macros
+set macro_halo 40.0
+set macro_gap 40.0
+set west_share [expr {2.0 / 3.0}]
+
+# routing and grid
+set signal_layers Metal2-Metal5
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+
+# placement
+set place_density 0.65
+
+proc load_libraries {} {
+    define_corners {*}[dict keys $::corner_libs]
+    dict for {corner libs} $::corner_libs {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}

@@ -8,7 +8,7 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 layout_lefs := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fault FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fault place-checks bench test FORCE
 
 synth: $(build)/synth/svc.v
 floorplan: $(build)/pdn/svc.odb
@@ -65,6 +65,10 @@ $(build)/place/svc.odb: flow/place.tcl flow/place_report.tcl flow/picture.py flo
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/place/reports/svc_place.png -rd width=1600)
 
 # checks
+# fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or an open supply
+place-checks: $(build)/place/svc.odb
+	$(openroad) -log $(build)/place/checks.log flow/place_checks.tcl
+
 early: $(build)/place/svc.odb
 	signoff run signoff/svc.toml --early $<
 
@@ -81,3 +85,10 @@ check-floorplan-fault: $(build)/place/svc.odb
 	@echo "check_floorplan rejected the bad floorplan as expected"
 
 FORCE:
+
+# front end of sign-off: lock, design, bench and mutants
+bench:
+	signoff run signoff/svc.toml --only lock,design,bench
+
+test:
+	signoff run signoff/svc.toml --only lock,design,bench,mutants

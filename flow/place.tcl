@@ -28,6 +28,9 @@ repair_timing -setup -skip_last_gasp -skip_buffering
 detailed_placement
 check_placement
 
+# supplies of the cells added by repair
+global_connect
+
 file mkdir $build_dir/place
 write_db $build_dir/place/svc.odb
 write_def $build_dir/place/svc.def

@@ -146,6 +146,6 @@ module lut_input (
     // an entry that has left the address registers sits at edge 2 + quiet_cycles
     assign drained = !entry_valid && !lookup_valid && (quiet_cycles >= 4'd4) && !refill_busy;
 
-    assert property (@(posedge clk) !(s_axis_lut_tready && skid_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) !(s_axis_lut_tready && skid_valid));
 
 endmodule

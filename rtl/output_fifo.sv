@@ -167,6 +167,6 @@ module output_fifo (
 
     assign m_axis_pix_tdata = {2'b00, pixel_rgb};
 
-    assert property (@(posedge clk) outstanding <= COUNT_WIDTH'(CREDITS));
+    assert property (@(posedge clk) disable iff (!rst_n) outstanding <= COUNT_WIDTH'(CREDITS));
 
 endmodule

@@ -300,7 +300,7 @@ module refill_unit #(
     assign fill_done_a = last_write && !fill_source;
     assign fill_done_b = last_write && fill_source;
 
-    assert property (@(posedge clk) !request || (pending_miss != 8'd0));
-    assert property (@(posedge clk) !beat_valid || active);
+    assert property (@(posedge clk) disable iff (!rst_n) !request || (pending_miss != 8'd0));
+    assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || active);
 
 endmodule

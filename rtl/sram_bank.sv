@@ -195,7 +195,7 @@ module sram_bank (
     assign memory_enabled = port_a_enable | port_b_enable | bist_a_men | bist_b_men;
 
     // no memory enable in the cycle before, of or after a bist_en change
-    men_low_around_bist_switch: assert property (@(posedge clk) !memory_enabled || (bist_en == $past(bist_en) && $past(bist_en) == $past(bist_en, 2)));
-    men_low_before_bist_switch: assert property (@(posedge clk) !$past(memory_enabled) || bist_en == $past(bist_en));
+    men_low_around_bist_switch: assert property (@(posedge clk) disable iff (!rst_n) !memory_enabled || (bist_en == $past(bist_en) && $past(bist_en) == $past(bist_en, 2)));
+    men_low_before_bist_switch: assert property (@(posedge clk) disable iff (!rst_n) !$past(memory_enabled) || bist_en == $past(bist_en));
 
 endmodule

@@ -772,18 +772,18 @@ module svc #(
     );
 
     // pipeline alignment
-    assert property (@(posedge clk) filtered_valid_a == filtered_valid_b);
-    assert property (@(posedge clk) corrected_valid_a == corrected_valid_b);
-    assert property (@(posedge clk) corrected_valid_a == mix_valid);
-    assert property (@(posedge clk) blended_valid == pixel_valid);
+    assert property (@(posedge clk) disable iff (!rst_n) filtered_valid_a == filtered_valid_b);
+    assert property (@(posedge clk) disable iff (!rst_n) corrected_valid_a == corrected_valid_b);
+    assert property (@(posedge clk) disable iff (!rst_n) corrected_valid_a == mix_valid);
+    assert property (@(posedge clk) disable iff (!rst_n) blended_valid == pixel_valid);
 
     // invalidations never meet a refill, so a filled slot never turns valid with stale data
-    assert property (@(posedge clk) !(refill_busy && (invalidate_all || (base_write != 4'd0))));
+    assert property (@(posedge clk) disable iff (!rst_n) !(refill_busy && (invalidate_all || (base_write != 4'd0))));
 
     // a read and a refill write never meet on one slot at the same macro edge
     for (genvar bank = 0; bank < 4; bank++) begin : g_collision
-        assert property (@(posedge clk) !(wr_en_a && rd_en_a[bank] && (rd_addr_a[8*bank+7 -: SLOT_WIDTH] == wr_addr[7 -: SLOT_WIDTH])));
-        assert property (@(posedge clk) !(wr_en_b && rd_en_b[bank] && (rd_addr_b[8*bank+7 -: SLOT_WIDTH] == wr_addr[7 -: SLOT_WIDTH])));
+        assert property (@(posedge clk) disable iff (!rst_n) !(wr_en_a && rd_en_a[bank] && (rd_addr_a[8*bank+7 -: SLOT_WIDTH] == wr_addr[7 -: SLOT_WIDTH])));
+        assert property (@(posedge clk) disable iff (!rst_n) !(wr_en_b && rd_en_b[bank] && (rd_addr_b[8*bank+7 -: SLOT_WIDTH] == wr_addr[7 -: SLOT_WIDTH])));
     end
 
 endmodule

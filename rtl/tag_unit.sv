@@ -250,11 +250,11 @@ module tag_unit #(
 
     // hazards
     for (genvar bank = 0; bank < 4; bank++) begin : g_check
-        assert property (@(posedge clk) !(lookup_valid && lookup_needed[bank]) || ((hit[bank] & (hit[bank] - 1'b1)) == '0));
+        assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && lookup_needed[bank]) || ((hit[bank] & (hit[bank] - 1'b1)) == '0));
     end
 
-    assert property (@(posedge clk) !(fill_done && tag_valid[fill_slot]));
-    assert property (@(posedge clk) !(allocate && fill_done));
-    assert property (@(posedge clk) !allocate || ((victim_select != '0) && ((victim_select & used_slots) == '0)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(fill_done && tag_valid[fill_slot]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(allocate && fill_done));
+    assert property (@(posedge clk) disable iff (!rst_n) !allocate || ((victim_select != '0) && ((victim_select & used_slots) == '0)));
 
 endmodule

@@ -1,6 +1,6 @@
 package svc_model_pkg;
 
-  parameter int TILE_SLOTS = 16;
+  parameter int TILE_SLOTS = 8;
   parameter int FRAME_BYTES = 1 << 24;
   parameter int HIT_LATENCY = 17;
   parameter int BIST_READ_LATENCY = 3;

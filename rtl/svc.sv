@@ -1,5 +1,5 @@
 module svc #(
-    parameter int TILE_SLOTS = 16,
+    parameter int TILE_SLOTS = 8,
     localparam int SLOT_WIDTH = $clog2(TILE_SLOTS),
     localparam int WORD_WIDTH = 8 - SLOT_WIDTH,
     localparam int TILE_X_WIDTH = (TILE_SLOTS == 8) ? 7 : 8,

@@ -1,0 +1,83 @@
+====
+Runs
+====
+
+Each row is one run of the flow or the bench that decided something. Stages after placement have not
+been run yet, so overflow and DRC count are not available. WNS, TNS and hold are at the slow corner in
+mode ``func`` with ideal clocks, scan flops, clock gates, 5% derates and the specification's
+uncertainty. Area is the design area that OpenROAD reports, with the eight macros (770,133 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - TILE_SLOTS
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synthesis-slots
+     - before d538cc7
+     - 8, 16, 32
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - see record
+     - `Synthesis at each TILE_SLOTS setting`_
+   * - place-first
+     - before d538cc7
+     - 16
+     - placement
+     - -2.40
+     - -109.27
+     - -0.71
+     - not run
+     - not run
+     - 1,675,127
+     - `First placement`_
+   * - place-16
+     - d538cc7
+     - 16
+     - placement
+     - -0.08
+     - -0.10
+     - -0.69
+     - not run
+     - not run
+     - 1,673,485
+     - `First placement`_
+   * - place-checks
+     - d538cc7
+     - 16
+     - placement checks
+     - -0.08
+     - -0.10
+     - -0.69
+     - not run
+     - not run
+     - 1,673,485
+     - `Open supplies after repair`_
+   * - place-8
+     - 43e9c29
+     - 8
+     - placement
+     - -0.09
+     - -0.84
+     - -0.68
+     - not run
+     - not run
+     - 1,634,435
+     - `Placement at 8 slots`_
+
+.. include:: synthesis_slots.rst
+.. include:: first_placement.rst
+.. include:: placement_checks.rst
+.. include:: placement_8_slots.rst

@@ -27,8 +27,10 @@ the plan.
      - The compare works on the address registers. A miss holds only the
        entry and address registers, and the tag-stage register loads a
        bubble.
-     - ``+test=victim``, with assertions of one pixel per entry in order and
-       no read of a victim after its choice
+     - ``+test=victim``, which checks every pixel bit for bit against the
+       model, in order and one per entry, and the assertion in ``svc`` that
+       a read and a refill write never address one slot of a bank at the
+       same edge
    * - R2
      - A valid flop in a group gated by its incoming valid was not clocked
        by a bubble and kept its 1. A one-cycle gap in tvalid sent a pixel
@@ -36,7 +38,7 @@ the plan.
      - high
      - Valid flags are never clock-gated. Only data registers are.
      - ``+test=backpressure``, counting pixels per line against entries, and
-       the mutant runs of the bench
+       the mutants stage of sign-off on the bench
    * - R3
      - In the first frame after reset with w = 0, source A was never
        refilled. Its SRAM words were X in simulation, X times 0 is X, and
@@ -44,8 +46,8 @@ the plan.
      - medium
      - A bank with a zero weight is not looked up. The read data register
        is reset to 0 and loads only for a read.
-     - ``+test=first_frame``, and the netlist runs of the bench from random
-       starts
+     - ``+test=first_frame``, and the gatesim stage of sign-off, which runs
+       the bench on the netlists from random starts (not run yet)
    * - R4
      - x0 = 2047 needed texel 2048, which wrapped to column 0 or read the
        next block row. y0 = 2047 with fy = 0 still fetched a row 16 MiB past
@@ -63,7 +65,8 @@ the plan.
      - BIST entry drains the pipeline and refills first, MEN is low in the
        cycle before and after each BIST_EN change, and BIST exit invalidates
        all slots.
-     - ``+test=bist``, with an assertion on MEN around BIST_EN changes
+     - ``+test=bist``, with the assertions in ``sram_bank`` on MEN around
+       BIST_EN changes
    * - R6
      - With 8 slots a 16 x 8 tile was read as 32 beats from one address,
        but frames are laid out in 8 x 8 blocks, so beat 4 returned the wrong
@@ -72,16 +75,19 @@ the plan.
      - The memory format is 8 x 8 blocks of 256 bytes for all settings. 8
        slots fetch two 16-beat bursts back to back, 32 slots fetch half a
        block in 8 beats.
-     - all bench runs at the chosen TILE_SLOTS, with a memory model that
-       lays frames out in blocks. No run at the other two settings is
-       defined yet.
+     - all bench runs at the chosen TILE_SLOTS = 8, with a memory model that
+       lays frames out in blocks. One run of
+       ``+test=sustained_workload`` at each other setting was made with a
+       copy whose parameter was changed (33,625 cycles at 16 slots, 31,065
+       at 32). The project's bench cannot override parameters, so these
+       runs are not part of the sign-off bench.
    * - R7
      - Base 0x4000_0080 put a 256-byte burst across the 4 KiB boundary at
        0x4000_1000. Base 0x4000_0008 misaligned all beats against the banks.
      - medium
      - Base bits [7:0] are ignored. All bursts are then 256-byte aligned.
-     - ``+test=config``, checking ARADDR after an unaligned base, with an
-       assertion that no burst crosses 4 KiB
+     - ``+test=config``, checking ARADDR after an unaligned base, and the
+       check in every bench run that no burst crosses 4 KiB
    * - R8
      - A_DOUT of the nearest macro through an 8:1 mux to a register in the
        west column needed 6.85 ns against 6.53 ns, and the farthest macro
@@ -91,8 +97,8 @@ the plan.
      - Both DOUT buses are captured beside each macro, selected in the next
        cycle and registered at the north edge. The BIST read latency grows
        by one cycle and is stated.
-     - ``+test=bist`` at the stated read latency, and setup in mode ``func``
-       at the slow corner on all DOUT paths
+     - ``+test=bist`` at the stated read latency, and routed setup in mode
+       ``func`` at the slow corner on all DOUT paths (not run yet)
    * - R9
      - Clock to DOUT of 5.60 ns with load and derate, a 0.32 ns bypass mux
        and a 0.30 ns scan flop setup left about 0.3 ns for wire, not the
@@ -102,8 +108,8 @@ the plan.
        high instead of a mux on D. The SRAM clock arrives early by a
        designed amount.
      - routed setup slack at the slow corner on all paths from DOUT to the
-       read data registers, and the scan shift simulation through the chains
-       that hold those registers
+       read data registers (not run yet), and a scan shift simulation
+       through the chains that hold those registers (not written yet)
    * - R10
      - Two 10 x 9 products, their sum and the rounding of the blend in one
        stage came to 6.14 to 6.67 ns against 6.53 ns before the wire between
@@ -111,8 +117,8 @@ the plan.
      - medium (estimate)
      - Products and sum are in separate stages. The hit latency becomes 17
        cycles.
-     - placed setup timing at the slow corner, and the latency figure of
-       ``+test=hit_latency``
+     - placed setup timing at the slow corner, where no blend path is among
+       the worst, and the latency figure of ``+test=hit_latency``
    * - R11
      - The floorplan aligned banks 0 and 2, which the vertical lerp
        combines. Banks 0 and 1, which the horizontal lerp combines, sat
@@ -121,7 +127,8 @@ the plan.
      - In each street banks 0 and 1 face each other in the west half and
        banks 2 and 3 in the east half.
      - the floorplan script and the CI floorplan check of macro names,
-       places and orientations
+       places and orientations (``make check-floorplan``, and
+       ``make check-floorplan-fault`` with bank a2 turned away)
    * - R12
      - The credit limit was the number of free FIFO places (24), more than
        the pipeline holds at one entry per cycle. After a stall of the pixel

@@ -10,11 +10,13 @@ to ``clk``.
 
 All outputs are driven by flops, apart from the constants ``m_axi_arlen``,
 ``m_axi_arsize`` and ``m_axi_arburst``. No path runs combinationally from an
-input to an output. Each input is captured by the first register of its
-channel before any other logic. The handshake inputs (``s_axis_lut_tvalid``,
-``m_axi_arready``, ``m_axi_rvalid`` and ``m_axis_pix_tready``) also drive the
-load enables of the registers of their channel, because AXI requires a
-transfer to take effect at its edge.
+input to an output. Each data input is captured by the first register of its
+channel, behind at most a select (the LUT beat chooses between the port and
+the skid buffer) or a compare (``m_axi_rresp`` against 0). The handshake
+inputs (``s_axis_lut_tvalid``, ``m_axi_arready``, ``m_axi_rvalid`` and
+``m_axis_pix_tready``) also drive the load enables and the valid and pointer
+flops of their own channel, because AXI requires a transfer to take effect at
+its edge. None of them reaches the tag compare or the stall logic.
 
 Edge n is a rising edge of ``clk``, and cycle n is the clock period that
 begins at edge n. A transfer on a channel takes place at edge n when valid
@@ -536,12 +538,16 @@ missed.
      - base + (ty >> 1) x 65,536 + tx x 256 + (ty & 1) x 128
      - 7
 
-``m_axi_rready`` is 1 while a refill expects data and 0 otherwise. R beats
-are counted. Beat k of a burst carries quad k of the tile, and bank b of the
-refilled source takes ``rdata[32b+31:32b]``. ``m_axi_rlast`` is not used and a
-mismatch is not checked. The bridge must return the beats of the two bursts
-of an 8-slot refill in order, as AXI requires for one ID, and must not send
-beats that were not requested.
+``m_axi_arvalid`` rises at the third edge after the cycle in which the miss
+is seen. With 8 slots it stays high after the first AR handshake and presents
+the second burst from the next edge. ``m_axi_rready`` rises together with the
+first ``m_axi_arvalid`` of a refill and falls one cycle after the last R beat
+of the refill, so it is also 1 in the cycle after that beat. It is 0 at all
+other times. R beats are counted. Beat k of a burst carries quad k of the
+tile, and bank b of the refilled source takes ``rdata[32b+31:32b]``.
+``m_axi_rlast`` is not used and a mismatch is not checked. The bridge must
+return the beats of the two bursts of an 8-slot refill in order, as AXI
+requires for one ID, and must not send beats that were not requested.
 
 No burst leaves the frame. Edge clamping keeps all lookups inside the
 2048 x 2048 texel space, so all addresses lie between base and
@@ -573,11 +579,12 @@ Configuration and frame start
 =============================
 
 A configuration beat waits in the entry register until no entry is between the
-address registers and the output FIFO write, and no refill is outstanding. It
-then takes effect. All entries after it in the stream use the new values, and
-no entry before it does. Beats for one camera take effect in stream order, and
-the later one wins. A base beat also invalidates all cached tiles of its
-camera in both sources.
+address registers and the output FIFO write, and no refill is outstanding.
+This is the case 15 cycles after the last entry left the address registers.
+It then takes effect. All entries after it in the stream use the new values,
+and no entry before it does. Beats for one camera take effect in stream
+order, and the later one wins. A base beat also invalidates all cached tiles
+of its camera in both sources.
 
 An entry with ``tuser[0]`` = 1 invalidates all cached tiles of both sources
 before its lookup. Its pixel and all later ones are computed from memory
@@ -613,24 +620,30 @@ When ``mbist_en`` is sampled high, the block stops accepting LUT beats
 SRAM read, finishes any refill, and switches all macros to BIST mode with a
 guard cycle on each side of the change. Only then is ``mbist_ready`` set. The
 time from ``mbist_en`` to ``mbist_ready`` depends on the traffic and the
-memory latency. The pixel port keeps delivering the pixels of entries already
-accepted. A request is passed to the macros only if it is sampled at an edge
-after ``mbist_ready`` has been seen high (that is, ``mbist_ready`` was 1 in
-the cycle before the edge). ``mbist_x_men`` values sampled earlier are
-ignored.
+memory latency. From an idle block, ``mbist_ready`` rises at the fifth edge
+after the edge that samples ``mbist_en`` high. The pixel port keeps
+delivering the pixels of entries already accepted. A request is passed to the
+macros when it is sampled at the edge at which ``mbist_ready`` rises or at a
+later edge while ``mbist_ready`` stays 1. ``mbist_x_men`` values sampled
+earlier are ignored. The memory test controller must keep MEN low until it
+has seen ``mbist_ready`` high.
 
 A read or write whose ``mbist_x_men``, ``_wen``, ``_ren``, ``_addr``,
 ``_din``, ``_bm`` and ``mbist_sel`` are sampled at edge n reaches the macro
 at edge n + 1. The read data are on ``mbist_x_dout`` from edge n + 3, a read
-latency of 3 cycles, and stay there until a later read or write-through of
-that port, or a change of ``mbist_sel``, replaces them. A read sampled one
-edge after a write to the same word returns the new data.
+latency of 3 cycles, and stay there until the next read on that port. A
+write, or a later change of ``mbist_sel``, does not change them. A read
+sampled one edge after a write to the same word returns the new data.
 
 The memory test controller drives all MEN inputs low before it lowers
 ``mbist_en``. When ``mbist_en`` is sampled low, ``mbist_ready`` falls at the
 next edge and requests are ignored from then on. The block switches the macros
 back with a guard cycle on each side, invalidates all cached tiles of both
-sources, and accepts LUT beats again. The memory test controller must keep
+sources, and accepts LUT beats again. With x the edge that samples
+``mbist_en`` low, the tiles are invalid from edge x + 5, and
+``s_axis_lut_tready`` can be 1 from edge x + 6. If ``mbist_en`` falls before
+the drain is complete, the block returns to function without switching and
+without invalidating the tiles. The memory test controller must keep
 ``mbist_en`` high until it has seen ``mbist_ready`` high, and must not raise
 it again before ``s_axis_lut_tready`` has returned to 1 after the exit.
 
@@ -665,13 +678,14 @@ Requests that meet
    * - Case
      - Outcome
    * - Refill write against reads of the victim slot
-     - They do not overlap. The victim is chosen in the cycle in which the
-       miss is seen and is not read after that. The last read of an entry
-       that passed the compare before the miss reaches the SRAM two cycles
-       after the miss, and the first write of the refill three or more
-       cycles after it. No
-       entry can hit the victim between its choice and the end of its
-       refill. The testbench asserts that no slot is read in that interval.
+     - They do not overlap. The victim is chosen three cycles after the
+       cycle in which the miss is seen and is not read after that. The last
+       read of an entry that passed the compare before the miss reaches the
+       SRAM two cycles after the miss, and the first write of the refill
+       seven or more cycles after it. No entry can hit the victim between
+       its choice and the end of its refill. An assertion checks that a read
+       and a refill write never address one slot of a bank at the same
+       edge.
    * - Refill write against reads of other slots in the same macro
      - Order free. The write uses port B and the reads port A, on different
        words.

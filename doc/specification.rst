@@ -138,8 +138,8 @@ Units
 
 Each module has a file of its name, ``rtl/<module>.sv``. SRAMs, clock gates
 and the reset synchronizer are used only through their wrappers. The cell
-figures are estimates. The counts measured at the first synthesis are
-recorded in runs/.
+figures in the table are the estimates of the plan. The measured counts are
+given in section Cells by setting.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +215,11 @@ recorded in runs/.
      - two-flop reset synchronizer with test bypass
      -
 
-The sum is about 38,000 cells with about 4,900 flops. A further 500 to 700
-hold delay cells are expected on the SRAM inputs, whose hold times at the
-slow corner are 0.85 ns on the address and 1.03 ns on the data. The macro of
+The estimates add up to about 38,000 cells with about 4,900 flops. The first
+synthesis, recorded in runs/, gave 49,835 cells and 6,175 flops at the chosen
+setting of 8 slots. A further 500 to 700 hold delay cells are expected on the
+SRAM inputs, whose hold times at the slow corner are 0.85 ns on the address
+and 1.03 ns on the data. The macro of
 source A bank 2 is ``u_bank_a2.u_sram.u_macro``, and the floorplan finds the
 macros by these names.
 
@@ -250,10 +252,11 @@ edge n.
    * - 6, 7
      - horizontal lerp, products then sums
    * - 8, 9
-     - vertical lerp, products then sum. The camera's coefficients are
+     - vertical lerp, products then sum. The gain of the entry's camera is
        selected into the pipeline at edge 9.
    * - 10
-     - gain
+     - gain. The matrix of the camera held at edge 9 is selected at the
+       same edge.
    * - 11, 12
      - matrix products, then sum, round and saturation
    * - 13
@@ -268,8 +271,10 @@ edge n.
 
 An entry that hits is presented on the pixel port from edge 17. The hit
 latency is therefore 17 cycles against the specification's limit of 20. It
-does not vary between hits. The exact conditions under which it is guaranteed
-at the ports are given in the Interface document, section Hit latency.
+does not vary between hits. The bench runs ``test=hit_latency`` and
+``test=sustained_workload`` measure 17 cycles with no spread (``FIGURE
+hit_latency_cycles``). The exact conditions under which it is guaranteed at
+the ports are given in the Interface document, section Hit latency.
 
 Stall
 -----
@@ -290,13 +295,16 @@ stage's incoming valid or by a write enable.
 Skid buffer and ready
 ---------------------
 
-``s_axis_lut_tready`` is a flop. It is 1 in cycle t + 1 only if the entry
-register is not held in cycle t and the skid buffer is empty at t + 1. A beat
-that is handshaken while the entry register is held goes into the skid
-buffer, and it leaves the skid buffer before any newer beat. The entry
-register is held by a tag miss, by a configuration beat waiting at edge 0, by
-credit exhaustion and by reset. BIST entry and BIST mode also stop the entry
-register from loading, but an entry already in it goes on (see BIST mode).
+``s_axis_lut_tready`` is a flop. It is 1 in cycle t + 1 only if, in cycle t,
+the entry register is free (empty, or its content leaves at edge t + 1), no
+BIST request is pending and a credit is available, and the skid buffer is
+empty at t + 1. A beat that is handshaken while the entry register cannot
+take it goes into the one-entry skid buffer, and it leaves the skid buffer
+before any newer beat. The entry register is held by a tag miss, by a
+configuration beat waiting at edge 0 and by reset, and it is not loaded with
+an entry while the credits are used up. BIST entry and BIST mode also stop
+the entry register from loading, but an entry already in it goes on (see
+BIST mode).
 
 Credit rule
 -----------
@@ -305,8 +313,14 @@ An entry is outstanding from the edge that loads it into the entry register
 until the edge of its pixel handshake. The output FIFO keeps a count C of
 outstanding entries, updated at each edge. A pixel-producing entry may be
 loaded into the entry register at an edge only if C, as it stood after the
-previous edge, is below K = 19. The output FIFO holds at least K entries.
-Configuration beats take no credit.
+previous edge, is below K = 19 (``CREDITS`` in ``output_fifo``). The output
+FIFO has 19 words of storage in front of the pixel register. Configuration
+beats take no credit.
+
+The load flag reaches the output FIFO through a register, one cycle after the
+load, to keep the stall logic off the long wire to the east column. The
+counter register therefore lags by one load, and the check adds the flag back
+in, so C is exact.
 
 K follows from the occupancy of the pipeline at one entry per cycle. With
 ``m_axis_pix_tready`` high, the entry loaded at edge n is presented from edge
@@ -331,11 +345,12 @@ Tile cache
 Tile shapes
 -----------
 
-The parameter TILE_SLOTS (8, 16 or 32, planned 16) sets the number of slots of
-each source. Each source has TILE_SLOTS fully associative slots with tags in
-flops and four SRAM banks. A tag is {valid, camera[1:0], ty, tx}. Bank b of a
-source holds the bank b texels of all slots of that source, and in each
-setting TILE_SLOTS times the quads per tile is 256, the depth of one macro.
+The parameter TILE_SLOTS (8, 16 or 32) sets the number of slots of each
+source. It was planned at 16 and is set to 8, the default of ``svc``. Each
+source has TILE_SLOTS fully associative slots with tags in flops and four
+SRAM banks. A tag is {valid, camera[1:0], ty, tx}. Bank b of a source holds
+the bank b texels of all slots of that source, and in each setting TILE_SLOTS
+times the quads per tile is 256, the depth of one macro.
 
 .. list-table::
    :header-rows: 1
@@ -376,27 +391,46 @@ half of the block (ty even) or the lower half (ty odd).
 Cells by setting
 ----------------
 
-The setting is chosen at the first synthesis as the one whose cell count
-comes nearest 32,000 cells. The tag flops of both sources follow from the
-table above. The cell counts are measured at the first synthesis and
-recorded in runs/.
+The setting was chosen at the first synthesis, recorded in runs/, as the one
+whose cell count comes nearest the planned 32,000 cells. The tag flops of both
+sources follow from the table above. The counts were taken from the
+hierarchical synthesis mapped to the slow corner, without the buffers that
+abc inserts, without the eight macros and before scan replacement.
 
-.. list-table:: Cells by TILE_SLOTS setting
+.. list-table:: Cells by TILE_SLOTS setting, first synthesis
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 14 22 14 18 14 18
 
    * - TILE_SLOTS
      - Tag flops, both sources
-     - Cells, measured at the first synthesis (runs/)
+     - Cells
+     - Cell area (um2)
+     - Flops
+     - Clock gates
    * - 8
      - 2 x 8 x 18 = 288
-     -
+     - 49,835
+     - 720,781
+     - 6,175
+     - 148
    * - 16
      - 2 x 16 x 19 = 608
-     -
+     - 51,425
+     - 754,282
+     - 6,530
+     - 164
    * - 32
      - 2 x 32 x 20 = 1,280
-     -
+     - 56,483
+     - 832,911
+     - 7,271
+     - 196
+
+TILE_SLOTS = 8 is nearest 32,000 cells and was chosen. Every setting is well
+above the plan because of the datapath, which was estimated at 20,200 cells.
+In the synthesis report of the 8-slot setting, the two bilinear filters, the
+two color-correction pipelines and the blend alone take 43,044 cells,
+buffers included.
 
 Lookup and refill
 =================
@@ -429,23 +463,32 @@ candidates are valid, the first candidate at or after p. Then p becomes the
 victim plus 1. A candidate always exists, because at most three slots of a
 source are hit by the stalled entry and TILE_SLOTS is at least 8.
 
-The victim's valid bit is cleared when the victim is chosen, and its tag is
-written with the new tile. The valid bit is set in the cycle after the last
-beat of the tile has been written into the SRAMs.
+The refill runs in three steps. Let the miss be seen in cycle t. The miss
+pattern of the entry is captured at edge t + 1, the first missing bank and its
+tile are registered at edge t + 2, and the victim is allocated at edge
+t + 3. At that edge the victim's valid bit is cleared, its tag is written
+with the new tile, and ``m_axi_arvalid`` and ``m_axi_rready`` rise with the
+burst address. The valid bit is set again at the edge at which the macros
+write the last word of the tile.
 
-A victim is never read after it has been chosen. Let the miss be seen in cycle
-t. The entry ahead of it passed its compare in cycle t - 1 and entered the
-tag-stage register at edge t. Its read address register loads at edge t + 1
-and its SRAM captures the read at edge t + 2, and older entries have read
-earlier. No later entry can hit the victim, because its valid bit is clear
-from edge t + 1. The first SRAM write of the refill lands at edge t + 3 at the
-earliest, because the AR, the memory latency and the R input registers lie
-between. The testbench asserts that no slot is read between its choice as a
-victim and the setting of its valid bit.
+A victim is never read after it has been chosen. The entry ahead of the miss
+passed its compare in cycle t - 1 and entered the tag-stage register at edge
+t. Its read address register loads at edge t + 1 and its SRAM captures the
+read at edge t + 2, and older entries have read earlier. The stalled entry
+does not use the victim, and no later entry reaches the compare before the
+refill ends. The first SRAM write of the refill lands at edge t + 7 at the
+earliest, because the AR handshake is at edge t + 4 at the earliest, the
+first R beat follows it, and the beat then passes the R input register and
+the write registers beside the macro. An assertion in ``svc`` checks that a
+read and a refill write never address one slot of a bank at the same macro
+edge, and the testbench compares every pixel bit for bit with the reference
+model.
 
-The AR is issued about three cycles after the miss and is held until
-``m_axi_arready``. With 8 slots the second AR is issued right after the
-first, before the first burst returns data.
+The AR is held until ``m_axi_arready``. With 8 slots ``m_axi_arvalid`` stays
+high after the first handshake and presents the second burst on the next
+edge, before any data of the first burst. ``m_axi_rready`` stays high until
+one cycle after the last beat of the refill. This is harmless, because no
+other burst is outstanding then.
 
 Frame start, configuration and base beats
 =========================================
@@ -457,65 +500,96 @@ write each new image into the same buffer, where an unchanged base address
 does not mean unchanged data. No refill can be outstanding at that edge,
 because an entry leaves the address registers only once all its banks hit.
 
-A configuration beat waits in the entry register until no entry is in edges
-1 to 16 and no refill is outstanding. It then writes its registers and
-leaves, in stream order. It takes no credit and produces no pixel. Gains,
-matrices and bases are therefore stable while any entry is in flight, and
-the coefficient select at edge 9 needs no copy per entry. A base beat also
-invalidates all slots of its camera in both sources.
+A configuration beat waits in the entry register until the address registers
+are empty, 15 cycles have passed since the last entry left them, and no refill
+is outstanding. The last entry has then passed the output FIFO write at edge
+16, so no entry is in edges 1 to 16. The beat writes its registers and
+leaves the entry register at the next edge, in stream order. It takes no
+credit and produces no pixel. Gains, matrices and bases are therefore stable
+while any entry is in flight, and the gain select at edge 9 and the matrix
+select at edge 10 need no copy per entry. A base beat also invalidates all
+slots of its camera in both sources. A configuration beat right behind an
+entry that hits is written 17 cycles after it entered the entry register.
 
 BIST mode
 =========
 
-The ``mbist_*`` inputs are registered once at the north edge. A rise of
-``mbist_en`` starts the entry sequence below. While ``mbist_ready`` is 0, the
-BIST MEN inputs are forced low.
+The ``mbist_*`` inputs are registered once at the north edge, and
+``mbist_port`` runs the mode sequence. While ``mbist_ready`` is 0, the BIST
+MEN inputs of all macros are forced low. In the tables, s is the edge that
+samples ``mbist_en`` high, d (at least s + 1) is the first cycle in which the
+block is drained, and x is the edge that samples ``mbist_en`` low.
 
 .. list-table:: Entry into BIST mode
    :header-rows: 1
-   :widths: 8 92
+   :widths: 14 86
 
-   * - Step
+   * - Time
      - Action
-   * - 1
-     - ``bist_request`` is set at the edge after ``mbist_en`` is sampled
-       high. No beat is loaded into the entry register from then on, and
-       ``s_axis_lut_tready`` goes low at the next edge. A beat handshaken in
-       the cycle before it falls goes into the skid buffer and waits there
+   * - s + 1
+     - ``bist_request`` rises. The entry register takes no beat after this
+       edge, and ``s_axis_lut_tready`` is 0 from edge s + 2. A beat
+       handshaken at edge s + 2 goes into the skid buffer and waits there
        until BIST mode has been left.
-   * - 2
-     - The block waits until no entry is in edges 0 to 5 and no refill is
-       outstanding. Entries past edge 5 and the pixel port are not waited
-       for.
-   * - 3
+   * - d
+     - The block is drained. The entry and address registers are empty, at
+       least 4 cycles have passed since the last entry left the address
+       registers, and no refill is outstanding. No entry is then in edges 0
+       to 5. Entries past edge 5 and the pixel port are not waited for.
+   * - d + 1
      - All functional MEN inputs are forced low (``func_block``).
-   * - 4
-     - One cycle later, BIST_EN of all 16 macro ports goes high.
-   * - 5
-     - After one more guard cycle with all MEN inputs low, ``mbist_ready``
-       is set.
+   * - d + 2
+     - BIST_EN of all 16 macro ports rises.
+   * - d + 4
+     - ``mbist_ready`` rises, after the guard cycle d + 3 with all MEN
+       inputs low.
+
+.. list-table:: Exit from BIST mode
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - x + 1
+     - ``mbist_ready`` falls and the BIST MEN inputs are forced low.
+   * - x + 2
+     - BIST_EN falls.
+   * - x + 4
+     - ``invalidate_all`` is high for one cycle, after the guard cycle
+       x + 3. The valid bits of all slots of both sources are cleared at
+       edge x + 5.
+   * - x + 5
+     - ``bist_request`` and ``func_block`` fall. A beat waiting in the skid
+       buffer is loaded at edge x + 6, and ``s_axis_lut_tready`` can be 1
+       from the same edge.
 
 The datasheet forbids any read or write in the cycle before and the cycle
-after a change of BIST_EN, and steps 3 to 5 provide that guard. While
-``mbist_ready`` is 1, macro ``mbist_sel`` gets ``mbist_a_men``, ``_wen`` and
-``_ren`` on its A BIST port and ``mbist_b_*`` on its B BIST port. Address,
-data and bit mask are broadcast to all macros, and the other macros get
-MEN = 0. Macro m = 4 x source + bank, with source A = 0.
+after a change of BIST_EN, and the sequence keeps every MEN input low from
+cycle d + 1 to d + 3 and from cycle x + 1 to x + 4. An assertion in
+``sram_bank`` checks this at each macro. While ``mbist_ready`` is 1, macro
+``mbist_sel`` gets ``mbist_a_men``, ``_wen`` and ``_ren`` on its A BIST port
+and ``mbist_b_*`` on its B BIST port. Address, data and bit mask are
+broadcast to all macros, and the other macros get MEN = 0. Macro m = 4 x
+source + bank, with source A = 0. No tag may survive BIST mode, because the
+March test overwrites the tiles.
 
-A fall of ``mbist_en`` clears ``mbist_ready`` and forces the BIST MEN inputs
-low. BIST_EN goes low one cycle later, and after one more guard cycle all
-slots of both sources are invalidated (``invalidate_all``) and LUT acceptance
-resumes. No tag may survive BIST mode, because the March test overwrites
-the tiles.
+If ``mbist_en`` falls before the block is drained, ``bist_request`` falls
+again, nothing is switched and no slot is invalidated. Once the drain is
+complete, the entry sequence runs to ``mbist_ready`` and the exit follows at
+once.
 
-Both data outputs of each macro are captured beside it in each cycle
-while BIST_EN is high, selected in the next cycle with ``mbist_sel`` delayed
-to match, and registered at the north edge. A long wire from DOUT to a mux in
-the west column would fail setup and load the functional read path. The extra
-cycle of latency avoids both. A request sampled at the north edge at edge n
-reaches the macro at edge n + 1, its DOUT is captured beside the macro at edge
-n + 2, and the selected word is registered at the north edge at edge n + 3.
-The read latency is therefore 3 cycles.
+A read on a BIST port is captured beside its macro, selected with
+``mbist_sel`` delayed to match, and registered at the north edge. A long wire
+from DOUT to a mux in the west column would fail setup and load the
+functional read path, and the extra cycle of latency avoids both. A read
+whose MEN, REN and ``mbist_sel`` are sampled at edge n reaches the macro at
+edge n + 1, its DOUT is captured beside the macro at edge n + 2, and the
+selected word is registered at the north edge at edge n + 3. The read
+latency is therefore 3 cycles. The capture registers beside a macro load only
+in the cycle after a BIST read on their own port, which keeps a DOUT that the
+macro has not driven out of the read-back path. The word stays on
+``mbist_x_dout`` until the next BIST read on that port, and a later change of
+``mbist_sel`` does not change it.
 
 Reset
 =====
@@ -558,8 +632,9 @@ gated clocks run during scan shift.
 The SRAM clock pins, BIST clock pins included, hang on the register tree and
 receive the clock earlier than the registers beside them by a designed
 amount. The early clock helps both the read data setup and the large hold
-times of the SRAM inputs. The amount is set at clock-tree synthesis and is
-recorded in runs/.
+times of the SRAM inputs. Clock-tree synthesis gives each macro its own clock
+buffer, fed from the tree net whose arrival comes nearest 0.4 ns before the
+macro's read data registers.
 
 Modes and scan
 ==============
@@ -636,31 +711,39 @@ the street and the odd row in the east half, and the vertical lerp, gain and
 matrix join them. A west column holds the skid buffer, the address and tag
 units, the refill unit and the configuration and BIST registers. An east
 column holds the blend, the output FIFO and the pixel register. The macros are
-placed by script from their instance names, with a halo of 40 um on each pin
-edge.
+placed by script from their instance names, with a 40 um keep-out on each pin
+edge. The west and east macros of a row are 40 um apart, and soft blockages
+keep logic out of these channels, so they stay free for buffers and for the
+routes between the streets.
 
 Pins and power
 --------------
 
 The LUT stream, the read master, ``clk``, ``rst_n`` and ``status_rd_err`` are
 on the west edge, with the clock and reset in the middle. The pixel stream is
-on the east edge. The BIST port is on the north edge above the west column,
-because the north macro row is flush with that edge. The test ports are on
-the south edge at its west end.
+in the middle of the east edge. The BIST port is on the north edge above the
+west column, because the north macro row is flush with that edge. The test
+ports are on the south edge at its west end. West and east pins are on
+Metal3, north and south pins on Metal2.
 
 The power grid has Metal1 rails, TopMetal1 straps running north to south and
-TopMetal2 straps running west to east, with the supply pins on TopMetal2.
-Metal5 straps cross the Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` of
-each macro. Signals are routed on Metal1 to Metal5.
+TopMetal2 straps running west to east, 2.2 um wide at a pitch of 75.6 um, with
+the supply pins on TopMetal2. Metal5 straps at a pitch of 10 um cross the
+Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` of each macro. Signals are
+routed on Metal2 to Metal5, which lies within the specification's Metal1 to
+Metal5, and Metal1 carries the cell rails.
 
 Sizes
 -----
 
-The cell area is estimated at 575,000 to 690,000 um2 with scan flops. These
-figures are replaced by those of the first synthesis, and the resulting
-outline is recorded in runs/.
+The floorplan script derives the outline from the synthesized netlist. It
+counts each flop at the area of its scan twin, because scan replacement
+follows, and sizes the core for the specification's 53% starting utilization
+at 1.5:1, rounded to whole rows (3.78 um) and sites (0.48 um). The figures
+below come from the placement run at TILE_SLOTS = 8 recorded in runs/
+(Placement at 8 slots).
 
-.. list-table::
+.. list-table:: Outline at TILE_SLOTS = 8
    :header-rows: 1
    :widths: 30 46 24
 
@@ -670,63 +753,81 @@ outline is recorded in runs/.
    * - Macro area
      - 8 x 702.83 x 136.97
      - 770,133 um2
+   * - Cell area, flops at scan area
+     - floorplan script
+     - 816,240 um2
    * - Cells and macros
-     - 575,000 + 770,133 and 690,000 + 770,133
-     - 1,345,133 to 1,460,133 um2
+     - 816,240 + 770,133
+     - 1,586,373 um2
    * - Core at 53% utilization
-     - 1,345,133 / 0.53 and 1,460,133 / 0.53
-     - 2.54 to 2.75 mm2
+     - 1,586,373 / 0.53
+     - 2.99 mm2
    * - Core at 1.5:1
-     - W = sqrt(1.5 A), H = W / 1.5
-     - 1,951 x 1,301 to 2,033 x 1,355 um
+     - H = sqrt(A / 1.5) in whole rows, W = 1.5 H in whole sites
+     - 2,120.6 x 1,413.7 um
+   * - Starting utilization
+     - 1,586,373 / (2,120.64 x 1,413.72)
+     - 52.91%
+   * - Die
+     - core + 2 x 10.08 um and + 2 x 11.34 um
+     - 2,140.8 x 1,436.4 um
    * - Street height between macro rows
-     - (1,301 - 4 x 136.97) / 2 and (1,355 - 4 x 136.97) / 2
-     - 376 to 404 um
+     - (1,413.72 - 4 x 136.97) / 2
+     - 432.9 um
    * - Street height free for cells
-     - 376 - 2 x 40 and 404 - 2 x 40
-     - 296 to 324 um
+     - 432.92 - 2 x 40
+     - 352.9 um
    * - Both columns
-     - 1,951 - 2 x 702.83 and 2,033 - 2 x 702.83
-     - 545 to 627 um
+     - 2,120.64 - 2 x 702.83 - 40
+     - 675.0 um
    * - West column
-     - columns x 11,700 / 14,700 estimated cells
-     - 434 to 499 um
+     - two thirds of the columns, on the site grid
+     - 449.8 um
    * - East column
-     - columns x 3,000 / 14,700 estimated cells
-     - 111 to 128 um
-   * - Cell density outside macros and halos
-     - 575,000 / (2,537,987 - 770,133 - 8 x 702.83 x 40)
-     - 37%
+     - 674.98 - 449.76
+     - 225.2 um
+   * - Cell density outside macros and keep-outs
+     - 816,240 / (2,997,991 - 770,133 - 8 x 702.83 x 40)
+     - 41%
 
-The columns share the width beside the macro rows in proportion to the
-estimated cells of the units placed in them. With these widths the streets
-hold about 61% of the cells at about 42% density (350,000 um2 in
-2 x 1,405.66 x 296 um), and the columns about 32%, at the lower area estimate.
+The west column takes two thirds of the width beside the macro rows
+(``west_share`` in the flow settings). After placement the utilization is 55%
+(1,634,435 um2 with the cells added by repair). With ideal clocks, placement
+gives a setup WNS of -0.09 ns and a TNS of -0.84 ns at the slow corner in
+mode ``func``, the worst path ending in the matrix sum of ``u_color_a``. The
+worst hold slack is -0.68 ns, on the SRAM inputs, which are left to the clock
+tree and hold repair.
 
-.. list-table:: Pin edges
+.. list-table:: Pin edges at TILE_SLOTS = 8
    :header-rows: 1
-   :widths: 14 12 44 30
+   :widths: 12 10 48 30
 
    * - Edge
      - Pins
-     - Arithmetic
-     - Length used
+     - Span
+     - Pitch
    * - west
      - 316
-     - 316 x 0.42 um (Metal3 pitch)
-     - 133 of 1,301 um
+     - LUT stream in the north half and read master with ``status_rd_err``
+       in the south half, each over 686.9 um, ``clk`` and ``rst_n`` 4 um
+       apart in the middle
+     - 5.20 um (LUT), 3.82 um (read master)
    * - north
      - 219
-     - 219 x 0.48 um (Metal2 pitch)
-     - 105 um, above the west column
+     - 429.8 um above the west column, from 10 um inside the core to 10 um
+       short of bank a0
+     - 1.97 um
    * - east
      - 36
-     - 36 x 0.42 um
-     - 15 um
+     - 144 um around the middle of the edge
+     - 4.11 um
    * - south
      - 18
-     - 18 x 0.48 um
-     - 9 um, at the west end
+     - 72 um from 10 um inside the west core edge
+     - 4.24 um
+
+The pin script stops with an error when a group would need a pitch below
+0.48 um.
 
 Budgets
 =======
@@ -773,38 +874,46 @@ Throughput
 The sustained run has 16 lines of 1,280 entries (20,480 entries), one tile
 miss per 64 entries (320 misses) and a memory latency of 20 cycles. It must
 finish within the specification's 40,960 cycles. A hit costs one cycle. A
-miss costs about three cycles to the AR, the 20-cycle latency, one cycle per
-beat and three cycles for the last write, the tag update and the repeated
-compare.
+miss costs three cycles to the AR, the 20-cycle latency, one cycle per beat
+and three cycles for the last write, the tag update and the repeated compare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 30 20
+   :widths: 12 26 26 16 20
 
    * - TILE_SLOTS
      - Cycles per miss
-     - Run
-     - Margin
-   * - 16
-     - 3 + 20 + 16 + 3 = 42
-     - 20,480 + 320 x 42 = 33,920
-     - 17%
+     - Derived run
+     - Measured run
+     - Margin, measured
    * - 8
      - 3 + 20 + 32 + 3 = 58
      - 20,480 + 320 x 58 = 39,040
-     - 4.7%
+     - 38,745
+     - 5.4%
+   * - 16
+     - 3 + 20 + 16 + 3 = 42
+     - 20,480 + 320 x 42 = 33,920
+     - 33,625
+     - 18%
    * - 32
      - 3 + 20 + 8 + 3 = 34
      - 20,480 + 320 x 34 = 31,360
-     - 23%
+     - 31,065
+     - 24%
 
-The 17-cycle fill of the pipeline adds to each figure. With 8 slots the margin
-holds only because the second AR is issued before the first burst's data
-returns, which saves a second memory latency of 20 cycles per miss. The
-measured figure of the sustained run is recorded in runs/.
+The measured figures are printed by the bench run ``test=sustained_workload``
+(``FIGURE sustained_cycles``). The 8-slot figure is from the RTL as it
+stands. The 16-slot and 32-slot figures come from the same run on a copy of
+the RTL with the parameter changed, because the bench cannot override
+parameters. At 8 slots the measured run implies (38,745 - 20,480) / 320 = 57
+cycles per miss. The margin holds only because the second AR is issued
+before the first burst's data returns, which saves a second memory latency of
+20 cycles per miss.
 
 Power
 -----
 
-Static IR drop is limited to 3% on each rail (VDD and VSS). The measured drop
-is recorded in runs/.
+Static IR drop is limited to 3% on each rail (VDD and VSS). The plan
+estimated about 0.7%. The drop has not been analysed yet, because the flow
+has not reached routing.

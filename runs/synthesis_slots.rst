@@ -35,7 +35,8 @@ removes, and the eight macros. They are taken before scan replacement.
      - 3,217
 
 Every setting is far above the planned 32,000 cells. The datapath alone (two bilinear filters, two
-colour-correction pipelines and the blend) counts about 33,500 cells, against about 20,200 in the plan,
+colour-correction pipelines and the blend) counts 43,044 cells in the 8-slot netlist, buffers included,
+against about 20,200 in the plan,
 because each source has twelve 10 x 6 texel products, nine 12 x 11 matrix products and a 10 x 10 gain
 product. Nothing was padded or cut. TILE_SLOTS = 8 comes nearest 32,000 and was chosen (commit
 43e9c29). The bench's sustained run then takes 38,745 cycles against the specification's 40,960, a

@@ -8,7 +8,7 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 layout_lefs := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fault place-checks bench test FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fault place-checks x-check bench test FORCE
 
 synth: $(build)/synth/svc.v
 floorplan: $(build)/pdn/svc.odb
@@ -85,6 +85,22 @@ check-floorplan-fault: $(build)/place/svc.odb
 	@echo "check_floorplan rejected the bad floorplan as expected"
 
 FORCE:
+
+# four-state reset check on the synthesized netlist (Icarus)
+# a run that skips the reset must fail, which shows that the check can fail
+cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+x-check: $(build)/synth/svc.v
+	@mkdir -p $(build)/xcheck
+	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(build)/xcheck/sim -s reset_x_tb tests/reset_x_tb.v $< \
+	    $(cell_models)/sg13g2_udp.v $(cell_models)/sg13g2_stdcell.v \
+	    $(sram_models)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(sram_models)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    > $(build)/xcheck/compile.log 2>&1
+	vvp -n $(build)/xcheck/sim | tee $(build)/xcheck/run.log
+	grep -q "^1 passed, 0 failed" $(build)/xcheck/run.log
+	vvp -n $(build)/xcheck/sim +skip_reset > $(build)/xcheck/fault.log
+	grep -q "^0 passed, 1 failed" $(build)/xcheck/fault.log
+	@echo "x-check: a run without reset failed as expected"
 
 # front end of sign-off: lock, design, bench and mutants
 bench:

@@ -69,6 +69,7 @@ module svc_tb;
   } observed_t;
 
   localparam int HISTORY = 8192;
+  localparam int CONFIG_WAIT = 17;
   localparam int PIX_ALWAYS = 0;
   localparam int PIX_RANDOM = 1;
 
@@ -212,6 +213,8 @@ module svc_tb;
   logic was_functional = 1'b0;
   bit  lut_ready_history [HISTORY];
   bit  pix_ready_history [HISTORY];
+  int  presented_history [HISTORY];
+  bit  hit_history [HISTORY];
   int  mbist_en_edges = 0;
   int  mbist_off_edges = 0;
   int  bist_ready_cycle = -1;
@@ -480,6 +483,8 @@ module svc_tb;
       return;
     end
     x = expected.pop_front();
+    presented_history[x.index % HISTORY] = x.presented;
+    hit_history[x.index % HISTORY] = x.hit;
     pixels_checked++;
     pixels_in_line++;
     if (last_seen.pix_tdata !== x.tdata || last_seen.pix_tuser !== x.tuser || last_seen.pix_tlast !== x.tlast)
@@ -1387,6 +1392,12 @@ module svc_tb;
   task automatic test_config();
     logic [8:0][10:0] extreme;
     int saved_generation;
+    entry_t e;
+    int x_low;
+    int y_low;
+    int first;
+    int beats;
+    int spacing;
 
     // unaligned bases: only bits [31:8] count
     send_colors(60);
@@ -1427,6 +1438,39 @@ module svc_tb;
     wait_idle(30000);
     if (int'(generation) == saved_generation)
       fail("image generation not changed");
+
+    // configuration beats right behind a hit, inside one warm tile per source
+    x_low = tile_width() * 31;
+    y_low = tile_height() * 75;
+    send_line(40, x_low, x_low + tile_width() - 1, y_low, y_low + tile_height() - 1, 1'b1, 0, 1);
+    wait_idle(30000);
+    for (int round = 0; round < 8; round++) begin
+      first = entries_accepted;
+      beats = 1 + round % 2;
+      for (int k = 0; k <= beats + 1; k++) begin
+        if (k == 0 || k == beats + 1) begin
+          e = make_entry(random_coordinate(x_low, x_low + tile_width() - 1),
+                         random_coordinate(y_low, y_low + tile_height() - 1),
+                         random_coordinate(x_low, x_low + tile_width() - 1),
+                         random_coordinate(y_low, y_low + tile_height() - 1), random_range(0, 255), 0, 1);
+          send_entry(e);
+        end else if ((round + k) % 3 == 0) begin
+          send_base(1 + k, random32());
+        end else begin
+          send_color(round % 3, random_range(128, 512), random_matrix(200));
+        end
+      end
+      wait_idle(2000);
+
+      // the first beat is written CONFIG_WAIT cycles after it is loaded, each
+      // further one an edge later, and the next entry is loaded at that edge
+      spacing = presented_history[(first + 1) % HISTORY] - presented_history[first % HISTORY];
+      if (!hit_history[first % HISTORY] || !hit_history[(first + 1) % HISTORY])
+        fail($sformatf("configuration timing: entry %0d or %0d misses", first, first + 1));
+      else if (spacing != CONFIG_WAIT + beats)
+        fail($sformatf("entry %0d behind %0d configuration beats presented %0d cycles after entry %0d, expected %0d",
+                       first + 1, beats, spacing, first, CONFIG_WAIT + beats));
+    end
 
     // configuration beats between irregular traffic
     lut_gap_percent = 30;

@@ -21,6 +21,17 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
      - DRC
      - Area (um2)
      - Record
+   * - mutants
+     - ceb44bf
+     - 8
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Mutants and coverage`_
    * - synthesis-slots
      - before d538cc7
      - 8, 16, 32
@@ -77,6 +88,7 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
      - 1,634,435
      - `Placement at 8 slots`_
 
+.. include:: mutants.rst
 .. include:: synthesis_slots.rst
 .. include:: first_placement.rst
 .. include:: placement_checks.rst

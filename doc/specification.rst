@@ -864,9 +864,10 @@ corner (1.08 V, 125 C) with 5% OCV derate.
    * - Blend
      - products and sum in separate stages (edges 14 and 15)
    * - Fanout of datapath registers
-     - at most 24 sinks after placement. The weight, fraction and coefficient
-       registers feed hundreds of multiplier inputs and are duplicated or
-       buffered to meet it.
+     - at most 24 sinks after placement. The camera select, gain and weight
+       registers are copied at their own edge, one copy per channel and five
+       camera copies for the matrix select, each behind its own clock gate.
+       The cameras travel one-hot from edge 5.
 
 Throughput
 ----------

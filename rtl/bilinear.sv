@@ -4,7 +4,7 @@ module bilinear (
     input  logic         scan_en,
     input  logic         valid_in,
     input  logic [127:0] texels,
-    input  logic [23:0]  hweights,
+    input  logic [71:0]  hweights,
     input  logic [11:0]  vweights,
     output logic         valid_out,
     output logic [29:0]  rgb_out
@@ -47,7 +47,7 @@ module bilinear (
         end else begin
             for (int bank = 0; bank < 4; bank++) begin
                 for (int channel = 0; channel < 3; channel++) begin
-                    texel_product[3*bank+channel] <= 15'(texels[32*bank+10*channel +: 10]) * 15'(hweights[6*bank +: 6]);
+                    texel_product[3*bank+channel] <= 15'(texels[32*bank+10*channel +: 10]) * 15'(hweights[24*channel+6*bank +: 6]);
                 end
             end
             vweight_product <= vweights;
@@ -57,7 +57,6 @@ module bilinear (
     // horizontal sums, edge 7
     logic             row_clk;
     logic [5:0][9:0]  row_value;
-    logic [11:0]      vweight_row;
 
     clock_gate u_gate_row (
         .clk         (clk),
@@ -69,15 +68,38 @@ module bilinear (
     always_ff @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
             row_value <= '0;
-            vweight_row <= '0;
         end else begin
             for (int row = 0; row < 2; row++) begin
                 for (int channel = 0; channel < 3; channel++) begin
                     row_value[3*row+channel] <= 10'((16'(texel_product[6*row+channel]) + 16'(texel_product[6*row+3+channel]) + 16'd16) >> 5);
                 end
             end
-            vweight_row <= vweight_product;
         end
+    end
+
+    // one vertical weight copy per channel, each behind its own gate to keep it apart
+    logic [2:0][11:0] vweight_row;
+
+    for (genvar channel = 0; channel < 3; channel++) begin : g_vweight
+        logic        vweight_clk;
+        logic [11:0] vweight_copy;
+
+        clock_gate u_gate_vweight (
+            .clk         (clk),
+            .enable      (valid_product),
+            .test_enable (scan_en),
+            .gated_clk   (vweight_clk)
+        );
+
+        always_ff @(posedge vweight_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                vweight_copy <= '0;
+            end else begin
+                vweight_copy <= vweight_product;
+            end
+        end
+
+        assign vweight_row[channel] = vweight_copy;
     end
 
     // vertical products, edge 8
@@ -97,7 +119,7 @@ module bilinear (
         end else begin
             for (int row = 0; row < 2; row++) begin
                 for (int channel = 0; channel < 3; channel++) begin
-                    row_product[3*row+channel] <= 15'(row_value[3*row+channel]) * 15'(vweight_row[6*row +: 6]);
+                    row_product[3*row+channel] <= 15'(row_value[3*row+channel]) * 15'(vweight_row[channel][6*row +: 6]);
                 end
             end
         end

@@ -29,7 +29,6 @@ module blend (
     logic        hold_clk;
     logic [29:0] a_hold;
     logic [29:0] b_hold;
-    logic [7:0]  weight_hold;
 
     clock_gate u_gate_hold (
         .clk         (clk),
@@ -42,12 +41,35 @@ module blend (
         if (!rst_n) begin
             a_hold <= '0;
             b_hold <= '0;
-            weight_hold <= '0;
         end else begin
             a_hold <= a_in;
             b_hold <= b_in;
-            weight_hold <= w_in;
         end
+    end
+
+    // one weight copy per channel, each behind its own gate to keep it apart
+    logic [2:0][7:0] weight_hold;
+
+    for (genvar channel = 0; channel < 3; channel++) begin : g_weight
+        logic       weight_clk;
+        logic [7:0] weight_copy;
+
+        clock_gate u_gate_weight (
+            .clk         (clk),
+            .enable      (valid_in),
+            .test_enable (scan_en),
+            .gated_clk   (weight_clk)
+        );
+
+        always_ff @(posedge weight_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                weight_copy <= '0;
+            end else begin
+                weight_copy <= w_in;
+            end
+        end
+
+        assign weight_hold[channel] = weight_copy;
     end
 
     // products, edge 14
@@ -73,8 +95,8 @@ module blend (
             b_product <= '0;
         end else begin
             for (int channel = 0; channel < 3; channel++) begin
-                product_low[channel] <= 15'(signed'(11'(a_hold[10*channel +: 10]) - 11'(b_hold[10*channel +: 10])) * signed'({1'b0, weight_hold[3:0]}));
-                product_high[channel] <= 15'(signed'(11'(a_hold[10*channel +: 10]) - 11'(b_hold[10*channel +: 10])) * signed'({1'b0, weight_hold[7:4]}));
+                product_low[channel] <= 15'(signed'(11'(a_hold[10*channel +: 10]) - 11'(b_hold[10*channel +: 10])) * signed'({1'b0, weight_hold[channel][3:0]}));
+                product_high[channel] <= 15'(signed'(11'(a_hold[10*channel +: 10]) - 11'(b_hold[10*channel +: 10])) * signed'({1'b0, weight_hold[channel][7:4]}));
             end
             b_product <= b_hold;
         end

@@ -3,7 +3,7 @@ module color_correct (
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         sel_valid,
-    input  logic [1:0]   sel_camera,
+    input  logic [3:0]   sel_camera,
     input  logic         valid_in,
     input  logic [29:0]  rgb_in,
     input  logic [39:0]  gains,
@@ -11,6 +11,8 @@ module color_correct (
     output logic         valid_out,
     output logic [29:0]  rgb_out
 );
+
+    localparam logic [24:0] SUM_OFFSET = 25'(128 - 3 * (1 << 16) - 3 * (1 << 22));
 
     logic valid_gain;
     logic valid_product;
@@ -28,24 +30,52 @@ module color_correct (
     end
 
     // camera select, edge 9
-    logic       select_clk;
-    logic [9:0] gain;
-    logic [1:0] camera;
+    // the camera is held five times and the gain once per channel, each copy behind its own
+    // gate so that synthesis cannot merge them. one register would drive the whole matrix select
+    logic [9:0]       gain_select;
+    logic [4:0][3:0]  camera;
+    logic [2:0][9:0]  gain;
 
-    clock_gate u_gate_select (
-        .clk         (clk),
-        .enable      (sel_valid),
-        .test_enable (scan_en),
-        .gated_clk   (select_clk)
-    );
+    always_comb begin
+        gain_select = '0;
+        for (int index = 0; index < 4; index++) begin
+            gain_select = gain_select | (gains[10*index +: 10] & {10{sel_camera[index]}});
+        end
+    end
 
-    always_ff @(posedge select_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            gain <= '0;
-            camera <= '0;
-        end else begin
-            gain <= gains[10*sel_camera +: 10];
-            camera <= sel_camera;
+    for (genvar copy = 0; copy < 5; copy++) begin : g_select
+        logic       select_clk;
+        logic [3:0] camera_copy;
+
+        clock_gate u_gate_select (
+            .clk         (clk),
+            .enable      (sel_valid),
+            .test_enable (scan_en),
+            .gated_clk   (select_clk)
+        );
+
+        always_ff @(posedge select_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                camera_copy <= '0;
+            end else begin
+                camera_copy <= sel_camera;
+            end
+        end
+
+        assign camera[copy] = camera_copy;
+
+        if (copy < 3) begin : g_gain
+            logic [9:0] gain_copy;
+
+            always_ff @(posedge select_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    gain_copy <= '0;
+                end else begin
+                    gain_copy <= gain_select;
+                end
+            end
+
+            assign gain[copy] = gain_copy;
         end
     end
 
@@ -63,11 +93,14 @@ module color_correct (
         .gated_clk   (matrix_clk)
     );
 
+    // camera copy k selects matrix bits 20k to 20k+19
     always_ff @(posedge matrix_clk or negedge rst_n) begin
         if (!rst_n) begin
             matrix <= '0;
         end else begin
-            matrix <= matrices[99*camera +: 99];
+            for (int index = 0; index < 99; index++) begin
+                matrix[index] <= |(camera[index/20] & {matrices[297+index], matrices[198+index], matrices[99+index], matrices[index]});
+            end
         end
     end
 
@@ -112,7 +145,7 @@ module color_correct (
                 corrected <= '0;
             end else begin
                 for (int channel = 0; channel < 3; channel++) begin
-                    corrected[channel] <= 12'((20'(rgb_in[10*channel +: 10]) * 20'(gain) + 20'd128) >> 8);
+                    corrected[channel] <= 12'((20'(rgb_in[10*channel +: 10]) * 20'(gain[channel]) + 20'd128) >> 8);
                 end
             end
         end
@@ -133,10 +166,12 @@ module color_correct (
         end
 
         // sum, round and saturate, edge 12
+        // each sign bit enters inverted and the offset subtracts its weight once, which equals
+        // sign extension but keeps the sign bit from driving every upper bit of the adders
         always_comb begin
-            total = 25'sd128;
+            total = SUM_OFFSET;
             for (int column = 0; column < 3; column++) begin
-                total = total + 25'(signed'(product_low[column])) + 25'(signed'({product_high[column], 6'd0}));
+                total = total + 25'({~product_low[column][16], product_low[column][15:0]}) + 25'({~product_high[column][16], product_high[column][15:0], 6'd0});
             end
         end
 

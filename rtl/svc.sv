@@ -593,9 +593,9 @@ module svc #(
     // sidebands beside the datapath
     logic        lookup_pass;
     logic        read_valid;
-    logic [23:0] read_hweights_a;
+    logic [71:0] read_hweights_a;
     logic [11:0] read_vweights_a;
-    logic [23:0] read_hweights_b;
+    logic [71:0] read_hweights_b;
     logic [11:0] read_vweights_b;
     logic [1:0]  read_camera_a;
     logic [1:0]  read_camera_b;
@@ -606,34 +606,76 @@ module svc #(
     assign lookup_pass = lookup_valid && !stall;
 
     pipe_delay #(
-        .WIDTH (86),
+        .WIDTH (38),
         .DEPTH (4)
     ) u_sideband_read (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .scan_en   (scan_en),
         .valid_in  (lookup_pass),
-        .data_in   ({hweights_a, vweights_a, hweights_b, vweights_b, camera_a, camera_b, blend_weight, lookup_first, lookup_last}),
+        .data_in   ({vweights_a, vweights_b, camera_a, camera_b, blend_weight, lookup_first, lookup_last}),
         .valid_out (read_valid),
-        .data_out  ({read_hweights_a, read_vweights_a, read_hweights_b, read_vweights_b, read_camera_a, read_camera_b, read_weight, read_first, read_last})
+        .data_out  ({read_vweights_a, read_vweights_b, read_camera_a, read_camera_b, read_weight, read_first, read_last})
     );
 
+    // horizontal weights, one edge 5 copy per channel
+    // each copy has its own pipe_delay and so its own gate, which keeps synthesis from
+    // merging them. a single register would drive all three channel multipliers of its bank
+    logic        fetch_valid;
+    logic [23:0] fetch_hweights_a;
+    logic [23:0] fetch_hweights_b;
+
+    pipe_delay #(
+        .WIDTH (48),
+        .DEPTH (3)
+    ) u_sideband_hweights (
+        .clk       (clk),
+        .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
+        .valid_in  (lookup_pass),
+        .data_in   ({hweights_a, hweights_b}),
+        .valid_out (fetch_valid),
+        .data_out  ({fetch_hweights_a, fetch_hweights_b})
+    );
+
+    for (genvar channel = 0; channel < 3; channel++) begin : g_hweights
+        pipe_delay #(
+            .WIDTH (48),
+            .DEPTH (1)
+        ) u_sideband_channel (
+            .clk       (clk),
+            .rst_n     (core_rst_n),
+            .scan_en   (scan_en),
+            .valid_in  (fetch_valid),
+            .data_in   ({fetch_hweights_a, fetch_hweights_b}),
+            .valid_out (),
+            .data_out  ({read_hweights_a[24*channel +: 24], read_hweights_b[24*channel +: 24]})
+        );
+    end
+
+    // cameras travel one-hot from here, so the coefficient selects need no decoder
+    logic [3:0] read_onehot_a;
+    logic [3:0] read_onehot_b;
+
+    assign read_onehot_a = 4'b0001 << read_camera_a;
+    assign read_onehot_b = 4'b0001 << read_camera_b;
+
     logic       select_valid;
-    logic [1:0] select_camera_a;
-    logic [1:0] select_camera_b;
+    logic [3:0] select_camera_a;
+    logic [3:0] select_camera_b;
     logic [7:0] select_weight;
     logic       select_first;
     logic       select_last;
 
     pipe_delay #(
-        .WIDTH (14),
+        .WIDTH (18),
         .DEPTH (3)
     ) u_sideband_select (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .scan_en   (scan_en),
         .valid_in  (read_valid),
-        .data_in   ({read_camera_a, read_camera_b, read_weight, read_first, read_last}),
+        .data_in   ({read_onehot_a, read_onehot_b, read_weight, read_first, read_last}),
         .valid_out (select_valid),
         .data_out  ({select_camera_a, select_camera_b, select_weight, select_first, select_last})
     );

@@ -76,8 +76,20 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
      - not run
      - 1,634,435
      - `Placement at 8 slots`_
+   * - place-fanout
+     - fe33e9f
+     - 8
+     - placement
+     - 0.00
+     - 0.00
+     - -0.66
+     - not run
+     - not run
+     - 1,641,783
+     - `Register fanout at placement`_
 
 .. include:: synthesis_slots.rst
 .. include:: first_placement.rst
 .. include:: placement_checks.rst
 .. include:: placement_8_slots.rst
+.. include:: placement_fanout.rst

@@ -18,19 +18,19 @@ Figures at the slow corner (1.08 V, 125 C) unless stated. Runs are listed in `ru
 
 | Target (the specification's) | Measured | Run, commit | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV | WNS -0.09 ns, TNS -0.84 ns at placement, ideal clocks | place-8, 43e9c29 | open: no clock tree yet |
-| Hold uncertainty 50 ps, slow and fast | worst hold -0.68 ns at placement (SRAM inputs), not repaired | place-8, 43e9c29 | open: hold waits for the tree |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV | WNS 0.00 ns, TNS 0.00 ns at placement, ideal clocks | place-fanout, fe33e9f | open: no clock tree yet |
+| Hold uncertainty 50 ps, slow and fast | worst hold -0.66 ns at placement (SRAM inputs), not repaired | place-fanout, fe33e9f | open: hold waits for the tree |
 | Scan shift mode at 25 MHz | constraints pass the early sign-off; not timed in the flow | place-8, 43e9c29 | open |
 | Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | constrained; sdc and constrained checks of the early sign-off pass | place-8, 43e9c29 | open: not timed after the tree |
-| Outline 1.5:1, west to east, 53% starting utilization | core 2120.6 x 1413.7 um, 52.91% | place-8, 43e9c29 | met at floorplan |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | place-8, 43e9c29 | met at placement |
+| Outline 1.5:1, west to east, 53% starting utilization | core 2126.4 x 1417.5 um, 53.05% | place-fanout, fe33e9f | met at floorplan |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | place-fanout, fe33e9f | met at placement |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5 with Metal1 rails; grid as specified | place-8, 43e9c29 | met at placement |
 | Static IR drop 3% per rail | not measured | | open |
 | Hit latency at most 20 cycles, constant | 17 cycles in every run that measures it, spread 0 | bench, 43e9c29 | met on RTL |
 | Sustained run within 40,960 cycles | 38,745 cycles | bench run test=sustained_workload, 43e9c29 | met on RTL |
-| No datapath register drives more than 24 sinks after placement | not measured | | open |
+| No datapath register drives more than 24 sinks after placement | worst datapath register 21 sinks (`scripts/check_fanout.tcl`) | place-fanout, fe33e9f | met at placement |
 | About 32,000 standard cells (estimate) | 49,835 cells at the first synthesis (TILE_SLOTS = 8) | synthesis-slots | over the estimate, see runs/ |
-| Full scan and clock gating | 6,175 flops replaced by scan flops, 148 clock gates; chains not stitched | place-8, 43e9c29 | open |
+| Full scan and clock gating | 6,429 flops replaced by scan flops, 171 clock gates; chains not stitched | place-fanout, fe33e9f | open |
 
 The bench (`signoff run signoff/svc.toml --only lock,design,bench,mutants`) passes all twelve runs at
 43e9c29, coverage reads 99.6% of lines and 98.8% of branches, and the mutant bars pass with three

@@ -8,7 +8,7 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 layout_lefs := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fault place-checks x-check bench test FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
 
 synth: $(build)/synth/svc.v
 floorplan: $(build)/pdn/svc.odb
@@ -85,6 +85,10 @@ check-floorplan-fault: $(build)/place/svc.odb
 	@echo "check_floorplan rejected the bad floorplan as expected"
 
 FORCE:
+
+# register fanout after placement, through the repair buffers
+check-fanout: $(build)/place/svc.odb
+	$(openroad) scripts/check_fanout.tcl
 
 # four-state reset check on the synthesized netlist (Icarus)
 # a run that skips the reset must fail, which shows that the check can fail

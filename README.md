@@ -6,9 +6,9 @@ cache of eight 256 x 32 two-port SRAMs filled over an AXI4 read master, filters,
 blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4-Stream. It is one hard
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 
-![Placed svc, TILE_SLOTS = 8, run place-8](doc/images/svc_place.png)
+![Placed svc, TILE_SLOTS = 8, run place-fanout](doc/images/svc_place.png)
 
-The picture shows the placed design of run place-8: the two source streets between their bank rows,
+The picture shows the placed design of run place-fanout: the two source streets between their bank rows,
 the west column at the left and the east column at the right. The design is not signed off. It has
 been taken through placement; the clock tree, routing and the full sign-off run have not been run.
 
@@ -26,15 +26,18 @@ Figures at the slow corner (1.08 V, 125 C) unless stated. Runs are listed in `ru
 | Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | place-fanout, fe33e9f | met at placement |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals Metal2 to Metal5 with Metal1 rails; grid as specified | place-8, 43e9c29 | met at placement |
 | Static IR drop 3% per rail | not measured | | open |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run that measures it, spread 0 | bench, 43e9c29 | met on RTL |
-| Sustained run within 40,960 cycles | 38,745 cycles | bench run test=sustained_workload, 43e9c29 | met on RTL |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run that measures it, spread 0 | bench, 13fff87 | met on RTL |
+| Sustained run within 40,960 cycles | 38,745 cycles | bench run test=sustained_workload, 13fff87 | met on RTL |
 | No datapath register drives more than 24 sinks after placement | worst datapath register 21 sinks (`scripts/check_fanout.tcl`) | place-fanout, fe33e9f | met at placement |
 | About 32,000 standard cells (estimate) | 49,835 cells at the first synthesis (TILE_SLOTS = 8) | synthesis-slots | over the estimate, see runs/ |
 | Full scan and clock gating | 6,429 flops replaced by scan flops, 171 clock gates; chains not stitched | place-fanout, fe33e9f | open |
 
-The bench (`signoff run signoff/svc.toml --only lock,design,bench,mutants`) passes all twelve runs at
-43e9c29, coverage reads 99.6% of lines and 98.8% of branches, and the mutant bars pass with three
-survivors that still need better tests (listed in `runs/`).
+The test command (`make test`, that is `signoff run signoff/svc.toml --only lock,design,bench,mutants`)
+passes at 13fff87: all twelve bench runs end BENCH PASS, and 29 of 30 mutants over all modules and 19
+of 20 in control logic are caught. The two survivors change nothing at the ports (`runs/mutants.rst`).
+Coverage reads 99.63% of lines and 98.80% of branches at ceb44bf. CI (`.ci/run`) also runs the flow
+through placement with its checks, the early sign-off, the four-state reset check, the floorplan check
+and the fanout check; from a clean checkout of 13fff87 it took 6 minutes 28 seconds on 6 threads.
 
 ## Layout of the repository
 
@@ -66,6 +69,8 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make floorplan` | outline, macros, pins, scan replacement and power grid |
 | `make place` | global and detailed placement with repair and reports |
 | `make place-checks` | fails on an unmatched constraint, an unconstrained endpoint, a misplaced macro or an open supply |
+| `make check-fanout` | fails if a datapath register drives more than 24 sinks after placement |
+| `make x-check` | four-state Icarus reset check on the synthesized netlist, with its failing counterpart |
 | `make early` | `signoff run signoff/svc.toml --early build/svc/place/svc.odb` |
 | `make check-floorplan` | holds the placed design to the floorplan targets |
 | `make check-floorplan-fault` | shows that check rejecting a bank turned the wrong way |

@@ -8,11 +8,16 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 layout_lefs := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
+.PHONY: synth floorplan place stitch cts global-route route gds early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
 
 synth: $(build)/synth/svc.v
 floorplan: $(build)/pdn/svc.odb
 place: $(build)/place/svc.odb
+stitch: $(build)/scan_stitch/svc.odb
+cts: $(build)/cts/svc.odb
+global-route: $(build)/grt/svc.odb
+route: $(build)/final/svc.odb
+gds: $(build)/final/svc.gds
 
 # a stage runs only when the checksums of its inputs differ from those of its last good run, so dates
 # alone never decide. the arguments are the stage, its inputs and its command.
@@ -63,6 +68,37 @@ $(build)/place/svc.odb: flow/place.tcl flow/place_report.tcl flow/picture.py flo
 	    $(openroad) -log $(build)/place/place_report.log flow/place_report.tcl && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/place/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/place/reports/svc_place.png -rd width=1600)
+
+# scan chains, clock tree, routing
+$(build)/scan_stitch/svc.odb: flow/scan_stitch.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/place/svc.odb FORCE
+	$(call if_changed,scan_stitch,$(filter-out FORCE,$^),$(openroad) -log $(build)/scan_stitch/scan_stitch.log flow/scan_stitch.tcl)
+
+$(build)/cts/svc.odb: flow/cts.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/scan_stitch/svc.odb FORCE
+	$(call if_changed,cts,$(filter-out FORCE,$^),$(openroad) -log $(build)/cts/cts.log flow/cts.tcl)
+
+$(build)/grt/svc.odb: flow/global_route.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/cts/svc.odb FORCE
+	$(call if_changed,grt,$(filter-out FORCE,$^),$(openroad) -log $(build)/grt/global_route.log flow/global_route.tcl)
+
+$(build)/final/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/grt/svc.odb FORCE
+	$(call if_changed,final,$(filter-out FORCE,$^),\
+	    $(openroad) -log $(build)/final/route.log flow/route.tcl && \
+	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
+	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_route.png -rd width=1600)
+
+# gds
+# klayout reads the LEF paths of its technology file from the folder of the DEF, so the file is made there.
+# without it the signal vias are lost with a warning only.
+sram_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+sram_empty_cells := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(build)/final/svc.gds: $(build)/final/svc.odb FORCE
+	$(call if_changed,gds,$(filter-out FORCE,$^),\
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/sg13g2.lyt \
+	        --output $(build)/final/klayout.lyt --lef-files $(layout_lefs) --reference-dir $(build)/final \
+	        --map-files $(platform_dir)/sg13g2.map && \
+	    GDS_ALLOW_EMPTY='$(sram_empty_cells)' klayout -zz -rd design_name=svc -rd in_def=$(build)/final/svc.def \
+	        -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(sram_gds)" -rd seal_file="" -rd out_file=$@ \
+	        -rd tech_file=$(build)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	        > $(build)/gds/gds.log 2>&1)
 
 # checks
 # fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or an open supply

@@ -2,9 +2,9 @@
 Runs
 ====
 
-Each row is one run of the flow or the bench that decided something. Stages after placement have not
-been run yet, so overflow and DRC count are not available. WNS, TNS and hold are at the slow corner in
-mode ``func`` with ideal clocks, scan flops, clock gates, 5% derates and the specification's
+Each row is one run of the flow or the bench that decided something. No run has reached detailed
+routing, so no DRC count is available. WNS and TNS are at the slow corner and hold at the fast corner
+in mode ``func``, with ideal clocks up to placement and the built tree after it, scan flops, clock gates, 5% derates and the specification's
 uncertainty. Area is the design area that OpenROAD reports, with the eight macros (770,133 um2).
 
 .. list-table::
@@ -98,6 +98,29 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
      - not run
      - 1,641,783
      - `Register fanout at placement`_
+   * - cts-5
+     - 13fff87
+     - 8
+     - clock tree
+     - 0.00
+     - 0.00
+     - 0.05
+     - not run
+     - not run
+     - 1,765,001
+     - `Scan, clock tree and global route`_
+   * - grt-3
+     - 13fff87
+     - 8
+     - global route
+     - -1.64
+     - -59.28
+     - -0.43
+     - 0
+     - not run
+     - 1,817,361
+     - `Scan, clock tree and global route`_
+
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -105,3 +128,4 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
 .. include:: placement_checks.rst
 .. include:: placement_8_slots.rst
 .. include:: placement_fanout.rst
+.. include:: backend_first_pass.rst

@@ -1,0 +1,105 @@
+source flow/settings.tcl
+
+load_libraries
+read_db $build_dir/cts/svc.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# constraints on the built tree
+# scan_en and test_mode are static in func and have 40 ns in shift, so the flow leaves their setup out
+# and keeps their hold
+set ::clock_tree_built 1
+read_sdc $build_dir/constraints/svc_flow.sdc
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# antenna diodes at the macros
+# the macro abstract has no antenna figures, so check_antennas never sees the gates behind its pins. each
+# input gets a diode just outside the keep-out in front of it, and each gate that an output drives gets
+# one beside it.
+set diode [$db findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode diodes
+    set inst [odb::dbInst_create $block $diode macro_diode_$diodes]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+set clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_master} continue
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$term isInputSignal]} {
+            set box [$term getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {[$macro getOrient] eq "R0"} {
+                add_diode $net $x [expr {[[$macro getBBox] yMin] - $clearance - 4 * $dbu}]
+            } else {
+                add_diode $net $x [expr {[[$macro getBBox] yMax] + $clearance}]
+            }
+        } elseif {[$term isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [$load getInst] eq $macro} continue
+                add_diode $net {*}[[$load getInst] getLocation]
+            }
+        }
+    }
+}
+puts "macro diodes $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# global route
+# Metal2 and Metal3 keep more room for pin access, where the cells and the macro pin rows crowd.
+# 0.65 and 0.5 left overflow after 50 extra iterations, 0.3 and 0.25 routed after 10.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set reports $build_dir/grt/reports
+file mkdir $reports
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# the routed detours, most of all on the BIST read-back to the west column, cost up to 1.8 ns against
+# the placed estimate, so setup repair may buffer here
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 3
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# antennas on the routing guides
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+check_antennas -report_file $reports/antennas.rpt
+
+estimate_parasitics -global_routing
+report_wns > $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+report_worst_slack -min >> $reports/summary.rpt
+tee -file $reports/summary.rpt -append -quiet {report_design_area}
+report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $reports/setup_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+write_db $build_dir/grt/svc.odb

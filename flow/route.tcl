@@ -1,0 +1,45 @@
+source flow/settings.tcl
+
+load_libraries
+read_db $build_dir/grt/svc.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set ::clock_tree_built 1
+read_sdc $build_dir/constraints/svc_flow.sdc
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+set reports $build_dir/final/reports
+file mkdir $reports
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# antennas after routing
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $reports/antennas.rpt
+
+# fill
+# plain fill only, because the decap cells break M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# the database and the DEF are written before extraction, which drops the router's patches
+write_db $build_dir/final/svc.odb
+write_def $build_dir/final/svc.def
+
+# routed timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_wns > $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+report_worst_slack -min >> $reports/summary.rpt
+tee -file $reports/summary.rpt -append -quiet {report_design_area}
+report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $reports/setup_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

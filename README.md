@@ -9,8 +9,9 @@ macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 ![Placed svc, TILE_SLOTS = 8, run place-fanout](doc/images/svc_place.png)
 
 The picture shows the placed design of run place-fanout: the two source streets between their bank rows,
-the west column at the left and the east column at the right. The design is not signed off. It has
-been taken through placement; the clock tree, routing and the full sign-off run have not been run.
+the west column at the left and the east column at the right. The design is not signed off. CI takes
+it through placement. Scan stitching, the clock tree and global routing have been run outside CI
+(runs cts-5 and grt-3); detailed routing, GDS, the hand-off views and the full sign-off run have not.
 
 ## Targets
 
@@ -37,7 +38,7 @@ passes at 13fff87: all twelve bench runs end BENCH PASS, and 29 of 30 mutants ov
 of 20 in control logic are caught. The two survivors change nothing at the ports (`runs/mutants.rst`).
 Coverage reads 99.63% of lines and 98.80% of branches at ceb44bf. CI (`.ci/run`) also runs the flow
 through placement with its checks, the early sign-off, the four-state reset check, the floorplan check
-and the fanout check; from a clean checkout of 13fff87 it took 6 minutes 28 seconds on 6 threads.
+and the fanout check; from a clean checkout of 1265126 it took 6 minutes 13 seconds on 6 threads.
 
 ## Layout of the repository
 

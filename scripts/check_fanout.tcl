@@ -45,9 +45,11 @@ set over 0
 foreach row $rows {
     lassign $row sinks kind name
     if {$sinks > $limit} {
-        puts [format "FAIL %-8s %4d sinks  %s" $kind $sinks $name]
         if {$kind eq "datapath"} {
+            puts [format "FAIL datapath %4d sinks  %s" $sinks $name]
             incr over
+        } else {
+            puts [format "over control  %4d sinks  %s" $sinks $name]
         }
     }
 }

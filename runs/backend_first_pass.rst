@@ -50,3 +50,22 @@ and 0.1 it routed with no overflow (Metal2 42.5%, Metal3 43.8%, 5.89 m of wire),
 0.00 ns after the tree to -1.64 ns with global-route parasitics, and hold to -0.43 ns. The cause of
 that drop has not been analysed yet. Detailed routing was started on this database against the rule
 of starting it only with timing nearly met, so its result is not a closing run.
+
+Detailed routing on the grt-3 database was stopped at iteration 9 with 390 markers left, after 71
+minutes, because the count fell only about 3% an iteration::
+
+    40954 -> 16973 -> 15763 -> 1899 -> 718 -> 462 -> 434 -> 401 -> 390
+
+At iteration 5, 327 of the 462 markers were on Metal2, and 350 lay in one 100 um window of the east
+column (x about 2000 um, y about 600 um), where the output FIFO (``u_output``) sits at 82% cell density
+beside a window at 11%. Global routing showed no overflow there, so the crowding is local pin access
+left by placement. Spreading ``u_output`` at placement is the next change to try.
+
+The worst setup paths at global route run into the BIST read-back registers ``u_mbist/mbist_*_dout``
+(down to -1.8 ns, one nand2b_1 driving a long net), then from the data out of bank b0 to its read data
+and BIST capture registers (-0.58 ns), then the products of ``u_color_b``. The worst hold paths are scan
+hops into ``u_sideband_read``, whose clock leaf net reads 0.29 pF and 0.48 ns of slew at the fast
+corner, above sign-off's clock slew limit of 150 ps. Thirteen SRAM BIST inputs exceed the macro's
+0.6 ns slew limit after the tree (worst 0.84 ns). In these stages the flow constraints also carry a
+setup false path from ``scan_en`` and ``test_mode``, which the functional constraints do not have.
+No extraction, fill, GDS or sign-off check has run on a routed database.

@@ -8,7 +8,7 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 layout_lefs := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place stitch cts global-route route gds early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
+.PHONY: synth floorplan place stitch cts global-route route gds signoff early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
 
 synth: $(build)/synth/svc.v
 floorplan: $(build)/pdn/svc.odb
@@ -33,10 +33,13 @@ endef
 
 # flow constraints
 # the flow times scan_en and test_mode as free inputs, so that shift paths are repaired together with
-# the functional ones. only the case analysis is dropped from the functional constraints.
-$(build)/constraints/svc_flow.sdc: constraints/svc_func.sdc
+# the functional ones, so the case analysis is dropped from the functional constraints. the flow also
+# repairs slews over 1 ns, well inside the library's 2.5 ns, because a nand2b_1 beside a bank drove the
+# bist read-back 2 mm across the die with 2.6 ns of delay once routed.
+$(build)/constraints/svc_flow.sdc: constraints/svc_func.sdc Makefile
 	@mkdir -p $(@D)
 	sed '/^set_case_analysis/d' $< > $@
+	echo 'set_max_transition 1.0 [current_design]' >> $@
 
 # synthesis
 $(build)/synth/svc.v: design.json $(rtl_files) flow/config.mk $(build)/constraints/svc_flow.sdc FORCE
@@ -85,6 +88,8 @@ $(build)/final/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_route.png -rd width=1600)
 
+$(build)/final/svc.v: $(build)/final/svc.odb ;
+
 # gds
 # klayout reads the LEF paths of its technology file from the folder of the DEF, so the file is made there.
 # without it the signal vias are lost with a warning only.
@@ -99,6 +104,42 @@ $(build)/final/svc.gds: $(build)/final/svc.odb FORCE
 	        -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(sram_gds)" -rd seal_file="" -rd out_file=$@ \
 	        -rd tech_file=$(build)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	        > $(build)/gds/gds.log 2>&1)
+
+# hand-off views
+# the folder is emptied first, so that a view that is not written again fails its check
+views_dir := $(build)/views
+.PHONY: views views-fault pin-order
+views: $(build)/final/svc.odb $(build)/final/svc.gds
+	rm -rf $(views_dir) && mkdir -p $(views_dir)/work
+	sed '/^set_driving_cell/d' constraints/svc_func.sdc > $(views_dir)/work/svc_model.sdc
+	! grep -n set_driving_cell $(views_dir)/work/svc_model.sdc
+	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/views.log flow/views.tcl
+	VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/check.log scripts/check_views.tcl
+	for corner in slow fast; do \
+	    VIEWS_DIR=$(views_dir) VIEWS_CORNER=$$corner \
+	        $(openroad) -log $(views_dir)/work/model_$$corner.log flow/views_model.tcl || exit 1; \
+	done
+	VIEWS_DIR=$(views_dir) VIEWS_CHECK=liberty $(openroad) -log $(views_dir)/work/check_liberty.log scripts/check_views.tcl
+	cp $(build)/final/svc.gds $(views_dir)/svc.gds
+	$(PYTHON_EXE) scripts/check_gds.py $(views_dir)/svc.gds $(views_dir)/svc.lef
+	@$(MAKE) --no-print-directory views-fault
+
+# the LEF check must reject a copy of the abstract without PIN m_axi_rlast
+views-fault:
+	@rm -rf $(views_dir)/fault && mkdir -p $(views_dir)/fault
+	cp $(views_dir)/svc.v $(views_dir)/fault/svc.v
+	awk '/^  PIN m_axi_rlast$$/ { skip = 1 } !skip { print } /^  END m_axi_rlast$$/ { skip = 0 }' \
+	    $(views_dir)/svc.lef > $(views_dir)/fault/svc.lef
+	@if VIEWS_DIR=$(views_dir)/fault VIEWS_CHECK=lef $(openroad) scripts/check_views.tcl > $(views_dir)/fault/check.log 2>&1; then \
+	    echo "check_views passed a LEF without PIN m_axi_rlast"; exit 1; \
+	fi
+	@grep "FAIL lef: no PIN m_axi_rlast" $(views_dir)/fault/check.log
+	@echo "check_views rejected the LEF without PIN m_axi_rlast as expected"
+
+# west-edge pin order for the LUT fetcher and the memory bridge
+PIN_DB ?= $(build)/final/svc.odb
+pin-order: $(PIN_DB)
+	PIN_DB=$(PIN_DB) $(openroad) scripts/pin_order.tcl
 
 # checks
 # fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or an open supply
@@ -126,6 +167,46 @@ FORCE:
 check-fanout: $(build)/place/svc.odb
 	$(openroad) scripts/check_fanout.tcl
 
+# clock insertion delay, skew and the lead of each sram clock over its read data registers, in one
+# session a corner. CLOCK_PARASITICS is extract, a SPEF file, or placement for a database before routing.
+CLOCK_DB ?= $(build)/final/svc.odb
+CLOCK_PARASITICS ?= extract
+.PHONY: clock-report clock-report-fault
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(build)/clock_report
+	@status=0; for corner in slow fast; do \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CORNER=$$corner \
+	        $(openroad) -log $(build)/clock_report/$$corner.log scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# the report must fail when the A_CLK of the earliest bank hangs on the latest register clock net. the
+# clock tree database is used with placement parasitics, because the moved pin has no routing.
+clock-report-fault: $(build)/cts/svc.odb
+	@mkdir -p $(build)/clock_report/fault
+	@if CLOCK_DB=$< CLOCK_PARASITICS=placement CLOCK_FAULT=1 CLOCK_REPORT_DIR=$(build)/clock_report/fault \
+	        $(openroad) scripts/clock_report.tcl > $(build)/clock_report/fault/check.log 2>&1; then \
+	    echo "clock_report passed a late sram clock"; exit 1; \
+	fi
+	@grep "^fault run: A_CLK" $(build)/clock_report/fault/check.log
+	@grep "FAIL bank .* A_CLK lead .* is not positive" $(build)/clock_report/fault/check.log
+	@echo "clock_report rejected the late sram clock as expected"
+
+# area and utilization by kind of cell
+UTIL_DB ?= $(build)/final/svc.odb
+.PHONY: utilization utilization-fault
+utilization: $(UTIL_DB)
+	UTIL_DB=$(UTIL_DB) $(openroad) scripts/utilization.tcl
+
+# the floorplan database has its cells unplaced, which the script must reject
+utilization-fault: $(build)/floorplan/svc.odb
+	@mkdir -p $(build)/utilization/fault
+	@if UTIL_DB=$< UTIL_REPORT_DIR=$(build)/utilization/fault \
+	        $(openroad) scripts/utilization.tcl > $(build)/utilization/fault/check.log 2>&1; then \
+	    echo "utilization passed an unplaced design"; exit 1; \
+	fi
+	@grep "FAIL .* instances unplaced" $(build)/utilization/fault/check.log
+	@echo "utilization rejected the unplaced design as expected"
+
 # four-state reset check on the synthesized netlist (Icarus)
 # a run that skips the reset must fail, which shows that the check can fail
 cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -142,9 +223,60 @@ x-check: $(build)/synth/svc.v
 	grep -q "^0 passed, 1 failed" $(build)/xcheck/fault.log
 	@echo "x-check: a run without reset failed as expected"
 
-# front end of sign-off: lock, design, bench and mutants
+# scan shift through all eight chains (Icarus)
+# every scan flop is renamed to a wrapper of the bench that delays Q, because the zero-delay models race
+# behind the clock buffers. a chain file one flop short on chain 3 must fail, which shows that the check
+# can fail.
+SCAN_NETLIST ?= $(build)/final/svc.v
+scan_chains := $(build)/reports/scan_chains.txt
+.PHONY: scan-sim
+scan-sim: $(SCAN_NETLIST) $(scan_chains) tests/scan_shift_tb.v
+	@mkdir -p $(build)/scan_sim
+	sed -E 's/^(\s*)sg13g2_(sdf[a-z]+_[0-9]+)\s/\1scan_sim_\2 /' $(SCAN_NETLIST) > $(build)/scan_sim/svc.v
+	@flops=$$(grep -c '^\s*scan_sim_sdf' $(build)/scan_sim/svc.v); chained=$$(($$(wc -l < $(scan_chains)) - 1)); \
+	    if [ $$flops -ne $$chained ]; then \
+	        echo "scan-sim: $$flops scan flops in $(SCAN_NETLIST), $$chained in $(scan_chains)"; exit 1; \
+	    fi
+	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(build)/scan_sim/sim -s scan_shift_tb tests/scan_shift_tb.v \
+	    $(build)/scan_sim/svc.v $(cell_models)/sg13g2_udp.v $(cell_models)/sg13g2_stdcell.v \
+	    $(sram_models)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(sram_models)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    > $(build)/scan_sim/compile.log 2>&1
+	vvp -n $(build)/scan_sim/sim +chain_file=$(scan_chains) | tee $(build)/scan_sim/run.log
+	grep -q "^8 passed, 0 failed" $(build)/scan_sim/run.log
+	awk 'NR == FNR { if ($$1 == 3) last = FNR; next } FNR != last' $(scan_chains) $(scan_chains) \
+	    > $(build)/scan_sim/fault_chains.txt
+	vvp -n $(build)/scan_sim/sim +chain_file=$(build)/scan_sim/fault_chains.txt > $(build)/scan_sim/fault.log
+	grep -q "^7 passed, 1 failed" $(build)/scan_sim/fault.log
+	grep -q "^chain 3: length [0-9]*, bits checked [0-9]*, mismatches [1-9]" $(build)/scan_sim/fault.log
+	@echo "scan-sim: a chain file one flop short on chain 3 failed as expected"
+
+# front end of sign-off: lock, design, bench, mutants and coverage
 bench:
 	signoff run signoff/svc.toml --only lock,design,bench
 
 test:
-	signoff run signoff/svc.toml --only lock,design,bench,mutants
+	signoff run signoff/svc.toml --only lock,design,bench,mutants,coverage
+
+# full sign-off
+# every stage whose inputs changed is rebuilt first. the sign-off command then runs in full, followed by
+# the project's own checks, each with its fault run. a failing check counts as open when signoff/pending
+# lists it under its target name, and as failed otherwise.
+own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault clock-report \
+    clock-report-fault utilization utilization-fault
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff: $(build)/final/svc.gds views
+	@mkdir -p $(build)/own_checks
+	@status=0; \
+	signoff run signoff/svc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(own_checks); do \
+	    if $(MAKE) --no-print-directory $$check > $(build)/own_checks/$$check.log 2>&1; then \
+	        echo "PASS  $$check"; \
+	    elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	        echo "OPEN  $$check (signoff/pending)"; \
+	    else \
+	        echo "FAIL  $$check, see $(build)/own_checks/$$check.log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

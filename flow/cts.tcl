@@ -3,8 +3,7 @@ source flow/settings.tcl
 load_libraries
 read_db $build_dir/scan_stitch/svc.odb
 read_sdc $build_dir/constraints/svc_flow.sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+load_wire_models
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
 
 set db [ord::get_db]
@@ -201,6 +200,11 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 2
 unset_dont_use sg13g2_dlygate4sd*
+repair_timing -hold -hold_margin 0.05
+
+# the delay cells that hold repair puts on the long bist nets left 13 sram pins over their 0.6 ns
+# slew limit, so the nets are repaired again and hold is checked once more
+repair_design
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement

@@ -2,8 +2,7 @@ source flow/settings.tcl
 
 load_libraries
 read_db $build_dir/cts/svc.odb
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+load_wire_models
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # constraints on the built tree

@@ -3,12 +3,16 @@ source flow/settings.tcl
 load_libraries
 read_db $build_dir/pdn/svc.odb
 read_sdc $build_dir/constraints/svc_flow.sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+load_wire_models
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
 
 # port buffers
 buffer_ports
+
+# output fifo padding
+# the fifo's flops and read muxes packed to 82% in the east column and left 350 of the 390 routing
+# markers of the first detailed route there, all on Metal2 pin access. a site each side spreads them.
+set_placement_padding -instances [get_cells u_output/*] -left 1 -right 1
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -3,7 +3,7 @@ source flow/settings.tcl
 load_libraries
 read_db $build_dir/place/svc.odb
 read_sdc constraints/svc_func.sdc
-source $platform_dir/setRC.tcl
+load_wire_models
 estimate_parasitics -placement
 
 set reports $build_dir/place/reports

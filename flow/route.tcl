@@ -2,8 +2,7 @@ source flow/settings.tcl
 
 load_libraries
 read_db $build_dir/grt/svc.odb
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+load_wire_models
 set ::clock_tree_built 1
 read_sdc $build_dir/constraints/svc_flow.sdc
 set_false_path -setup -from [get_ports {scan_en test_mode}]
@@ -32,6 +31,7 @@ check_placement
 # the database and the DEF are written before extraction, which drops the router's patches
 write_db $build_dir/final/svc.odb
 write_def $build_dir/final/svc.def
+write_verilog $build_dir/final/svc.v
 
 # routed timing
 define_process_corner -ext_model_index 0 X

@@ -3,8 +3,7 @@ source flow/settings.tcl
 load_libraries
 read_db $build_dir/place/svc.odb
 read_sdc $build_dir/constraints/svc_flow.sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers
+load_wire_models
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
 
 set db [ord::get_db]

@@ -1,4 +1,8 @@
+# a trial run can take its own folder
 set build_dir build/svc
+if {[info exists ::env(SVC_BUILD)]} {
+    set build_dir $::env(SVC_BUILD)
+}
 
 # views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -27,6 +31,11 @@ set west_share [expr {2.0 / 3.0}]
 set signal_layers Metal2-Metal5
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 
+# the clock is kept on Metal4 and Metal5, whose resistance per um is a quarter of Metal2's. on the
+# lower layers the global router's detours around the macros made 1.2 mm tree nets 1 ns slower than
+# the tree builder had estimated.
+set clock_layers Metal4-Metal5
+
 # placement
 set place_density 0.65
 
@@ -37,4 +46,10 @@ proc load_libraries {} {
             read_liberty -corner $corner $lib
         }
     }
+}
+
+proc load_wire_models {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -632,9 +632,59 @@ gated clocks run during scan shift.
 The SRAM clock pins, BIST clock pins included, hang on the register tree and
 receive the clock earlier than the registers beside them by a designed
 amount. The early clock helps both the read data setup and the large hold
-times of the SRAM inputs. Clock-tree synthesis gives each macro its own clock
-buffer, fed from the tree net whose arrival comes nearest 0.4 ns before the
-macro's read data registers.
+times of the SRAM inputs.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. The register tree is built by
+OpenROAD's tree builder with the SRAM clock pins disconnected, so that the
+macros do not get a tree of their own. Leaves drive at most 8 sinks, which is
+the library's fanout limit, and a leaf cluster spans at most 50 um. Buffers
+are ``sg13g2_buf_8`` and ``sg13g2_buf_16``, at most 300 um apart. Clock nets
+are routed on Metal4 and Metal5 only, whose resistance per micrometre is a
+quarter of Metal2's, because the detours around the macro rows made tree nets
+on the lower layers up to 1 ns slower than estimated.
+
+Each macro then gets its own ``sg13g2_buf_8`` beside its clock pins. Its
+input is the free-running tree net within 400 um whose arrival comes nearest
+0.4 ns before the mean arrival at the macro's read data registers. The lead
+is chosen from the read path and the SRAM input hold times. At the slow
+corner the SRAM needs 5.25 to 5.57 ns from clock to DOUT with load, and a
+read data register needs about 0.35 ns of setup, so the 6.734 ns period
+leaves almost nothing for wire once 0.2 ns of uncertainty and 5% of derate
+are taken. Every picosecond of lead is added to that path. The same lead is
+taken off the 0.85 ns address and 1.03 ns data hold times at the SRAM inputs,
+whose drivers are clocked with the registers. A larger lead would eat into the
+hold margin of the DOUT paths, where clock to DOUT is at least 1.78 ns at the
+fast corner, and into the setup of the SRAM inputs. The tree offers few nets
+near a macro, so the lead lands within about 0.15 ns of its target.
+
+The figures below are those of the clock tree stage of run grt-blend, with
+placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - Insertion delay, min to max
+     - 1.721 to 2.262
+     - 0.732 to 1.016
+   * - Insertion delay, mean
+     - 2.003
+     - 0.841
+   * - Insertion delay, 5% to 95%
+     - 1.819 to 2.168
+     - 0.773 to 0.901
+   * - SRAM clock lead over its read data registers
+     - 0.318 to 0.457
+     - 0.109 to 0.182
+
+The routed figures are measured by ``make clock-report`` (``scripts/clock_report.tcl``), one
+session a corner, and are recorded in runs/.
 
 Modes and scan
 ==============

@@ -12,6 +12,14 @@ set ::clock_tree_built 1
 read_sdc $build_dir/constraints/svc_flow.sdc
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+# the tree builder's non-default rule on its root nets stopped the incremental router during antenna
+# repair (GRT-0183, heap underflow on clknet_0_u_blend/product_clk), so the tree routes on the default rule
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

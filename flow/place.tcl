@@ -17,6 +17,30 @@ set_placement_padding -instances [get_cells u_output/*] -left 1 -right 1
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# blend input registers
+# the transport registers of both sources belong beside the blend products, as the pipeline plans. the
+# placer left them in the streets, up to 700 um west of the products and 400 um from each other, so
+# their clock leaves crossed the middle macro rows and setup missed by 1.45 ns at global route. each
+# is moved to the centre of its loads before legalization. a fence region would serve, but the placer
+# counted most of the east column as blocked for it (GPL-0301).
+set moved 0
+foreach cell [get_cells {u_blend/a_hold* u_blend/b_hold*}] {
+    set inst [sta::sta_to_db_inst $cell]
+    set x 0
+    set y 0
+    set loads 0
+    foreach term [[[$inst findITerm Q] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+    }
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved
+}
+puts "moved $moved blend input registers"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -11,13 +11,15 @@ set reports $build_dir/final/reports
 file mkdir $reports
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# the router stops after 30 iterations, so that a run whose markers no longer fall still writes its
+# database for analysis and for a repair by ECO
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 
 # antennas after routing
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
     repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
     incr rounds
 }
 check_antennas -report_file $reports/antennas.rpt

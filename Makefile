@@ -8,7 +8,7 @@ platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
 layout_lefs := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: synth floorplan place stitch cts global-route route gds signoff early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
+.PHONY: synth floorplan place stitch cts global-route route eco gds signoff early check-floorplan check-floorplan-fault place-checks check-fanout x-check bench test FORCE
 
 synth: $(build)/synth/svc.v
 floorplan: $(build)/pdn/svc.odb
@@ -16,7 +16,8 @@ place: $(build)/place/svc.odb
 stitch: $(build)/scan_stitch/svc.odb
 cts: $(build)/cts/svc.odb
 global-route: $(build)/grt/svc.odb
-route: $(build)/final/svc.odb
+route: $(build)/route/svc.odb
+eco: $(build)/final/svc.odb
 gds: $(build)/final/svc.gds
 
 # a stage runs only when the checksums of its inputs differ from those of its last good run, so dates
@@ -82,11 +83,20 @@ $(build)/cts/svc.odb: flow/cts.tcl flow/settings.tcl $(build)/constraints/svc_fl
 $(build)/grt/svc.odb: flow/global_route.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/cts/svc.odb FORCE
 	$(call if_changed,grt,$(filter-out FORCE,$^),$(openroad) -log $(build)/grt/global_route.log flow/global_route.tcl)
 
-$(build)/final/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/grt/svc.odb FORCE
+$(build)/route/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/grt/svc.odb FORCE
+	$(call if_changed,route,$(filter-out FORCE,$^),\
+	    $(openroad) -log $(build)/route/route.log flow/route.tcl && \
+	    klayout -zz -r flow/picture.py -rd def_file=$(build)/route/svc.def -rd "lef_files=$(layout_lefs)" \
+	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/route/reports/svc_route.png -rd width=1600)
+
+# repair of the routed database
+# the repair reads the parasitics that the sign-off command extracts from the routed database
+$(build)/final/svc.odb: flow/eco.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
 	$(call if_changed,final,$(filter-out FORCE,$^),\
-	    $(openroad) -log $(build)/final/route.log flow/route.tcl && \
+	    signoff run signoff/svc.toml -D layout=route --only parasitics --out $(build)/route/signoff && \
+	    $(openroad) -log $(build)/final/eco.log flow/eco.tcl && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
-	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_route.png -rd width=1600)
+	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_final.png -rd width=1600)
 
 $(build)/final/svc.v: $(build)/final/svc.odb ;
 

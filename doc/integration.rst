@@ -7,15 +7,15 @@ two-port SRAM macros inside. The LUT stream and the AXI4 read master enter
 on the west edge, the pixel stream leaves on the east edge, and the chip's
 memory test controller reaches the SRAMs through the BIST port on the north
 edge. The behaviour at every port is specified in the Bomura-SVC Interface
-document. The block is not signed off yet, and placement is the last stage
-recorded in runs/.
+document. The block has been routed, but it is not signed off yet. The open
+items are listed in ``signoff/pending``.
 
 Outline
 =======
 
-The figures come from the placement run at TILE_SLOTS = 8 recorded in runs/
-(Placement at 8 slots). The derivation is given in the Bomura-SVC
-Specification, section Floorplan.
+The figures come from run grt-blend at TILE_SLOTS = 8, recorded in runs/
+(Global route closed by clock layers and register placement). The derivation
+is given in the Bomura-SVC Specification, section Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +24,12 @@ Specification, section Floorplan.
    * - Figure
      - Value
    * - Die
-     - 2,140.8 x 1,436.4 um
+     - 2,146.56 x 1,440.18 um
    * - Core
-     - 2,120.6 x 1,413.7 um, at 10.08 um (x) and 11.34 um (y) from the die
+     - 2,126.4 x 1,417.5 um, at 10.08 um (x) and 11.34 um (y) from the die
        edge
    * - Utilization
-     - 52.91% at the start of placement, 55% after
+     - 53.05% at the start of placement, 55% after it, 60% routed
    * - Signal layers inside the block
      - Metal2 to Metal5
    * - Power grid layers
@@ -82,10 +82,11 @@ then ``mbist_a_men``, ``_wen``, ``_ren``, ``_addr``, ``_din``, ``_bm`` and
 West-edge order
 ---------------
 
-The LUT fetcher and the memory bridge must match the west-edge order. The pin
-stage of the flow writes it, with the y coordinate of each pin centre, to
-``build/svc/reports/west_edge_pins.txt``, one pin per line from north to
-south. The pin script places the groups as follows.
+The LUT fetcher and the memory bridge must match the west-edge order. The
+Bomura-SVC West-Edge Pin Order document lists every west-edge pin from north
+to south with its layer and the y coordinate of its centre. It is generated
+from the database by ``make pin-order``. The pin script places the groups as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,8 @@ south. The pin script places the groups as follows.
      - from 10 um below the middle to 10 um above the bottom of the core, at
        3.82 um
 
-The positions follow the core height, so they move when the outline changes.
-The file is regenerated with every floorplan run.
+The positions follow the core height, so they move when the outline changes,
+and the document must then be generated again.
 
 Clock and reset
 ===============
@@ -125,8 +126,10 @@ memory bridge and the pixel sink must therefore be synchronous to ``clk``.
 The port budgets of the Bomura-SVC Interface document (2.7 ns for the LUT
 stream, pixel stream, BIST port and status, 3.4 ns for the read master) are
 external delays against the mean arrival of ``clk`` at the block's registers.
-The clock tree inside the block has not been recorded yet, and its insertion
-delay will be carried by the Liberty models.
+The insertion delay of the tree inside the block, about 2.0 ns at the slow
+corner and 0.84 ns at the fast corner before routing, is carried by the
+Liberty models. The tree is described in the Bomura-SVC Specification,
+section Clock tree.
 
 ``rst_n`` is active low. Its assertion is asynchronous and clears every flop,
 and its release is synchronized by two flops inside. The block leaves reset
@@ -216,41 +219,38 @@ taken from its TopMetal2 pins. The drop has not been analysed yet.
 Hand-off views
 ==============
 
-The Makefile is to build the views below from a clean checkout. Only the GDS
-has a target yet, and none of the views has been built, because the flow has
-not reached routing.
+``make views`` builds the views below from the final database into
+``build/svc/views/``, and checks each of them against the netlist's ports.
+``make pin-order`` writes the west-edge pin order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 22 78
 
    * - View
      - Content
-     - State
-   * - GDS
-     - routed layout with the standard cells and the SRAM macros merged,
-       ``build/svc/final/svc.gds`` (``make gds``)
-     - target exists, not built
-   * - LEF
-     - abstract with pins, power pins and obstructions
-     - no target, not built
-   * - Liberty, slow
-     - timing model at 1.08 V, 125 C
-     - no target, not built
-   * - Liberty, fast
-     - timing model at 1.32 V, -40 C
-     - no target, not built
-   * - Netlist
-     - routed Verilog netlist with the scan chains stitched
-     - no target, not built
-   * - SPEF
-     - extracted parasitics of the routed block
-     - no target, not built
-   * - SDC
-     - constraints for the modes ``func`` and ``shift``
-     - not built. The mode constraints in ``constraints/`` rely on the
-       sign-off command's SDC procedures for the port budgets, so they do
-       not stand alone.
+   * - ``svc.gds``
+     - routed layout with the standard cells and the SRAM macros merged
+   * - ``svc.lef``
+     - abstract with the signal pins, the ``VDD`` and ``VSS`` pins and
+       obstructions over the whole outline on every layer that the block uses
+   * - ``svc_slow.lib``, ``svc_fast.lib``
+     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, each written in
+       a session with only its own corner loaded, without a driving cell on
+       the inputs
+   * - ``svc.v``
+     - routed netlist with the scan chains stitched, without fill cells and
+       supply pins
+   * - ``svc.spef``
+     - parasitics extracted with the platform's rules, which hold one model,
+       so one file serves both corners
+   * - ``svc.sdc``
+     - the functional constraints as read on the routed block, with the port
+       budgets fixed against its mean clock arrival
    * - West-edge pin order
-     - ``build/svc/reports/west_edge_pins.txt``
-     - written by every floorplan run
+     - the Bomura-SVC West-Edge Pin Order document
+
+The timing models leave out the port delays, the 5% derates and the scan
+mode, and their setup and hold figures are single values. Constant outputs
+(``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_araddr[7:0]``
+and ``m_axis_pix_tdata[31:30]``) and unread inputs have no arcs.

@@ -75,6 +75,34 @@ foreach inst [$block getInsts] {
     }
     puts "[$inst getName]: [llength $loads] loads on $groups buffers"
 }
+
+# leaf buffers off the macro rows
+# the builder puts branch points on a grid, and one that falls on the middle macro rows is legalized
+# into the street on the other side, up to 500 um from its registers. such a leaf then crossed the
+# macros on Metal5 with 0.7 ns of slew at its clock pins once routed, so every buffer that drives
+# registers alone is moved to their centre when it lies more than 100 um from it.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set registers {}
+    set others 0
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load getInst] eq $inst || [string match clkload* [[$load getInst] getName]]} continue
+        if {[[[$load getInst] getMaster] isSequential]} {
+            lappend registers [[$load getInst] getBBox]
+        } else {
+            incr others
+        }
+    }
+    if {[llength $registers] == 0 || $others > 0} continue
+    lassign [centre $registers] x y
+    lassign [$inst getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > 100 * $dbu} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "leaf buffers moved to their registers: $moved"
 estimate_parasitics -placement
 
 # free-running tree nets with the late arrival at their driver

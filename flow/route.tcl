@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc $build_dir/constraints/svc_flow.sdc
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-set reports $build_dir/final/reports
+set reports $build_dir/route/reports
 file mkdir $reports
 
 # detailed route
@@ -31,9 +31,9 @@ global_connect
 check_placement
 
 # the database and the DEF are written before extraction, which drops the router's patches
-write_db $build_dir/final/svc.odb
-write_def $build_dir/final/svc.def
-write_verilog $build_dir/final/svc.v
+write_db $build_dir/route/svc.odb
+write_def $build_dir/route/svc.def
+write_verilog $build_dir/route/svc.v
 
 # routed timing
 define_process_corner -ext_model_index 0 X

@@ -120,6 +120,28 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
      - not run
      - 1,817,361
      - `Scan, clock tree and global route`_
+   * - grt-clock
+     - a90a845
+     - 8
+     - global route
+     - -1.45
+     - -26.91
+     - -0.45
+     - 0
+     - not run
+     - 1,823,991
+     - `Global route closed by clock layers and register placement`_
+   * - grt-blend
+     - d5b62c5
+     - 8
+     - global route
+     - -0.02
+     - -0.03
+     - -0.11
+     - 0
+     - not run
+     - 1,810,976
+     - `Global route closed by clock layers and register placement`_
 
 
 .. include:: mutants.rst
@@ -129,3 +151,4 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
 .. include:: placement_8_slots.rst
 .. include:: placement_fanout.rst
 .. include:: backend_first_pass.rst
+.. include:: backend_second_pass.rst

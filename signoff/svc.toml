@@ -2,10 +2,14 @@ include = "signoff/svc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout stage under judgement: final after the repair of the routed database, route before it
+[vars]
+layout = "final"
+
 [files]
 synth = "build/svc/synth/svc.v"
-odb = "build/svc/final/svc.odb"
-gds = "build/svc/final/svc.gds"
+odb = "build/svc/$layout/svc.odb"
+gds = "build/svc/$layout/svc.gds"
 
 [[mode]]
 name = "func"
@@ -32,3 +36,20 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses reset_sync, so the raw reset reaches the flops directly while shifting"
+
+# ports that the interface fixes or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+    "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst",
+    "m_axis_pix_tdata[30]", "m_axis_pix_tdata[31]"]
+reason = "every burst is 256-byte aligned with a length, size and type fixed by the tile shape, and a pixel leaves bits 31 and 30 at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "s_axis_lut_tdata[109]", "s_axis_lut_tdata[110]", "s_axis_lut_tdata[111]",
+    "s_axis_lut_tdata[112]", "s_axis_lut_tdata[113]", "s_axis_lut_tdata[114]", "s_axis_lut_tdata[115]",
+    "s_axis_lut_tdata[116]", "s_axis_lut_tdata[117]", "s_axis_lut_tdata[118]", "s_axis_lut_tdata[119]",
+    "s_axis_lut_tdata[122]", "s_axis_lut_tdata[123]", "s_axis_lut_tdata[124]", "s_axis_lut_tdata[125]",
+    "s_axis_lut_tdata[126]"]
+reason = "the refill unit counts the beats of a burst, so RLAST is not needed, and these LUT bits are reserved in entries and in both configuration beats"

@@ -105,15 +105,16 @@ $(build)/final/svc.v: $(build)/final/svc.odb ;
 # without it the signal vias are lost with a warning only.
 sram_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 sram_empty_cells := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(build)/final/svc.gds: $(build)/final/svc.odb FORCE
-	$(call if_changed,gds,$(filter-out FORCE,$^),\
+# the rule also streams the routed database before its repair, for a sign-off run with -D layout=route
+$(build)/%/svc.gds: $(build)/%/svc.odb FORCE
+	$(call if_changed,gds_$*,$(filter-out FORCE,$^),\
 	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/sg13g2.lyt \
-	        --output $(build)/final/klayout.lyt --lef-files $(layout_lefs) --reference-dir $(build)/final \
+	        --output $(build)/$*/klayout.lyt --lef-files $(layout_lefs) --reference-dir $(build)/$* \
 	        --map-files $(platform_dir)/sg13g2.map && \
-	    GDS_ALLOW_EMPTY='$(sram_empty_cells)' klayout -zz -rd design_name=svc -rd in_def=$(build)/final/svc.def \
+	    GDS_ALLOW_EMPTY='$(sram_empty_cells)' klayout -zz -rd design_name=svc -rd in_def=$(build)/$*/svc.def \
 	        -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(sram_gds)" -rd seal_file="" -rd out_file=$@ \
-	        -rd tech_file=$(build)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	        > $(build)/gds/gds.log 2>&1)
+	        -rd tech_file=$(build)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	        > $(build)/gds_$*/gds.log 2>&1)
 
 # hand-off views
 # the folder is emptied first, so that a view that is not written again fails its check

@@ -660,7 +660,13 @@ hold margin of the DOUT paths, where clock to DOUT is at least 1.78 ns at the
 fast corner, and into the setup of the SRAM inputs. The tree offers few nets
 near a macro, so the lead lands within about 0.15 ns of its target.
 
-The figures below are those of the clock tree stage of run grt-blend, with
+The builder places branch points on a grid, and a point that falls on the
+middle macro rows is legalized into the street on the other side, up to 500 um
+from its registers. Every leaf buffer that drives registers alone and lies
+more than 100 um from their centre is therefore moved to it before the macro
+taps are chosen. In run grt-leaf this moved 210 leaf buffers.
+
+The figures below are those of the clock tree stage of run grt-leaf, with
 placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
 
 .. list-table::
@@ -671,17 +677,17 @@ placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
      - Slow corner (ns)
      - Fast corner (ns)
    * - Insertion delay, min to max
-     - 1.721 to 2.262
-     - 0.732 to 1.016
+     - 1.721 to 2.241
+     - 0.733 to 0.927
    * - Insertion delay, mean
-     - 2.003
-     - 0.841
+     - 2.002
+     - 0.839
    * - Insertion delay, 5% to 95%
-     - 1.819 to 2.168
-     - 0.773 to 0.901
+     - 1.819 to 2.163
+     - 0.771 to 0.900
    * - SRAM clock lead over its read data registers
-     - 0.318 to 0.457
-     - 0.109 to 0.182
+     - 0.315 to 0.457
+     - 0.111 to 0.182
 
 The routed figures are measured by ``make clock-report`` (``scripts/clock_report.tcl``), one
 session a corner, and are recorded in runs/.

@@ -36,15 +36,38 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# masters before the repair
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # repair on the routed wires
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# no electrical repair here. repair_design sized its buffers on straight wires across the middle macro
+# rows, which the router then took around the macros, so one bist net ended with 861 fF on a buffer and
+# 8.2 ns of slew at the sram pins (run eco-leaf)
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_buffer_percent 2
 unset_dont_use sg13g2_dlygate4sd*
 # about 900 endpoints miss hold at the fast corner after routing, more than 1% of the cells can mend
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+
+# only new and resized cells move in legalization, so that few routed nets lose their wires
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && \
+            [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # the router keeps the wires of every net whose pins stayed in place
@@ -64,7 +87,7 @@ global_route -end_incremental
 # detailed route of the changed nets and antennas
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+while {[check_antennas] > 0 && $rounds < 5} {
     repair_antennas sg13g2_antennanp
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
     incr rounds

@@ -689,8 +689,11 @@ placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
      - 0.315 to 0.457
      - 0.111 to 0.182
 
-The routed figures are measured by ``make clock-report`` (``scripts/clock_report.tcl``), one
-session a corner, and are recorded in runs/.
+After routing and repair (run eco-leaf-2) sign-off reads a mean arrival of 2.61 ns at the slow
+corner and 1.20 ns at the fast corner, with the port registers within 0.29 ns of the mean. Thirty-seven
+clock pins are still over the 150 ps slew limit at the typical corner. The project's own clock report
+(``make clock-report``) did not complete on that database, so the routed SRAM clock lead is not
+measured yet.
 
 Modes and scan
 ==============

@@ -41,7 +41,30 @@ Sign-off on eco-leaf showed that its electrical repair had made the BIST nets wo
 are registered once and then go to all eight macros, so each net runs from street A to street B
 across the middle macro rows. ``repair_design`` sized its buffers on straight wires over the macros,
 the router took them around, and one buffer ended with 861 fF and 8.2 ns of slew at the SRAM pins.
-The ECO stage now leaves electrical repair out (run eco-leaf-2).
+The ECO stage now leaves electrical repair out (run eco-leaf-2, f410aeb). Its repair read setup
++0.024 ns and hold +0.030 ns on sign-off's parasitics with 144 hold buffers, 1,009 nets were routed
+again, the router reached no violation and five antenna rounds left none.
+
+The full sign-off run on eco-leaf-2 (``signoff run signoff/svc.toml -j 13 --record``) ended::
+
+    SIGNOFF FAIL svc (not signed off): 25 passed; failed: drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup misses by 0.28 ns on 10 endpoints, all from the LUT entry register into the address unit,
+whose wires were routed again by the ECO. Hold misses by 0.011 ns on one read master input. The
+DRC finds 150 markers of NW.b1 (PWell width between NWell regions under 1.8 um), all at x = 1205.92 um,
+the east edge of the channel between the west and east macros, as in eco-leaf. The
+electrical misses are the BIST nets described above, and the clock slew misses are 37 pins behind
+leaves that still cross a macro row. Bench, gate-level simulation, equivalence, the RTL comparison,
+coverage, mutants, crossings, structure, placement, grid, routing, antennas, LVS, power (74.9 mW)
+and IR drop (0.35%) pass. The mean clock arrival is 2.61 ns at the slow corner and the port registers
+lie within 0.29 ns of it. Each miss stands in ``signoff/pending``. The project's own scan shift simulation, four-state
+reset check, fanout, floorplan and utilization checks pass, and its clock report stops on a
+parasitic check of its own, which is also listed there.
+
+The next fixes follow from these reports: a BIST input register or buffer tree for each street, so
+that no BIST net crosses the middle macro rows, leaf clusters that keep to one side of a macro row,
+and setup and hold margins at global route that stand for the 12% capacitance and via resistance of
+sign-off's extraction, so that the ECO has less to mend.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +95,13 @@ The ECO stage now leaves electrical repair out (run eco-leaf-2).
      - 31
      - -0.05
      - 3
+     - 37
+     - 0
+   * - eco-leaf-2
+     - -0.28
+     - 10
+     - -0.011
+     - 1
      - 37
      - 0
 

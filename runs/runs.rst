@@ -2,10 +2,12 @@
 Runs
 ====
 
-Each row is one run of the flow or the bench that decided something. No run has reached detailed
-routing, so no DRC count is available. WNS and TNS are at the slow corner and hold at the fast corner
-in mode ``func``, with ideal clocks up to placement and the built tree after it, scan flops, clock gates, 5% derates and the specification's
-uncertainty. Area is the design area that OpenROAD reports, with the eight macros (770,133 um2).
+Each row is one run of the flow or the bench that decided something. WNS and TNS are at the slow
+corner and hold at the fast corner in mode ``func``, with ideal clocks up to placement and the built
+tree after it, scan flops, clock gates, 5% derates and the specification's uncertainty. Up to global
+route they are the flow's own estimates; from detailed routing on they are the sign-off command's,
+on its own extraction. The DRC column gives the router's markers, or the KLayout deck's where a full
+sign-off ran. Area is the design area that OpenROAD reports, with the eight macros (770,133 um2).
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +144,61 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
      - not run
      - 1,810,976
      - `Global route closed by clock layers and register placement`_
+   * - route-blend
+     - d5b62c5
+     - 8
+     - detailed route
+     - -0.69
+     - -16.82
+     - -0.26
+     - 0
+     - 0 router
+     - 1,811,700
+     - `Detailed routing, repair and the first full sign-off`_
+   * - grt-leaf
+     - dd9f144
+     - 8
+     - global route
+     - -0.03
+     - -0.05
+     - 0.03
+     - 0
+     - not run
+     - 1,811,363
+     - `Detailed routing, repair and the first full sign-off`_
+   * - route-leaf
+     - dd9f144
+     - 8
+     - detailed route
+     - -0.86
+     - -8.01
+     - -0.24
+     - 0
+     - 0 router
+     - 1,812,000
+     - `Detailed routing, repair and the first full sign-off`_
+   * - eco-leaf
+     - dd9f144
+     - 8
+     - ECO and sign-off
+     - -8.50
+     - -51.81
+     - -0.05
+     - 0
+     - NW.b1 150
+     - 1,819,504
+     - `Detailed routing, repair and the first full sign-off`_
+   * - eco-leaf-2
+     - f410aeb
+     - 8
+     - ECO and sign-off
+     - -0.28
+     - -1.68
+     - -0.011
+     - 0
+     - NW.b1 150
+     - 1,820,667
+     - `Detailed routing, repair and the first full sign-off`_
 
 
 .. include:: mutants.rst
@@ -152,3 +209,5 @@ uncertainty. Area is the design area that OpenROAD reports, with the eight macro
 .. include:: placement_fanout.rst
 .. include:: backend_first_pass.rst
 .. include:: backend_second_pass.rst
+.. include:: routing_and_signoff.rst
+.. include:: rtl_freeze.rst

@@ -10,11 +10,11 @@ macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 
 The picture shows the routed design of run route-leaf: the two source streets between their bank rows,
 the west column at the left and the east column at the right. The design is routed and repaired (run
-eco-leaf-2, commit f410aeb, with the flow files of this commit), and its full sign-off run ends SIGNOFF FAIL: it is
-not signed off. Every failing item stands in `signoff/pending` with its figure and cause, so the next
-runs are known. The largest are the BIST nets, which each go from one register to all eight macros
-across the middle macro rows and break the SRAM pins' slew limits, and 37 clock pins over 150 ps of
-slew.
+eco-leaf-2, flow of commit f410aeb), and its full sign-off run ends SIGNOFF FAIL, so it is not signed
+off. Every failing item stands in `signoff/pending` with its figure and cause. The largest are the
+BIST nets, which each go from one register to all eight macros across the middle macro rows and break
+the SRAM pins' slew limits, and 37 clock pins over 150 ps of slew. The project's own clock report
+stops on its parasitic check on the final database, and is listed there too.
 
 ## Targets
 

@@ -660,11 +660,19 @@ hold margin of the DOUT paths, where clock to DOUT is at least 1.78 ns at the
 fast corner, and into the setup of the SRAM inputs. The tree offers few nets
 near a macro, so the lead lands within about 0.15 ns of its target.
 
+The builder clusters sinks by distance alone, so a leaf can hold registers on
+both sides of the middle macro rows, and its net then has to cross them. Each
+tree buffer whose loads lie beside the macros on both sides of the middle rows
+is therefore copied. The copy takes the loads south of the rows and is placed
+at their centre, and the buffer moves to the centre of the rest. A parent that
+the copies take past 8 loads is then split like any other. In run grt-street
+this split 40 buffers.
+
 The builder places branch points on a grid, and a point that falls on the
 middle macro rows is legalized into the street on the other side, up to 500 um
 from its registers. Every leaf buffer that drives registers alone and lies
 more than 100 um from their centre is therefore moved to it before the macro
-taps are chosen. In run grt-leaf this moved 210 leaf buffers.
+taps are chosen. In run grt-street this moved 176 leaf buffers.
 
 The figures below are those of the clock tree stage of run grt-leaf, with
 placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
@@ -773,7 +781,17 @@ column holds the blend, the output FIFO and the pixel register. The macros are
 placed by script from their instance names, with a 40 um keep-out on each pin
 edge. The west and east macros of a row are 40 um apart, and soft blockages
 keep logic out of these channels, so they stay free for buffers and for the
-routes between the streets.
+routes between the streets. Cell rows end 2 um short of each macro side. A row
+that ran up to the macro on the 0.48 um site grid could leave 1.76 um of PWell
+between the NWell of its last cell and that of the macro, under the 1.8 um of
+rule NW.b1.
+
+Each BIST input register drives the same pin of all eight macros, and the
+pins of banks 0 to 3 of source A face street A while those of source B face
+street B. The placement script therefore gives every such net one buffer per
+street at the centre of that street's pins, before the electrical repair, so
+that no branch of the net has to cross the middle macro rows. Timing-driven
+global placement leaves these nets unbuffered for the same reason.
 
 Pins and power
 --------------

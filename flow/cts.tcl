@@ -48,6 +48,55 @@ proc centre {boxes} {
     return [list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]]
 }
 
+# leaves by street
+# the builder clusters sinks by distance alone, so a leaf could hold registers from both streets, and
+# its net then crossed the middle macro rows with up to 0.8 ns of slew at the clock pins once routed
+# (run eco-leaf-2). the sinks beside the macros south of the middle rows move to a copy of their buffer,
+# placed at their centre, and the buffer moves to the centre of the rest. this runs before the fanout step, which splits a parent
+# that the copies take past 8 loads.
+set middle_y [[[dict get $banks a1] getBBox] yMin]
+set macro_spans [lmap bank {a1 a3} {
+    list [[[dict get $banks $bank] getBBox] xMin] [[[dict get $banks $bank] getBBox] xMax]
+}]
+proc street_of {term} {
+    lassign [[$term getInst] getLocation] x y
+    foreach span $::macro_spans {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            return [expr {$y >= $::middle_y ? "north" : "south"}]
+        }
+    }
+    return ""
+}
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set sides [dict create]
+    foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        set side [street_of $load]
+        if {$side ne ""} {
+            dict lappend sides $side $load
+        }
+    }
+    if {[dict size $sides] < 2} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_south]
+    set net [odb::dbNet_create $block [$output getName]_south]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $net
+    foreach load [dict get $sides south] {
+        $load disconnect
+        $load connect $net
+    }
+    $copy setLocation {*}[centre [lmap load [dict get $sides south] {$load getBBox}]]
+    $copy setPlacementStatus PLACED
+    set remaining [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
+    $inst setLocation {*}[centre [lmap load $remaining {$load getBBox}]]
+    incr split
+}
+puts "leaves split by street: $split"
+
 # tree fanout
 # the builder leaves the first buffer of some small gated nets driving 16 or 32 leaf buffers. such a
 # buffer is cloned, each copy taking 8 loads or fewer, so the branch keeps its depth.

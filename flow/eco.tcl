@@ -49,10 +49,12 @@ global_route -start_incremental
 # no electrical repair here. repair_design sized its buffers on straight wires across the middle macro
 # rows, which the router then took around the macros, so one bist net ended with 861 fF on a buffer and
 # 8.2 ns of slew at the sram pins (run eco-leaf)
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_buffer_percent 2
+# the wires that the repaired nets get again cost up to 0.3 ns against the repaired figure (run
+# eco-leaf-2), hence the margin
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_buffer_percent 2
 unset_dont_use sg13g2_dlygate4sd*
 # about 900 endpoints miss hold at the fast corner after routing, more than 1% of the cells can mend
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
 
 # only new and resized cells move in legalization, so that few routed nets lose their wires
 set locked {}
@@ -106,6 +108,10 @@ write_verilog $build_dir/final/svc.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the timer takes the extracted figures only through a SPEF file, since extract_parasitics alone left
+# every net unannotated in report_parasitic_annotation
+write_spef $reports/svc.spef
+read_spef $reports/svc.spef
 report_wns > $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 report_worst_slack -min >> $reports/summary.rpt

@@ -95,6 +95,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
+# second pass on the wires of the first
+# the buffers of the first pass were sized for straight wires, and once routed 49 pins were over their
+# slew limit again, most of them bist and sram inputs (run grt-street), so the nets are repaired on
+# their routes and hold is checked once more, as after the clock tree
+estimate_parasitics -global_routing
+repair_design
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_second_pass.rpt
+
 # antennas on the routing guides
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement

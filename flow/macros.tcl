@@ -82,7 +82,10 @@ foreach {west east south north} {a0 a2 a0 a0  a1 a3 b0 a1  b1 b3 b1 b1} {
     $channel setSoft
 }
 
-cut_rows
+# rows end 2 um short of the macro sides. on the 0.48 um site grid a row that ran up to the west side of
+# the east banks left 1.76 um of pwell between the last cell's nwell and the macro's, under the 1.8 um of
+# NW.b1 (150 markers in run eco-leaf-2)
+cut_rows -halo_width_x 2.0
 
 file mkdir $build_dir/macros
 write_db $build_dir/macros/svc.odb

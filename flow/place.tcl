@@ -14,6 +14,24 @@ buffer_ports
 # markers of the first detailed route there, all on Metal2 pin access. a site each side spreads them.
 set_placement_padding -instances [get_cells u_output/*] -left 1 -right 1
 
+# bist nets
+# timing-driven placement would buffer them as one tree each, so it leaves them alone, and they are split
+# by street below
+set block [ord::get_db_block]
+set bist_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach term [$inst getITerms] {
+        set pin [[$term getMTerm] getName]
+        if {[$term isInputSignal] && [string match ?_BIST_* $pin] && ![string match *CLK $pin]} {
+            lappend bist_nets [$term getNet]
+        }
+    }
+}
+foreach net [lsort -unique $bist_nets] {
+    $net setDoNotTouch 1
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -40,6 +58,49 @@ foreach cell [get_cells {u_blend/a_hold* u_blend/b_hold*}] {
     incr moved
 }
 puts "moved $moved blend input registers"
+
+# bist inputs by street
+# each bist input register drives the same pin of all eight banks. banks a0 to a3 face street a and
+# banks b0 to b3 street b, and the middle macro rows lie between the streets back to back. the repair
+# took such a net as one tree, and a buffer in street a that drove the pins of bank b0 was routed around
+# the macros with 1.2 ns of slew at the pins (run eco-leaf-2). each street therefore gets a buffer of its
+# own at the centre of its pins, and the repair below builds on those.
+foreach net $bist_nets {
+    $net setDoNotTouch 0
+}
+set street_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split 0
+foreach net [$block getNets] {
+    set streets [dict create]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || [[$inst getMaster] getName] ne $sram_master} continue
+        if {[string match *CLK [[$term getMTerm] getName]]} continue
+        regexp {^u_bank_([ab])} [$inst getName] -> source
+        dict lappend streets $source $term
+    }
+    if {[dict size $streets] < 2} continue
+    dict for {source terms} $streets {
+        set name bist_street_${source}_$split
+        set buffer [odb::dbInst_create $block $street_master $name]
+        set street_net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $street_net
+        set x 0
+        set y 0
+        foreach term $terms {
+            $term disconnect
+            $term connect $street_net
+            lassign [$term getAvgXY] -> term_x term_y
+            incr x $term_x
+            incr y $term_y
+        }
+        $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+        $buffer setPlacementStatus PLACED
+    }
+    incr split
+}
+puts "bist nets split by street: $split"
 
 # electrical repair
 estimate_parasitics -placement

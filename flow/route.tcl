@@ -38,6 +38,10 @@ write_verilog $build_dir/route/svc.v
 # routed timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the timer takes the extracted figures only through a SPEF file, since extract_parasitics alone left
+# every net unannotated in report_parasitic_annotation
+write_spef $reports/svc.spef
+read_spef $reports/svc.spef
 report_wns > $reports/summary.rpt
 report_tns >> $reports/summary.rpt
 report_worst_slack -min >> $reports/summary.rpt

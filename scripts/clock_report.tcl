@@ -88,6 +88,12 @@ proc annotate {} {
             }
             define_process_corner -ext_model_index 0 X
             extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+            # the timer takes the extracted figures only through a SPEF file. without it every net was
+            # unannotated, and the check below stopped the report on the final database.
+            file mkdir $::report_dir
+            write_spef $::report_dir/$::corner.spef
+            read_spef $::report_dir/$::corner.spef
         }
         default {
             if {![file isfile $parasitics]} {

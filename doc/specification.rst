@@ -647,8 +647,9 @@ quarter of Metal2's, because the detours around the macro rows made tree nets
 on the lower layers up to 1 ns slower than estimated.
 
 Each macro then gets its own ``sg13g2_buf_8`` beside its clock pins. Its
-input is the free-running tree net within 400 um whose arrival comes nearest
-0.4 ns before the mean arrival at the macro's read data registers. The lead
+input is the free-running tree net within 400 um and on the same side of the
+middle macro rows whose arrival comes nearest 0.4 ns before the mean arrival
+at the macro's read data registers. The lead
 is chosen from the read path and the SRAM input hold times. At the slow
 corner the SRAM needs 5.25 to 5.57 ns from clock to DOUT with load, and a
 read data register needs about 0.35 ns of setup, so the 6.734 ns period

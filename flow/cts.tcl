@@ -181,7 +181,9 @@ proc register_arrival {pattern} {
 # comes nearest a target 0.4 ns before the macro's read data registers. the early clock adds that much to
 # the read path (about 5.3 ns clock to DOUT at the slow corner) and takes it off the 0.85 to 1.03 ns input
 # hold. the tree offers few nets near a macro, so a tap can miss the target by up to 0.2 ns, and the lead
-# of every bank is written to clock_tree.txt.
+# of every bank is written to clock_tree.txt. a tap takes no net from the other side of the middle macro
+# rows, because its route would cross them. bank b0 took one in run eco-leaf-2 and trailed its read data
+# registers by 0.12 ns once routed.
 set sram_lead 0.4
 set tap_delay 0.15
 set tap_reach [expr {400 * $dbu}]
@@ -207,6 +209,7 @@ foreach pass {1 2} {
         set best ""
         foreach candidate $tree_nets {
             lassign $candidate net arrival box
+            if {(([$box yMin] + [$box yMax]) / 2 >= $middle_y) != ($y >= $middle_y)} continue
             set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
             if {$distance > $tap_reach} continue
             set error [expr {abs($arrival + $tap_delay - $target)}]

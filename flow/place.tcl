@@ -81,9 +81,10 @@ foreach net [$block getNets] {
     }
     if {[dict size $streets] < 2} continue
     dict for {source terms} $streets {
-        set name bist_street_${source}_$split
-        set buffer [odb::dbInst_create $block $street_master $name]
-        set street_net [odb::dbNet_create $block $name]
+        # the buffer and its net need names of their own, since a SPEF node of a net named like an
+        # instance reads as a pin of that instance
+        set buffer [odb::dbInst_create $block $street_master bist_buffer_${source}_$split]
+        set street_net [odb::dbNet_create $block bist_street_${source}_$split]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $street_net
         set x 0

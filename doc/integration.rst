@@ -214,9 +214,9 @@ block, and ``VSS!`` to ``VSS``. The supply pins are the TopMetal2 straps,
 75.6 um. TopMetal1 straps of the same width and pitch run north to south
 below them, and Metal5 straps every 10 um connect the SRAM pins. The
 specification's limit of 3% static IR drop per rail is the block's share,
-taken from its TopMetal2 pins. Sign-off reads 0.35% (4.2 mV) with the
-block fed over those pins and 74.9 mW on the sustained workload (run
-eco-leaf-2).
+taken from its TopMetal2 pins. Sign-off reads 0.24% (2.84 mV) with the
+block fed over those pins and 74.7 mW on the sustained workload (run
+street).
 
 Hand-off views
 ==============

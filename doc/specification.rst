@@ -675,7 +675,7 @@ from its registers. Every leaf buffer that drives registers alone and lies
 more than 100 um from their centre is therefore moved to it before the macro
 taps are chosen. In run grt-street this moved 176 leaf buffers.
 
-The figures below are those of the clock tree stage of run grt-leaf, with
+The figures below are those of the clock tree stage of run street, with
 placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
 
 .. list-table::
@@ -686,23 +686,43 @@ placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
      - Slow corner (ns)
      - Fast corner (ns)
    * - Insertion delay, min to max
-     - 1.721 to 2.241
-     - 0.733 to 0.927
+     - 1.693 to 2.487
+     - 0.704 to 1.001
    * - Insertion delay, mean
-     - 2.002
-     - 0.839
+     - 2.044
+     - 0.853
    * - Insertion delay, 5% to 95%
-     - 1.819 to 2.163
-     - 0.771 to 0.900
+     - 1.829 to 2.256
+     - 0.769 to 0.939
    * - SRAM clock lead over its read data registers
-     - 0.315 to 0.457
-     - 0.111 to 0.182
+     - 0.334 to 0.432
+     - 0.140 to 0.176
 
-After routing and repair (run eco-leaf-2) sign-off reads a mean arrival of 2.61 ns at the slow
-corner and 1.20 ns at the fast corner, with the port registers within 0.29 ns of the mean. Thirty-seven
-clock pins are still over the 150 ps slew limit at the typical corner. The project's own clock report
-(``make clock-report``) did not complete on that database, so the routed SRAM clock lead is not
-measured yet.
+On the routed and repaired database of the same run the project's clock
+report (``make clock-report``, extracted parasitics) gives the figures below.
+Sign-off reads a mean arrival of 2.60 ns at the slow corner and 1.19 ns at the
+fast corner, with the port registers within 0.34 ns of the mean, and six clock
+pins over the 150 ps slew limit at the typical corner, the worst at 198 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - Insertion delay, min to max
+     - 2.204 to 3.921
+     - 0.958 to 1.922
+   * - Insertion delay, mean
+     - 2.615
+     - 1.186
+   * - Insertion delay, 5% to 95%
+     - 2.279 to 2.995
+     - 1.003 to 1.432
+   * - SRAM clock lead over its read data registers
+     - 0.364 to 0.442
+     - 0.119 to 0.182
 
 Modes and scan
 ==============
@@ -782,10 +802,11 @@ column holds the blend, the output FIFO and the pixel register. The macros are
 placed by script from their instance names, with a 40 um keep-out on each pin
 edge. The west and east macros of a row are 40 um apart, and soft blockages
 keep logic out of these channels, so they stay free for buffers and for the
-routes between the streets. Cell rows end 2 um short of each macro side. A row
-that ran up to the macro on the 0.48 um site grid could leave 1.76 um of PWell
-between the NWell of its last cell and that of the macro, under the 1.8 um of
-rule NW.b1.
+routes between the streets. Cell rows end 2 um short of each macro side. The
+NWell of a cell reaches 0.24 um past its boundary, so beside the east banks
+only 1.76 um of PWell remain between the last cell and the macro, under the
+1.8 um of rule NW.b1. This is an open sign-off item, and a wider gap is the
+fix.
 
 Each BIST input register drives the same pin of all eight macros, and the
 pins of banks 0 to 3 of source A face street A while those of source B face

@@ -50,8 +50,11 @@ global_route -start_incremental
 # rows, which the router then took around the macros, so one bist net ended with 861 fF on a buffer and
 # 8.2 ns of slew at the sram pins (run eco-leaf)
 # the wires that the repaired nets get again cost up to 0.3 ns against the repaired figure (run
-# eco-leaf-2), hence the margin
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_buffer_percent 2
+# eco-leaf-2), hence the margin. the repair only sizes, swaps pins and clones here. the buffer moves
+# build their trees from the global routes of the routed database, and on this database rebuffering
+# stopped at RSZ-0074 on a net whose guides reached one of its two loads ("found route to 1 pins,
+# expected 2", run eco-street) while buffer removal crashed in stitchTrees (run eco-street-2)
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_dont_use sg13g2_dlygate4sd*
 # about 900 endpoints miss hold at the fast corner after routing, more than 1% of the cells can mend
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5

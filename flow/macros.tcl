@@ -82,9 +82,8 @@ foreach {west east south north} {a0 a2 a0 a0  a1 a3 b0 a1  b1 b3 b1 b1} {
     $channel setSoft
 }
 
-# rows end 2 um short of the macro sides. on the 0.48 um site grid a row that ran up to the west side of
-# the east banks left 1.76 um of pwell between the last cell's nwell and the macro's, under the 1.8 um of
-# NW.b1 (150 markers in run eco-leaf-2)
+# rows end 2 um short of the macro sides. the cells' nwell reaches 0.24 um past the row end, so beside
+# the east banks 1.76 um of pwell remain against the 1.8 um of NW.b1 (150 markers in run street)
 cut_rows -halo_width_x 2.0
 
 file mkdir $build_dir/macros

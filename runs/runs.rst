@@ -6,8 +6,10 @@ Each row is one run of the flow or the bench that decided something. WNS and TNS
 corner and hold at the fast corner in mode ``func``, with ideal clocks up to placement and the built
 tree after it, scan flops, clock gates, 5% derates and the specification's uncertainty. Up to global
 route they are the flow's own estimates; from detailed routing on they are the sign-off command's,
-on its own extraction. The DRC column gives the router's markers, or the KLayout deck's where a full
-sign-off ran. Area is the design area that OpenROAD reports, with the eight macros (770,133 um2).
+on its own extraction, except where a figure is marked (flow), the flow's own extraction, or (before
+repair), the ECO stage's timing on sign-off's parasitics before it repairs. The DRC column gives the
+router's markers, or the KLayout deck's where a full sign-off ran. Area is the design area that
+OpenROAD reports, with the eight macros (770,133 um2).
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +202,83 @@ sign-off ran. Area is the design area that OpenROAD reports, with the eight macr
      - 1,820,667
      - `Detailed routing, repair and the first full sign-off`_
 
+   * - clean-80b572a
+     - 80b572a
+     - 8
+     - make signoff from a clean clone
+     - -0.28
+     - -1.68
+     - -0.011
+     - 0
+     - NW.b1 150
+     - 1,820,667
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - grt-street
+     - bd709d9 (before the second pass)
+     - 8
+     - global route
+     - -0.02
+     - -0.04
+     - -0.05
+     - 0
+     - not run
+     - 1,806,016
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - grt-street-2
+     - bd709d9
+     - 8
+     - global route
+     - -0.02
+     - -0.05
+     - 0.00
+     - 0
+     - not run
+     - 1,806,613
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - route-street
+     - bd709d9
+     - 8
+     - detailed route, sign-off parasitics failed
+     - -0.24 (flow)
+     - -0.74 (flow)
+     - -0.24 (flow)
+     - 0
+     - 0 router
+     - 1,807,288
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - eco-street
+     - bcee93e
+     - 8
+     - ECO stopped (RSZ-0074)
+     - -0.57 (before repair)
+     - -4.44 (before repair)
+     - -0.16 (before repair)
+     - 0
+     - 0 router
+     - 1,807,288
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - eco-street-2
+     - bcee93e
+     - 8
+     - ECO crashed (stitchTrees)
+     - -0.57 (before repair)
+     - -4.44 (before repair)
+     - -0.16 (before repair)
+     - 0
+     - 0 router
+     - 1,807,288
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - street
+     - bcee93e, ECO of this record
+     - 8
+     - make signoff
+     - -0.18
+     - -0.26
+     - 0.006
+     - 0
+     - NW.b1 150
+     - 1,814,523
+     - `Clean rebuild, and BIST nets and clock leaves by street`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -210,4 +289,5 @@ sign-off ran. Area is the design area that OpenROAD reports, with the eight macr
 .. include:: backend_first_pass.rst
 .. include:: backend_second_pass.rst
 .. include:: routing_and_signoff.rst
+.. include:: street_split.rst
 .. include:: rtl_freeze.rst

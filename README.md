@@ -6,15 +6,15 @@ cache of eight 256 x 32 two-port SRAMs filled over an AXI4 read master, filters,
 blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4-Stream. It is one hard
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 
-![Routed svc, run route-leaf](doc/images/svc_route.png)
+![Routed and repaired svc, run street](doc/images/svc_final.png)
 
-The picture shows the routed design of run route-leaf: the two source streets between their bank rows,
-the west column at the left and the east column at the right. The design is routed and repaired (run
-eco-leaf-2, flow of commit f410aeb), and its full sign-off run ends SIGNOFF FAIL, so it is not signed
-off. Every failing item stands in `signoff/pending` with its figure and cause. The largest are the
-BIST nets, which each go from one register to all eight macros across the middle macro rows and break
-the SRAM pins' slew limits, and 37 clock pins over 150 ps of slew. The project's own clock report
-stops on its parasitic check on the final database, and is listed there too.
+The picture (drawn by `flow/picture.py`) shows the routed and repaired design of run street: the two
+source streets between their bank rows, the west column at the left and the east column at the right.
+Its full `make signoff` run ends SIGNOFF FAIL, so the design is not signed off. Setup misses by
+0.18 ns on two endpoints, 12 SRAM input pins are over their slew limit and 14 SRAM outputs over their
+capacitance limit, six clock pins are over 150 ps of slew, and the DRC finds 150 markers of one well
+rule beside the east macros. Every miss stands in `signoff/pending` with its figure and cause, and
+the project's own checks all pass.
 
 ## Targets
 
@@ -23,26 +23,30 @@ extraction and timing. Runs are listed in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS -0.279 ns on 10 of 14,646 endpoints, TNS -1.68 ns | eco-leaf-2 | open |
-| Hold uncertainty 50 ps, slow and fast corners | hold WNS -0.011 ns on 1 endpoint at the fast corner, met at slow and typical | eco-leaf-2 | open |
-| Scan shift mode at 25 MHz | setup and hold met in mode `shift` except the same hold endpoint as `func`; scan shift simulation passes through all eight chains of the final netlist | eco-leaf-2 | open |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass | eco-leaf-2 | met |
-| Outline 1.5:1, west to east, 53% starting utilization | core 2126.4 x 1417.5 um, 53.05% at the floorplan, 60.36% routed without fill | eco-leaf-2 | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | eco-leaf-2 | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes with Metal5 as top signal layer and TopMetal2 as top supply layer | eco-leaf-2 | met |
-| Static IR drop 3% per rail | 0.35% (4.2 mV), fed over the 57 TopMetal2 pin shapes of each rail | eco-leaf-2 | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | eco-leaf-2 (bench on RTL) | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | eco-leaf-2 (bench on RTL) | met |
-| No datapath register drives more than 24 sinks after placement | worst datapath register 21 sinks | grt-leaf placement | met |
-| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 65,641 routed without fill | eco-leaf-2 | over the estimate, see runs/ |
-| Full scan and clock gating | 6,429 scan flops in eight chains of 803 or 804, 171 clock gates | eco-leaf-2 | met |
-| Slew, capacitance and fanout limits | 88 pins over their slew limit (SRAM BIST pins), 11 over their capacitance limit | eco-leaf-2 | open |
-| Clock pin slew at most 150 ps (typical) | 37 of 6,429 pins over, worst 664 ps | eco-leaf-2 | open |
-| DRC and LVS, no waiver | 150 markers of one rule (NW.b1) along x = 1205.92 um; LVS passes | eco-leaf-2 | open |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS -0.180 ns on 2 of 14,645 endpoints, TNS -0.26 ns | street | open |
+| Hold uncertainty 50 ps, slow and fast corners | hold WNS +0.006 ns at the fast corner, +0.075 ns at the slow corner | street | met |
+| Scan shift mode at 25 MHz | setup and hold met in mode `shift`; scan shift simulation passes through all eight chains of the final netlist | street | met |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.34 ns of the mean clock arrival | street | met |
+| Outline 1.5:1, west to east, 53% starting utilization | core 2126.4 x 1417.5 um, 53.05% at the floorplan, 60.20% routed without fill | street | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | street | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes with Metal5 as top signal layer and TopMetal2 as top supply layer | street | met |
+| Static IR drop 3% per rail | 0.24% (2.84 mV), fed over the 57 TopMetal2 pin shapes of each rail | street | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | street (bench on RTL) | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | street (bench on RTL) | met |
+| No datapath register drives more than 24 sinks after placement | worst datapath register 21 sinks | street placement | met |
+| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 64,896 routed without fill | street | over the estimate, see runs/ |
+| Full scan and clock gating | 6,429 scan flops in eight chains of 803 or 804, 171 clock gates | street | met |
+| Slew, capacitance and fanout limits | 12 SRAM input pins over their slew limit, 14 SRAM outputs over their capacitance limit | street | open |
+| Clock pin slew at most 150 ps (typical) | 6 of 6,429 pins over, worst 198 ps | street | open |
+| DRC and LVS, no waiver | 150 markers of NW.b1 beside the east macros; LVS passes | street | open |
 
-Power on the sustained workload is 74.9 mW, of which 29.3 mW in the clock tree and 10.3 mW in the SRAMs (run eco-leaf-2). The gate-level bench passes on the
-synthesized and the final netlist from three random starts and from all ones, and equivalence and
-the RTL comparison of the final netlist pass.
+Power on the sustained workload is 74.7 mW, of which 29.2 mW in the clock tree and 10.2 mW in the
+SRAMs (run street). The gate-level bench passes on the synthesized and the final netlist from three
+random starts and from all ones, and equivalence and the RTL comparison of the final netlist pass.
+Run street is `make signoff NUM_CORES=7` at commit bcee93e with the sizing-only ECO stage that followed it,
+rebuilt from placement. `make signoff` from a clean clone of commit 80b572a (run clean-80b572a,
+`NUM_CORES=8`) rebuilt every stage and reproduced run eco-leaf-2 figure for figure
+(`runs/street_split.rst`).
 
 ## Verification
 

@@ -82,9 +82,10 @@ foreach {west east south north} {a0 a2 a0 a0  a1 a3 b0 a1  b1 b3 b1 b1} {
     $channel setSoft
 }
 
-# rows end 2 um short of the macro sides. the cells' nwell reaches 0.24 um past the row end, so beside
-# the east banks 1.76 um of pwell remain against the 1.8 um of NW.b1 (150 markers in run street)
-cut_rows -halo_width_x 2.0
+# rows end five sites (2.4 um) short of every macro side. the cells' nwell reaches 0.24 um past the row
+# end and the banks' nwell starts at their edge, so 2.0 um left 1.76 um of pwell against the 1.8 um of
+# NW.b1 (150 markers in run street)
+cut_rows -halo_width_x 2.4
 
 file mkdir $build_dir/macros
 write_db $build_dir/macros/svc.odb

@@ -14,26 +14,144 @@ buffer_ports
 # markers of the first detailed route there, all on Metal2 pin access. a site each side spreads them.
 set_placement_padding -instances [get_cells u_output/*] -left 1 -right 1
 
-# bist nets
-# timing-driven placement would buffer them as one tree each, so it leaves them alone, and they are split
-# by street below
+# sram pin cells
+# the registers that capture DOUT and the driver of every address, data, mask and enable pin are placed
+# at their pins before global placement and held there while it spreads the rest. left to the placer,
+# the read data and bist capture registers of one bank ended up to 300 um from their pins (81 fF on
+# A_DOUT[11] of bank a1) and the write data registers up to 700 um (0.88 ns of slew at B_DIN[4], run
+# street). a net that reaches several banks, as every bist input does, gets one buffer for each bank
+# at the centre of that bank's pins. cells stand just outside the keep-out in front of the pins.
 set block [ord::get_db_block]
-set bist_nets {}
-foreach inst [$block getInsts] {
+set dbu [$block getDbUnitsPerMicron]
+set bank_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round($macro_halo * $dbu)}]
+set pin_cells [dict create]
+set bank_buffers 0
+set upstream_nets {}
+
+# the first free row in front of the pins of a bank, and the step away from the bank
+proc pin_row {macro} {
+    set box [$macro getBBox]
+    set core_y [[[ord::get_db_block] getCoreArea] yMin]
+    if {[$macro getOrient] eq "R0"} {
+        set y [expr {[$box yMin] - $::halo - $::row_height}]
+        return [list [expr {$core_y + ($y - $core_y) / $::row_height * $::row_height}] [expr {-$::row_height}]]
+    }
+    set y [expr {[$box yMax] + $::halo}]
+    return [list [expr {$core_y + ($y - $core_y + $::row_height - 1) / $::row_height * $::row_height}] $::row_height]
+}
+
+proc place_at {inst x bank} {
+    dict lappend ::pin_cells $bank [list $inst $x]
+}
+
+proc pins_centre {terms} {
+    set x 0
+    foreach term $terms {
+        lassign [$term getAvgXY] -> term_x term_y
+        incr x $term_x
+    }
+    return [expr {$x / [llength $terms]}]
+}
+
+set macros [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach term [$inst getITerms] {
-        set pin [[$term getMTerm] getName]
-        if {[$term isInputSignal] && [string match ?_BIST_* $pin] && ![string match *CLK $pin]} {
-            lappend bist_nets [$term getNet]
+    set inst
+}]
+set done [dict create]
+foreach macro $macros {
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$term getMTerm] getName]]} continue
+        if {[$term isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $macro || ![[$inst getMaster] isSequential]} continue
+                place_at $inst [pins_centre [list $term]] $macro
+            }
+            continue
         }
+        if {[dict exists $done [$net getName]]} continue
+        dict set done [$net getName] 1
+
+        # the pins of this net on each bank
+        set banks [dict create]
+        set driver ""
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getMaster] getName] eq $sram_master} {
+                dict lappend banks [$inst getName] $load
+            }
+        }
+        if {$driver eq ""} continue
+        if {[dict size $banks] == 1} {
+            place_at $driver [pins_centre [dict get $banks [$macro getName]]] $macro
+            continue
+        }
+        dict for {name terms} $banks {
+            set bank [$block findInst $name]
+            set buffer [odb::dbInst_create $block $bank_buffer bank_buffer_$bank_buffers]
+            set bank_net [odb::dbNet_create $block bank_input_$bank_buffers]
+            dict set done [$bank_net getName] 1
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $bank_net
+            foreach load $terms {
+                $load disconnect
+                $load connect $bank_net
+            }
+            place_at $buffer [pins_centre $terms] $bank
+            incr bank_buffers
+        }
+        lappend upstream_nets $net
     }
 }
-foreach net [lsort -unique $bist_nets] {
+
+# the cells of one pin would stand on each other, and the placer diverged on them so (GPL-0305), so
+# they are packed into the rows in front of their bank, in the order of their pins, each at its pin or
+# as close after it as the cells before it allow
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_x [[$block getCoreArea] xMin]
+set locked {}
+dict for {bank cells} $pin_cells {
+    lassign [pin_row $bank] first_row step
+    set row_ends {}
+    foreach cell [lsort -integer -index 1 $cells] {
+        lassign $cell inst x
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$core_x + ($x - $width / 2 - $core_x) / $site_width * $site_width}]
+        set row 0
+        while {$row < [llength $row_ends] && [lindex $row_ends $row] > $x + 10 * $dbu} {
+            incr row
+        }
+        if {$row == [llength $row_ends]} {
+            lappend row_ends $x
+        }
+        set x [expr {max($x, [lindex $row_ends $row])}]
+        $inst setLocation $x [expr {$first_row + $row * $step}]
+        $inst setPlacementStatus LOCKED
+        lset row_ends $row [expr {$x + $width}]
+        lappend locked $inst
+    }
+}
+puts "sram pin cells: [llength $locked], of them bank buffers: $bank_buffers"
+
+# the nets that feed the bank buffers span the die, and timing-driven placement would buffer each as
+# one tree, so it leaves them to the repair after legalization
+foreach net $upstream_nets {
     $net setDoNotTouch 1
 }
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach net $upstream_nets {
+    $net setDoNotTouch 0
+}
 
 # blend input registers
 # the transport registers of both sources belong beside the blend products, as the pipeline plans. the
@@ -58,50 +176,6 @@ foreach cell [get_cells {u_blend/a_hold* u_blend/b_hold*}] {
     incr moved
 }
 puts "moved $moved blend input registers"
-
-# bist inputs by street
-# each bist input register drives the same pin of all eight banks. banks a0 to a3 face street a and
-# banks b0 to b3 street b, and the middle macro rows lie between the streets back to back. the repair
-# took such a net as one tree, and a buffer in street a that drove the pins of bank b0 was routed around
-# the macros with 1.2 ns of slew at the pins (run eco-leaf-2). each street therefore gets a buffer of its
-# own at the centre of its pins, and the repair below builds on those.
-foreach net $bist_nets {
-    $net setDoNotTouch 0
-}
-set street_master [[ord::get_db] findMaster sg13g2_buf_4]
-set split 0
-foreach net [$block getNets] {
-    set streets [dict create]
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {![$term isInputSignal] || [[$inst getMaster] getName] ne $sram_master} continue
-        if {[string match *CLK [[$term getMTerm] getName]]} continue
-        regexp {^u_bank_([ab])} [$inst getName] -> source
-        dict lappend streets $source $term
-    }
-    if {[dict size $streets] < 2} continue
-    dict for {source terms} $streets {
-        # the buffer and its net need names of their own, since a SPEF node of a net named like an
-        # instance reads as a pin of that instance
-        set buffer [odb::dbInst_create $block $street_master bist_buffer_${source}_$split]
-        set street_net [odb::dbNet_create $block bist_street_${source}_$split]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $street_net
-        set x 0
-        set y 0
-        foreach term $terms {
-            $term disconnect
-            $term connect $street_net
-            lassign [$term getAvgXY] -> term_x term_y
-            incr x $term_x
-            incr y $term_y
-        }
-        $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
-        $buffer setPlacementStatus PLACED
-    }
-    incr split
-}
-puts "bist nets split by street: $split"
 
 # electrical repair
 estimate_parasitics -placement

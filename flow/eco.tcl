@@ -43,21 +43,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # repair on the routed wires
+# the buffer moves build their trees from the global routes held in memory. the routes that the
+# database keeps are the guides of the global route stage, before its last repair, and they missed pins
+# that moved later, so rebuffering stopped on such a net (RSZ-0074 "found route to 1 pins, expected 2",
+# run eco-street). the design is therefore routed globally again here, on the placed cells, before
+# the incremental repair. the detailed wires of unchanged nets stay as they are.
 remove_fillers
+global_route_settings
+global_route -congestion_report_file $reports/congestion.rpt
 global_route -start_incremental
 
-# no electrical repair here. repair_design sized its buffers on straight wires across the middle macro
-# rows, which the router then took around the macros, so one bist net ended with 861 fF on a buffer and
-# 8.2 ns of slew at the sram pins (run eco-leaf)
-# the wires that the repaired nets get again cost up to 0.3 ns against the repaired figure (run
-# eco-leaf-2), hence the margin. the repair only sizes, swaps pins and clones here. the buffer moves
-# build their trees from the global routes of the routed database, and on this database rebuffering
-# stopped at RSZ-0074 on a net whose guides reached one of its two loads ("found route to 1 pins,
-# expected 2", run eco-street) while buffer removal crashed in stitchTrees (run eco-street-2)
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal
+# slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are
+# not removed, because each removal would take two routed nets apart.
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 1
 unset_dont_use sg13g2_dlygate4sd*
-# about 900 endpoints miss hold at the fast corner after routing, more than 1% of the cells can mend
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 5
+# hold repair keeps 0.1 ns of setup slack on every path that it delays
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.1 -max_buffer_percent 5
 
 # only new and resized cells move in legalization, so that few routed nets lose their wires
 set locked {}

@@ -66,12 +66,7 @@ detailed_placement
 check_placement
 
 # global route
-# Metal2 and Metal3 keep more room for pin access, where the cells and the macro pin rows crowd.
-# 0.65 and 0.5 left overflow after 50 extra iterations, 0.3 and 0.25 routed after 10.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+global_route_settings
 set reports $build_dir/grt/reports
 file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -90,7 +85,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # the placed estimate, so setup repair may buffer here
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 3
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
@@ -101,7 +96,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # their routes and hold is checked once more, as after the clock tree
 estimate_parasitics -global_routing
 repair_design
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_second_pass.rpt

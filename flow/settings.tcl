@@ -48,6 +48,15 @@ proc load_libraries {} {
     }
 }
 
+# Metal2 and Metal3 keep more room for pin access, where the cells and the macro pin rows crowd.
+# 0.65 and 0.5 left overflow after 50 extra iterations, 0.3 and 0.25 routed after 10.
+proc global_route_settings {} {
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
+}
+
 proc load_wire_models {} {
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layers {Metal4 Metal5}

@@ -24,20 +24,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# register tree
-# leaves of 8 at most for the library's fanout limit. the long buffer distance and the two large buffers
-# gave the least spread at the registers of the tried settings (2.80 to 3.63 ns, against 2.96 to
-# 3.82 ns at 200 um and 100 um clusters)
-clock_tree_synthesis \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 300 \
-    -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-    -repair_clock_nets
-set_propagated_clock [all_clocks]
-
 proc centre {boxes} {
     set x 0
     set y 0
@@ -48,54 +34,211 @@ proc centre {boxes} {
     return [list [expr {$x / [llength $boxes]}] [expr {$y / [llength $boxes]}]]
 }
 
-# leaves by street
-# the builder clusters sinks by distance alone, so a leaf could hold registers from both streets, and
-# its net then crossed the middle macro rows with up to 0.8 ns of slew at the clock pins once routed
-# (run eco-leaf-2). the sinks beside the macros south of the middle rows move to a copy of their buffer,
-# placed at their centre, and the buffer moves to the centre of the rest. this runs before the fanout step, which splits a parent
-# that the copies take past 8 loads.
-set middle_y [[[dict get $banks a1] getBBox] yMin]
-set macro_spans [lmap bank {a1 a3} {
-    list [[[dict get $banks $bank] getBBox] xMin] [[[dict get $banks $bank] getBBox] xMax]
-}]
-proc street_of {term} {
+proc box_of {bank} {
+    return [[dict get $::banks $bank] getBBox]
+}
+
+# leaf regions
+# the registers sit in the west column, the two streets, the east column and the channel between the
+# bank pairs. each of these is cut into regions of about 230 by 220 um, and each region gets one tap of
+# the trunk. a street has six columns and two rows, the west column two columns and six rows, and the
+# east column one column and six rows.
+set core [$block getCoreArea]
+set west_x0 [$core xMin]
+set west_x1 [[box_of a0] xMin]
+set east_x0 [[box_of a2] xMax]
+set east_x1 [$core xMax]
+set regions {}
+proc add_regions {prefix x0 y0 x1 y1 columns rows} {
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set name ${prefix}_${column}_${row}
+            lappend ::regions [list $name \
+                [expr {$x0 + ($x1 - $x0) * $column / $columns}] [expr {$y0 + ($y1 - $y0) * $row / $rows}] \
+                [expr {$x0 + ($x1 - $x0) * ($column + 1) / $columns}] [expr {$y0 + ($y1 - $y0) * ($row + 1) / $rows}]]
+        }
+    }
+}
+add_regions west $west_x0 [$core yMin] $west_x1 [$core yMax] 2 6
+add_regions street_a $west_x1 [[box_of a1] yMax] $east_x0 [[box_of a0] yMin] 6 2
+add_regions street_b $west_x1 [[box_of b1] yMax] $east_x0 [[box_of b0] yMin] 6 2
+add_regions east $east_x0 [$core yMin] $east_x1 [$core yMax] 1 6
+
+# a sink belongs to the region that holds it, and a sink in the channel or a keep-out to the nearest
+proc region_of {x y} {
+    set best ""
+    foreach region $::regions {
+        lassign $region name x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return $name
+        }
+        set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $name $distance]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# clock gates by region
+# a gate serves every register of its enable, and synthesis gives one gate to each enable, so the
+# registers of one gate spread over up to 1,000 um and two streets (u_address/u_gate_address). below
+# such a gate the tree took up to 1.7 ns of spread once routed (run street). every gate is therefore
+# copied into each region that holds its registers, and each copy drives only that region's registers.
+# the copies share the enable and test enable of their gate.
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach load [$gated getITerms] {
+        if {[$load getInst] eq $gate} continue
+        lassign [[$load getInst] getLocation] x y
+        dict lappend groups [region_of $x $y] $load
+    }
+    set largest [lindex [lsort -integer -decreasing -index 1 \
+        [lmap {region loads} $groups {list $region [llength $loads]}]] 0 0]
+    $gate setLocation {*}[centre [lmap load [dict get $groups $largest] {$load getBBox}]]
+    dict for {region loads} $groups {
+        if {$region eq $largest} continue
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$region]
+        set net [odb::dbNet_create $block [$gated getName]_$region]
+        $net setSigType CLOCK
+        foreach term [$gate getITerms] {
+            set pin [[$term getMTerm] getName]
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                [$copy findITerm $pin] connect [$term getNet]
+            }
+        }
+        [$copy findITerm GCLK] connect $net
+        foreach load $loads {
+            $load disconnect
+            $load connect $net
+        }
+        $copy setLocation {*}[centre [lmap load $loads {$load getBBox}]]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+puts "clock gate copies: $gate_copies"
+
+# taps
+# every register on clk and every clock gate moves to the tap of its region. the tap stands at the
+# centre of its sinks, and the tree builder later builds the leaves below it.
+set clock_net [[$block findBTerm clk] getNet]
+set trunk_master [$db findMaster sg13g2_buf_16]
+set taps [dict create]
+foreach term [$clock_net getITerms] {
+    if {![$term isInputSignal]} continue
     lassign [[$term getInst] getLocation] x y
-    foreach span $::macro_spans {
-        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-            return [expr {$y >= $::middle_y ? "north" : "south"}]
-        }
-    }
-    return ""
+    dict lappend taps [region_of $x $y] $term
 }
-set split 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    set sides [dict create]
-    foreach load [$output getITerms] {
-        if {[$load getInst] eq $inst} continue
-        set side [street_of $load]
-        if {$side ne ""} {
-            dict lappend sides $side $load
-        }
-    }
-    if {[dict size $sides] < 2} continue
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_south]
-    set net [odb::dbNet_create $block [$output getName]_south]
+set tap_nets {}
+dict for {region sinks} $taps {
+    set tap [odb::dbInst_create $block $trunk_master clock_tap_$region]
+    set net [odb::dbNet_create $block clock_tap_net_$region]
     $net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $net
-    foreach load [dict get $sides south] {
-        $load disconnect
-        $load connect $net
+    [$tap findITerm X] connect $net
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
     }
-    $copy setLocation {*}[centre [lmap load [dict get $sides south] {$load getBBox}]]
-    $copy setPlacementStatus PLACED
-    set remaining [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
-    $inst setLocation {*}[centre [lmap load $remaining {$load getBBox}]]
-    incr split
+    $tap setLocation {*}[centre [lmap sink $sinks {$sink getBBox}]]
+    $tap setPlacementStatus PLACED
+    dict set taps $region $tap
+    lappend tap_nets $net
 }
-puts "leaves split by street: $split"
+puts "clock taps: [dict size $taps]"
+
+# trunk
+# the root buffers stand in the channel between the bank pairs, at the height where the middle macro
+# rows meet, 353 um from the centre of each street and 835 um and 948 um from those of the east and
+# west column. they are fed from an input buffer at the clk pin, and each drives the two branches of
+# one street or one column, so that the two halves of a street, which the vertical lerp joins, share
+# their clock path down to the root. a branch drives the taps of one half street or one half column.
+# every tap is four buf_16 stages from the pin.
+set root_x [expr {([[box_of a1] xMax] + [[box_of a3] xMin]) / 2}]
+set root_y [[box_of a1] yMin]
+set middle_y $root_y
+set west_centre [expr {($west_x0 + $west_x1) / 2}]
+set street_middle [expr {($west_x1 + $east_x0) / 2}]
+set trunk_nets {}
+proc trunk_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block $::trunk_master clock_$name]
+    set net [odb::dbNet_create $::block clock_net_$name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_nets $net
+    return $net
+}
+set clk_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clk_pin getBBox]
+set input_net [trunk_buffer input [expr {[$pin_box xMax] + 5 * $dbu}] [$pin_box yMin] $clock_net]
+set branches [dict create]
+foreach {branch pattern} {
+    west_north west_*_3 west_north west_*_4 west_north west_*_5
+    west_south west_*_0 west_south west_*_1 west_south west_*_2
+    a_west street_a_0_* a_west street_a_1_* a_west street_a_2_*
+    a_east street_a_3_* a_east street_a_4_* a_east street_a_5_*
+    b_west street_b_0_* b_west street_b_1_* b_west street_b_2_*
+    b_east street_b_3_* b_east street_b_4_* b_east street_b_5_*
+    east_north east_0_3 east_north east_0_4 east_north east_0_5
+    east_south east_0_0 east_south east_0_1 east_south east_0_2
+} {
+    dict for {region tap} $taps {
+        if {[string match $pattern $region]} {
+            dict lappend branches $branch $tap
+        }
+    }
+}
+set root_nets [dict create]
+dict for {branch branch_taps} $branches {
+    set root [lindex [split $branch _] 0]
+    if {![dict exists $root_nets $root]} {
+        dict set root_nets $root [trunk_buffer root_$root $root_x $root_y $input_net]
+    }
+    set branch_net [trunk_buffer branch_$branch {*}[centre [lmap tap $branch_taps {$tap getBBox}]] [dict get $root_nets $root]]
+    foreach tap $branch_taps {
+        [$tap findITerm A] connect $branch_net
+    }
+}
+
+# the trunk nets route at twice the width and spacing, for a quarter of the resistance per um of
+# the leaves and less coupling
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+foreach net $trunk_nets {
+    foreach term [$net getITerms] {
+        [$term getInst] setPlacementStatus LOCKED
+    }
+}
+
+# leaves
+# the builder works only below the taps and below each clock gate, with leaves of 8 at most for the
+# library's fanout limit
+set leaf_nets [concat $tap_nets [lmap gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+    [$gate findITerm GCLK] getNet
+}]]
+clock_tree_synthesis \
+    -clk_nets [join [lmap net $leaf_nets {$net getName}]] \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+foreach net $trunk_nets {
+    foreach term [$net getITerms] {
+        [$term getInst] setPlacementStatus PLACED
+    }
+}
 
 # tree fanout
 # the builder leaves the first buffer of some small gated nets driving 16 or 32 leaf buffers. such a
@@ -153,6 +296,118 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers moved to their registers: $moved"
 estimate_parasitics -placement
+
+# leaf balance
+# a gated register sits one gate and up to two buffer levels deeper than a free-running one, and the
+# east taps are nearer the root than the west ones, so the leaves spread over 0.87 ns after the builder.
+# each subtree gets delay buffers at its input for the margin that its earliest register group has to
+# the latest group's mean, as high in the tree as that margin allows. later passes take up what the
+# first ones misjudged, because a buffer's delay depends on what it drives. the early passes round
+# down, since a buffer also slows the input slew of the stage it feeds.
+proc clock_register {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match sg13g2_*lgcp* $master]}]
+}
+proc clock_output {inst} {
+    foreach pin {X GCLK} {
+        set term [$inst findITerm $pin]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return ""
+}
+proc clock_loads {net} {
+    return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+}
+proc register_margin {inst} {
+    return [expr {$::balance_target - [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]}]
+}
+proc subtree_margin {inst} {
+    if {[clock_register $inst]} {
+        return [register_margin $inst]
+    }
+    set net [clock_output $inst]
+    set margin 1e9
+    if {$net ne ""} {
+        foreach load [clock_loads $net] {
+            set margin [expr {min($margin, [subtree_margin [$load getInst]])}]
+        }
+    }
+    dict set ::margins [$inst getName] $margin
+    return $margin
+}
+proc delay_chain {pins count location} {
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [insert_buffer -buffer_cell $::delay_master -load_pins $pins -location $location \
+            -buffer_name clock_delay -net_name clock_delay_net]
+        set pins [get_pins -of_objects $buffer -filter "direction == input"]
+        lappend ::delay_buffers $buffer
+    }
+}
+proc pad_subtree {net applied} {
+    set registers {}
+    set register_margin 1e9
+    foreach load [clock_loads $net] {
+        set inst [$load getInst]
+        if {[clock_register $inst] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend registers [sta::find_pin [$inst getName]/CLK]
+            set register_margin [expr {min($register_margin, [register_margin $inst])}]
+            continue
+        }
+        # a subtree without registers, such as a dummy load, keeps its delay
+        if {[clock_output $inst] eq "" || [dict get $::margins [$inst getName]] > 100} continue
+        set count [expr {min(int(([dict get $::margins [$inst getName]] - $applied) / $::delay_step + $::rounding), 8)}]
+        if {$count > 0} {
+            set pin [sta::find_pin [$inst getName]/[[$load getMTerm] getName]]
+            delay_chain [list $pin] $count [lmap value [$inst getLocation] {expr {$value / double($::dbu)}}]
+        }
+        pad_subtree [clock_output $inst] [expr {$applied + max($count, 0) * $::delay_step}]
+    }
+    # the buffer that drives a register group takes about 0.2 ns, against 0.12 ns inside a chain
+    set margin [expr {$register_margin - $applied - 0.2 + $::delay_step}]
+    set count [expr {min(int($margin / $::delay_step + $::rounding), 8)}]
+    if {[llength $registers] > 0 && $count > 0} {
+        set boxes [lmap pin $registers {[[sta::sta_to_db_pin $pin] getInst] getBBox}]
+        delay_chain $registers $count [lmap value [centre $boxes] {expr {$value / double($::dbu)}}]
+    }
+}
+
+set delay_master sg13g2_buf_2
+set delay_step 0.12
+set delay_buffers {}
+set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"]
+foreach {pass rounding} {1 0.0 2 0.3 3 0.3} {
+    set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+    if {$pass == 1} {
+        # the latest group's mean, so that a lone late register does not set the target
+        set groups [dict create]
+        foreach pin $register_pins {
+            dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] [get_property $pin arrival_max_rise]
+        }
+        set balance_target [tcl::mathfunc::max {*}[lmap {net values} $groups {
+            expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+        }]]
+    }
+    if {[llength $delay_buffers] > 0} {
+        set delays [lmap buffer $delay_buffers {
+            expr {[get_property [get_pins -of_objects $buffer -filter "direction == output"] arrival_max_rise] -
+                  [get_property [get_pins -of_objects $buffer -filter "direction == input"] arrival_max_rise]}
+        }]
+        set delay_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+    puts [format "leaf balance pass %d: target %.3f, registers %.3f to %.3f, delay buffers %d of %.3f ns" $pass \
+        $balance_target [lindex $arrivals 0] [lindex $arrivals end] [llength $delay_buffers] $delay_step]
+    set margins [dict create]
+    set clock_root [[$block findBTerm clk] getNet]
+    foreach load [clock_loads $clock_root] {
+        subtree_margin [$load getInst]
+    }
+    pad_subtree $clock_root 0
+    estimate_parasitics -placement
+}
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+puts [format "leaf balance: registers %.3f to %.3f, delay buffers %d" [lindex $arrivals 0] [lindex $arrivals end] [llength $delay_buffers]]
 
 # free-running tree nets with the late arrival at their driver
 set tree_nets {}
@@ -247,7 +502,7 @@ proc spread {values} {
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/clock_tree.txt w]
 set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"]
-puts $report "registers [llength $register_pins], clock buffers [llength [get_cells -filter {ref_name =~ sg13g2_buf_*} {clkbuf_* delaybuf_* u_bank_*/sram_clock_tap}]]"
+puts $report "registers [llength $register_pins], clock gates [llength [get_cells -filter {ref_name =~ sg13g2_*lgcp*} *]], clock buffers [llength [get_cells -filter {ref_name =~ sg13g2_buf_*} {clock_* clkbuf_* delaybuf_* */clock_delay* u_bank_*/sram_clock_tap}]]"
 puts $report "late arrival, slow corner: [spread [lmap pin $register_pins {get_property $pin arrival_max_rise}]] ns"
 puts $report "early arrival, fast corner: [spread [lmap pin $register_pins {get_property $pin arrival_min_rise}]] ns"
 puts $report ""
@@ -280,12 +535,14 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_buffer_percent 2
 unset_dont_use sg13g2_dlygate4sd*
-repair_timing -hold -hold_margin 0.05
+# no delay cell may take a path below 0.1 ns of setup slack. without that margin six delay cells of
+# 4.2 ns landed on a path in u_color_b that then missed setup by 0.18 ns (run street).
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 
 # the delay cells that hold repair puts on the long bist nets left 13 sram pins over their 0.6 ns
 # slew limit, so the nets are repaired again and hold is checked once more
 repair_design
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
 detailed_placement
 check_placement
 

@@ -117,15 +117,20 @@ $(build)/%/svc.gds: $(build)/%/svc.odb FORCE
 	        > $(build)/gds_$*/gds.log 2>&1)
 
 # hand-off views
-# the folder is emptied first, so that a view that is not written again fails its check
+# the folder is emptied first, so that a view that is not written again fails its check. each mode's
+# SDC and each corner's model is written in a session of its own.
 views_dir := $(build)/views
 .PHONY: views views-fault pin-order
 views: $(build)/final/svc.odb $(build)/final/svc.gds
 	rm -rf $(views_dir) && mkdir -p $(views_dir)/work
 	sed '/^set_driving_cell/d' constraints/svc_func.sdc > $(views_dir)/work/svc_model.sdc
-	! grep -n set_driving_cell $(views_dir)/work/svc_model.sdc
 	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/views.log flow/views.tcl
-	VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/check.log scripts/check_views.tcl
+	for mode in func shift; do \
+	    VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) VIEWS_MODE=$$mode \
+	        $(openroad) -log $(views_dir)/work/sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
+	done
+	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/check.log scripts/check_views.tcl
+	VIEWS_DIR=$(views_dir) VIEWS_CHECK=sdc_shift $(openroad) -log $(views_dir)/work/check_shift.log scripts/check_views.tcl
 	for corner in slow fast; do \
 	    VIEWS_DIR=$(views_dir) VIEWS_CORNER=$$corner \
 	        $(openroad) -log $(views_dir)/work/model_$$corner.log flow/views_model.tcl || exit 1; \
@@ -135,17 +140,46 @@ views: $(build)/final/svc.odb $(build)/final/svc.gds
 	$(PYTHON_EXE) scripts/check_gds.py $(views_dir)/svc.gds $(views_dir)/svc.lef
 	@$(MAKE) --no-print-directory views-fault
 
-# the LEF check must reject a copy of the abstract without PIN m_axi_rlast
+# the checks must reject, each in a copy of the views: a LEF without PIN m_axi_rlast, with clk on
+# Metal2, with TopMetal1 supply shapes and with a wider outline, a GDS against that outline, the
+# functional SDC given as the shift mode's, and a fast model that is the slow one renamed, written
+# from constraints with a driving cell
+fault_dir := $(views_dir)/fault
 views-fault:
-	@rm -rf $(views_dir)/fault && mkdir -p $(views_dir)/fault
-	cp $(views_dir)/svc.v $(views_dir)/fault/svc.v
-	awk '/^  PIN m_axi_rlast$$/ { skip = 1 } !skip { print } /^  END m_axi_rlast$$/ { skip = 0 }' \
-	    $(views_dir)/svc.lef > $(views_dir)/fault/svc.lef
-	@if VIEWS_DIR=$(views_dir)/fault VIEWS_CHECK=lef $(openroad) scripts/check_views.tcl > $(views_dir)/fault/check.log 2>&1; then \
-	    echo "check_views passed a LEF without PIN m_axi_rlast"; exit 1; \
+	@rm -rf $(fault_dir) && mkdir -p $(fault_dir)/work
+	cp $(views_dir)/svc.v $(fault_dir)/svc.v
+	awk '/^  PIN m_axi_rlast$$/ { skip = 1 } !skip { print } /^  END m_axi_rlast$$/ { skip = 0 }' $(views_dir)/svc.lef | \
+	    awk '/^  PIN clk$$/ { clock = 1 } clock && /LAYER Metal3/ { sub(/Metal3/, "Metal2"); clock = 0 } { print }' | \
+	    awk '/^  PIN VDD$$/ { supply = 1 } supply && /^      LAYER TopMetal2/ { print "      LAYER TopMetal1 ;"; print "        RECT  0 0 2 2 ;"; supply = 0 } { print }' | \
+	    sed -E 's/^(  SIZE )([0-9.]+)/\1 1\2/' > $(fault_dir)/svc.lef
+	@if VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(fault_dir) VIEWS_CHECK=lef \
+	        $(openroad) scripts/check_views.tcl > $(fault_dir)/check_lef.log 2>&1; then \
+	    echo "check_views passed a bad LEF"; exit 1; \
 	fi
-	@grep "FAIL lef: no PIN m_axi_rlast" $(views_dir)/fault/check.log
-	@echo "check_views rejected the LEF without PIN m_axi_rlast as expected"
+	@grep "FAIL lef: no PIN m_axi_rlast" $(fault_dir)/check_lef.log
+	@grep "FAIL lef: PIN clk is on Metal2 .* not on Metal3 at the west edge" $(fault_dir)/check_lef.log
+	@grep "FAIL lef: PIN VDD has shapes on 'TopMetal1 TopMetal2'" $(fault_dir)/check_lef.log
+	@grep "FAIL lef: outline .* the database's die" $(fault_dir)/check_lef.log
+	@if $(PYTHON_EXE) scripts/check_gds.py $(views_dir)/svc.gds $(fault_dir)/svc.lef > $(fault_dir)/check_gds.log 2>&1; then \
+	    echo "check_gds passed a GDS against a wider LEF"; exit 1; \
+	fi
+	@grep "FAIL gds: outline" $(fault_dir)/check_gds.log
+	cp $(views_dir)/svc_func.sdc $(fault_dir)/svc_shift.sdc
+	@if VIEWS_DIR=$(fault_dir) VIEWS_CHECK=sdc_shift $(openroad) scripts/check_views.tcl > $(fault_dir)/check_sdc.log 2>&1; then \
+	    echo "check_views passed the functional SDC as the shift mode's"; exit 1; \
+	fi
+	@grep "FAIL sdc_shift: clk period 6.734 ns, the mode's 40.000 ns" $(fault_dir)/check_sdc.log
+	@grep "FAIL sdc_shift: scan_en held at '0', the mode's 1" $(fault_dir)/check_sdc.log
+	cp $(views_dir)/svc_slow.lib $(fault_dir)/svc_slow.lib
+	sed -e 's/^library (svc_slow)/library (svc_fast)/' -e 's/nom_voltage *: 1.08;/nom_voltage : 1.32;/' \
+	    $(views_dir)/svc_slow.lib > $(fault_dir)/svc_fast.lib
+	cp constraints/svc_func.sdc $(fault_dir)/work/svc_model.sdc
+	@if VIEWS_DIR=$(fault_dir) VIEWS_CHECK=liberty $(openroad) scripts/check_views.tcl > $(fault_dir)/check_liberty.log 2>&1; then \
+	    echo "check_views passed a fast model with slow timing"; exit 1; \
+	fi
+	@grep "FAIL liberty: .* clock to output entries of the fast model are no faster" $(fault_dir)/check_liberty.log
+	@grep -m 1 "FAIL liberty: svc_model.sdc sets a driving cell" $(fault_dir)/check_liberty.log
+	@echo "the view checks rejected every bad view as expected"
 
 # west-edge pin order for the LUT fetcher and the memory bridge
 PIN_DB ?= $(build)/final/svc.odb
@@ -300,3 +334,13 @@ cell_kind_stages = synthesis $(build)/synth/svc.v floorplan $(build)/floorplan/s
 .PHONY: cell-kinds
 cell-kinds:
 	UTIL_STAGES="$(cell_kind_stages)" $(openroad) scripts/utilization.tcl
+
+# pictures of the final layout: the cells coloured by unit with the macros and the clock trunk, and the
+# clock tree alone. doc/images holds copies of both for the README, made by this rule.
+.PHONY: pictures
+pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png
+
+$(build)/pictures/svc_%.png: flow/picture_layout.py $(build)/final/svc.odb
+	@mkdir -p $(build)/pictures
+	klayout -zz -r flow/picture_layout.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
+	    -rd mode=$* -rd image_file=$@ -rd width=800

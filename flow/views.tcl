@@ -7,6 +7,29 @@ file mkdir $views_dir
 load_libraries
 read_db $views_db
 
+# supply pins
+# pdngen also makes pin shapes of the TopMetal1 strap ends at the north and south edges. only the
+# TopMetal2 straps are the supply pins of the specification, so the other shapes are dropped here,
+# in this session only, before the abstract is written.
+foreach name {VDD VSS} {
+    set term [[ord::get_db_block] findBTerm $name]
+    foreach pin [$term getBPins] {
+        set kept {}
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $term]
+        foreach shape $kept {
+            odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus $status
+    }
+}
+
 # abstract
 # every layer that holds a shape is blocked over the whole outline, so the chip routes neither signals
 # nor its own grid across the block and reaches the supplies only at their pins
@@ -22,11 +45,3 @@ write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $views_dir/svc.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/svc.spef
-
-# constraints
-# written back after reading, so that the port budgets are fixed to the reference register chosen on the
-# routed tree and the file needs none of the sign-off command's procedures
-read_spef $views_dir/svc.spef
-set ::clock_tree_built 1
-read_sdc constraints/svc_func.sdc
-write_sdc -no_timestamp -digits 4 $views_dir/svc.sdc

@@ -1,12 +1,17 @@
 source flow/settings.tcl
 
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
-set checks [expr {[info exists ::env(VIEWS_CHECK)] ? $::env(VIEWS_CHECK) : "netlist lef spef sdc"}]
+set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/final/svc.odb"}]
+set checks [expr {[info exists ::env(VIEWS_CHECK)] ? $::env(VIEWS_CHECK) : "netlist lef spef sdc_func"}]
 foreach check $checks {
-    if {$check ni {netlist lef spef sdc liberty}} {
+    if {$check ni {netlist lef spef sdc_func sdc_shift liberty}} {
         error "no check $check"
     }
 }
+if {"sdc_func" in $checks && "sdc_shift" in $checks} {
+    error "each mode's SDC is checked in a session of its own"
+}
+set sdc_mode [lindex [lsearch -all -inline -glob $checks sdc_*] 0]
 set failures {}
 
 proc fail {view message} {
@@ -22,11 +27,56 @@ proc view_file {name} {
     return $path
 }
 
+# layer and corners of a box in um
+proc shape {box dbu} {
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]
+    return [list [[$box getTechLayer] getName] {*}$corners]
+}
+
+# edge and layer of a signal pin, as the specification places them
+proc pin_edge {name} {
+    switch -glob -- $name {
+        s_axis_lut_* - m_axi_* - clk - rst_n - status_* { return {west Metal3} }
+        m_axis_pix_* { return {east Metal3} }
+        mbist_* { return {north Metal2} }
+        scan_* - test_mode { return {south Metal2} }
+    }
+    return {}
+}
+
 proc read_text {path} {
     set file [open $path]
     set text [read $file]
     close $file
     return $text
+}
+
+# values of the timing tables of a model, keyed by pin, timing type and table
+proc timing_tables {path} {
+    set tables [dict create]
+    set pin ""
+    set type ""
+    set table ""
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+            continue
+        }
+        if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} continue
+        if {[regexp {values\("([^"]+)"\)} $line -> values]} {
+            if {$type ne ""} {
+                dict lappend tables [list $pin $type $table] {*}[split [string map {" " ""} $values] ,]
+            }
+            continue
+        }
+        if {[regexp {^\s*(\w+)\(} $line -> group] && $group ni {index_1 index_2 index_3}} {
+            set table $group
+            if {$group eq "timing"} {
+                set type ""
+            }
+        }
+    }
+    return $tables
 }
 
 # ports of the netlist
@@ -55,7 +105,7 @@ if {[dict size $ports] == 0} {
 puts "netlist: [dict size $ports] port bits"
 
 # design for the netlist, SPEF and SDC checks
-if {"netlist" in $checks || "spef" in $checks || "sdc" in $checks} {
+if {"netlist" in $checks || "spef" in $checks || $sdc_mode ne ""} {
     if {"liberty" in $checks} {
         error "the liberty check runs in a session of its own"
     }
@@ -94,6 +144,18 @@ if {"netlist" in $checks} {
 }
 
 if {"lef" in $checks} {
+    # the database gives the outline and the shape of every pin
+    if {![file exists $views_db]} {
+        error "$views_db is missing"
+    }
+    set design_db [odb::dbDatabase_create]
+    odb::read_db $design_db $views_db
+    set design [[$design_db getChip] getBlock]
+    set design_dbu [$design getDbUnitsPerMicron]
+    set die [$design getDieArea]
+    set die_width [expr {double([$die dx]) / $design_dbu}]
+    set die_height [expr {double([$die dy]) / $design_dbu}]
+
     # read into a database of its own, beside the netlist
     set lef_db [odb::dbDatabase_create]
     odb::read_lef $lef_db [lindex $lef_files 0]
@@ -105,55 +167,130 @@ if {"lef" in $checks} {
         set dbu [[$lef_db getTech] getDbUnitsPerMicron]
         set width [expr {double([$master getWidth]) / $dbu}]
         set height [expr {double([$master getHeight]) / $dbu}]
-        if {[$master getType] ne "BLOCK" || $width <= 0 || $height <= 0} {
-            fail lef "class [$master getType], size $width by $height"
+        if {[$master getType] ne "BLOCK"} {
+            fail lef "class [$master getType]"
+        }
+        if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+            fail lef "outline $width by $height um, the database's die $die_width by $die_height um"
         }
         puts "lef: [$master getType] $width by $height um, [llength [$master getMTerms]] pins"
 
         set pins [dict create]
         foreach mterm [$master getMTerms] {
-            set layers {}
+            set shapes {}
             foreach mpin [$mterm getMPins] {
                 foreach box [$mpin getGeometry] {
-                    lappend layers [[$box getTechLayer] getName]
+                    lappend shapes [shape $box $dbu]
                 }
             }
-            dict set pins [$mterm getName] [list [$mterm getSigType] [string tolower [$mterm getIoType]] [lsort -unique $layers]]
+            dict set pins [$mterm getName] [list [$mterm getSigType] [string tolower [$mterm getIoType]] $shapes]
         }
+
+        # signal pins on their edges
+        set edges [dict create]
         dict for {name direction} $ports {
             if {![dict exists $pins $name]} {
                 fail lef "no PIN $name"
                 continue
             }
-            lassign [dict get $pins $name] type pin_direction layers
+            lassign [dict get $pins $name] type pin_direction shapes
             if {$pin_direction ne $direction} {
                 fail lef "PIN $name is $pin_direction, the netlist port $direction"
             }
-            if {[llength $layers] == 0 || [llength [lsearch -all -inline -not -regexp $layers {^Metal[2-5]$}]] > 0} {
-                fail lef "PIN $name has shapes on '$layers'"
+            set place [pin_edge $name]
+            if {$place eq ""} {
+                fail lef "PIN $name belongs to no edge"
+                continue
             }
+            lassign $place edge layer
+            if {[llength $shapes] != 1} {
+                fail lef "PIN $name has [llength $shapes] shapes"
+                continue
+            }
+            lassign [lindex $shapes 0] shape_layer x0 y0 x1 y1
+            set touches [dict get [dict create \
+                west [expr {abs($x0) < 0.0005}] east [expr {abs($x1 - $width) < 0.0005}] \
+                south [expr {abs($y0) < 0.0005}] north [expr {abs($y1 - $height) < 0.0005}]] $edge]
+            if {$shape_layer ne $layer || !$touches} {
+                fail lef "PIN $name is on $shape_layer at ($x0 $y0) ($x1 $y1), not on $layer at the $edge edge"
+            }
+            set term [$design findBTerm $name]
+            if {$term eq "NULL"} {
+                fail lef "PIN $name is no port of the database"
+            } else {
+                set placed {}
+                foreach bpin [$term getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        lappend placed [shape $box $design_dbu]
+                    }
+                }
+                if {$placed ne $shapes} {
+                    fail lef "PIN $name at '$shapes', in the database at '$placed'"
+                }
+            }
+            dict incr edges "$edge $layer"
         }
+        dict for {place count} $edges {
+            puts "lef: $count pins on the [lindex $place 0] edge on [lindex $place 1]"
+        }
+
+        # supply pins
         foreach {name type} {VDD POWER VSS GROUND} {
             if {![dict exists $pins $name] || [lindex [dict get $pins $name] 0] ne $type} {
                 fail lef "no $type PIN $name"
-            } elseif {[llength [lindex [dict get $pins $name] 2]] == 0} {
-                fail lef "PIN $name has no shapes"
-            } else {
-                puts "lef: $name on [lindex [dict get $pins $name] 2]"
+                continue
             }
+            set shapes [lindex [dict get $pins $name] 2]
+            set layers [lsort -unique [lmap item $shapes {lindex $item 0}]]
+            if {$layers ne "TopMetal2"} {
+                fail lef "PIN $name has shapes on '$layers', not on TopMetal2 alone"
+            }
+            set straps 0
+            foreach item $shapes {
+                lassign $item layer x0 y0 x1 y1
+                if {$layer eq "TopMetal2" && abs($x0) < 0.0005 && abs($x1 - $width) < 0.0005} {
+                    incr straps
+                }
+            }
+            if {$straps == 0} {
+                fail lef "PIN $name has no TopMetal2 strap across the block"
+            }
+            set placed 0
+            foreach bpin [[$design findBTerm $name] getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                        incr placed
+                    }
+                }
+            }
+            set top [llength [lsearch -all -index 0 $shapes TopMetal2]]
+            if {$top != $placed} {
+                fail lef "PIN $name has $top TopMetal2 shapes, the database $placed"
+            }
+            puts "lef: $name on '$layers', $top TopMetal2 shapes, $straps of them straps across the block"
         }
         foreach name [dict keys $pins] {
             if {![dict exists $ports $name] && $name ni {VDD VSS}} {
                 fail lef "PIN $name is no port of the netlist"
             }
         }
-        set blocked [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
-        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-            if {$layer ni $blocked} {
-                fail lef "no OBS on $layer"
+
+        # obstructions over the whole outline
+        set blocked {}
+        set covered {}
+        foreach box [$master getObstructions] {
+            lassign [shape $box $dbu] layer x0 y0 x1 y1
+            lappend blocked $layer
+            if {$x0 <= 0 && $y0 <= 0 && $x1 >= $width - 0.0005 && $y1 >= $height - 0.0005} {
+                lappend covered $layer
             }
         }
-        puts "lef: OBS on $blocked"
+        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+            if {$layer ni $covered} {
+                fail lef "no OBS over the whole outline on $layer"
+            }
+        }
+        puts "lef: OBS on [lsort -unique $blocked], over the whole outline on [lsort -unique $covered]"
     }
 }
 
@@ -226,41 +363,68 @@ if {"spef" in $checks} {
     }
 }
 
-if {"sdc" in $checks} {
-    set sdc [view_file svc.sdc]
+if {$sdc_mode ne ""} {
+    set mode [string range $sdc_mode 4 end]
+    set sdc [view_file svc_$mode.sdc]
     set text [read_text $sdc]
     foreach word {source at_mean_arrival} {
         if {[regexp "(?n)^\\s*$word\\M" $text]} {
-            fail sdc "calls $word, so it does not stand alone"
+            fail $sdc_mode "calls $word, so it does not stand alone"
         }
     }
-    set log $views_dir/work/check_sdc.log
+    set log $views_dir/work/check_$sdc_mode.log
     file mkdir [file dirname $log]
     sta::redirect_file_begin $log
     read_sdc $sdc
     sta::redirect_file_end
     foreach line [split [read_text $log] "\n"] {
         if {[regexp {Warning|Error|not found|no match} $line]} {
-            fail sdc $line
+            fail $sdc_mode $line
         }
     }
+
+    # period and test inputs of the mode
+    set period [dict get {func 6.734 shift 40.0} $mode]
+    set test_value [dict get {func 0 shift 1} $mode]
     set clock [sta::find_clock clk]
     if {$clock eq "NULL"} {
-        fail sdc "no clock clk"
+        fail $sdc_mode "no clock clk"
     } else {
-        puts [format "sdc: clk %.3f ns" [sta::time_sta_ui [$clock period]]]
+        set measured [sta::time_sta_ui [$clock period]]
+        if {abs($measured - $period) > 0.0005} {
+            fail $sdc_mode [format "clk period %.3f ns, the mode's %.3f ns" $measured $period]
+        }
+        puts [format "$sdc_mode: clk %.3f ns" $measured]
     }
+    foreach name {scan_en test_mode} {
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $name]]]
+        if {$value ne $test_value} {
+            fail $sdc_mode "$name held at '$value', the mode's $test_value"
+        }
+    }
+    puts "$sdc_mode: scan_en and test_mode held at $test_value"
     foreach command {set_input_delay set_output_delay} {
         set count [regexp -all -line "^$command " $text]
         if {$count == 0} {
-            fail sdc "no $command"
+            fail $sdc_mode "no $command"
         }
-        puts "sdc: $count $command"
+        puts "$sdc_mode: $count $command"
     }
 }
 
 if {"liberty" in $checks} {
+    # constraints of the models
+    # write_timing_model counts a driving cell into every arc of its port, which the chip's own clock
+    # driver would repeat
+    set model_sdc [view_file work/svc_model.sdc]
+    foreach line [split [read_text $model_sdc] "\n"] {
+        if {[regexp {^\s*set_driving_cell\M} $line]} {
+            fail liberty "[file tail $model_sdc] sets a driving cell: $line"
+        }
+    }
+
     set arcs [dict create]
+    set delays [dict create]
     foreach corner [dict keys $corner_libs] {
         set path [view_file svc_$corner.lib]
         read_liberty $path
@@ -330,9 +494,58 @@ if {"liberty" in $checks} {
             }
         }
         puts "$corner: [llength $untimed] ports without arcs: [join $untimed { }]"
+
+        # clock latency and clock to output
+        set tables [timing_tables $path]
+        foreach type {min_clock_tree_path max_clock_tree_path} {
+            set values {}
+            foreach table {cell_rise cell_fall} {
+                if {[dict exists $tables [list clk $type $table]]} {
+                    lappend values {*}[dict get $tables [list clk $type $table]]
+                }
+            }
+            if {[llength $values] != 2} {
+                fail $corner "clk has no scalar $type"
+            } else {
+                puts [format "$corner: %s rise %.3f ns, fall %.3f ns" $type {*}$values]
+            }
+        }
+        dict for {key values} $tables {
+            lassign $key pin type table
+            if {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
+                dict set delays $corner $pin,$table $values
+            }
+        }
+        if {![dict exists $delays $corner]} {
+            fail $corner "no clock to output table"
+        } else {
+            set all [concat {*}[dict values [dict get $delays $corner]]]
+            puts [format "$corner: clock to output %.3f to %.3f ns over [dict size [dict get $delays $corner]] tables" \
+                [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+        }
     }
     if {[dict size $arcs] == 2 && [lsort [dict keys [dict get $arcs slow]]] ne [lsort [dict keys [dict get $arcs fast]]]} {
         fail liberty "the slow and fast models have different arcs"
+    }
+
+    # the fast model must be faster in every entry of every clock to output table
+    if {[dict exists $delays slow] && [dict exists $delays fast]} {
+        set slower 0
+        set worst 0.0
+        dict for {key fast_values} [dict get $delays fast] {
+            if {![dict exists $delays slow $key]} continue
+            foreach fast_value $fast_values slow_value [dict get $delays slow $key] {
+                if {$fast_value eq "" || $slow_value eq ""} continue
+                set worst [expr {max($worst, $fast_value / $slow_value)}]
+                if {$fast_value >= $slow_value} {
+                    incr slower
+                }
+            }
+        }
+        if {$slower > 0} {
+            fail liberty "$slower clock to output entries of the fast model are no faster than the slow model's"
+        }
+        puts [format "liberty: clock to output at fast at most %.2f of slow" $worst]
     }
 }
 

@@ -9,6 +9,12 @@ Specification describes the fixed design. A finding is closed only when the
 run in the last column passes. R12 to R14 were found by a second reading of
 the plan.
 
+Every run of the sign-off bench named below passes in run reset-cases, and
+the mutants and gatesim checks of sign-off pass in the same run. The setup
+figures of R8 to R10 are endpoint slacks of the sign-off timing of run street.
+Its setup check fails on two other endpoints, in the matrix sum of
+``u_color_b``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 27 24
@@ -27,7 +33,7 @@ the plan.
      - The compare works on the address registers. A miss holds only the
        entry and address registers, and the tag-stage register loads a
        bubble.
-     - ``+test=victim``, which checks every pixel bit for bit against the
+     - ``test=victim``, which checks every pixel bit for bit against the
        model, in order and one per entry, and the assertion in ``svc`` that
        a read and a refill write never address one slot of a bank at the
        same edge
@@ -37,8 +43,8 @@ the plan.
        twice, and each miss sent about 41 copies and overflowed the FIFO.
      - high
      - Valid flags are never clock-gated. Only data registers are.
-     - ``+test=backpressure``, counting pixels per line against entries, and
-       the mutants stage of sign-off on the bench
+     - ``test=backpressure``, counting pixels per line against entries, and
+       the mutants check of sign-off
    * - R3
      - In the first frame after reset with w = 0, source A was never
        refilled. Its SRAM words were X in simulation, X times 0 is X, and
@@ -46,8 +52,8 @@ the plan.
      - medium
      - A bank with a zero weight is not looked up. The read data register
        is reset to 0 and loads only for a read.
-     - ``+test=first_frame``, and the gatesim stage of sign-off, which runs
-       the bench on the netlists from random starts (not run yet)
+     - ``test=first_frame``, and the gatesim check of sign-off, which runs
+       the bench on both netlists from three random starts and from all ones
    * - R4
      - x0 = 2047 needed texel 2048, which wrapped to column 0 or read the
        next block row. y0 = 2047 with fy = 0 still fetched a row 16 MiB past
@@ -55,7 +61,7 @@ the plan.
      - high
      - x0 = 2047 forces fx to 0 and y0 = 2047 forces fy to 0, and banks with
        a zero weight are not needed. The model clamps in the same way.
-     - ``+test=edges``, checking the pixels and that no AR leaves the frame
+     - ``test=edges``, checking the pixels and that no AR leaves the frame
    * - R5
      - ``mbist_en`` rose during hits and a refill. MEN was high around the
        BIST_EN change, which the datasheet forbids, the rest of the refill was
@@ -65,7 +71,7 @@ the plan.
      - BIST entry drains the pipeline and refills first, MEN is low in the
        cycle before and after each BIST_EN change, and BIST exit invalidates
        all slots.
-     - ``+test=bist``, with the assertions in ``sram_bank`` on MEN around
+     - ``test=bist``, with the assertions in ``sram_bank`` on MEN around
        BIST_EN changes
    * - R6
      - With 8 slots a 16 x 8 tile was read as 32 beats from one address,
@@ -77,16 +83,16 @@ the plan.
        block in 8 beats.
      - all bench runs at the chosen TILE_SLOTS = 8, with a memory model that
        lays frames out in blocks. One run of
-       ``+test=sustained_workload`` at each other setting was made with a
+       ``test=sustained_workload`` at each other setting was made with a
        copy whose parameter was changed (33,625 cycles at 16 slots, 31,065
-       at 32). The project's bench cannot override parameters, so these
-       runs are not part of the sign-off bench.
+       at 32, run synthesis-slots). The project's bench cannot override
+       parameters, so these runs are not part of the sign-off bench.
    * - R7
      - Base 0x4000_0080 put a 256-byte burst across the 4 KiB boundary at
        0x4000_1000. Base 0x4000_0008 misaligned all beats against the banks.
      - medium
      - Base bits [7:0] are ignored. All bursts are then 256-byte aligned.
-     - ``+test=config``, checking ARADDR after an unaligned base, and the
+     - ``test=config``, checking ARADDR after an unaligned base, and the
        check in every bench run that no burst crosses 4 KiB
    * - R8
      - A_DOUT of the nearest macro through an 8:1 mux to a register in the
@@ -97,8 +103,9 @@ the plan.
      - Both DOUT buses are captured beside each macro, selected in the next
        cycle and registered at the north edge. The BIST read latency grows
        by one cycle and is stated.
-     - ``+test=bist`` at the stated read latency, and routed setup in mode
-       ``func`` at the slow corner on all DOUT paths (not run yet)
+     - ``test=bist`` at the stated read latency, and setup in mode ``func``
+       at the slow corner in run street, where every BIST capture register
+       beside a macro meets setup from DOUT (worst +0.282 ns)
    * - R9
      - Clock to DOUT of 5.60 ns with load and derate, a 0.32 ns bypass mux
        and a 0.30 ns scan flop setup left about 0.3 ns for wire, not the
@@ -107,9 +114,10 @@ the plan.
      - In ``test_mode`` the scan enable of the read data registers is held
        high instead of a mux on D. The SRAM clock arrives early by a
        designed amount.
-     - routed setup slack at the slow corner on all paths from DOUT to the
-       read data registers (not run yet), and a scan shift simulation
-       through the chains that hold those registers (not written yet)
+     - setup in mode ``func`` at the slow corner in run street, where all
+       256 read data registers meet setup from A_DOUT (worst +0.228 ns), and
+       ``make scan-sim``, which shifts all eight chains of the final netlist
+       and fails on a chain file one flop short (run street)
    * - R10
      - Two 10 x 9 products, their sum and the rounding of the blend in one
        stage came to 6.14 to 6.67 ns against 6.53 ns before the wire between
@@ -117,8 +125,9 @@ the plan.
      - medium (estimate)
      - Products and sum are in separate stages. The hit latency becomes 17
        cycles.
-     - placed setup timing at the slow corner, where no blend path is among
-       the worst, and the latency figure of ``+test=hit_latency``
+     - setup in mode ``func`` at the slow corner in run street, where the
+       worst path into the blend registers has +0.094 ns, and the latency
+       figure of ``test=hit_latency``
    * - R11
      - The floorplan aligned banks 0 and 2, which the vertical lerp
        combines. Banks 0 and 1, which the horizontal lerp combines, sat
@@ -128,7 +137,7 @@ the plan.
        banks 2 and 3 in the east half.
      - the floorplan script and the CI floorplan check of macro names,
        places and orientations (``make check-floorplan``, and
-       ``make check-floorplan-fault`` with bank a2 turned away)
+       ``make check-floorplan-fault`` with bank a2 turned away, run street)
    * - R12
      - The credit limit was the number of free FIFO places (24), more than
        the pipeline holds at one entry per cycle. After a stall of the pixel
@@ -137,8 +146,8 @@ the plan.
      - high
      - The credit limit equals the occupancy at one entry per cycle (K = 19,
        with the count taken after the previous edge).
-     - ``+test=hit_latency``, with output stalls of 1 to 5 cycles and the
-       latency back to 17 after each, and ``+test=sustained_workload``
+     - ``test=hit_latency``, with output stalls of 1 to 5 cycles and the
+       latency back to 17 after each, and ``test=sustained_workload``
    * - R13
      - The memory test controller could not tell when BIST mode had
        started, because the drain takes as long as the traffic and refills
@@ -147,7 +156,7 @@ the plan.
      - medium
      - A registered north-edge output ``mbist_ready`` is set when BIST mode
        has started, and the MEN inputs are ignored until then.
-     - ``+test=bist``
+     - ``test=bist``
    * - R14
      - A camera writes each image into the same buffer, so the base did
        not change between frames. Tiles of the previous image stayed valid
@@ -155,7 +164,7 @@ the plan.
      - high
      - The first entry of a frame clears the valid bits of all slots of
        both sources as it enters the address registers.
-     - ``+test=config``, changing the image under an unchanged base
+     - ``test=config``, changing the image under an unchanged base
 
 The review also recomputed the outline, the pin counts, the port paths, the
 tag compare path, the throughput at 8 and 16 slots and the static IR drop of

@@ -70,6 +70,7 @@ module svc_tb;
 
   localparam int HISTORY = 8192;
   localparam int CONFIG_WAIT = 17;
+  localparam int CREDITS = 19;
   localparam int PIX_ALWAYS = 0;
   localparam int PIX_RANDOM = 1;
 
@@ -208,7 +209,9 @@ module svc_tb;
   observed_t now_seen = '0;
   observed_t last_seen = '0;
   int  cycle = 0;
+  int  rising_edges = 0;
   int  release_edges = 0;
+  int  leave_edge = 2;
   logic reset_seen = 1'b0;
   logic was_functional = 1'b0;
   bit  lut_ready_history [HISTORY];
@@ -239,6 +242,9 @@ module svc_tb;
   logic bist_left = 1'b0;
   int error_request_beat = -1;
   logic [1:0] error_request_response = 2'b10;
+  int resets = 0;
+  logic beat_at_first_edge = 1'b0;
+  logic peers_reset = 1'b1;
 
   // reporting
 
@@ -624,6 +630,34 @@ module svc_tb;
       m_axi_rresp = b.error_response;
   endfunction
 
+  function automatic observed_t ports();
+    return {s_axis_lut_tready, m_axi_arvalid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+            m_axi_rready, m_axis_pix_tvalid, m_axis_pix_tdata, m_axis_pix_tuser, m_axis_pix_tlast,
+            mbist_ready, mbist_a_dout, mbist_b_dout, scan_out, status_rd_err};
+  endfunction
+
+  // every output at its reset value from the port table
+  function automatic void check_reset_values(string when, bit with_scan = 1'b1);
+    observed_t seen;
+    observed_t reset_value;
+    seen = ports();
+    reset_value = '0;
+    reset_value.arlen = 8'(burst_length() - 1);
+    reset_value.arsize = 3'd4;
+    reset_value.arburst = 2'd1;
+    if (!with_scan)
+      reset_value.scan_out = seen.scan_out;
+    if (seen !== reset_value)
+      fail($sformatf("outputs %h %s, reset values %h", seen, when, reset_value));
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rising_edges = 0;
+    else if (rising_edges < 1000)
+      rising_edges++;
+  end
+
   // each cycle is handled once at the falling clock edge, away from the flop
   // updates of a netlist, so the bench has no race with the cell models
   event cycle_done;
@@ -646,27 +680,28 @@ module svc_tb;
     bist_read_t bist_read;
 
     cycle++;
-    now_seen = {s_axis_lut_tready, m_axi_arvalid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
-                m_axi_rready, m_axis_pix_tvalid, m_axis_pix_tdata, m_axis_pix_tuser, m_axis_pix_tlast,
-                mbist_ready, mbist_a_dout, mbist_b_dout, scan_out, status_rd_err};
+    now_seen = ports();
 
-    // reset
-    if (!rst_n) begin
+    // reset, counted in rising edges since rst_n rose
+    if (!rst_n)
       reset_seen = 1'b1;
-      release_edges = 0;
-    end else if (release_edges < 1000) begin
-      release_edges++;
-    end
-    if (reset_seen && release_edges <= 2) begin
-      if (now_seen.lut_tready !== 1'b0 || now_seen.arvalid !== 1'b0 || now_seen.rready !== 1'b0 ||
-          now_seen.pix_tvalid !== 1'b0 || now_seen.mbist_ready !== 1'b0 || now_seen.status_rd_err !== 1'b0)
-        fail("an output is not low during reset");
-    end
+    release_edges = rst_n ? rising_edges : 0;
+
+    // test_mode bypasses the synchronizer, so the block leaves reset as rst_n rises
+    leave_edge = test_mode ? 0 : 2;
+
+    // a scan chain of the netlists can end on a synchronizer flop, which rises
+    // at r1 or r2, so scan_out is held to its reset value only while rst_n is low
+    if (reset_seen && release_edges <= leave_edge)
+      check_reset_values("during reset", !rst_n);
     if (reset_seen && $isunknown(now_seen))
       fail($sformatf("unknown output value %h", now_seen));
-    functional = reset_seen && rst_n && release_edges >= 3;
-    if (reset_seen && release_edges == 3 && !now_seen.lut_tready)
-      fail("s_axis_lut_tready not 1 from the edge after the block left reset");
+    functional = reset_seen && rst_n && release_edges > leave_edge;
+    if (reset_seen && rst_n && release_edges == leave_edge + 1) begin
+      if (!now_seen.lut_tready)
+        fail("s_axis_lut_tready not 1 from the edge after the block left reset");
+      beat_at_first_edge = s_axis_lut_tvalid;
+    end
 
     lut_handshake = functional && s_axis_lut_tvalid && last_seen.lut_tready;
     pixel_handshake = functional && last_seen.pix_tvalid && m_axis_pix_tready;
@@ -760,6 +795,11 @@ module svc_tb;
       drive_pixel_ready();
       drive_read_data(beat_handshake);
       m_axi_arready = chance(ar_ready_percent);
+    end else if (reset_seen && !peers_reset) begin
+      m_axi_rvalid = 1'b0;
+      m_axi_arready = 1'b1;
+      m_axis_pix_tready = 1'b1;
+      drive_lut(1'b0);
     end else if (reset_seen) begin
       m_axi_rvalid = 1'b0;
       m_axi_arready = 1'b0;
@@ -805,14 +845,72 @@ module svc_tb;
     end
   endtask
 
-  // reset for the given number of clock edges
-  task automatic apply_reset(int edges);
+  // state at the last reset
+  int reset_entries = 0;
+  int reset_beats = 0;
+  int reset_fifo_pixels = 0;
+  logic reset_in_bist = 1'b0;
+  logic reset_beat_offered = 1'b0;
+
+  function automatic void note_reset_state(real offset_ns);
+    string mode;
+    reset_entries = expected.size();
+    reset_beats = 0;
+    foreach (bursts[i])
+      reset_beats += bursts[i].beats - bursts[i].beat;
+
+    // with no refill open and nothing moving, every open entry has reached the FIFO or the pixel register
+    reset_fifo_pixels = 0;
+    if (expected.size() > 0 && bursts.size() == 0 && reads_expected.size() == 0 && cycle - last_progress_cycle > 30)
+      reset_fifo_pixels = (expected.size() < CREDITS ? expected.size() : CREDITS) - int'(now_seen.pix_tvalid);
+    reset_in_bist = now_seen.mbist_ready;
+    reset_beat_offered = s_axis_lut_tvalid;
+    mode = reset_in_bist ? "BIST mode" : "function";
+    resets++;
+    $display("note: reset %0d at cycle %0d + %0.3f ns: %0d entries open, %0d R beats due, %0d pixels in the FIFO, %s",
+             resets, cycle, offset_ns, reset_entries, reset_beats, reset_fifo_pixels, mode);
+  endfunction
+
+  // rst_n low for a number of periods, from offset_ns after a falling edge
+  task automatic pulse_reset(real offset_ns, int periods, bit alone = 1'b0);
+    beat_t held [$];
+    logic held_valid;
+
+    if (offset_ns > 0.0)
+      #(offset_ns);
+    note_reset_state(offset_ns);
+    if (alone && bursts.size() != 0)
+      fail("reset run: a refill is open at a reset of the block alone");
+    held = beat_queue;
+    held_valid = s_axis_lut_tvalid;
     rst_n = 1'b0;
+    peers_reset = !alone;
+    beat_at_first_edge = 1'b0;
     bench_reset_state();
     mbist_en = 1'b0;
     bist_pins_idle();
-    run_cycles(edges);
+
+    // a reset of the block alone leaves the LUT source, the pixel sink and the
+    // memory bridge running, so the beat on the port stays and both stay ready
+    if (alone) begin
+      beat_queue = held;
+      s_axis_lut_tvalid = held_valid;
+      m_axi_arready = 1'b1;
+      m_axis_pix_tready = 1'b1;
+    end
+
+    // the assertion is asynchronous, so the outputs fall before the next edge
+    #(0.05);
+    check_reset_values("50 ps after rst_n fell");
+    if (offset_ns > 0.0)
+      #(periods * period_ns - 0.05);
+    else
+      run_cycles(periods);
     rst_n = 1'b1;
+  endtask
+
+  task automatic apply_reset(int edges);
+    pulse_reset(0.0, edges);
   endtask
 
   // BIST controller
@@ -1387,6 +1485,29 @@ module svc_tb;
     lut_gap_percent = 30;
     send_window_entries(200, 200, 230, 300, 330, 1, 0, 10);
     wait_idle(30000);
+
+    // mbist_en falls again while a refill is open: nothing is switched, and
+    // the tiles fetched before stay valid, so the same window hits afterwards
+    send_window_entries(60, 400, 410, 400, 405, 2, 3, 0);
+    start = cycle;
+    while (bursts.size() == 0 && cycle - start < 2000)
+      step();
+    if (bursts.size() == 0)
+      fail("no refill open for the cancelled BIST request");
+    mbist_en = 1'b1;
+    run_cycles(2);
+    mbist_en = 1'b0;
+    for (int k = 0; k < 40; k++) begin
+      if (now_seen.mbist_ready)
+        fail("mbist_ready rose for a request cancelled before the drain");
+      step();
+    end
+    wait_idle(30000);
+    start = reads_issued;
+    send_window_entries(60, 400, 410, 400, 405, 2, 3, 0);
+    wait_idle(30000);
+    if (reads_issued != start)
+      fail("tiles refetched after a cancelled BIST request");
   endtask
 
   task automatic test_config();
@@ -1522,19 +1643,38 @@ module svc_tb;
       fail("status_rd_err set after reset without an error");
   endtask
 
+  // the first beat after a reset waits at the port as the block leaves reset
+  function automatic void check_first_beat();
+    if (!beat_at_first_edge)
+      fail("reset run: no beat waiting when s_axis_lut_tready first rose after the reset");
+  endfunction
+
   task automatic test_reset();
+    real phases [5];
     int start;
     int target_beat;
+    int macro;
+    int kept_macros [16];
+    int kept_addresses [16];
+    int tx;
+    int ty;
+    entry_t e;
 
+    // offsets from a falling edge in periods, with the rising edge at 0.5
+    phases = '{0.0, 0.15, 0.35, 0.65, 0.85};
+
+    // mid-traffic, in a chosen R beat of a refill or at a random cycle. colors and
+    // bases are written first, because they must read as reset values afterwards.
     for (int round = 0; round < 6; round++) begin
       send_colors(30);
+      if (round % 3 == 0)
+        send_bases(32'h1100_0000, 32'h2200_0000, 32'h3300_0000, 32'h4400_0000);
       start_frame();
       lut_gap_percent = round % 2 == 0 ? 0 : 30;
       pix_mode = round % 3 == 2 ? PIX_RANDOM : PIX_ALWAYS;
       pix_ready_percent = 40;
       send_window_entries(300, 600 + 40 * round, 620 + 40 * round, 100, 120, round % 4, 3 - round % 4, 5);
 
-      // reset in a chosen beat of a burst, or at a random cycle
       start = cycle;
       if (round % 2 == 0) begin
         target_beat = random_range(0, burst_length() - 1);
@@ -1543,41 +1683,202 @@ module svc_tb;
       end else begin
         run_cycles(random_range(20, 400));
       end
-      apply_reset(2);
+      pulse_reset(phases[round % 5] * period_ns, 2);
+      if (reset_entries == 0)
+        fail("reset run: no entry in flight at the reset");
+      if (round % 2 == 0 && reset_beats == 0)
+        fail("reset run: no R beat due at the reset");
 
-      // an entry waits at the port as the block leaves reset
-      start_frame();
+      // in odd rounds only the reset invalidates the tiles, and the new image
+      // shows any tile that survived it
+      if (round % 2 == 0)
+        start_frame();
+      else
+        generation++;
       send_window_entries(150, 600, 620, 100, 120, 1, 2, 5);
       wait_idle(30000);
+      check_first_beat();
     end
 
-    // reset with the pixel port stalled and the credits used up
+    // the block alone, with hits in flight and no refill open
+    for (int round = 0; round < 3; round++) begin
+      pix_mode = PIX_RANDOM;
+      pix_ready_percent = 50;
+      lut_gap_percent = 10 * round;
+      send_window_entries(40, 600, 615, 100, 115, 1, 2, 0);
+      wait_idle(20000);
+      send_window_entries(200, 600, 615, 100, 115, 1, 2, 0);
+      run_cycles(random_range(20, 80));
+      start = cycle;
+      while (!(bursts.size() == 0 && reads_expected.size() == 0 && s_axis_lut_tvalid) && cycle - start < 5000)
+        step();
+      pulse_reset(phases[round] * period_ns, 2, 1'b1);
+      if (reset_entries == 0)
+        fail("reset run: no entry in flight at a reset of the block alone");
+      if (!reset_beat_offered || !s_axis_lut_tvalid)
+        fail("reset run: no beat held through a reset of the block alone");
+      generation++;
+      wait_idle(30000);
+      check_first_beat();
+    end
+
+    // a second reset before, at and after the edge at which the block leaves the first
+    for (int gap = 1; gap <= 3; gap++) begin
+      pix_mode = PIX_ALWAYS;
+      lut_gap_percent = 0;
+      start_frame();
+      send_window_entries(100, 600, 615, 100, 115, 1, 2, 0);
+      run_cycles(random_range(20, 200));
+      pulse_reset(phases[1] * period_ns, 2);
+      send_window_entries(20, 600, 615, 100, 115, 1, 2, 0);
+      run_cycles(gap);
+      pulse_reset(phases[2] * period_ns, 2);
+      generation++;
+      send_window_entries(100, 600, 615, 100, 115, 1, 2, 0);
+      wait_idle(20000);
+      check_first_beat();
+    end
+
+    // pixels waiting in the output FIFO behind a stalled pixel port, credits used up
     pix_mode = PIX_RANDOM;
     pix_ready_percent = 0;
     start_frame();
     send_window_entries(60, 600, 615, 100, 115, 1, 2, 0);
-    run_cycles(300);
-    apply_reset(2);
+    start = cycle;
+    while (!(bursts.size() == 0 && reads_expected.size() == 0 && cycle - last_progress_cycle > 40) &&
+           cycle - start < 5000)
+      step();
+    pulse_reset(phases[2] * period_ns, 2);
+    if (reset_fifo_pixels < 2)
+      fail($sformatf("reset run: %0d pixels in the output FIFO at the reset", reset_fifo_pixels));
     pix_mode = PIX_ALWAYS;
-    start_frame();
+    generation++;
     send_window_entries(100, 600, 615, 100, 115, 1, 2, 0);
     wait_idle(20000);
+    check_first_beat();
 
-    // reset in BIST mode
+    // BIST mode, with writes over the cached tiles and no frame start afterwards
     bist_enter(500);
-    apply_reset(2);
+    for (int k = 0; k < 40; k++)
+      bist_cycle(k % 8, 1, random_range(0, 255), random32(), '1, 0, 0, 0, 0);
+    macro = random_range(0, 7);
+    bist_drive(macro, 1, random_range(0, 255), random32(), '1, 1, random_range(0, 255), random32(), '1);
+    pulse_reset(phases[3] * period_ns, 2);
+    if (!reset_in_bist)
+      fail("reset run: BIST mode not active at the reset");
+    send_window_entries(100, 600, 615, 100, 115, 1, 2, 0);
+    wait_idle(20000);
+    check_first_beat();
+
+    // words written in BIST mode are kept through a reset
+    bist_enter(500);
+    for (int k = 0; k < 16; k++) begin
+      kept_macros[k] = random_range(0, 7);
+      kept_addresses[k] = 16 * k + random_range(0, 15);
+      if (k % 2 == 0)
+        bist_cycle(kept_macros[k], 1, kept_addresses[k], random32(), '1, 0, 0, 0, 0);
+      else
+        bist_cycle(kept_macros[k], 0, 0, 0, 0, 1, kept_addresses[k], random32(), '1);
+    end
+    bist_pins_idle();
     run_cycles(3);
+    pulse_reset(phases[4] * period_ns, 2);
+    run_cycles(3);
+    bist_enter(500);
+    for (int k = 0; k < 16; k++) begin
+      if (k % 3 == 0)
+        bist_cycle(kept_macros[k], 0, 0, 0, 0, 2, kept_addresses[k], 0, 0);
+      else
+        bist_cycle(kept_macros[k], 2, kept_addresses[k], 0, 0, 0, 0, 0, 0);
+    end
+    bist_pins_idle();
+    run_cycles(BIST_READ_LATENCY + 2);
+    if (bist_reads.size() != 0)
+      fail("reset run: BIST reads left unchecked");
+    bist_exit();
+    wait_idle(20000);
+
+    // random traffic of random length, with a BIST request in some rounds
+    for (int round = 0; round < 5; round++) begin
+      lut_gap_percent = random_range(0, 50);
+      pix_mode = chance(50) ? PIX_RANDOM : PIX_ALWAYS;
+      pix_ready_percent = random_range(20, 95);
+      ar_ready_percent = random_range(30, 100);
+      r_gap_percent = random_range(0, 30);
+      memory_latency = random_range(2, 40);
+      if (chance(60))
+        send_colors(random_range(0, 800));
+      if (chance(60))
+        send_base(random_range(0, 3), random32());
+      if (chance(30))
+        error_request_beat = random_range(0, burst_length() - 1);
+      tx = random_range(0, 250);
+      ty = random_range(0, 250);
+      start_frame();
+      for (int i = random_range(20, 400); i > 0; i--) begin
+        e = random_entry(tx, ty, random_range(0, 3), random_range(0, 3));
+        e.last = i % 100 == 1;
+        send_entry(e);
+        if (chance(2))
+          send_color(random_range(0, 3), random_range(0, 1023), random_matrix(1023));
+      end
+      run_cycles(random_range(1, 800));
+      if (round % 2 == 1) begin
+        mbist_en = 1'b1;
+        run_cycles(random_range(1, 60));
+      end
+      pulse_reset(phases[random_range(0, 4)] * period_ns, 2);
+
+      lut_gap_percent = 0;
+      pix_mode = PIX_ALWAYS;
+      if (round % 2 == 0)
+        start_frame();
+      else
+        generation++;
+      send_window_entries(100, 8 * tx, 8 * tx + 20, 8 * ty, 8 * ty + 20, random_range(0, 3), random_range(0, 3), 5);
+      wait_idle(30000);
+      check_first_beat();
+    end
+
+    // test_mode, with no beat offered, because the read data registers of the
+    // netlists take their scan input then
+    memory_latency = 20;
+    ar_ready_percent = 100;
+    r_gap_percent = 0;
+    run_cycles(4);
+    test_mode = 1'b1;
+    pulse_reset(phases[1] * period_ns, 2);
+    run_cycles(4);
+    test_mode = 1'b0;
+    run_cycles(2);
     start_frame();
     send_window_entries(100, 600, 615, 100, 115, 1, 2, 0);
     wait_idle(20000);
     report_latency(1'b0);
   endtask
 
+  // mostly around block (tx, ty), some on block corners anywhere, some at the far edges
+  function automatic entry_t random_entry(int tx, int ty, int camera_a, int camera_b);
+    int choice;
+    choice = random_range(0, 99);
+    if (choice < 92)
+      return make_entry(random_coordinate(8 * tx, 8 * tx + 20), random_coordinate(8 * ty, 8 * ty + 20),
+                        random_coordinate(8 * ty, 8 * ty + 20), random_coordinate(8 * tx, 8 * tx + 20),
+                        random_range(0, 255), camera_a, camera_b);
+    if (choice < 96)
+      return make_entry(coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
+                        coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
+                        coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
+                        coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
+                        random_range(0, 255), random_range(0, 3), random_range(0, 3));
+    return make_entry(16'(random32()) | 16'hffc0, 16'(random32()), 16'(random32()) | 16'hff00,
+                      16'(random32()) | 16'hffc0, random_range(0, 255), camera_a, camera_b);
+  endfunction
+
   task automatic test_random();
     entry_t e;
     int tx;
     int ty;
-    int choice;
     int camera_a;
     int camera_b;
     for (int frame = 0; frame < 6; frame++) begin
@@ -1600,21 +1901,7 @@ module svc_tb;
       camera_a = random_range(0, 3);
       camera_b = random_range(0, 3);
       for (int i = 0; i < 250; i++) begin
-        choice = random_range(0, 99);
-        if (choice < 92) begin
-          e = make_entry(random_coordinate(8 * tx, 8 * tx + 20), random_coordinate(8 * ty, 8 * ty + 20),
-                         random_coordinate(8 * ty, 8 * ty + 20), random_coordinate(8 * tx, 8 * tx + 20),
-                         random_range(0, 255), camera_a, camera_b);
-        end else if (choice < 96) begin
-          e = make_entry(coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
-                         coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
-                         coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
-                         coordinate(8 * random_range(0, 255) + 7, random_range(0, 31)),
-                         random_range(0, 255), random_range(0, 3), random_range(0, 3));
-        end else begin
-          e = make_entry(16'(random32()) | 16'hffc0, 16'(random32()), 16'(random32()) | 16'hff00,
-                         16'(random32()) | 16'hffc0, random_range(0, 255), camera_a, camera_b);
-        end
+        e = random_entry(tx, ty, camera_a, camera_b);
         e.first = i == 0;
         e.last = i % 125 == 124;
         send_entry(e);
@@ -1669,9 +1956,10 @@ module svc_tb;
 
     // the clock runs with rst_n high first, so the synchronizer output is 1 and
     // falls at the reset; from an all-zero start it would never fall and the
-    // gated registers with a nonzero reset value would keep 0
+    // gated registers with a nonzero reset value would keep 0. the reset has the
+    // minimum length, so the netlist runs apply it to a random start state.
     run_cycles(3);
-    apply_reset(4);
+    apply_reset(2);
 
     case (test_name)
       "sustained_workload": test_sustained_workload();

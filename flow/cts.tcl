@@ -420,9 +420,12 @@ while {[llength $pending] > 0} {
         if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm X] getNet]
         if {$output eq "NULL"} continue
+        lappend pending $output
+
+        # a delay buffer cannot drive a tap across the macro as well, so only tree buffers are taken
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
         set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
         lappend tree_nets [list $output $arrival [$inst getBBox]]
-        lappend pending $output
     }
 }
 
@@ -467,7 +470,8 @@ foreach pass {1 2} {
             if {(([$box yMin] + [$box yMax]) / 2 >= $middle_y) != ($y >= $middle_y)} continue
             set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
             if {$distance > $tap_reach} continue
-            set error [expr {abs($arrival + $tap_delay - $target)}]
+            # a net with 8 loads already is split by the repair, which delays half of them
+            set error [expr {abs($arrival + $tap_delay - $target) + ([llength [$net getITerms]] > 8 ? 0.1 : 0)}]
             if {$best eq "" || $error < [lindex $best 1]} {
                 set best [list $net $error]
             }

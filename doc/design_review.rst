@@ -169,3 +169,79 @@ Its setup check fails on two other endpoints, in the matrix sum of
 The review also recomputed the outline, the pin counts, the port paths, the
 tag compare path, the throughput at 8 and 16 slots and the static IR drop of
 the plan, and found that they hold.
+
+Clock distribution
+==================
+
+The clock plan was reviewed again when the placed trunk replaced the stock
+tree, against the requirements, the specification and the new plan alone.
+K1 to K8 below are its findings. The runs named are those of run trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The figures of the stock tree miss the clock targets. Routed, its
+       registers spread over 1.7 ns at the slow corner (run street), and hold
+       repair paid for the spread with delay cells on short paths.
+     - high
+     - A placed trunk from ``clk`` to one tap per leaf region, clock gates
+       copied per region, the tree builder only below the taps, and delay
+       buffers on early subtrees.
+     - ``make clock-report`` on the final database
+   * - K2
+     - The output budgets looked as if they ignored the insertion delay,
+       which would leave the outputs short by the whole tree.
+     - high
+     - No change. The constraints give the port delays against the mean
+       register arrival, so the insertion delay is taken into account.
+     - the constrained and port skew checks of sign-off
+   * - K3
+     - A copied clock gate can stand up to 1,000 um from the register that
+       drives its enable, and its clock leads the registers by the depth of
+       the tree below it, so the enable has less than a cycle.
+     - high
+     - The enable paths are timed as clock gating checks and repaired with
+       the other setup paths.
+     - the setup check of sign-off, which includes every clock gating check
+   * - K4
+     - A gated register sits one gate and up to two buffer levels deeper than
+       a free-running one, so gated and free branches differ by 0.2 to
+       0.5 ns, more than the spread target.
+     - medium
+     - After the tree builder, each subtree is padded with delay buffers by
+       the margin of its earliest register group to the latest group.
+     - ``make clock-report`` on the final database
+   * - K5
+     - The derate applies to every clock buffer that launch and capture do
+       not share. With one root for all eight branches, the two halves of a
+       street, which the vertical interpolation joins, shared only the input
+       buffer.
+     - medium
+     - One root buffer per street and per column, so that the two halves of
+       a street share their clock path down to the root.
+     - the setup and hold checks of sign-off
+   * - K6
+     - A tree net picked for an SRAM tap gets a ninth load, over the
+       library's fanout limit of 8.
+     - medium
+     - The tree nets are repaired for fanout after the SRAM taps are hung.
+     - the electrical check of sign-off
+   * - K7
+     - The distances given for the trunk did not match the macro positions
+       of the floorplan.
+     - low
+     - The text of the clock tree section was corrected.
+     - no run applies, text only
+   * - K8
+     - The DOUT budget was given with different figures in the clock tree
+       and budget sections of the specification.
+     - low
+     - One figure is given, in the budget section.
+     - no run applies, text only

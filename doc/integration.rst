@@ -3,139 +3,232 @@ Bomura-SVC Integration Notes
 ==============================
 
 ``svc`` is a hard macro on IHP SG13G2 with one clock, one reset and eight
-two-port SRAM macros inside. The LUT stream and the AXI4 read master enter
-on the west edge, the pixel stream leaves on the east edge, and the chip's
-memory test controller reaches the SRAMs through the BIST port on the north
-edge. The behaviour at every port is specified in the Bomura-SVC Interface
-document. The block has been routed, but it is not signed off yet. The open
-items are listed in ``signoff/pending``.
+two-port SRAM macros inside. The LUT stream and the AXI4 read master enter on
+the west edge, the pixel stream leaves on the east edge, the chip's memory
+test controller reaches the SRAMs through the BIST port on the north edge, and
+the scan ports are on the south edge. The behaviour at every port is
+specified in the Bomura-SVC Interface document. The block is routed but not
+signed off, and its open items are listed in ``signoff/pending``.
 
-Outline
-=======
+Every figure names the run that gave it. Runs are listed in the Runs
+document, except run views-street, which is ``make views`` on the final
+database of run street. Figures marked (estimate) rest on the SRAM's typical
+or abstract view. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, and fast
+1.32 V and -40 C.
 
-The figures come from run grt-blend at TILE_SLOTS = 8, recorded in runs/
-(Global route closed by clock layers and register placement). The derivation
-is given in the Bomura-SVC Specification, section Floorplan.
+Outline and pins
+================
+
+The outline is derived in the Bomura-SVC Specification, section Sizes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 50 20
 
    * - Figure
      - Value
-   * - Die
+     - Run
+   * - Die, origin at the south-west corner
      - 2,146.56 x 1,440.18 um
+     - views-street
    * - Core
-     - 2,126.4 x 1,417.5 um, at 10.08 um (x) and 11.34 um (y) from the die
-       edge
+     - 2,126.4 x 1,417.5 um, 10.08 um (x) and 11.34 um (y) inside the die
+     - street
    * - Utilization
-     - 53.05% at the start of placement, 55% after it, 60% routed
-   * - Signal layers inside the block
-     - Metal2 to Metal5
-   * - Power grid layers
-     - Metal1, Metal5, TopMetal1, TopMetal2
+     - 53.05% at the floorplan, 60.20% routed without fill
+     - street
 
-Signals inside the block use Metal2 to Metal5, and the grid covers the whole
-outline on TopMetal1 and TopMetal2, so chip-level signals must not be routed
-across the block.
+Every signal pin is one rectangle that starts at its edge, 1.0 um deep and
+0.2 um wide. The pins are placed on the routing tracks, so their pitch varies
+by one track around the mean given below. Within a bus, bit 0 comes first in
+the order of the table.
 
-Pins
-====
-
-All signal pins are 0.2 x 1.0 um, on Metal3 on the west and east edges and on
-Metal2 on the north and south edges. Within a bus, bit 0 comes first in the
-direction given below.
-
-.. list-table::
+.. list-table:: Pin edges, run views-street
    :header-rows: 1
-   :widths: 10 8 24 58
+   :widths: 10 8 10 22 50
 
    * - Edge
      - Pins
-     - Direction of order
-     - Place and pitch
+     - Layer
+     - Order
+     - Span of the pin centres and mean pitch
    * - west
      - 316
+     - Metal3
      - north to south
-     - full edge, see West-edge order
+     - y = 21.42 to 1,418.76 um. LUT stream at 5.22 um in the north half,
+       ``clk`` and ``rst_n`` in the middle, read master and
+       ``status_rd_err`` at 3.83 um in the south half
    * - north
      - 219
+     - Metal2
      - west to east
-     - 429.8 um above the west column, ending 10 um short of macro
-       ``u_bank_a0``, at 1.97 um
+     - x = 20.16 to 453.60 um, at 1.99 um
    * - east
      - 36
+     - Metal3
      - north to south
-     - 144 um centred on the middle of the edge, at 4.11 um
+     - y = 648.06 to 792.12 um, at 4.12 um
    * - south
      - 18
+     - Metal2
      - west to east
-     - 72 um from 10 um inside the west core edge, at 4.24 um
+     - x = 20.16 to 92.16 um, at 4.24 um
 
 The north edge carries ``mbist_en``, ``mbist_ready`` and ``mbist_sel[2:0]``,
 then ``mbist_a_men``, ``_wen``, ``_ren``, ``_addr``, ``_din``, ``_bm`` and
 ``_dout``, then the same pins of port b. The east edge carries
-``m_axis_pix_tvalid``, ``_tready``, ``_tuser``, ``_tlast`` and then
-``_tdata[31:0]``. The south edge carries ``scan_en``, ``test_mode``,
-``scan_in[7:0]`` and ``scan_out[7:0]``.
+``m_axis_pix_tvalid``, ``_tready``, ``_tuser``, ``_tlast`` and ``_tdata``.
+The south edge carries ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``.
 
-West-edge order
----------------
+The LUT fetcher and the memory bridge must match the west edge pin for pin.
+The Bomura-SVC West-Edge Pin Order document lists every west-edge pin from
+north to south with its layer and the y coordinate of its centre. It is
+generated from the final database by ``make pin-order`` and must be generated
+again whenever the outline changes.
 
-The LUT fetcher and the memory bridge must match the west-edge order. The
-Bomura-SVC West-Edge Pin Order document lists every west-edge pin from north
-to south with its layer and the y coordinate of its centre. It is generated
-from the database by ``make pin-order``. The pin script places the groups as
-follows.
+Layers
+======
 
-.. list-table::
+The block uses all seven metal layers, and the abstract blocks each of them
+over the whole outline. The chip can therefore route neither signals nor its
+grid across the block. Chip signals reach the block only at its pins, from
+outside the outline, and the chip grid joins the supply pins on TopMetal2.
+
+.. list-table:: Layers inside the block, run street
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 20 80
 
-   * - Group, north to south
-     - Pins in order
-     - Span and pitch
-   * - LUT stream
-     - ``s_axis_lut_tvalid``, ``s_axis_lut_tready``,
-       ``s_axis_lut_tuser[0]``, ``[1]``, ``s_axis_lut_tlast``,
-       ``s_axis_lut_tdata[0]`` to ``[127]``
-     - from 10 um below the top of the core to 10 um above the middle, at
-       5.20 um
-   * - Clock and reset
-     - ``clk``, ``rst_n``
-     - 2 um above and 2 um below the middle
-   * - Read master and status
-     - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_araddr[0]`` to
-       ``[31]``, ``m_axi_arlen[0]`` to ``[7]``, ``m_axi_arsize[0]`` to
-       ``[2]``, ``m_axi_arburst[0]``, ``[1]``, ``m_axi_rvalid``,
-       ``m_axi_rready``, ``m_axi_rresp[0]``, ``[1]``, ``m_axi_rlast``,
-       ``m_axi_rdata[0]`` to ``[127]``, ``status_rd_err``
-     - from 10 um below the middle to 10 um above the bottom of the core, at
-       3.82 um
+   * - Layer
+     - Use
+   * - Metal1
+     - standard cell rails
+   * - Metal2 to Metal5
+     - signals, SRAM signal pins (Metal2) and supply pins (Metal4), clock
+       nets on Metal4 and Metal5 only, Metal5 supply straps over the SRAMs
+       every 10 um
+   * - TopMetal1
+     - supply straps north to south, 2.2 um wide, every 75.6 um
+   * - TopMetal2
+     - supply straps west to east, 2.2 um wide, every 75.6 um, which are the
+       supply pins
 
-The positions follow the core height, so they move when the outline changes,
-and the document must then be generated again.
+Supply pins and IR drop
+=======================
 
-Clock and reset
-===============
+The block has one supply net ``VDD`` and one ground net ``VSS``. The SRAM
+pins ``VDD!`` and ``VDDARRAY!`` are connected to ``VDD`` inside the block,
+and ``VSS!`` to ``VSS``. Each net has 19 TopMetal2 straps that run across the
+whole width of the block. The first ``VSS`` strap starts at y = 23.84 um and
+the first ``VDD`` strap at y = 61.64 um, and the straps of each net repeat
+every 75.6 um, so ``VDD`` and ``VSS`` alternate every 37.8 um. In the abstract
+each strap is a pin shape together with a 2 um stub at each end, 57 shapes a
+net (run views-street). The database also holds the ends of the TopMetal1
+straps at the north and south edges as supply pin shapes. The abstract leaves
+them out, so that the supply pins are on TopMetal2 alone.
 
-``clk`` is the only clock. It runs at 148.5 MHz (6.734 ns) in function and at
-40 ns in scan shift, and the SRAMs, their BIST ports and the BIST port
-registers all run on it. The memory test controller, the LUT fetcher, the
-memory bridge and the pixel sink must therefore be synchronous to ``clk``.
-The port budgets of the Bomura-SVC Interface document (2.7 ns for the LUT
-stream, pixel stream, BIST port and status, 3.4 ns for the read master) are
-external delays against the mean arrival of ``clk`` at the block's registers.
-The insertion delay of the tree inside the block, about 2.0 ns at the slow
-corner and 0.84 ns at the fast corner before routing, is carried by the
-Liberty models. The tree is described in the Bomura-SVC Specification,
-section Clock tree.
+The specification's limit of 3% static IR drop per rail covers the whole path
+from the chip's supply to the cells. The block's share is 1% (12 mV at
+1.20 V), which is the plan's estimate of 0.7% with margin, and the chip grid
+up to the block's TopMetal2 pins has the other 2%.
+
+.. list-table:: Static IR drop of the block, run street (estimate)
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Rail
+     - Drop
+     - Worst point
+   * - ``VDD``
+     - 0.236% (2.84 mV)
+     - ``clkbuf_4_9_0_clk_regs`` at (980.88, 900.15) um
+   * - ``VSS``
+     - 0.221% (2.65 mV)
+     - ``clkbuf_1_1_0_clk_regs`` at (1,198.80, 729.15) um
+
+The drop was computed at the typical corner with the 74.7 mW of the sustained
+workload, with every one of the 57 TopMetal2 pin shapes of a rail held at the
+ideal supply. The SRAM currents enter at the macro pins of the abstract, so
+the drop inside the macros is not included. A chip grid that feeds the
+straps only at their ends adds the drop along 2.1 mm of 2.2 um TopMetal2,
+which must then be counted in the chip's 2%.
+
+Clock
+=====
+
+``clk`` is the only clock. It runs at 148.5 MHz (6.734 ns) in mode ``func``
+and at 25 MHz (40 ns) in mode ``shift``. The SRAMs, their BIST ports and the
+BIST port registers all run on it, so the memory test controller, the LUT
+fetcher, the memory bridge and the pixel sink must be synchronous to
+``clk``. The tree is described in the Bomura-SVC Specification, section
+Clock tree.
+
+The port budgets of the Bomura-SVC Interface document are external delays
+against the mean arrival of ``clk`` at the block's registers, and the port
+registers lie within 0.34 ns of that mean at the slow corner (run street).
+The clock report and sign-off time ``clk`` from an ``sg13g2_buf_4``, as the
+constraints set it. The Liberty models time it from an ideal edge at the pin,
+so the chip counts its own clock driver once.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+   :widths: 40 17 17 26
+
+   * - Figure
+     - Slow (ns)
+     - Fast (ns)
+     - Run
+   * - Insertion delay at the 6,429 register clock pins, min, mean and max
+     - 2.204, 2.615, 3.921
+     - 0.958, 1.186, 1.922
+     - street, ``make clock-report``
+   * - Mean arrival at the registers, as sign-off reads it
+     - 2.60
+     - 1.19
+     - street
+   * - Lead of each SRAM clock over its read data registers
+     - 0.364 to 0.442
+     - 0.119 to 0.182
+     - street, ``make clock-report``
+   * - Liberty clock tree path of ``clk``, min (rise, fall)
+     - 1.433, 1.493
+     - 0.760, 0.784
+     - views-street
+   * - Liberty clock tree path of ``clk``, max (rise, fall)
+     - 3.383, 3.258
+     - 1.911, 1.841
+     - views-street
+   * - Liberty clock to output, 1 fF to 300 fF of load
+     - 2.574 to 4.601
+     - 1.270 to 2.180
+     - views-street
+
+The clock tree path of a model is the latency that the chip's tree builder
+balances the block's ``clk`` pin with. At the slow corner its minimum is the
+earliest SRAM clock pin and its maximum the latest register, both without the
+5% derate. The ``clk`` pin loads the chip's clock net with 0.272 pF at the
+slow corner and 0.276 pF at the fast corner (run views-street).
+
+Each SRAM takes its clock from its own ``sg13g2_buf_8``, earlier than the
+registers beside it by the lead in the table. The lead adds to the read path
+from the SRAM to its read data registers and is taken off the hold times of
+the SRAM inputs. It is internal to the block, and the models include it.
+
+Reset
+=====
 
 ``rst_n`` is active low. Its assertion is asynchronous and clears every flop,
-and its release is synchronized by two flops inside. The block leaves reset
-at the second rising ``clk`` edge after ``rst_n`` rises, and
-``s_axis_lut_tready`` is 1 from the edge after that. The requirements on
-the reset are:
+data registers included. Its release is synchronized by two flops inside. Let
+r1 and r2 be the first and second rising ``clk`` edges after ``rst_n`` rises.
+The block leaves reset at r2 and ``s_axis_lut_tready`` is 1 from edge
+r2 + 1. While the block is in reset, ``s_axis_lut_tready``,
+``m_axi_arvalid``, ``m_axi_rready``, ``m_axis_pix_tvalid``, ``mbist_ready``
+and ``status_rd_err`` are 0. After a reset every cached tile is invalid, the
+camera registers hold their reset values and ``status_rd_err`` is cleared.
+The SRAM contents are not cleared.
+
+The requirements on the reset are the following.
 
 * ``rst_n`` must stay low for at least 2 ``clk`` cycles with ``clk``
   running.
@@ -143,50 +236,47 @@ the reset are:
   a burst, and R beats of a burst issued before the reset would be taken as
   data of the next refill.
 * ``rst_n`` has no clocked budget. Inside the block its path to the flops is
-  held within 4.0 ns in mode ``func``.
+  held within 4.0 ns in mode ``func`` and 30 ns in mode ``shift``.
 * ``scan_en`` and ``test_mode`` must be 0 in function. In ``test_mode`` the
-  synchronizer is bypassed and ``rst_n`` reaches the flops directly.
+  synchronizer is bypassed and the block is in reset while ``rst_n`` is low.
 
 Read master
 ===========
 
-The read master fetches one tile at a time into the tile cache. The block
-guarantees the following:
+The read master fetches one tile at a time into the tile cache, and the
+bridge can rely on the following.
 
 * One ID is used, so the block has no ARID or RID. It has no ARLOCK, ARCACHE,
   ARPROT or ARQOS either, and the bridge drives its own defaults for them.
-* Only one refill is outstanding. At TILE_SLOTS = 8 a refill is two bursts
-  to adjacent 256-byte blocks, and the second AR follows the first on the
-  next edge, before any data. At most two bursts are then outstanding.
+* One refill is outstanding at a time. A refill is two bursts to adjacent
+  256-byte blocks, and the second AR follows the first on the next edge,
+  before any data.
 * Every burst is INCR (ARBURST 1) with 16-byte beats (ARSIZE 4) and 16 beats
-  (ARLEN 15). These outputs are constant.
-* Every burst is 256-byte aligned, because bits [7:0] of a camera base are
-  ignored, and none crosses a 4 KiB boundary.
-* Every address lies in the 16 MiB frame of its camera, from the base to
-  base + 16 MiB - 1.
+  (ARLEN 15), 256-byte aligned, and never crosses a 4 KiB boundary.
+* Every address lies in the 16 MiB frame of its camera.
 * ``m_axi_rready`` rises with the first AR of a refill and stays high until
   one cycle after its last beat. ``m_axi_rlast`` is not used, because the
   block counts beats.
 
 The bridge must return the beats of the two bursts of a refill in order and
 must never send a beat that was not requested. An error response
-(``m_axi_rresp`` other than 0) still completes the refill with the returned
-data and sets ``status_rd_err``, which stays 1 until reset. The chip should
-route ``status_rd_err`` to a status or interrupt register.
+(``m_axi_rresp`` other than 0) still completes the refill and sets
+``status_rd_err``, which stays 1 until reset. The chip should route
+``status_rd_err`` to a status or interrupt register.
 
-BIST controller
-===============
+BIST
+====
 
 The memory test controller uses the north-edge port as follows. Its inputs
 are registered once at the edge, and ``mbist_ready`` is a flop.
 
-#. Raise ``mbist_en`` and hold every MEN input (``mbist_a_men``,
+#. Raise ``mbist_en`` and hold both MEN inputs (``mbist_a_men``,
    ``mbist_b_men``) low.
 #. Wait for ``mbist_ready``. The block first drains its pipeline and any
    refill, so the wait depends on the traffic. From an idle block
    ``mbist_ready`` rises at the fifth edge after the edge that samples
-   ``mbist_en`` high. ``mbist_en`` must stay high until ``mbist_ready`` has
-   been seen high.
+   ``mbist_en`` high. ``mbist_en`` must stay high and both MEN inputs low
+   until ``mbist_ready`` has been seen high.
 #. While ``mbist_ready`` is 1, ``mbist_sel`` selects the macro (0 to 3 for
    source A banks 0 to 3, 4 to 7 for source B banks 0 to 3). The
    ``mbist_a_*`` pins drive its A BIST port and the ``mbist_b_*`` pins its B
@@ -195,7 +285,7 @@ are registered once at the edge, and ``mbist_ready`` is a flop.
 #. A read whose MEN, REN and ``mbist_sel`` are sampled at edge n reaches the
    macro at edge n + 1, and its data are on ``mbist_x_dout`` from edge n + 3
    (read latency 3 cycles). They stay there until the next read on that port.
-#. Drive every MEN input low, then lower ``mbist_en``. ``mbist_ready`` falls
+#. Drive both MEN inputs low, then lower ``mbist_en``. ``mbist_ready`` falls
    at the next edge. ``mbist_en`` must not rise again before
    ``s_axis_lut_tready`` has returned to 1.
 
@@ -204,55 +294,135 @@ write involved, because the result of that case is undefined. Leaving BIST
 mode invalidates the tile cache, so function resumes with every tile fetched
 again.
 
+Scan
+====
+
+All 6,429 flops are muxed scan flops in eight chains, each from
+``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. The
+tester sets the mode with two static inputs.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 16 14 14 42
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 6.734 ns
+     - 0
+     - 0
+     - function and BIST
+   * - ``shift``
+     - 40 ns
+     - 1
+     - 1
+     - scan shift, with every clock gate open and the reset synchronizer
+       bypassed
+
+The constraints of both modes are delivered, and they time only these two
+modes. In mode ``shift`` every port has a budget of 10 ns (25% of the
+period). In ``test_mode`` the read data registers beside the SRAMs capture
+their scan input instead of the SRAM output, and the SRAMs are covered by
+BIST.
+
+.. list-table:: Chain lengths, run street (``make scan-sim`` on the final netlist)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Chains
+     - Flops
+   * - 0, 2, 5
+     - 803 each
+   * - 1, 3, 4, 6, 7
+     - 804 each
+
 Power
 =====
 
-The block has one supply net ``VDD`` and one ground net ``VSS``. The SRAM
-pins ``VDD!`` and ``VDDARRAY!`` are both connected to ``VDD`` inside the
-block, and ``VSS!`` to ``VSS``. The supply pins are the TopMetal2 straps,
-2.2 um wide, running west to east across the whole block and repeating every
-75.6 um. TopMetal1 straps of the same width and pitch run north to south
-below them, and Metal5 straps every 10 um connect the SRAM pins. The
-specification's limit of 3% static IR drop per rail is the block's share,
-taken from its TopMetal2 pins. Sign-off reads 0.24% (2.84 mV) with the
-block fed over those pins and 74.7 mW on the sustained workload (run
-street).
+Sign-off reads 74.7 mW on the sustained workload at the typical corner (run
+street, estimate). The activity comes from the final netlist, simulated
+without cell delays through the 261 us of the bench run
+``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
+entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
+out. The SRAM power comes from the SRAM's typical view.
+
+.. list-table:: Power on the sustained workload, run street (estimate)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - mW
+   * - Clock tree
+     - 29.2
+   * - Sequential cells
+     - 22.0
+   * - Combinational logic
+     - 13.2
+   * - SRAM macros
+     - 10.2
+   * - Total (internal 52.3, switching 22.4, leakage 0.02)
+     - 74.7
 
 Hand-off views
 ==============
 
-``make views`` builds the views below from the final database into
-``build/svc/views/``, and checks each of them against the netlist's ports.
-``make pin-order`` writes the west-edge pin order.
+No view is kept in the repository. ``make views`` builds every view below
+from the final database into ``build/svc/views``, reads each one back and
+checks it, and then runs ``make views-fault``, which must see every check
+reject a damaged copy. The LEF, netlist and SPEF are written in one OpenROAD
+session, each mode's SDC and each corner's model in a session of its own, and
+the GDS is the one that ``make gds`` streams from the same database.
+``make pin-order`` writes the Bomura-SVC West-Edge Pin Order document from the
+same database. Both targets take ``NUM_CORES`` for the thread count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 44 36
 
    * - View
      - Content
+     - Check on reading back
    * - ``svc.gds``
      - routed layout with the standard cells and the SRAM macros merged
+     - one top cell ``svc``, outline equal to the LEF's, SRAM cell present
    * - ``svc.lef``
-     - abstract with the signal pins, the ``VDD`` and ``VSS`` pins and
-       obstructions over the whole outline on every layer that the block uses
-   * - ``svc_slow.lib``, ``svc_fast.lib``
-     - timing models at 1.08 V, 125 C and at 1.32 V, -40 C, each written in
-       a session with only its own corner loaded, without a driving cell on
-       the inputs
+     - abstract with the signal pins, the ``VDD`` and ``VSS`` pins on
+       TopMetal2, and obstructions over the whole outline on Metal1 to
+       TopMetal2
+     - outline equal to the database's die, every pin on its edge and layer
+       and equal to the database's shape, supply pins on TopMetal2 alone,
+       Metal1 to Metal5 blocked
    * - ``svc.v``
-     - routed netlist with the scan chains stitched, without fill cells and
-       supply pins
+     - routed netlist with the scan chains stitched, without fill and decap
+       cells and without supply pins
+     - ports equal to the declarations, eight SRAM instances, no fill
    * - ``svc.spef``
      - parasitics extracted with the platform's rules, which hold one model,
        so one file serves both corners
-   * - ``svc.sdc``
-     - the functional constraints as read on the routed block, with the port
-       budgets fixed against its mean clock arrival
-   * - West-edge pin order
-     - the Bomura-SVC West-Edge Pin Order document
+     - every driver with a load is annotated
+   * - ``svc_func.sdc``, ``svc_shift.sdc``
+     - the constraints of each mode as read on the routed block, with the
+       port budgets fixed against its mean clock arrival
+     - period, ``scan_en`` and ``test_mode`` of the mode, read back without
+       a warning
+   * - ``svc_slow.lib``, ``svc_fast.lib``
+     - timing models of mode ``func``, each written in a session with only
+       its own corner loaded, from the functional constraints without any
+       driving cell
+     - pins equal to the netlist's, corner voltage, clock tree path given,
+       fast clock to output below slow in every table entry, no driving cell
+       in the constraints
 
 The timing models leave out the port delays, the 5% derates and the scan
-mode, and their setup and hold figures are single values. Constant outputs
+mode, and their setup and hold figures are single values. They rest on the
+nominal wire capacitance of the SPEF, where sign-off takes 1.12 times that
+capacitance at the slow corner and 0.88 times at the fast corner. Constant outputs
 (``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_araddr[7:0]``
-and ``m_axis_pix_tdata[31:30]``) and unread inputs have no arcs.
+and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
+``test_mode`` have no arcs.
+
+On run views-street ``make views`` passed every check and its fault run
+rejected every damaged copy.

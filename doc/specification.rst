@@ -610,8 +610,8 @@ for two cycles, ``rst_n`` is seen low by both synchronizer flops at a clock
 edge, and the internal reset stays asserted across at least two rising edges
 before the release starts, whatever the phase of ``rst_n`` against ``clk``.
 A much shorter pulse could also fade on the buffered reset tree before it
-reaches distant flops. The block has one clock domain and one reset, and a
-reset of ``svc`` resets all of it.
+reaches distant flops. The block has one clock and one reset, so no transfer
+between clocks exists, and a reset of ``svc`` resets all of it.
 
 The memory bridge must be reset together with the block. AXI cannot cancel a
 burst, and R beats of a burst started before the reset would be taken as data
@@ -619,6 +619,100 @@ of the next refill.
 
 In ``test_mode`` the synchronizer is bypassed and the internal reset is
 ``rst_n`` itself, so the tester controls reset directly.
+
+Reset cases in the bench
+------------------------
+
+The bench run ``test=reset`` holds ``rst_n`` low for exactly the minimum of
+2 cycles in every case below. ``rst_n`` falls 0, 0.15, 0.35, 0.65 or 0.85 of
+a period after a falling edge of ``clk``, that is on either side of a rising
+edge, and rises at the same phase two periods later.
+
+At every reset of every bench run, each output must hold its reset value from
+the Interface document 50 ps after ``rst_n`` falls, before any clock edge, and
+at every falling edge of ``clk`` until the block leaves reset at r2 (while
+``rst_n`` is low in ``test_mode``). ``scan_out`` is held to its reset value
+only while ``rst_n`` is low, because a scan chain of the netlists can end on a
+flop of ``reset_sync``, which rises at r1 or r2. Chain 2 of the final netlist
+of run street ends on ``u_reset_sync/stable``.
+
+In ``test=reset``, unless another reset, BIST mode or ``test_mode`` follows at
+once, a LUT entry waits on the port as the block leaves reset. The run then
+fails unless ``s_axis_lut_tready`` and ``s_axis_lut_tvalid`` are both 1 in
+cycle r2 + 1, so that the entry is accepted at edge r2 + 2, and its pixel and
+all later ones are compared with the reference model.
+
+Most resets are followed by no frame start, and then by a new memory image or,
+in BIST mode, by writes over the cached tiles. A tile that survived the reset
+would then give a wrong pixel. Colors and bases are written before several of
+the resets, and the pixels and read addresses after them must follow the reset
+values.
+
+The block has no port for the reset of the memory bridge, and the Interface
+document (section Requests that meet) requires the bridge to be reset with the
+block when a burst is outstanding. Except in the resets of the block alone,
+the bench resets its memory model, the LUT source and the pixel sink with the
+block, and the memory model drops every outstanding burst. The block is reset
+alone only with no burst outstanding. The LUT source then keeps its beat on
+the port through the reset, and ``m_axis_pix_tready`` and ``m_axi_arready``
+stay high, so the block must not make a transfer while it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 20 24
+
+   * - State when ``rst_n`` falls
+     - Bridge, source and sink
+     - Run
+   * - Entries in flight and a refill with R beats due, reset in a chosen
+       beat of the burst (three resets) or at a random cycle (three resets)
+     - reset with the block
+     - ``test=reset``
+   * - Hits in flight with the pixel port ready half of the time, no refill
+       outstanding and a LUT beat on the port, reset at 0, 0.15 and 0.35 of a
+       period after a falling edge
+     - running
+     - ``test=reset``
+   * - Soon after a first reset, 1, 2 or 3 cycles after it rose, that is
+       before its edge r2, between r2 and r2 + 1, and between r2 + 1 and
+       r2 + 2, before the waiting entry is accepted
+     - reset with the block
+     - ``test=reset``
+   * - Pixel port stalled, with at least two pixels waiting in the output
+       FIFO by the count of the bench
+     - reset with the block
+     - ``test=reset``
+   * - BIST mode, with writes on both BIST ports in the cycle of the reset
+     - reset with the block
+     - ``test=reset``
+   * - BIST mode after writes on both BIST ports. BIST mode is entered again
+       from idle after the reset, and the words read back must be unchanged.
+     - reset with the block
+     - ``test=reset``
+   * - Random traffic of random length with random gaps and memory latency,
+       two of five resets after ``mbist_en`` was high for 1 to 60 cycles
+     - reset with the block
+     - ``test=reset``
+   * - ``test_mode`` high, where ``s_axis_lut_tready`` must be 1 from edge r1
+     - reset with the block
+     - ``test=reset``
+   * - ``status_rd_err`` set by an error response
+     - reset with the block
+     - ``test=error``
+   * - Random traffic late in a random run, reset at a falling edge
+     - reset with the block
+     - ``test=random +seed=1``
+   * - Random start state of all flops, SRAMs and bench variables, reset at
+       the start of every run
+     - reset with the block
+     - gatesim check of sign-off, on the synthesized and the final netlist,
+       from three random starts and from all ones
+
+Every run starts with a reset of the minimum length, so the gatesim check
+applies that reset to each random start state. A pulse shorter than the
+minimum, ``mbist_en`` held high across a reset, a reset of the block alone
+during a burst and a reset of the memory bridge alone are not specified and
+are not tested.
 
 Clocking
 ========
@@ -637,14 +731,80 @@ times of the SRAM inputs.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge. The register tree is built by
-OpenROAD's tree builder with the SRAM clock pins disconnected, so that the
-macros do not get a tree of their own. Leaves drive at most 8 sinks, which is
-the library's fanout limit, and a leaf cluster spans at most 50 um. Buffers
-are ``sg13g2_buf_8`` and ``sg13g2_buf_16``, at most 300 um apart. Clock nets
-are routed on Metal4 and Metal5 only, whose resistance per micrometre is a
-quarter of Metal2's, because the detours around the macro rows made tree nets
-on the lower layers up to 1 ns slower than estimated.
+The clock is distributed in three levels, a trunk that the flow builds from
+the floorplan, one tap for each leaf region, and leaf trees that OpenROAD's
+tree builder builds below the taps and below the clock gates.
+
+The core is cut into 42 leaf regions of about 230 x 220 um. Each street has
+six columns and two rows of regions between its bank rows, the west column
+two columns and six rows, and the east column one column and six rows. A
+register or clock gate belongs to the region that holds it, and one in the
+channel between the bank pairs or in a keep-out belongs to the nearest region.
+
+Synthesis gives one clock gate to each enable, and the registers of one
+enable can spread over 1,000 um and both streets. Each clock gate is
+therefore copied into every region that holds some of its registers, and each
+copy drives only that region's registers. The copies share the enable and the
+test enable of their gate, so every copy opens in the same cycle.
+
+Each region has one ``sg13g2_buf_16`` tap at the centre of its sinks, which
+are its free-running registers and its clock gates. The trunk feeds every tap
+through the same four stages of ``sg13g2_buf_16``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Stage
+     - Instances
+     - Place and load
+   * - Input
+     - ``clock_input``
+     - at the ``clk`` pin, drives the four root buffers
+   * - Root
+     - ``clock_root_<a, b, west, east>``
+     - together in the channel between the bank pairs, at the height where the
+       middle macro rows meet, each drives the two branches of one street or
+       one column
+   * - Branch
+     - ``clock_branch_<branch>``
+     - at the centre of its taps, drives the taps of one half street or one
+       half column (west, east, north or south), three to six of them
+   * - Tap
+     - ``clock_tap_<region>``
+     - at the centre of its region's sinks, root of that region's leaf tree
+
+The two halves of a street, which the vertical lerp joins, thus share their
+clock path down to the root buffer, and on-chip variation applies only to the
+branches and leaves below it. The root stands 353 um from the centre of each
+street and 835 um and 948 um from the centres of the east and west column,
+so the nets from the roots to the street branches are about 360 um long and
+those to the column branches 1,190 to 1,300 um. The reach to the columns costs
+about 30 ps more wire delay than to the streets. Trunk nets are routed on
+Metal4 and Metal5 at twice the minimum width and spacing. Metal5 runs west to
+east and crosses the macros between their power straps, and Metal4 runs north
+to south in the columns and the channel.
+
+Below the taps and the clock gates the tree builder builds the leaves, with
+at most 8 sinks a leaf, which is the library's fanout limit, clusters of at
+most 50 um, and ``sg13g2_buf_8`` and ``sg13g2_buf_16``. All
+clock nets are routed on Metal4 and Metal5 only, whose resistance per
+micrometre is a quarter of Metal2's, because the detours around the macro
+rows made tree nets on the lower layers up to 1 ns slower than estimated.
+
+A gated register sits one gate and up to two buffer levels deeper than a
+free-running one, and the east taps are nearer the root than the west ones,
+so the leaves spread over 0.87 ns at the slow corner as the builder leaves
+them. The leaves are then balanced by delay. The target is the mean arrival
+of the latest register group (the registers of one leaf net), and each
+subtree gets a chain of ``sg13g2_buf_2`` at its input for the margin that its
+latest group has to that target, as high in the tree as the margin allows. A
+chain stage takes about 0.12 ns, and the last stage before a register group
+about 0.2 ns. Three passes are made, each on the arrivals the last one left.
+
+The target on the routed database at the slow corner is a spread of at most
+0.40 ns from the earliest to the latest register clock arrival, SRAM clock pins
+excepted, and no clock pin over the 150 ps slew limit at the typical corner.
 
 Each macro then gets its own ``sg13g2_buf_8`` beside its clock pins. Its
 input is the free-running tree net within 400 um and on the same side of the
@@ -661,19 +821,8 @@ hold margin of the DOUT paths, where clock to DOUT is at least 1.78 ns at the
 fast corner, and into the setup of the SRAM inputs. The tree offers few nets
 near a macro, so the lead lands within about 0.15 ns of its target.
 
-The builder clusters sinks by distance alone, so a leaf can hold registers on
-both sides of the middle macro rows, and its net then has to cross them. Each
-tree buffer whose loads lie beside the macros on both sides of the middle rows
-is therefore copied. The copy takes the loads south of the rows and is placed
-at their centre, and the buffer moves to the centre of the rest. A parent that
-the copies take past 8 loads is then split like any other. In run grt-street
-this split 40 buffers.
-
-The builder places branch points on a grid, and a point that falls on the
-middle macro rows is legalized into the street on the other side, up to 500 um
-from its registers. Every leaf buffer that drives registers alone and lies
-more than 100 um from their centre is therefore moved to it before the macro
-taps are chosen. In run grt-street this moved 176 leaf buffers.
+Hold repair runs after the tree with a setup margin of 0.1 ns, so that no
+delay cell takes a path below that setup slack.
 
 The figures below are those of the clock tree stage of run street, with
 placement parasitics. Arrivals are at the clock pins of all 6,429 registers.

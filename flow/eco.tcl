@@ -51,6 +51,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route_settings
 global_route -congestion_report_file $reports/congestion.rpt
+
+# the repair runs on global route parasitics, which follow each net that it changes. on sign-off's
+# SPEF alone a new net had no parasitics (EST-0027), and repair_design put sg13g2_buf_1 on 1 mm
+# wires of the stall enable, 2.4 ns each once routed (run trunk-eco-1).
+estimate_parasitics -global_routing
 global_route -start_incremental
 
 # slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are

@@ -52,10 +52,11 @@ remove_fillers
 global_route_settings
 global_route -congestion_report_file $reports/congestion.rpt
 
-# the repair runs on global route parasitics, which follow each net that it changes. on sign-off's
-# SPEF alone a new net had no parasitics (EST-0027), and repair_design put sg13g2_buf_1 on 1 mm
-# wires of the stall enable, 2.4 ns each once routed (run trunk-eco-1).
-estimate_parasitics -global_routing
+# the repair runs on placement parasitics, which follow each net that it changes. on sign-off's SPEF
+# alone a new net had no parasitics (EST-0027), and repair_design put sg13g2_buf_1 on 1 mm wires of
+# the stall enable, 2.4 ns each once routed (run trunk-eco-1). global route parasitics stopped
+# repair_design with RSZ-0074 on a net whose route reached 2 of its 3 pins (run trunk-eco-2).
+estimate_parasitics -placement
 global_route -start_incremental
 
 # slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are

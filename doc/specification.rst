@@ -824,54 +824,39 @@ near a macro, so the lead lands within about 0.15 ns of its target.
 Hold repair runs after the tree with a setup margin of 0.1 ns, so that no
 delay cell takes a path below that setup slack.
 
-The figures below are those of the clock tree stage of run street, with
-placement parasitics. Arrivals are at the clock pins of all 6,429 registers.
+The figures below are those of run trunk. The clock tree stage uses
+placement parasitics, and the final database the project's clock report
+(``make clock-report``) on extracted parasitics. Arrivals are at the clock pins
+of all 6,429 registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Figure
-     - Slow corner (ns)
-     - Fast corner (ns)
+     - Clock tree, slow (ns)
+     - Final, slow (ns)
+     - Final, fast (ns)
    * - Insertion delay, min to max
-     - 1.693 to 2.487
-     - 0.704 to 1.001
+     - 1.862 to 2.096
+     - 2.132 to 2.518
+     - 0.968 to 1.220
    * - Insertion delay, mean
-     - 2.044
-     - 0.853
+     - 1.961
+     - 2.303
+     - 1.074
    * - Insertion delay, 5% to 95%
-     - 1.829 to 2.256
-     - 0.769 to 0.939
+     - 1.895 to 2.034
+     - 2.197 to 2.436
+     - 0.999 to 1.191
    * - SRAM clock lead over its read data registers
-     - 0.334 to 0.432
-     - 0.140 to 0.176
+     - 0.386 to 0.424
+     - 0.382 to 0.425
+     - 0.148 to 0.168
 
-On the routed and repaired database of the same run the project's clock
-report (``make clock-report``, extracted parasitics) gives the figures below.
-Sign-off reads a mean arrival of 2.60 ns at the slow corner and 1.19 ns at the
-fast corner, with the port registers within 0.34 ns of the mean, and six clock
-pins over the 150 ps slew limit at the typical corner, the worst at 198 ps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Slow corner (ns)
-     - Fast corner (ns)
-   * - Insertion delay, min to max
-     - 2.204 to 3.921
-     - 0.958 to 1.922
-   * - Insertion delay, mean
-     - 2.615
-     - 1.186
-   * - Insertion delay, 5% to 95%
-     - 2.279 to 2.995
-     - 1.003 to 1.432
-   * - SRAM clock lead over its read data registers
-     - 0.364 to 0.442
-     - 0.119 to 0.182
+Sign-off reads a mean arrival of 2.261 ns at the slow corner and 1.088 ns at
+the fast corner in run trunk, with the port registers within 0.129 ns of the
+mean, and the worst clock pin slew at 57.4 ps at the typical corner.
 
 Modes and scan
 ==============

@@ -279,6 +279,105 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - NW.b1 150
      - 1,814,523
      - `Clean rebuild, and BIST nets and clock leaves by street`_
+   * - cts-roots-8
+     - fe33e9f, trunk with 8 roots
+     - 8
+     - clock tree
+     - 0.00 (flow)
+     -
+     - 0.05 (flow)
+     - not run
+     - not run
+     -
+     - `Clock trunk and balanced leaves`_
+   * - cts-roots-4
+     - fe33e9f, trunk with 4 roots
+     - 8
+     - global route
+     - -0.25
+     - -2.18
+     - 0.03
+     - 0
+     - not run
+     - 1,841,828
+     - `Clock trunk and balanced leaves`_
+   * - eco-trial
+     - bcee93e route, ECO with buffering
+     - 8
+     - ECO stage
+     - -0.78 (flow)
+     - -2.86 (flow)
+     - -0.02 (flow)
+     - 0
+     - 0 router
+     - 1,815,280
+     - `ECO stage with buffering`_
+   * - trunk-grt
+     - a4c4a5d
+     - 8
+     - global route
+     - -0.10
+     - -0.81
+     - 0.05
+     - 0
+     - not run
+     - 1,846,569
+     - `Clock trunk and balanced leaves`_
+   * - trunk-eco-1
+     - ECO on sign-off's SPEF alone
+     - 8
+     - ECO stage
+     - -3.97 (flow)
+     - -41.60 (flow)
+     - 0.03 (flow)
+     - 0
+     - 0 router
+     - 1,849,407
+     - `ECO stage with buffering`_
+   * - trunk-eco-2
+     - ECO on global route parasitics
+     - 8
+     - stopped, RSZ-0074
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ECO stage with buffering`_
+   * - trunk
+     - a4c4a5d
+     - 8
+     - make signoff
+     - -1.114
+     - -16.17
+     - -0.034
+     - 0
+     - 0
+     - 1,848,115
+     - `Setup on the trunk`_
+   * - reset-cases
+     - fe33e9f
+     - 8
+     - RTL bench, gatesim, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Mutants and coverage`_
+   * - views-street
+     - 14cf765, final database of run street
+     - 8
+     - make views
+     -
+     -
+     -
+     -
+     -
+     -
+     - see the Bomura-SVC Integration Notes
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -291,3 +390,9 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: routing_and_signoff.rst
 .. include:: street_split.rst
 .. include:: rtl_freeze.rst
+.. include:: clock_trunk.rst
+.. include:: setup_closure.rst
+.. include:: sram_pins.rst
+.. include:: row_ends.rst
+.. include:: eco_buffering.rst
+.. include:: cell_kinds.rst

@@ -6,54 +6,71 @@ cache of eight 256 x 32 two-port SRAMs filled over an AXI4 read master, filters,
 blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4-Stream. It is one hard
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 
-![Routed and repaired svc, run street](doc/images/svc_final.png)
+![Run trunk: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
 
-The picture (drawn by `flow/picture.py`) shows the routed and repaired design of run street: the two
-source streets between their bank rows, the west column at the left and the east column at the right.
-Its full `make signoff` run ends SIGNOFF FAIL, so the design is not signed off. Setup misses by
-0.18 ns on two endpoints, 12 SRAM input pins are over their slew limit and 14 SRAM outputs over their
-capacitance limit, six clock pins are over 150 ps of slew, and the DRC finds 150 markers of one well
-rule beside the east macros. Every miss stands in `signoff/pending` with its figure and cause, and
-the project's own checks all pass.
+The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run trunk:
+the eight banks in two pairs of rows, the two source streets between them, the west column at the left
+and the east column at the right, the standard cells coloured by unit and the clock trunk in black.
+`doc/images/svc_clock.png` shows the clock tree alone.
+
+**The design is not signed off.** Run trunk (`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
+commit a4c4a5d, rebuilt from the clock tree stage) ends SIGNOFF FAIL: setup misses by 1.114 ns on
+59 endpoints, almost all clock gating checks of the copied clock gates; hold misses by 0.034 ns on one
+scan input path at the fast corner; and 18 pins are over their slew limit and 4 over their
+capacitance limit. DRC, LVS, antenna, IR drop, clock slew and every other check pass. Each miss stands
+in `signoff/pending` with its figure and cause, the project's own checks all pass, and
+`runs/signoff.csv` holds the figures of run trunk.
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, and come from the sign-off command's own
-extraction and timing. Runs are listed in `runs/runs.rst`.
+extraction and timing in run trunk at commit a4c4a5d, except where another run is named. Runs are
+listed in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS -0.180 ns on 2 of 14,645 endpoints, TNS -0.26 ns | street | open |
-| Hold uncertainty 50 ps, slow and fast corners | hold WNS +0.006 ns at the fast corner, +0.075 ns at the slow corner | street | met |
-| Scan shift mode at 25 MHz | setup and hold met in mode `shift`; scan shift simulation passes through all eight chains of the final netlist | street | met |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.34 ns of the mean clock arrival | street | met |
-| Outline 1.5:1, west to east, 53% starting utilization | core 2126.4 x 1417.5 um, 53.05% at the floorplan, 60.20% routed without fill | street | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | street | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes with Metal5 as top signal layer and TopMetal2 as top supply layer | street | met |
-| Static IR drop 3% per rail | 0.24% (2.84 mV), fed over the 57 TopMetal2 pin shapes of each rail | street | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | street (bench on RTL) | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | street (bench on RTL) | met |
-| No datapath register drives more than 24 sinks after placement | worst datapath register 21 sinks | street placement | met |
-| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 64,896 routed without fill | street | over the estimate, see runs/ |
-| Full scan and clock gating | 6,429 scan flops in eight chains of 803 or 804, 171 clock gates | street | met |
-| Slew, capacitance and fanout limits | 12 SRAM input pins over their slew limit, 14 SRAM outputs over their capacitance limit | street | open |
-| Clock pin slew at most 150 ps (typical) | 6 of 6,429 pins over, worst 198 ps | street | open |
-| DRC and LVS, no waiver | 150 markers of NW.b1 beside the east macros; LVS passes | street | open |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS -1.114 ns on 59 of 15,036 endpoints, TNS -16.17 ns; typical and fast corners met | trunk | open |
+| Hold uncertainty 50 ps, slow and fast corners | +0.094 ns at the slow corner; -0.034 ns on one endpoint (`scan_in[5]`) at the fast corner | trunk | open |
+| Scan shift mode at 25 MHz | setup met in mode `shift`, hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | trunk | open (hold) |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.129 ns of the mean clock arrival | trunk | met |
+| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 61.3% utilization without fill | trunk | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | trunk | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | trunk | met |
+| Static IR drop 3% per rail | 0.226% (2.71 mV) on VDD, 0.156% on VSS, fed over the 57 TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | trunk | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | trunk (bench on RTL) | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | trunk (bench on RTL) | met |
+| No datapath register drives more than 24 sinks after placement | check-fanout passes | trunk | met |
+| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 66,587 in the final database without fill | trunk | over the estimate, `runs/cell_kinds.rst` |
+| Full scan and clock gating | 6,429 scan flops in eight chains, 171 clock gates, copied to 562 | trunk | met |
+| Clock: register spread at most 0.40 ns routed, slow corner (project target) | 2.132 to 2.518 ns, 0.386 ns (fast: 0.252 ns) | trunk, `make clock-report` | met |
+| Clock pin slew at most 150 ps (typical) | worst 57.4 ps | trunk | met |
+| Slew, capacitance and fanout limits | 18 pins over their slew limit (15 of them SRAM enables, worst 0.905 ns against 0.595 ns), 4 outputs over 300 fF | trunk | open |
+| DRC and LVS, no waiver | 0 DRC markers (862 rules), LVS passes | trunk | met |
 
-Power on the sustained workload is 74.7 mW, of which 29.2 mW in the clock tree and 10.2 mW in the
-SRAMs (run street). The gate-level bench passes on the synthesized and the final netlist from three
-random starts and from all ones, and equivalence and the RTL comparison of the final netlist pass.
-Run street is `make signoff NUM_CORES=7` at commit bcee93e with the sizing-only ECO stage that followed it,
-rebuilt from placement. `make signoff` from a clean clone of commit 80b572a (run clean-80b572a,
-`NUM_CORES=8`) rebuilt every stage and reproduced run eco-leaf-2 figure for figure
-(`runs/street_split.rst`).
+Power on the sustained workload is 81.6 mW, of which 36.7 mW in the clock tree and 10.2 mW in the
+SRAMs (run trunk, typical corner, estimate on the SRAM's typical view). The gate-level bench passes
+on the synthesized and the final netlist from three random starts and from all ones, and
+equivalence and the RTL comparison of the final netlist pass.
+
+### Closed and open
+
+Closed in run trunk, against run street: the clock spread (1.717 to 0.386 ns), the clock pin slew
+(198 to 57.4 ps), the hold delay cells (2,004 to 851), the SRAM DOUT capacitance (14 pins to 0), the
+slew at SRAM data and address pins, and DRC (150 NW.b1 markers to 0). The ECO stage now buffers,
+resizes and repairs electrical limits on the routed database without RSZ-0074.
+
+Open: setup, behind the stall enable of the copied clock gates, the BIST read-back and the tag
+compare (`runs/setup_closure.rst`); one hold path from `scan_in[5]`; and the slew at SRAM enable pins
+with two long scan nets (`runs/sram_pins.rst`). The ECO stage repairs on placement parasitics, which
+leave out the detours of long nets, and that is the common cause of all three (`runs/eco_buffering.rst`).
+Release 1.0 waits for a run that signs off.
 
 ## Verification
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
 lock,design,bench,mutants,coverage`. All twelve bench runs pass, 29 of 30 mutants over all modules and
 19 of 20 in control logic are caught (the two survivors change nothing at the ports,
-`runs/mutants.rst`), and coverage reads 99.64% of lines and 98.84% of branches (run rtl-freeze). CI
+`runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (run trunk). CI
 (`.ci/run`) also runs the flow through placement with its checks, the early sign-off, the four-state
 reset check, the floorplan check with its fault run and the fanout check.
 
@@ -109,6 +126,8 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make scan-sim` | scan shift simulation through all eight chains of the final netlist, with a fault run |
 | `make clock-report` | insertion delay, skew and SRAM clock lead per corner (`clock-report-fault` shows it failing) |
 | `make utilization` | area and cell counts by kind (`utilization-fault` shows it failing) |
+| `make cell-kinds` | cells and area by kind at every stage, from each stage's database |
+| `make pictures` | the layout pictures of the final database (units and clock tree) |
 | `make early` | `signoff run signoff/svc.toml --early build/svc/place/svc.odb` |
 
 Set `NUM_CORES` (default 8) to pin the thread count. A stage reruns only when the checksums of its

@@ -209,7 +209,9 @@ K1 to K8 below are its findings. The runs named are those of run trunk.
      - high
      - The enable paths are timed as clock gating checks and repaired with
        the other setup paths.
-     - the setup check of sign-off, which includes every clock gating check
+     - open: the setup check of sign-off, which includes every clock gating
+       check, fails by 1.114 ns at the copies of the ``u_sideband_*`` gates
+       in run trunk
    * - K4
      - A gated register sits one gate and up to two buffer levels deeper than
        a free-running one, so gated and free branches differ by 0.2 to
@@ -226,13 +228,15 @@ K1 to K8 below are its findings. The runs named are those of run trunk.
      - medium
      - One root buffer per street and per column, so that the two halves of
        a street share their clock path down to the root.
-     - the setup and hold checks of sign-off
+     - open: no check isolates the shared path, and the setup and hold
+       checks of sign-off fail in run trunk for other causes (K3)
    * - K6
      - A tree net picked for an SRAM tap gets a ninth load, over the
        library's fanout limit of 8.
      - medium
      - The tree nets are repaired for fanout after the SRAM taps are hung.
-     - the electrical check of sign-off
+     - the fanout items of sign-off's electrical check, which pass at every
+       corner (its slew and capacitance items fail for other causes)
    * - K7
      - The distances given for the trunk did not match the macro positions
        of the floorplan.

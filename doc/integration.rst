@@ -7,14 +7,19 @@ two-port SRAM macros inside. The LUT stream and the AXI4 read master enter on
 the west edge, the pixel stream leaves on the east edge, the chip's memory
 test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
-specified in the Bomura-SVC Interface document. The block is routed but not
-signed off, and its open items are listed in ``signoff/pending``.
+specified in the Bomura-SVC Interface document.
+
+The block is routed but not signed off. Run trunk ends with sign-off failing
+on setup (-1.114 ns on 59 endpoints at the slow corner), on hold (-0.034 ns on
+one path from ``scan_in[5]`` at the fast corner) and on the electrical limits
+(18 pins over their slew limit and 4 over their capacitance limit). DRC shows
+no marker and LVS passes. The open items are listed in ``signoff/pending``.
 
 Every figure names the run that gave it. Runs are listed in the Runs
-document, except run views-street, which is ``make views`` on the final
-database of run street. Figures marked (estimate) rest on the SRAM's typical
-or abstract view. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, and fast
-1.32 V and -40 C.
+document. Run trunk is ``make signoff`` at commit a4c4a5d, which builds the
+hand-off views from the final database before sign-off reads it. Figures
+marked (estimate) rest on the SRAM's typical or abstract view. Slow is 1.08 V
+and 125 C, typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
 
 Outline and pins
 ================
@@ -30,20 +35,20 @@ The outline is derived in the Bomura-SVC Specification, section Sizes.
      - Run
    * - Die, origin at the south-west corner
      - 2,146.56 x 1,440.18 um
-     - views-street
+     - trunk
    * - Core
      - 2,126.4 x 1,417.5 um, 10.08 um (x) and 11.34 um (y) inside the die
-     - street
+     - trunk
    * - Utilization
-     - 53.05% at the floorplan, 60.20% routed without fill
-     - street
+     - 53.05% at the floorplan, 61.31% routed without fill
+     - trunk
 
 Every signal pin is one rectangle that starts at its edge, 1.0 um deep and
 0.2 um wide. The pins are placed on the routing tracks, so their pitch varies
 by one track around the mean given below. Within a bus, bit 0 comes first in
 the order of the table.
 
-.. list-table:: Pin edges, run views-street
+.. list-table:: Pin edges, run trunk
    :header-rows: 1
    :widths: 10 8 10 22 50
 
@@ -96,7 +101,7 @@ over the whole outline. The chip can therefore route neither signals nor its
 grid across the block. Chip signals reach the block only at its pins, from
 outside the outline, and the chip grid joins the supply pins on TopMetal2.
 
-.. list-table:: Layers inside the block, run street
+.. list-table:: Layers inside the block, run trunk
    :header-rows: 1
    :widths: 20 80
 
@@ -105,9 +110,9 @@ outside the outline, and the chip grid joins the supply pins on TopMetal2.
    * - Metal1
      - standard cell rails
    * - Metal2 to Metal5
-     - signals, SRAM signal pins (Metal2) and supply pins (Metal4), clock
-       nets on Metal4 and Metal5 only, Metal5 supply straps over the SRAMs
-       every 10 um
+     - signals and clock nets, SRAM signal pins (Metal2) and supply pins
+       (Metal4), the clock trunk on Metal4 and Metal5, Metal5 supply straps
+       over the SRAMs every 10 um
    * - TopMetal1
      - supply straps north to south, 2.2 um wide, every 75.6 um
    * - TopMetal2
@@ -124,7 +129,7 @@ whole width of the block. The first ``VSS`` strap starts at y = 23.84 um and
 the first ``VDD`` strap at y = 61.64 um, and the straps of each net repeat
 every 75.6 um, so ``VDD`` and ``VSS`` alternate every 37.8 um. In the abstract
 each strap is a pin shape together with a 2 um stub at each end, 57 shapes a
-net (run views-street). The database also holds the ends of the TopMetal1
+net (run trunk). The database also holds the ends of the TopMetal1
 straps at the north and south edges as supply pin shapes. The abstract leaves
 them out, so that the supply pins are on TopMetal2 alone.
 
@@ -133,7 +138,7 @@ from the chip's supply to the cells. The block's share is 1% (12 mV at
 1.20 V), which is the plan's estimate of 0.7% with margin, and the chip grid
 up to the block's TopMetal2 pins has the other 2%.
 
-.. list-table:: Static IR drop of the block, run street (estimate)
+.. list-table:: Static IR drop of the block, run trunk (estimate)
    :header-rows: 1
    :widths: 16 24 60
 
@@ -141,13 +146,13 @@ up to the block's TopMetal2 pins has the other 2%.
      - Drop
      - Worst point
    * - ``VDD``
-     - 0.236% (2.84 mV)
-     - ``clkbuf_4_9_0_clk_regs`` at (980.88, 900.15) um
+     - 0.226% (2.71 mV)
+     - ``clock_root_b`` at (1,192.56, 718.71) um
    * - ``VSS``
-     - 0.221% (2.65 mV)
-     - ``clkbuf_1_1_0_clk_regs`` at (1,198.80, 729.15) um
+     - 0.156% (1.87 mV)
+     - ``clock_root_b`` at (1,192.56, 721.59) um
 
-The drop was computed at the typical corner with the 74.7 mW of the sustained
+The drop was computed at the typical corner with the 81.6 mW of the sustained
 workload, with every one of the 57 TopMetal2 pin shapes of a rail held at the
 ideal supply. The SRAM currents enter at the macro pins of the abstract, so
 the drop inside the macros is not included. A chip grid that feeds the
@@ -161,12 +166,22 @@ Clock
 and at 25 MHz (40 ns) in mode ``shift``. The SRAMs, their BIST ports and the
 BIST port registers all run on it, so the memory test controller, the LUT
 fetcher, the memory bridge and the pixel sink must be synchronous to
-``clk``. The tree is described in the Bomura-SVC Specification, section
-Clock tree.
+``clk``.
+
+From the ``clk`` pin a placed trunk of ``sg13g2_buf_16`` stages (an input
+buffer, one root per street and column, and eight branches) runs to 39 taps,
+each at the centre of the registers of its leaf region. Every clock gate is
+copied into each region that holds its registers, which gives 562 gates, and
+the tree builder adds buffers only below the taps and the gates. Delay
+buffers at the inputs of the early subtrees then balance the leaves. In run
+trunk the routed registers see ``clk`` at 2.132 to 2.518 ns at the slow
+corner (a spread of 0.386 ns) and at 0.968 to 1.220 ns at the fast corner,
+and the worst clock pin slew is 57.4 ps at the typical corner. The tree is
+described in full in the Bomura-SVC Specification, section Clock tree.
 
 The port budgets of the Bomura-SVC Interface document are external delays
 against the mean arrival of ``clk`` at the block's registers, and the port
-registers lie within 0.34 ns of that mean at the slow corner (run street).
+registers lie within 0.129 ns of that mean at the slow corner (run trunk).
 The clock report and sign-off time ``clk`` from an ``sg13g2_buf_4``, as the
 constraints set it. The Liberty models time it from an ideal edge at the pin,
 so the chip counts its own clock driver once.
@@ -180,35 +195,36 @@ so the chip counts its own clock driver once.
      - Fast (ns)
      - Run
    * - Insertion delay at the 6,429 register clock pins, min, mean and max
-     - 2.204, 2.615, 3.921
-     - 0.958, 1.186, 1.922
-     - street, ``make clock-report``
+     - 2.132, 2.303, 2.518
+     - 0.968, 1.074, 1.220
+     - trunk, ``make clock-report``
    * - Mean arrival at the registers, as sign-off reads it
-     - 2.60
-     - 1.19
-     - street
+     - 2.26
+     - 1.09
+     - trunk
    * - Lead of each SRAM clock over its read data registers
-     - 0.364 to 0.442
-     - 0.119 to 0.182
-     - street, ``make clock-report``
+     - 0.382 to 0.425
+     - 0.148 to 0.168
+     - trunk, ``make clock-report``
    * - Liberty clock tree path of ``clk``, min (rise, fall)
-     - 1.433, 1.493
-     - 0.760, 0.784
-     - views-street
+     - 1.697, 1.719
+     - 0.882, 0.890
+     - trunk
    * - Liberty clock tree path of ``clk``, max (rise, fall)
-     - 3.383, 3.258
-     - 1.911, 1.841
-     - views-street
+     - 2.346, 2.347
+     - 1.265, 1.251
+     - trunk
    * - Liberty clock to output, 1 fF to 300 fF of load
-     - 2.574 to 4.601
-     - 1.270 to 2.180
-     - views-street
+     - 2.580 to 4.430
+     - 1.280 to 2.121
+     - trunk
 
 The clock tree path of a model is the latency that the chip's tree builder
 balances the block's ``clk`` pin with. At the slow corner its minimum is the
 earliest SRAM clock pin and its maximum the latest register, both without the
-5% derate. The ``clk`` pin loads the chip's clock net with 0.272 pF at the
-slow corner and 0.276 pF at the fast corner (run views-street).
+5% derate. The ``clk`` pin loads the chip's clock net with 18.3 fF at the
+slow corner and 20.7 fF at the fast corner (run trunk), which is mostly the
+input of the first trunk buffer.
 
 Each SRAM takes its clock from its own ``sg13g2_buf_8``, earlier than the
 registers beside it by the lead in the table. The lead adds to the read path
@@ -328,7 +344,7 @@ period). In ``test_mode`` the read data registers beside the SRAMs capture
 their scan input instead of the SRAM output, and the SRAMs are covered by
 BIST.
 
-.. list-table:: Chain lengths, run street (``make scan-sim`` on the final netlist)
+.. list-table:: Chain lengths, run trunk (``make scan-sim`` on the final netlist)
    :header-rows: 1
    :widths: 50 50
 
@@ -342,29 +358,29 @@ BIST.
 Power
 =====
 
-Sign-off reads 74.7 mW on the sustained workload at the typical corner (run
-street, estimate). The activity comes from the final netlist, simulated
+Sign-off reads 81.6 mW on the sustained workload at the typical corner (run
+trunk, estimate). The activity comes from the final netlist, simulated
 without cell delays through the 261 us of the bench run
 ``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
 entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
 out. The SRAM power comes from the SRAM's typical view.
 
-.. list-table:: Power on the sustained workload, run street (estimate)
+.. list-table:: Power on the sustained workload, run trunk (estimate)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - mW
    * - Clock tree
-     - 29.2
+     - 36.7
    * - Sequential cells
-     - 22.0
+     - 22.3
    * - Combinational logic
-     - 13.2
+     - 12.4
    * - SRAM macros
      - 10.2
-   * - Total (internal 52.3, switching 22.4, leakage 0.02)
-     - 74.7
+   * - Total (internal 60.3, switching 21.3, leakage 0.02)
+     - 81.6
 
 Hand-off views
 ==============
@@ -424,5 +440,5 @@ capacitance at the slow corner and 0.88 times at the fast corner. Constant outpu
 and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 ``test_mode`` have no arcs.
 
-On run views-street ``make views`` passed every check and its fault run
-rejected every damaged copy.
+In run trunk ``make views`` passed every check and its fault run rejected
+every damaged copy.

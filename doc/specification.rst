@@ -787,10 +787,13 @@ to south in the columns and the channel.
 
 Below the taps and the clock gates the tree builder builds the leaves, with
 at most 8 sinks a leaf, which is the library's fanout limit, clusters of at
-most 50 um, and ``sg13g2_buf_8`` and ``sg13g2_buf_16``. All
-clock nets are routed on Metal4 and Metal5 only, whose resistance per
-micrometre is a quarter of Metal2's, because the detours around the macro
-rows made tree nets on the lower layers up to 1 ns slower than estimated.
+most 50 um, and ``sg13g2_buf_8`` and ``sg13g2_buf_16``. Clock nets are
+given Metal4 and Metal5 in routing, whose resistance per micrometre is a
+quarter of Metal2's, because the detours around the macro rows made tree nets
+on the lower layers up to 1 ns slower than estimated. The router still puts
+the leaf nets partly on Metal2 and Metal3 (about 142 of the 249 mm of
+clock wire in run trunk), and the tree is built with the wire model of Metal4
+and Metal5.
 
 A gated register sits one gate and up to two buffer levels deeper than a
 free-running one, and the east taps are nearer the root than the west ones,

@@ -66,7 +66,47 @@ no router violation, but placement parasitics leave out the detours of long nets
 violations where sign-off's parasitics had shown 215, and stopped repairing the stall enable short of
 its routed delay. Its figures are those of run trunk below.
 
-Run trunk-eco-4 repeated the stage on the database of run trunk with placement estimates for new and
-changed nets and the flow's own extracted SPEF on every other net (``read_spef`` after
-``estimate_parasitics``), in a build folder of its own. It is reported under its own heading in the
-record of run trunk.
+Run trunk-eco-4 repeated the stage once more on the final database of run trunk, in a build folder of
+its own with 3 threads, with one change: after ``estimate_parasitics -placement`` the flow's own
+extracted SPEF of that database was read again, so that every unchanged net kept its extracted
+parasitics and only the nets that the repair touched were estimated. Before its repair it read the
+stall enable at -0.500 ns on the nominal SPEF, and after it::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.500 |      -97.5 |       -1.5 |     18 | u_sideband_hweights/g_stage\[1\].u_gate/u_icg_street_a_3_0/GATE
+    final |       0 |      10 |        5 |      0 |     6 |    +0.0% |    0.101 |      -85.4 |        0.0 |      0 | u_tag_b/tag_valid\[5\]$_DFF_PN0_/D
+    nets to route again: 340
+
+The router ended without violations. Sign-off's parasitics, slack, clocks and electrical checks on
+that database (``signoff run signoff/svc.toml -D layout=eco2 --only parasitics,slack,clocks,electrical``)
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trunk (trunk-eco-3)
+     - trunk-eco-4
+   * - Setup WNS, slow corner (ns)
+     - -1.114
+     - -0.401
+   * - Setup misses, TNS (ns)
+     - 59, -16.17
+     - 40, -5.50
+   * - Hold WNS, fast corner (ns)
+     - -0.034
+     - met
+   * - Pins over their slew limit, slow corner
+     - 18
+     - 15, worst ``u_bank_b0`` A_BIST_WEN 0.946 ns
+   * - Pins over their capacitance limit
+     - 4
+     - 0
+   * - Clock checks
+     - pass
+     - pass
+
+The worst path is now the BIST read-back (``u_mbist/select_captured[2]`` to
+``u_mbist/mbist_a_dout[6]``), and the clock gating checks no longer lead. This confirms the parasitics
+of the repair as the main cause, but the trial is a second ECO round on a database that ``make
+signoff`` does not rebuild, its DRC, LVS and antenna checks were not run, and the stage is not part of
+the committed flow. The next step is to make the ECO stage read its parasitics this way from the start.

@@ -378,6 +378,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      - see the Bomura-SVC Integration Notes
+   * - trunk-eco-4
+     - trunk final, second ECO round (trial)
+     - 8
+     - ECO stage, partial sign-off
+     - -0.401
+     - -5.50
+     - met
+     - 0
+     - not run
+     - 1,849,302
+     - `ECO stage with buffering`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

@@ -44,3 +44,7 @@ than estimated. None of the three groups was fixed at its cause in this run: the
 the copied gates were not moved, and no gate was placed nearer its enable. A fix at the clock, by
 moving the delay buffers below a gate to above it, is described in the record of the clock trunk and
 has not been tried. Setup stays open in ``signoff/pending``.
+
+A second ECO round with extracted parasitics on every unchanged net (run trunk-eco-4, a trial outside
+the committed flow, see the record of the ECO stage) took sign-off's setup to -0.401 ns on 40
+endpoints, with the BIST read-back now the worst path.

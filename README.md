@@ -63,6 +63,9 @@ Open: setup, behind the stall enable of the copied clock gates, the BIST read-ba
 compare (`runs/setup_closure.rst`); one hold path from `scan_in[5]`; and the slew at SRAM enable pins
 with two long scan nets (`runs/sram_pins.rst`). The ECO stage repairs on placement parasitics, which
 leave out the detours of long nets, and that is the common cause of all three (`runs/eco_buffering.rst`).
+A second ECO round that kept extracted parasitics on every unchanged net (run trunk-eco-4, a trial
+outside the committed flow, not checked for DRC or LVS) read setup -0.401 ns on 40 endpoints, hold met
+and no capacitance miss on sign-off's timing.
 Release 1.0 waits for a run that signs off.
 
 ## Verification

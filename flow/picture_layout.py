@@ -71,7 +71,7 @@ def wire_segments(net):
             segments.append(points)
     return segments
 
-# drawing helpers
+# drawing
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("svc")

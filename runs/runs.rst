@@ -389,6 +389,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - not run
      - 1,849,302
      - `ECO stage with buffering`_
+   * - hybrid-1
+     - trunk routed database, first ECO round on hybrid parasitics
+     - 8
+     - ECO stage, partial sign-off
+     - -1.595
+     - -15.44
+     - met
+     - 0
+     - not run
+     - not reported
+     - `ECO rounds on sign-off's parasitics`_
+   * - h2
+     - trunk routed database, two ECO rounds on hybrid parasitics
+     - 8
+     - ECO stage, partial sign-off
+     - -0.397
+     - -1.60
+     - met
+     - 0
+     - not run
+     - 1,851,584 (flow)
+     - `ECO rounds on sign-off's parasitics`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -407,3 +429,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: row_ends.rst
 .. include:: eco_buffering.rst
 .. include:: cell_kinds.rst
+.. include:: hybrid_eco.rst

@@ -1,0 +1,106 @@
+ECO rounds on sign-off's parasitics
+===================================
+
+Run trunk repaired its routed database on placement parasitics, and sign-off then found setup at
+-1.114 ns, 18 pins over their slew limit and 4 over their capacitance limit (`ECO stage with
+buffering`_). The trial trunk-eco-4 showed that extracted parasitics on every unchanged net remove
+most of that gap. This record covers the runs that made that the committed ECO stage.
+
+The stage
+---------
+
+``flow/eco.tcl`` is now one round of repair, from the stage ``SVC_ECO_FROM`` to ``SVC_ECO_TO``. A
+round reads the slow and fast SPEF that ``signoff run signoff/svc.toml --only parasitics`` extracted
+from its input, runs a fresh global route, estimates placement parasitics and then reads the SPEF
+again, so that every net keeps sign-off's extracted RC until the repair changes it, and only changed
+nets carry estimates. The Makefile runs three rounds: ``eco1`` from the routed stage, ``eco2`` from
+``eco1``, both with buffering and sizing, and ``final`` from ``eco2`` with sizing and pin swaps only
+(``SVC_ECO_MOVES=sizing``). Each round also:
+
+- runs ``repair_design`` with 10% slew and capacitance margins;
+- keeps registers and clock gates at their masters, and uses no ``sg13g2_buf_1``;
+- puts a ``sg13g2_buf_4`` in front of each SRAM input whose slew is above 85% of the SRAM's
+  0.595 ns limit, and a ``sg13g2_buf_8`` at each driver that is still over its capacitance limit;
+- lists each cell that legalization moves by more than 20 um.
+
+Diagnosis
+---------
+
+The flow's timer with sign-off's SPEF read the same worst path as sign-off to the picosecond (run h2,
+``u_blend/b_hold[11]`` to ``u_blend/product_low[28]``, -0.397 ns in both). What differs between a
+round's view and sign-off is therefore only the nets that the round itself creates or moves.
+
+- ``repair_design`` judges a net on its own Steiner estimate, not on the routed wire. Net
+  ``net13916``, which feeds the port enable gates of banks b0 and b1, runs from x = 832 um west to
+  x = 336 um and back around the macros, 463 fF nominal and 518 fF at the slow corner on a
+  ``sg13g2_buf_4``, so the ``sg13g2_nor2_2`` beside bank b1 is fed at 1.35 ns and drives A_MEN at
+  0.653 ns against 0.595 ns. ``repair_design`` counted that violation and left the net unchanged
+  (run trunk, routed stage, sign-off parasitics).
+- Legalization moves new and resized cells far, because the rows at the SRAM pins and in the streets
+  are full: in the first round of run h2, 116 cells by more than 20 um, up to 137.3 um
+  (``u_blend/wire17738``, a ``sg13g2_buf_16``). An upsized
+  read data register, ``u_bank_b0/bist_b_dout[0]``, went 111 um from its clock gate copy, and that
+  leaf reached 155.68 ps of clock slew at the typical corner against 150 ps (run hybrid-1).
+- A ``sg13g2_buf_1`` that setup repair put on a net estimated short drove 358 fF once routed,
+  1.62 ns (run hybrid-1, ``rebuffer17744`` on ``u_blend/g_weight[1].weight_copy[3]`` to
+  ``u_blend/product_low[28]``, -1.595 ns).
+- In the second round of run h2 the repair read +0.084 ns after its changes, and the routed result was
+  -0.397 ns on a path through the new ``u_blend/rebuffer17858``.
+
+Runs
+----
+
+Run hybrid-1 was ``make eco NUM_CORES=12`` with the first form of the two-round stage (hybrid
+parasitics and margins, without the SRAM input buffers and with free register sizes). Its first round
+wrote its database and then stopped in its report section, because the script was edited while it
+ran; that database was judged by ``signoff run signoff/svc.toml -D layout=r1a --only
+parasitics,slack,clocks,electrical``. Run h2 was ``make eco NUM_CORES=12`` with two rounds, the SRAM
+input buffers, fixed register sizes and no ``sg13g2_buf_1``, judged the same way (``-D layout=h2``).
+Neither was checked for DRC or LVS; the router ended each round with 0 violations.
+
+Repair tables of run h2 (setup, the repair's own view on hybrid parasitics)::
+
+    round 1   0* | ... |   -1.764 |     -341.5 |      -19.1 |     54 | u_sideband_hweights/g_stage\[1\].u_gate/u_icg_street_a_3_0/GATE
+            final | ... |    0.058 |      -86.7 |        0.0 |      3 | u_sideband_hweights/g_stage\[1\].u_gate/u_icg_street_a_3_0/GATE
+    round 2   0* | ... |   -0.422 |      -92.7 |       -4.0 |     37 | u_sideband_hweights/g_stage\[1\].u_gate/u_icg_street_a_3_1/GATE
+            final | ... |    0.084 |      -86.6 |        0.0 |      1 | u_sideband_hweights/g_stage\[1\].u_gate/u_icg_street_a_3_1/GATE
+
+Sign-off's figures (slow corner, mode ``func``, except where a corner is named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trunk
+     - hybrid-1
+     - h2
+   * - Setup WNS (ns)
+     - -1.114
+     - -1.595
+     - -0.397
+   * - Setup misses, TNS (ns)
+     - 59, -16.17
+     - 36, -15.44
+     - 18, -1.60
+   * - Hold WNS, fast corner (ns)
+     - -0.034
+     - +0.055
+     - +0.061
+   * - Pins over their slew limit
+     - 18
+     - 18 (worst ``u_address/_221_/A`` 2.78 ns against 2.507), 1 SRAM pin at the typical and fast corners
+     - 0 at every corner
+   * - Pins over their capacitance limit
+     - 4
+     - 2 (worst ``fanout17733/X`` 425.9 fF)
+     - 2 (``u_bank_b0/bist_b_dout[30]`` Q 387.7 fF, ``u_bank_b2/bist_a_dout[2]`` Q 363.8 fF)
+   * - Clock checks
+     - pass
+     - fail, clock slew 155.68 ps at the typical corner
+     - pass
+
+Run h2 closed the slew class and the clock slew that hybrid-1 had opened, and cut the setup misses
+from 59 to 18. Its remaining setup misses are the blend product path above and the gating checks of
+the copied clock gates behind ``u_address/lookup_valid`` (-0.170 ns). The two capacitance misses
+are the scan outputs that the driver buffer now takes over, and the third round sizes only, so that
+its changes keep their routes.

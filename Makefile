@@ -89,10 +89,11 @@ $(build)/route/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/route/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/route/reports/svc_route.png -rd width=1600)
 
-# repair of the routed database, in three rounds
+# repair of the routed database, in four rounds
 # each round reads the parasitics that the sign-off command extracts from its input, and repairs what
 # the round before it changed, since a round sees its own new wires only as placement estimates. the
-# first two rounds buffer and size, the last one sizes only.
+# first two rounds buffer and size, the last two size only, and the last one reads the extracted
+# parasitics again between its passes.
 $(build)/eco1/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
 	$(call if_changed,eco1,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=route --only parasitics --out $(build)/route/signoff && \
@@ -103,10 +104,15 @@ $(build)/eco2/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_f
 	    signoff run signoff/svc.toml -D layout=eco1 --only parasitics --out $(build)/eco1/signoff && \
 	    SVC_ECO_FROM=eco1 SVC_ECO_TO=eco2 $(openroad) -log $(build)/eco2/eco.log flow/eco.tcl)
 
-$(build)/final/svc.odb: flow/eco.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco2/svc.odb FORCE
-	$(call if_changed,final,$(filter-out FORCE,$^),\
+$(build)/eco3/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco2/svc.odb FORCE
+	$(call if_changed,eco3,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=eco2 --only parasitics --out $(build)/eco2/signoff && \
-	    SVC_ECO_FROM=eco2 SVC_ECO_TO=final SVC_ECO_MOVES=sizing $(openroad) -log $(build)/final/eco.log flow/eco.tcl && \
+	    SVC_ECO_FROM=eco2 SVC_ECO_TO=eco3 SVC_ECO_MOVES=sizing $(openroad) -log $(build)/eco3/eco.log flow/eco.tcl)
+
+$(build)/final/svc.odb: flow/eco_last.tcl flow/eco.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
+	$(call if_changed,final,$(filter-out FORCE,$^),\
+	    signoff run signoff/svc.toml -D layout=eco3 --only parasitics --out $(build)/eco3/signoff && \
+	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing $(openroad) -log $(build)/final/eco.log flow/eco_last.tcl && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_final.png -rd width=1600)
 

@@ -74,30 +74,92 @@ Sign-off's figures (slow corner, mode ``func``, except where a corner is named):
      - trunk
      - hybrid-1
      - h2
+     - h3
    * - Setup WNS (ns)
      - -1.114
      - -1.595
      - -0.397
+     - -0.228
    * - Setup misses, TNS (ns)
      - 59, -16.17
      - 36, -15.44
      - 18, -1.60
+     - 2, -0.37
    * - Hold WNS, fast corner (ns)
      - -0.034
      - +0.055
      - +0.061
+     - +0.062
    * - Pins over their slew limit
      - 18
      - 18 (worst ``u_address/_221_/A`` 2.78 ns against 2.507), 1 SRAM pin at the typical and fast corners
+     - 0 at every corner
      - 0 at every corner
    * - Pins over their capacitance limit
      - 4
      - 2 (worst ``fanout17733/X`` 425.9 fF)
      - 2 (``u_bank_b0/bist_b_dout[30]`` Q 387.7 fF, ``u_bank_b2/bist_a_dout[2]`` Q 363.8 fF)
+     - 0
    * - Clock checks
      - pass
      - fail, clock slew 155.68 ps at the typical corner
      - pass
+     - pass
+
+Run h3 was ``make eco NUM_CORES=12`` at commit 16e9df9, three rounds with the driver buffers, the
+last one sizing only, judged the same way (``-D layout=h3``). Its third round read -0.344 ns on its
+input and +0.063 ns after four resized cells and six pin swaps, and sign-off then read -0.228 ns on
+the same blend path. A resized cell's nets lose their extracted parasitics to placement estimates,
+so even a round without new nets misjudges the nets around each cell that it sizes. The last round
+(``flow/eco_last.tcl``, run on the database of run h3's third round, kept as stage ``eco3``)
+therefore reads sign-off's parasitics again after each pass of setup repair and repairs again.
+
+Run h4 added that round with sizing only. Its passes read, on re-read parasitics::
+
+    0* | ... |   -0.436 | ... |      7 | u_sideband_hweights/g_stage\[1\].u_gate/u_icg_street_a_3_0/GATE
+    setup repair on re-read parasitics, pass 1
+    worst slack max -0.205
+    setup repair on re-read parasitics, pass 2
+    worst slack max -0.090
+    setup repair on re-read parasitics, pass 3
+    worst slack max -0.084
+
+The later passes made pin swaps only, which the estimates of the swapped nets favoured, and sign-off
+read -0.150 ns on two endpoints (``u_blend/product_low[28]`` and ``[27]``) with every other check of
+the partial run passing. The path runs through three ``sg13g2_xnor2_1`` and one ``sg13g2_xor2_1``,
+which the library offers in no larger size, so sizing alone cannot close it.
+
+Run h5 let the later passes buffer as well, without pin swaps and with 0.2 ns of margin. The
+re-read then read worse after each pass (-0.205, -0.321, -0.167 and -0.289 ns), because the SPEF of
+a net that a buffer splits still holds the old net's wires and loads. The run was stopped during its
+detailed route. The last round therefore sizes and swaps only, and the two endpoints get useful skew
+instead: the paths that start at ``u_blend/product_low[27]`` and ``[28]`` had 4.06 and 4.16 ns of
+setup slack and their data inputs 0.61 and 0.66 ns of hold slack (run h4), so three
+``sg13g2_buf_2`` delay each clock pin. In a trial session on the database of run h4, two stages
+raised the setup slack of bit 28 from -0.150 to +0.034 ns and left its hold slack at +0.574 ns.
+
+Run h6 was that round with three stages at bits 27 and 28. Its re-read passes read +0.019, +0.011
+and +0.019 ns, and sign-off read +0.008 ns of setup (bit 26 of the same path) with hold, electrical
+and clock checks passing. Its parasitics check failed on the five new clock nets::
+
+    fail slow_1p08V_125C: 5 of 63465 loaded nets have no or partial parasitics (unrouted or open?):
+        u_blend/clock_skew_27_117866, u_blend/clock_skew_27_217867, ...
+
+The nets were routed, but each had the name of the buffer that drives it, and the SPEF reader took
+``u_blend/clock_skew_27_117866:16``, a node of the net, for a pin of the instance. The nets are now
+named apart from the buffers, and bit 26 gets the same delay.
+
+Run h7 was the round with skew at bits 26 to 28 and the nets renamed. Its parasitics, electrical and
+clock checks passed and hold read +0.056 ns, but setup read -0.002 ns on one endpoint, the clock
+gating check of ``u_sideband_hweights/g_stage[1].u_gate/u_icg_street_a_3_0`` behind the stall
+enable (finding K3 of the Bomura-SVC Design Review), which the last re-read had put at +0.039 ns::
+
+     2  351.2511    0.2369    0.2639    7.6912 ^ wire17348/X (sg13g2_buf_8)
+                    0.5308    0.2530    7.9443 ^ u_sideband_hweights/g_stage[1].u_gate/u_icg_street_a_3_0/GATE (sg13g2_slgcp_1)
+                                       -0.0023   slack (VIOLATED)
+
+Legalization and routing after the last pass cost 0.041 ns here and 0.066 ns in run h4. The passes
+after the first now aim at 0.2 ns of setup slack and swap no pins.
 
 Run h2 closed the slew class and the clock slew that hybrid-1 had opened, and cut the setup misses
 from 59 to 18. Its remaining setup misses are the blend product path above and the gating checks of

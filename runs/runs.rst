@@ -411,6 +411,61 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - not run
      - 1,851,584 (flow)
      - `ECO rounds on sign-off's parasitics`_
+   * - h3
+     - 16e9df9, trunk routed database, three ECO rounds
+     - 8
+     - ECO stage, partial sign-off
+     - -0.228
+     - -0.37
+     - met
+     - 0
+     - not run
+     - 1,851,635 (flow)
+     - `ECO rounds on sign-off's parasitics`_
+   * - h4
+     - h3 plus a fourth round that sizes on re-read parasitics
+     - 8
+     - ECO stage, partial sign-off
+     - -0.150
+     - -0.21
+     - met
+     - 0
+     - not run
+     - 1,851,720 (flow)
+     - `ECO rounds on sign-off's parasitics`_
+   * - h5
+     - h4 with buffering in the re-read passes
+     - 8
+     - ECO stage, stopped in detailed route
+     - -0.289 (flow, re-read)
+     -
+     -
+     - 0
+     - not run
+     -
+     - `ECO rounds on sign-off's parasitics`_
+   * - h6
+     - h4 with useful skew at two blend registers
+     - 8
+     - ECO stage, partial sign-off
+     - +0.008
+     - 0
+     - met
+     - 0
+     - not run
+     - not reported
+     - `ECO rounds on sign-off's parasitics`_
+   * - h7
+     - h6 with skew at three blend registers
+     - 8
+     - ECO stage, partial sign-off
+     - -0.002
+     - -0.002
+     - met
+     - 0
+     - not run
+     - not reported
+     - `ECO rounds on sign-off's parasitics`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

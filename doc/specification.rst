@@ -827,6 +827,14 @@ near a macro, so the lead lands within about 0.15 ns of its target.
 Hold repair runs after the tree with a setup margin of 0.1 ns, so that no
 delay cell takes a path below that setup slack.
 
+Three registers get useful skew in the last repair round of the routed
+database. Bits 26 to 28 of ``u_blend/product_low`` end the deepest path of
+the blend product, through ``sg13g2_xnor2_1`` and ``sg13g2_xor2_1`` cells that
+the library has in no larger size, while their own outputs have more than
+3.7 ns of setup slack. Each of their clock pins is delayed by three
+``sg13g2_buf_2`` (``clock_skew_*``), about 0.28 ns at the slow corner, which
+keeps them inside the spread of the other registers.
+
 The figures below are those of run trunk. The clock tree stage uses
 placement parasitics, and the final database the project's clock report
 (``make clock-report``) on extracted parasitics. Arrivals are at the clock pins

@@ -13,9 +13,11 @@ The stage
 round reads the slow and fast SPEF that ``signoff run signoff/svc.toml --only parasitics`` extracted
 from its input, runs a fresh global route, estimates placement parasitics and then reads the SPEF
 again, so that every net keeps sign-off's extracted RC until the repair changes it, and only changed
-nets carry estimates. The Makefile runs three rounds: ``eco1`` from the routed stage, ``eco2`` from
-``eco1``, both with buffering and sizing, and ``final`` from ``eco2`` with sizing and pin swaps only
-(``SVC_ECO_MOVES=sizing``). Each round also:
+nets carry estimates. The Makefile runs four rounds: ``eco1`` from the routed stage and ``eco2``
+from ``eco1``, both with buffering and sizing, ``eco3`` from ``eco2`` with sizing and pin swaps only
+(``SVC_ECO_MOVES=sizing``), and ``final`` from ``eco3`` (``flow/eco_last.tcl``), which sizes only,
+reads sign-off's SPEF again after each setup pass and delays the clock of three blend product
+registers. Each round also:
 
 - runs ``repair_design`` with 10% slew and capacitance margins;
 - keeps registers and clock gates at their masters, and uses no ``sg13g2_buf_1``;
@@ -160,6 +162,12 @@ enable (finding K3 of the Bomura-SVC Design Review), which the last re-read had 
 
 Legalization and routing after the last pass cost 0.041 ns here and 0.066 ns in run h4. The passes
 after the first now aim at 0.2 ns of setup slack and swap no pins.
+
+Run h8, the stage as committed, read +0.045, +0.171, +0.151 and finally +0.210 ns on re-read
+parasitics. Partial sign-off read setup +0.001 ns (the same gating check), hold +0.056 ns, and no
+electrical, clock or parasitics miss. It is the database of run rounds, the full sign-off below.
+The gating check keeps almost no margin: the passes saw it at 0.21 ns or more, and routing took that
+away, so finding K3 is closed at sign-off but not with margin.
 
 Run h2 closed the slew class and the clock slew that hybrid-1 had opened, and cut the setup misses
 from 59 to 18. Its remaining setup misses are the blend product path above and the gating checks of

@@ -466,6 +466,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - not run
      - not reported
      - `ECO rounds on sign-off's parasitics`_
+   * - h8
+     - 3395ccf, four ECO rounds
+     - 8
+     - ECO stage, partial sign-off
+     - +0.001
+     - 0
+     - met
+     - 0
+     - not run
+     - not reported
+     - `ECO rounds on sign-off's parasitics`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

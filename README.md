@@ -117,7 +117,7 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make floorplan` | outline, macros, pins, scan replacement and power grid |
 | `make place` | global and detailed placement with repair and reports |
 | `make stitch`, `cts`, `global-route`, `route` | scan chains, clock tree, global and detailed routing |
-| `make eco` | three rounds of repair of the routed database, each on the parasitics that sign-off extracts from its input, to `build/svc/eco1`, `eco2` and `final` |
+| `make eco` | four rounds of repair of the routed database, each on the parasitics that sign-off extracts from its input, to `build/svc/eco1`, `eco2`, `eco3` and `final` |
 | `make gds` | GDS of the final database |
 | `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) with their checks |
 | `make pin-order` | the west-edge pin order document from the database |

@@ -13,13 +13,11 @@ the eight banks in two pairs of rows, the two source streets between them, the w
 and the east column at the right, the standard cells coloured by unit and the clock trunk in black.
 `doc/images/svc_clock.png` shows the clock tree alone.
 
-**The design is not signed off.** Run trunk (`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
-commit a4c4a5d, rebuilt from the clock tree stage) ends SIGNOFF FAIL: setup misses by 1.114 ns on
-59 endpoints, almost all clock gating checks of the copied clock gates; hold misses by 0.034 ns on one
-scan input path at the fast corner; and 18 pins are over their slew limit and 4 over their
-capacitance limit. DRC, LVS, antenna, IR drop, clock slew and every other check pass. Each miss stands
-in `signoff/pending` with its figure and cause, the project's own checks all pass, and
-`runs/signoff.csv` holds the figures of run trunk.
+**The design is signed off.** Run rounds (`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
+commit 3395ccf, rebuilt from the repair of the routed database) ends SIGNOFF PASS for `svc`, and every
+project check passes. Setup is met by 0.001 ns at the slow corner, on the clock gating check of a
+copied `u_sideband_hweights` gate, so the block holds no setup margin beyond the specification's
+uncertainty. `signoff/pending` is empty and `runs/signoff.csv` holds the figures of run rounds.
 
 ## Targets
 

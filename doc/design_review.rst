@@ -175,7 +175,7 @@ Clock distribution
 
 The clock plan was reviewed again when the placed trunk replaced the stock
 tree, against the requirements, the specification and the new plan alone.
-K1 to K8 below are its findings. The runs named are those of run trunk.
+K1 to K8 below are its findings. The runs named are those of run rounds, whose clock tree is that of run trunk.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +209,10 @@ K1 to K8 below are its findings. The runs named are those of run trunk.
      - high
      - The enable paths are timed as clock gating checks and repaired with
        the other setup paths.
-     - open: the setup check of sign-off, which includes every clock gating
-       check, fails by 1.114 ns at the copies of the ``u_sideband_*`` gates
-       in run trunk
+     - the setup check of sign-off, which includes every clock gating check,
+       passes in run rounds with +0.001 ns at the copy
+       ``u_sideband_hweights/g_stage[1].u_gate/u_icg_street_a_3_0``, so the
+       enable is met without margin
    * - K4
      - A gated register sits one gate and up to two buffer levels deeper than
        a free-running one, so gated and free branches differ by 0.2 to
@@ -228,15 +229,15 @@ K1 to K8 below are its findings. The runs named are those of run trunk.
      - medium
      - One root buffer per street and per column, so that the two halves of
        a street share their clock path down to the root.
-     - open: no check isolates the shared path, and the setup and hold
-       checks of sign-off fail in run trunk for other causes (K3)
+     - the setup and hold checks of sign-off, which pass in run rounds. No
+       check isolates the shared path.
    * - K6
      - A tree net picked for an SRAM tap gets a ninth load, over the
        library's fanout limit of 8.
      - medium
      - The tree nets are repaired for fanout after the SRAM taps are hung.
      - the fanout items of sign-off's electrical check, which pass at every
-       corner (its slew and capacitance items fail for other causes)
+       corner in run rounds
    * - K7
      - The distances given for the trunk did not match the macro positions
        of the floorplan.

@@ -9,17 +9,21 @@ test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
 specified in the Bomura-SVC Interface document.
 
-The block is routed but not signed off. Run trunk ends with sign-off failing
-on setup (-1.114 ns on 59 endpoints at the slow corner), on hold (-0.034 ns on
-one path from ``scan_in[5]`` at the fast corner) and on the electrical limits
-(18 pins over their slew limit and 4 over their capacitance limit). DRC shows
-no marker and LVS passes. The open items are listed in ``signoff/pending``.
+The block is signed off. In run rounds every sign-off check passes. The worst
+setup slack is +0.001 ns at the slow corner, on the clock gating check of
+``u_sideband_hweights/g_stage[1].u_gate/u_icg_street_a_3_0``, and the worst
+hold slack is +0.056 ns at the fast corner. No pin is over its slew,
+capacitance or fanout limit, DRC shows no marker, and LVS, the antenna check
+and the IR drop check pass. No item is open.
 
 Every figure names the run that gave it. Runs are listed in the Runs
-document. Run trunk is ``make signoff`` at commit a4c4a5d, which builds the
-hand-off views from the final database before sign-off reads it. Figures
-marked (estimate) rest on the SRAM's typical or abstract view. Slow is 1.08 V
-and 125 C, typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
+document. Run rounds is ``make signoff`` at commit 3395ccf, which builds the
+hand-off views from the final database before sign-off reads it. It kept the
+floorplan, pins, placement, clock tree and routing of run trunk, whose inputs
+were unchanged, and rebuilt the repair of the routed database, which runs in
+four rounds, and every stage after it. Figures marked (estimate) rest on the
+SRAM's typical or abstract view. Slow is 1.08 V and 125 C, typical 1.20 V and
+25 C, and fast 1.32 V and -40 C.
 
 Outline and pins
 ================
@@ -35,20 +39,20 @@ The outline is derived in the Bomura-SVC Specification, section Sizes.
      - Run
    * - Die, origin at the south-west corner
      - 2,146.56 x 1,440.18 um
-     - trunk
+     - rounds
    * - Core
      - 2,126.4 x 1,417.5 um, 10.08 um (x) and 11.34 um (y) inside the die
-     - trunk
+     - rounds
    * - Utilization
-     - 53.05% at the floorplan, 61.31% routed without fill
-     - trunk
+     - 53.05% at the floorplan, 61.44% routed without fill
+     - rounds
 
 Every signal pin is one rectangle that starts at its edge, 1.0 um deep and
 0.2 um wide. The pins are placed on the routing tracks, so their pitch varies
 by one track around the mean given below. Within a bus, bit 0 comes first in
 the order of the table.
 
-.. list-table:: Pin edges, run trunk
+.. list-table:: Pin edges, run rounds
    :header-rows: 1
    :widths: 10 8 10 22 50
 
@@ -101,7 +105,7 @@ over the whole outline. The chip can therefore route neither signals nor its
 grid across the block. Chip signals reach the block only at its pins, from
 outside the outline, and the chip grid joins the supply pins on TopMetal2.
 
-.. list-table:: Layers inside the block, run trunk
+.. list-table:: Layers inside the block, run rounds
    :header-rows: 1
    :widths: 20 80
 
@@ -129,7 +133,7 @@ whole width of the block. The first ``VSS`` strap starts at y = 23.84 um and
 the first ``VDD`` strap at y = 61.64 um, and the straps of each net repeat
 every 75.6 um, so ``VDD`` and ``VSS`` alternate every 37.8 um. In the abstract
 each strap is a pin shape together with a 2 um stub at each end, 57 shapes a
-net (run trunk). The database also holds the ends of the TopMetal1
+net (run rounds). The database also holds the ends of the TopMetal1
 straps at the north and south edges as supply pin shapes. The abstract leaves
 them out, so that the supply pins are on TopMetal2 alone.
 
@@ -138,7 +142,7 @@ from the chip's supply to the cells. The block's share is 1% (12 mV at
 1.20 V), which is the plan's estimate of 0.7% with margin, and the chip grid
 up to the block's TopMetal2 pins has the other 2%.
 
-.. list-table:: Static IR drop of the block, run trunk (estimate)
+.. list-table:: Static IR drop of the block, run rounds (estimate)
    :header-rows: 1
    :widths: 16 24 60
 
@@ -146,13 +150,13 @@ up to the block's TopMetal2 pins has the other 2%.
      - Drop
      - Worst point
    * - ``VDD``
-     - 0.226% (2.71 mV)
+     - 0.225% (2.70 mV)
      - ``clock_root_b`` at (1,192.56, 718.71) um
    * - ``VSS``
-     - 0.156% (1.87 mV)
+     - 0.154% (1.85 mV)
      - ``clock_root_b`` at (1,192.56, 721.59) um
 
-The drop was computed at the typical corner with the 81.6 mW of the sustained
+The drop was computed at the typical corner with the 81.7 mW of the sustained
 workload, with every one of the 57 TopMetal2 pin shapes of a rail held at the
 ideal supply. The SRAM currents enter at the macro pins of the abstract, so
 the drop inside the macros is not included. A chip grid that feeds the
@@ -174,14 +178,20 @@ each at the centre of the registers of its leaf region. Every clock gate is
 copied into each region that holds its registers, which gives 562 gates, and
 the tree builder adds buffers only below the taps and the gates. Delay
 buffers at the inputs of the early subtrees then balance the leaves. In run
-trunk the routed registers see ``clk`` at 2.132 to 2.518 ns at the slow
-corner (a spread of 0.386 ns) and at 0.968 to 1.220 ns at the fast corner,
-and the worst clock pin slew is 57.4 ps at the typical corner. The tree is
+rounds the routed registers see ``clk`` at 2.149 to 2.666 ns at the slow
+corner (a spread of 0.517 ns) and at 0.975 to 1.235 ns at the fast corner,
+and the worst clock pin slew is 58.0 ps at the typical corner. The tree is
 described in full in the Bomura-SVC Specification, section Clock tree.
+
+The slow corner's maximum and spread include three registers that are late on
+purpose. The last repair round put three ``sg13g2_buf_2`` in series on the
+clock pins of ``u_blend/product_low[26]``, ``[27]`` and ``[28]`` as useful
+skew, and these registers see ``clk`` at 2.638 to 2.666 ns at the slow corner.
+The other 6,426 registers see it at 2.149 to 2.513 ns, a spread of 0.364 ns.
 
 The port budgets of the Bomura-SVC Interface document are external delays
 against the mean arrival of ``clk`` at the block's registers, and the port
-registers lie within 0.129 ns of that mean at the slow corner (run trunk).
+registers lie within 0.134 ns of that mean at the slow corner (run rounds).
 The clock report and sign-off time ``clk`` from an ``sg13g2_buf_4``, as the
 constraints set it. The Liberty models time it from an ideal edge at the pin,
 so the chip counts its own clock driver once.
@@ -195,35 +205,35 @@ so the chip counts its own clock driver once.
      - Fast (ns)
      - Run
    * - Insertion delay at the 6,429 register clock pins, min, mean and max
-     - 2.132, 2.303, 2.518
-     - 0.968, 1.074, 1.220
-     - trunk, ``make clock-report``
+     - 2.149, 2.313, 2.666
+     - 0.975, 1.082, 1.235
+     - rounds, ``make clock-report``
    * - Mean arrival at the registers, as sign-off reads it
-     - 2.26
+     - 2.27
      - 1.09
-     - trunk
+     - rounds
    * - Lead of each SRAM clock over its read data registers
-     - 0.382 to 0.425
-     - 0.148 to 0.168
-     - trunk, ``make clock-report``
+     - 0.381 to 0.428
+     - 0.148 to 0.166
+     - rounds, ``make clock-report``
    * - Liberty clock tree path of ``clk``, min (rise, fall)
-     - 1.697, 1.719
-     - 0.882, 0.890
-     - trunk
+     - 1.712, 1.733
+     - 0.890, 0.897
+     - rounds
    * - Liberty clock tree path of ``clk``, max (rise, fall)
-     - 2.346, 2.347
-     - 1.265, 1.251
-     - trunk
+     - 2.487, 2.461
+     - 1.281, 1.261
+     - rounds
    * - Liberty clock to output, 1 fF to 300 fF of load
-     - 2.580 to 4.430
-     - 1.280 to 2.121
-     - trunk
+     - 2.593 to 4.445
+     - 1.290 to 2.134
+     - rounds
 
 The clock tree path of a model is the latency that the chip's tree builder
 balances the block's ``clk`` pin with. At the slow corner its minimum is the
 earliest SRAM clock pin and its maximum the latest register, both without the
 5% derate. The ``clk`` pin loads the chip's clock net with 18.3 fF at the
-slow corner and 20.7 fF at the fast corner (run trunk), which is mostly the
+slow corner and 20.7 fF at the fast corner (run rounds), which is mostly the
 input of the first trunk buffer.
 
 Each SRAM takes its clock from its own ``sg13g2_buf_8``, earlier than the
@@ -344,7 +354,7 @@ period). In ``test_mode`` the read data registers beside the SRAMs capture
 their scan input instead of the SRAM output, and the SRAMs are covered by
 BIST.
 
-.. list-table:: Chain lengths, run trunk (``make scan-sim`` on the final netlist)
+.. list-table:: Chain lengths, run rounds (``make scan-sim`` on the final netlist)
    :header-rows: 1
    :widths: 50 50
 
@@ -358,14 +368,14 @@ BIST.
 Power
 =====
 
-Sign-off reads 81.6 mW on the sustained workload at the typical corner (run
-trunk, estimate). The activity comes from the final netlist, simulated
+Sign-off reads 81.7 mW on the sustained workload at the typical corner (run
+rounds, estimate). The activity comes from the final netlist, simulated
 without cell delays through the 261 us of the bench run
 ``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
 entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
 out. The SRAM power comes from the SRAM's typical view.
 
-.. list-table:: Power on the sustained workload, run trunk (estimate)
+.. list-table:: Power on the sustained workload, run rounds (estimate)
    :header-rows: 1
    :widths: 50 50
 
@@ -376,11 +386,11 @@ out. The SRAM power comes from the SRAM's typical view.
    * - Sequential cells
      - 22.3
    * - Combinational logic
-     - 12.4
+     - 12.5
    * - SRAM macros
      - 10.2
-   * - Total (internal 60.3, switching 21.3, leakage 0.02)
-     - 81.6
+   * - Total (internal 60.4, switching 21.4, leakage 0.02)
+     - 81.7
 
 Hand-off views
 ==============
@@ -440,5 +450,5 @@ capacitance at the slow corner and 0.88 times at the fast corner. Constant outpu
 and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 ``test_mode`` have no arcs.
 
-In run trunk ``make views`` passed every check and its fault run rejected
+In run rounds ``make views`` passed every check and its fault run rejected
 every damaged copy.

@@ -832,13 +832,16 @@ database. Bits 26 to 28 of ``u_blend/product_low`` end the deepest path of
 the blend product, through ``sg13g2_xnor2_1`` and ``sg13g2_xor2_1`` cells that
 the library has in no larger size, while their own outputs have more than
 3.7 ns of setup slack. Each of their clock pins is delayed by three
-``sg13g2_buf_2`` (``clock_skew_*``), about 0.28 ns at the slow corner, which
-keeps them inside the spread of the other registers.
+``sg13g2_buf_2`` (``clock_skew_*``), about 0.5 ns at the slow corner, which
+puts them 0.13 to 0.15 ns after the latest other register at the slow corner
+(2.638 to 2.666 ns against 2.513 ns in run rounds).
 
-The figures below are those of run trunk. The clock tree stage uses
-placement parasitics, and the final database the project's clock report
-(``make clock-report``) on extracted parasitics. Arrivals are at the clock pins
-of all 6,429 registers.
+The figures below are those of run rounds, whose clock tree stage is that of
+run trunk. The clock tree stage uses placement parasitics, and the final
+database the project's clock report (``make clock-report``) on extracted
+parasitics. Arrivals are at the clock pins of all 6,429 registers, the three
+with useful skew included. Without them the registers span 2.149 to 2.513 ns
+at the slow corner, a spread of 0.364 ns.
 
 .. list-table::
    :header-rows: 1
@@ -850,24 +853,25 @@ of all 6,429 registers.
      - Final, fast (ns)
    * - Insertion delay, min to max
      - 1.862 to 2.096
-     - 2.132 to 2.518
-     - 0.968 to 1.220
+     - 2.149 to 2.666
+     - 0.975 to 1.235
    * - Insertion delay, mean
      - 1.961
-     - 2.303
-     - 1.074
+     - 2.313
+     - 1.082
    * - Insertion delay, 5% to 95%
      - 1.895 to 2.034
-     - 2.197 to 2.436
-     - 0.999 to 1.191
+     - 2.212 to 2.443
+     - 1.006 to 1.202
    * - SRAM clock lead over its read data registers
      - 0.386 to 0.424
-     - 0.382 to 0.425
-     - 0.148 to 0.168
+     - 0.381 to 0.428
+     - 0.148 to 0.166
 
-Sign-off reads a mean arrival of 2.261 ns at the slow corner and 1.088 ns at
-the fast corner in run trunk, with the port registers within 0.129 ns of the
-mean, and the worst clock pin slew at 57.4 ps at the typical corner.
+Sign-off reads a mean arrival of 2.27 ns at the slow corner and 1.09 ns at
+the fast corner in run rounds, with the port registers within 0.134 ns of the
+mean at the slow corner, and the worst clock pin slew at 58.0 ps at the
+typical corner.
 
 Modes and scan
 ==============

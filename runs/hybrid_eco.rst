@@ -174,3 +174,58 @@ from 59 to 18. Its remaining setup misses are the blend product path above and t
 the copied clock gates behind ``u_address/lookup_valid`` (-0.170 ns). The two capacitance misses
 are the scan outputs that the driver buffer now takes over, and the third round sizes only, so that
 its changes keep their routes.
+
+Run rounds
+----------
+
+Run rounds was ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` at commit 3395ccf. The stages up
+to routing were those of run trunk (inputs unchanged), the four ECO rounds were those of run h8, and
+the GDS, the views, the full sign-off run and the project's own checks were made afresh::
+
+    PASS  slack        39 of 39 items passed, 130 s
+    PASS  electrical   19 of 19 items passed, 129 s
+    PASS  drc          3 of 3 items passed, 1717 s
+    figures: ... power_mw=81.742 period_ns=6.734 setup_slack_ns=0.000909 hold_slack_ns=0.055551 ...
+    SIGNOFF PASS svc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The scan shift simulation, the four-state reset check, the fanout, floorplan, clock report and
+utilization checks and their fault runs all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trunk
+     - rounds
+   * - Setup WNS, slow corner (ns)
+     - -1.114 on 59 endpoints
+     - +0.001
+   * - Hold WNS, fast corner (ns)
+     - -0.034
+     - +0.056
+   * - Pins over a slew or capacitance limit
+     - 22
+     - 0
+   * - Register clock arrivals, slow corner (ns)
+     - 2.132 to 2.518
+     - 2.149 to 2.666, 2.149 to 2.513 without the three registers with useful skew
+   * - Cells without fill
+     - 66,587
+     - 66,792
+   * - Hold delay cells
+     - 851
+     - 870
+   * - Repair buffers
+     - 7,995
+     - 8,117
+   * - Power on the sustained workload (mW)
+     - 81.6
+     - 81.7
+
+Two items are weaker than the figures suggest. The setup slack of +0.001 ns sits on a clock gating
+check of a copied gate (finding K3), so any change of the routed database can reopen it. The three
+``sg13g2_buf_2`` stages delay the blend product registers by about 0.5 ns at the slow corner, not
+the 0.28 ns that the comment in ``flow/eco_last.tcl`` gives, so those three registers lie 0.13 to
+0.15 ns past the latest other register, and the project's clock spread target of 0.40 ns reads
+0.517 ns with them and 0.364 ns without them. The comment is left as it is, because a change of the
+file would make ``make signoff`` repeat the last round.

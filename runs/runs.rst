@@ -477,6 +477,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - not run
      - not reported
      - `ECO rounds on sign-off's parasitics`_
+   * - rounds
+     - 3395ccf
+     - 8
+     - make signoff, SIGNOFF PASS
+     - +0.001
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,851,885
+     - `ECO rounds on sign-off's parasitics`_
+   * - release-1.0
+     - 3395ccf, final database of run rounds
+     - 8
+     - signoff --release, SIGNOFF PASS
+     - +0.001
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,851,885
+     - `Release 1.0`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -496,3 +518,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: eco_buffering.rst
 .. include:: cell_kinds.rst
 .. include:: hybrid_eco.rst
+.. include:: release_1_0.rst

@@ -6,72 +6,73 @@ cache of eight 256 x 32 two-port SRAMs filled over an AXI4 read master, filters,
 blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4-Stream. It is one hard
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 
-![Run trunk: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
+![Run rounds: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
 
-The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run trunk:
+The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run rounds:
 the eight banks in two pairs of rows, the two source streets between them, the west column at the left
 and the east column at the right, the standard cells coloured by unit and the clock trunk in black.
 `doc/images/svc_clock.png` shows the clock tree alone.
 
 **The design is signed off.** Run rounds (`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
 commit 3395ccf, rebuilt from the repair of the routed database) ends SIGNOFF PASS for `svc`, and every
-project check passes. Setup is met by 0.001 ns at the slow corner, on the clock gating check of a
-copied `u_sideband_hweights` gate, so the block holds no setup margin beyond the specification's
-uncertainty. `signoff/pending` is empty and `runs/signoff.csv` holds the figures of run rounds.
+project check passes. `signoff run signoff/svc.toml --release` on the same database also ends SIGNOFF
+PASS (30 checks), and release 1.0 is tagged `v1.0` (`runs/release_1_0.rst`). Setup is met by 0.001 ns
+at the slow corner, on the clock gating check of a copied `u_sideband_hweights` gate, so the block
+holds no setup margin beyond the specification's uncertainty. `signoff/pending` is empty and
+`runs/signoff.csv` holds the figures of run rounds.
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, and come from the sign-off command's own
-extraction and timing in run trunk at commit a4c4a5d, except where another run is named. Runs are
-listed in `runs/runs.rst`.
+extraction and timing in run rounds at commit 3395ccf, except where another run is named. Run rounds
+rebuilt the repair of the routed database and everything after it; its floorplan, placement, clock
+tree and routing stages are those of run trunk. Runs are listed in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS -1.114 ns on 59 of 15,036 endpoints, TNS -16.17 ns; typical and fast corners met | trunk | open |
-| Hold uncertainty 50 ps, slow and fast corners | +0.094 ns at the slow corner; -0.034 ns on one endpoint (`scan_in[5]`) at the fast corner | trunk | open |
-| Scan shift mode at 25 MHz | setup met in mode `shift`, hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | trunk | open (hold) |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.129 ns of the mean clock arrival | trunk | met |
-| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 61.3% utilization without fill | trunk | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | trunk | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | trunk | met |
-| Static IR drop 3% per rail | 0.226% (2.71 mV) on VDD, 0.156% on VSS, fed over the 57 TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | trunk | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | trunk (bench on RTL) | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | trunk (bench on RTL) | met |
-| No datapath register drives more than 24 sinks after placement | check-fanout passes | trunk | met |
-| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 66,587 in the final database without fill | trunk | over the estimate, `runs/cell_kinds.rst` |
-| Full scan and clock gating | 6,429 scan flops in eight chains, 171 clock gates, copied to 562 | trunk | met |
-| Clock: register spread at most 0.40 ns routed, slow corner (project target) | 2.132 to 2.518 ns, 0.386 ns (fast: 0.252 ns) | trunk, `make clock-report` | met |
-| Clock pin slew at most 150 ps (typical) | worst 57.4 ps | trunk | met |
-| Slew, capacitance and fanout limits | 18 pins over their slew limit (15 of them SRAM enables, worst 0.905 ns against 0.595 ns), 4 outputs over 300 fF | trunk | open |
-| DRC and LVS, no waiver | 0 DRC markers (862 rules), LVS passes | trunk | met |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.001 ns, TNS 0, on a clock gating check of a copied gate; typical and fast corners met | rounds | met, without margin |
+| Hold uncertainty 50 ps, slow and fast corners | +0.067 ns at the slow corner, +0.056 ns at the fast corner | rounds | met |
+| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.3 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | rounds | met |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.134 ns of the mean clock arrival | rounds | met |
+| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 61.4% utilization without fill | rounds | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | rounds | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | rounds | met |
+| Static IR drop 3% per rail | 0.225% (2.70 mV) on VDD, 0.154% (1.85 mV) on VSS, fed over the 57 TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | rounds | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | rounds (bench on RTL) | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | rounds (bench on RTL) | met |
+| No datapath register drives more than 24 sinks after placement | check-fanout passes | rounds | met |
+| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 66,792 in the final database without fill | rounds | over the estimate, `runs/cell_kinds.rst` |
+| Full scan and clock gating | 6,429 scan flops in eight chains, 171 clock gates, copied to 562 | rounds | met |
+| Clock: register spread at most 0.40 ns routed, slow corner (project target) | 2.149 to 2.666 ns, 0.517 ns with the three registers that get useful skew, 2.149 to 2.513 ns (0.364 ns) without them; fast: 0.260 ns | rounds, `make clock-report` | missed as written, met without the deliberate skew |
+| Clock pin slew at most 150 ps (typical) | worst 58.0 ps | rounds | met |
+| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes | rounds | met |
+| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes (the release run ran 590 KLayout rules, without the kit's extra rules and without density, as sign-off notes) | rounds, release | met |
 
-Power on the sustained workload is 81.6 mW, of which 36.7 mW in the clock tree and 10.2 mW in the
-SRAMs (run trunk, typical corner, estimate on the SRAM's typical view). The gate-level bench passes
-on the synthesized and the final netlist from three random starts and from all ones, and
-equivalence and the RTL comparison of the final netlist pass.
+Power on the sustained workload is 81.7 mW, of which 36.7 mW in the clock tree and 10.2 mW in the
+SRAMs (run rounds, typical corner, estimate on the SRAM's typical view). The gate-level bench passes on the synthesized and the final netlist from three random starts
+and from all ones, and equivalence and the RTL comparison of the final netlist pass.
 
 ### Closed and open
 
-Closed in run trunk, against run street: the clock spread (1.717 to 0.386 ns), the clock pin slew
-(198 to 57.4 ps), the hold delay cells (2,004 to 851), the SRAM DOUT capacitance (14 pins to 0), the
-slew at SRAM data and address pins, and DRC (150 NW.b1 markers to 0). The ECO stage now buffers,
-resizes and repairs electrical limits on the routed database without RSZ-0074.
+Closed in run rounds, against run trunk: setup (-1.114 ns on 59 endpoints to +0.001 ns), hold
+(-0.034 to +0.056 ns at the fast corner), and every slew and capacitance miss (22 pins to 0),
+SRAM enable pins and long scan nets included. The repair of the routed database now runs in four
+rounds, each on the parasitics that sign-off extracts from its input, so that only the nets a round
+changes carry estimates; the last round re-reads them between its sizing passes and gives three
+registers of the blend product useful skew (`runs/hybrid_eco.rst`). Closed in run trunk, against run
+street: the clock structure (spread 1.717 to 0.386 ns), the SRAM DOUT capacitance and DRC.
 
-Open: setup, behind the stall enable of the copied clock gates, the BIST read-back and the tag
-compare (`runs/setup_closure.rst`); one hold path from `scan_in[5]`; and the slew at SRAM enable pins
-with two long scan nets (`runs/sram_pins.rst`). The ECO stage repairs on placement parasitics, which
-leave out the detours of long nets, and that is the common cause of all three (`runs/eco_buffering.rst`).
-A second ECO round that kept extracted parasitics on every unchanged net (run trunk-eco-4, a trial
-outside the committed flow, not checked for DRC or LVS) read setup -0.401 ns on 40 endpoints, hold met
-and no capacitance miss on sign-off's timing.
-Release 1.0 waits for a run that signs off.
+Open, with reasons: the setup slack of +0.001 ns sits on the enable of a copied clock gate that
+crosses the die (finding K3 of the Bomura-SVC Design Review), so any change of the routed database
+can reopen it; and the useful skew puts three registers 0.13 to 0.15 ns past the project's clock
+spread target. No item of `signoff/pending` is left.
 
 ## Verification
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
 lock,design,bench,mutants,coverage`. All twelve bench runs pass, 29 of 30 mutants over all modules and
 19 of 20 in control logic are caught (the two survivors change nothing at the ports,
-`runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (run trunk). CI
+`runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (release run of v1.0). CI
 (`.ci/run`) also runs the flow through placement with its checks, the early sign-off, the four-state
 reset check, the floorplan check with its fault run and the fanout check.
 

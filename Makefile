@@ -1,4 +1,9 @@
-NUM_CORES ?= 8
+# the releases were built at 12 threads, and another count gives other figures
+NUM_CORES ?= 12
+
+# clock tree: trunk builds release 1.0, sized release 1.1, whose tree buffers are sized by load
+CLOCK_TREE ?= trunk
+export SVC_CLOCK_TREE := $(CLOCK_TREE)
 
 build := build/svc
 openroad := openroad -no_splash -exit -threads $(NUM_CORES)
@@ -77,7 +82,13 @@ $(build)/place/svc.odb: flow/place.tcl flow/place_report.tcl flow/picture.py flo
 $(build)/scan_stitch/svc.odb: flow/scan_stitch.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/place/svc.odb FORCE
 	$(call if_changed,scan_stitch,$(filter-out FORCE,$^),$(openroad) -log $(build)/scan_stitch/scan_stitch.log flow/scan_stitch.tcl)
 
-$(build)/cts/svc.odb: flow/cts.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/scan_stitch/svc.odb FORCE
+# the choice of tree is an input of the stages that it changes
+$(build)/clock_tree.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CLOCK_TREE) | cmp -s - $@ || echo $(CLOCK_TREE) > $@
+
+$(build)/cts/svc.odb: flow/cts.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/clock_tree.txt \
+        $(build)/scan_stitch/svc.odb FORCE
 	$(call if_changed,cts,$(filter-out FORCE,$^),$(openroad) -log $(build)/cts/cts.log flow/cts.tcl)
 
 $(build)/grt/svc.odb: flow/global_route.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/cts/svc.odb FORCE
@@ -109,10 +120,18 @@ $(build)/eco3/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_f
 	    signoff run signoff/svc.toml -D layout=eco2 --only parasitics --out $(build)/eco2/signoff && \
 	    SVC_ECO_FROM=eco2 SVC_ECO_TO=eco3 SVC_ECO_MOVES=sizing $(openroad) -log $(build)/eco3/eco.log flow/eco.tcl)
 
-$(build)/final/svc.odb: flow/eco_last.tcl flow/eco.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
+# the last round of release 1.0 wraps the repair of flow/eco.tcl, that of release 1.1 is a step list of its own
+ifeq ($(CLOCK_TREE),sized)
+last_round_steps := flow/eco_final.tcl
+last_round := SVC_ECO_STEPS=flow/eco_final.tcl $(openroad) -log $(build)/final/eco.log flow/eco.tcl
+else
+last_round_steps := flow/eco_last.tcl
+last_round := $(openroad) -log $(build)/final/eco.log flow/eco_last.tcl
+endif
+$(build)/final/svc.odb: $(last_round_steps) flow/eco.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
 	$(call if_changed,final,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=eco3 --only parasitics --out $(build)/eco3/signoff && \
-	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing $(openroad) -log $(build)/final/eco.log flow/eco_last.tcl && \
+	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing $(last_round) && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_final.png -rd width=1600)
 
@@ -242,8 +261,9 @@ clock-report: $(CLOCK_DB)
 	        $(openroad) -log $(build)/clock_report/$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
-# the report must fail when the A_CLK of the earliest bank hangs on the latest register clock net. the
-# clock tree database is used with placement parasitics, because the moved pin has no routing.
+# the report must fail when the A_CLK of the earliest bank hangs on the latest register clock net, and
+# when the latest register hangs on the clock input buffer. the clock tree database is used with
+# placement parasitics, because the moved pins have no routing.
 clock-report-fault: $(build)/cts/svc.odb
 	@mkdir -p $(build)/clock_report/fault
 	@if CLOCK_DB=$< CLOCK_PARASITICS=placement CLOCK_FAULT=1 CLOCK_REPORT_DIR=$(build)/clock_report/fault \
@@ -252,7 +272,8 @@ clock-report-fault: $(build)/cts/svc.odb
 	fi
 	@grep "^fault run: A_CLK" $(build)/clock_report/fault/check.log
 	@grep "FAIL bank .* A_CLK lead .* is not positive" $(build)/clock_report/fault/check.log
-	@echo "clock_report rejected the late sram clock as expected"
+	@grep "FAIL register spread .* exceeds 0.40 ns" $(build)/clock_report/fault/check.log
+	@echo "clock_report rejected the late sram clock and the early register as expected"
 
 # area and utilization by kind of cell
 UTIL_DB ?= $(build)/final/svc.odb

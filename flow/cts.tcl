@@ -10,6 +10,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# trunk is the tree of release 1.0, sized the tree of release 1.1, whose buffers are sized by load
+set clock_tree trunk
+if {[info exists ::env(SVC_CLOCK_TREE)]} {
+    set clock_tree $::env(SVC_CLOCK_TREE)
+}
+if {$clock_tree ni {trunk sized}} {
+    error "SVC_CLOCK_TREE must be trunk or sized, not $clock_tree"
+}
+
 # sram clock pins
 # the tree builder would put the macros on a tree of their own, so their clock pins leave clk while the
 # register tree is built and are hung on it afterwards at a chosen depth
@@ -226,13 +235,20 @@ set leaf_nets [concat $tap_nets [lmap gate [$block getInsts] {
     if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
     [$gate findITerm GCLK] getNet
 }]]
+# the sized tree takes no dummy loads, which the builder sized for its own buf_16 leaves and which
+# the leaf balance below does better
+set builder_options {}
+if {$clock_tree eq "sized"} {
+    lappend builder_options -dont_use_dummy_load
+}
 clock_tree_synthesis \
     -clk_nets [join [lmap net $leaf_nets {$net getName}]] \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$builder_options
 set_propagated_clock [all_clocks]
 foreach net $trunk_nets {
     foreach term [$net getITerms] {
@@ -296,6 +312,33 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers moved to their registers: $moved"
 estimate_parasitics -placement
+
+# buffer sizes
+# the builder drives every leaf with a buf_16, even one of three registers, and a buf_16 takes eight
+# times the internal energy of a buf_2 per edge, so the builder's buffers and the taps took 22 of the
+# 36.7 mW of release 1.0 in internal power alone. each of them gets the smallest size whose output slew
+# at the slow corner stays within 0.06 ns, from the latest buffers up, so that a driver is sized on the
+# input pins of the buffers that it drives. with 0.1 ns most leaves took a buf_2, the latest register
+# group came 0.3 ns later and the balance needed 1,119 delay buffers, against 1,096 with 0.06 ns.
+if {$clock_tree eq "sized"} {
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set sized_slew 0.06
+    set buffers [lsort -real -decreasing -index 1 [lmap cell [get_cells {clkbuf_* clock_tap_*}] {
+        list $cell [get_property [get_pins -of_objects $cell -filter "direction == input"] arrival_max_rise]
+    }]]
+    set counts [dict create]
+    foreach entry $buffers {
+        set cell [lindex $entry 0]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        foreach size $sizes {
+            replace_cell $cell $size
+            if {[get_property $output slew_max] <= $sized_slew} break
+        }
+        dict incr counts $size
+    }
+    puts "clock buffer sizes: $counts"
+    estimate_parasitics -placement
+}
 
 # leaf balance
 # a gated register sits one gate and up to two buffer levels deeper than a free-running one, and the
@@ -422,7 +465,9 @@ while {[llength $pending] > 0} {
         if {$output eq "NULL"} continue
         lappend pending $output
 
-        # a delay buffer cannot drive a tap across the macro as well, so only tree buffers are taken
+        # a delay buffer cannot drive a tap across the macro as well, so only tree buffers are taken. in
+        # the sized tree a third of the builder's buffers are still buf_8 or buf_16, and a smaller driver
+        # resized for its tap would change arrivals that the balance has set.
         if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
         set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
         lappend tree_nets [list $output $arrival [$inst getBBox]]
@@ -560,5 +605,7 @@ tee -file $reports/summary.rpt -append -quiet {report_design_area}
 report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -digits 3 > $reports/setup_paths.rpt
 report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_checks -scenes slow -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == GATE"] \
+    -group_path_count 10 -digits 3 > $reports/gating_paths.rpt
 
 write_db $build_dir/cts/svc.odb

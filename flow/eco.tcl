@@ -109,15 +109,20 @@ foreach lib [[ord::get_db] getLibs] {
 # slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are
 # not removed, because each removal would take two routed nets apart. the margins cover the difference
 # between a new net's placement estimate and its routed wire.
-repair_design -slew_margin 10 -cap_margin 10
-if {$moves eq "all"} {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 1
+# a round with a step list of its own, such as the last round of release 1.1, runs it here instead
+if {[info exists ::env(SVC_ECO_STEPS)]} {
+    source $::env(SVC_ECO_STEPS)
 } else {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$moves eq "all"} {
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 1
+    } else {
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    }
+    unset_dont_use sg13g2_dlygate4sd*
+    # hold repair keeps 0.1 ns of setup slack on every path that it delays
+    repair_timing -hold -hold_margin 0.06 -setup_margin 0.1 -max_buffer_percent 5
 }
-unset_dont_use sg13g2_dlygate4sd*
-# hold repair keeps 0.1 ns of setup slack on every path that it delays
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.1 -max_buffer_percent 5
 
 # SRAM input pins
 # the SRAM's inputs allow 0.595 ns of slew, against 2.5 ns for the standard cells. repair_design

@@ -49,6 +49,9 @@ proc blend_product_skew {} {
             set driver [get_pins -of_objects $net -filter "direction == output"]
             set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
         }
+        odb::dbStringProperty_create [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects \
+            [get_nets -of_objects [get_pins "u_blend/product_low\[$bit\]\$_DFF_PN0_/CLK"]] -filter "direction == output"]]] \
+            reason "blend product bit $bit, setup through cells with no larger size (run h4)"
         puts "clock skew at u_blend/product_low\[$bit\]: [get_full_name $driver] and the buffer before it"
     }
 }

@@ -16,6 +16,10 @@ set fault [option CLOCK_FAULT 0]
 # after the clock tree, so it allows about 1.4 ns.
 set lead_bound 1.0
 
+# the specification's bound on the spread of register clock arrivals at the slow corner. registers that
+# the last repair round skews on purpose are listed apart and left out of it.
+set spread_bound 0.40
+
 if {![dict exists $corner_libs $corner]} {
     puts "FAIL no corner $corner, only [dict keys $corner_libs]"
     exit 1
@@ -175,7 +179,29 @@ if {$fault} {
     $sram_pin connect $late_net
     puts [format "fault run: A_CLK of bank %s (read data at %.3f ns) moved to net %s, whose register %s is reached at %.3f ns" \
         $fault_bank [lindex $earliest 1] [$late_net getName] [get_full_name [lindex $latest 0]] [lindex $latest 1]]
+
+    # the latest register is moved to the output of the clock input buffer, so that the spread must fail
+    set early_net [[[$block findInst clock_input] findITerm X] getNet]
+    set register_pin [sta::sta_to_db_pin [lindex $latest 0]]
+    $register_pin disconnect
+    $register_pin connect $early_net
+    puts "fault run: [get_full_name [lindex $latest 0]] moved to net [$early_net getName]"
     annotate
+}
+
+# deliberate skew
+# the last repair round puts clock_skew cells in front of a register's clock pin, with its reason as a
+# property of the cell next to the pin
+proc skew_cells {pin} {
+    set cells {}
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq "" || ![string match *clock_skew* [get_full_name [get_cells -of_objects $driver]]]} break
+        set cell [get_cells -of_objects $driver]
+        lappend cells $cell
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return $cells
 }
 
 set failures {}
@@ -183,10 +209,13 @@ set failures {}
 # insertion delay
 set arrivals {}
 set unclocked {}
+set skewed {}
 foreach pin [register_clock_pins] {
     set arrival [clock_arrival $pin]
     if {$arrival eq ""} {
         lappend unclocked [get_full_name $pin]
+    } elseif {[llength [skew_cells $pin]] > 0} {
+        lappend skewed [list $pin $arrival]
     } else {
         lappend arrivals $arrival
     }
@@ -219,6 +248,30 @@ lappend lines [format "%-30s %10.3f ns" "insertion delay, 95%" $high]
 lappend lines [format "%-30s %10.3f ns" "insertion delay, max" [lindex $sorted end]]
 lappend lines [format "%-30s %10.3f ns" "skew, max - min" [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 lappend lines [format "%-30s %10.3f ns" "skew, 95% - 5%" [expr {$high - $low}]]
+set spread [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+if {$corner eq "slow" && $spread > $spread_bound} {
+    lappend failures [format "register spread %.3f ns exceeds %.2f ns" $spread $spread_bound]
+}
+lappend lines ""
+
+# registers with deliberate skew, against the latest of the others
+lappend lines "registers with deliberate skew: [llength $skewed], not counted above"
+if {[llength $skewed] > 0} {
+    lappend lines [format "%-45s %9s %9s  %s" register arrival offset "skew cells, reason"]
+}
+foreach entry [lsort -index 1 -real $skewed] {
+    lassign $entry pin arrival
+    set cells [skew_cells $pin]
+    set reason [odb::dbStringProperty_find [sta::sta_to_db_inst [lindex $cells 0]] reason]
+    if {$reason eq "NULL"} {
+        lappend failures "[get_full_name $pin] is skewed with no reason recorded"
+        set reason "no reason recorded"
+    } else {
+        set reason [$reason getValue]
+    }
+    lappend lines [format "%-45s %9.3f %9.3f  %d cells, %s" [get_full_name $pin] $arrival \
+        [expr {$arrival - [lindex $sorted end]}] [llength $cells] $reason]
+}
 lappend lines ""
 
 # sram clock lead

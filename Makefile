@@ -275,6 +275,16 @@ clock-report-fault: $(build)/cts/svc.odb
 	@grep "FAIL register spread .* exceeds 0.40 ns" $(build)/clock_report/fault/check.log
 	@echo "clock_report rejected the late sram clock and the early register as expected"
 
+# clock tree power by kind and level, from sign-off's power of each instance in its last run, on the
+# database and typical parasitics that the run used
+signoff_dir := build/signoff/svc
+.PHONY: clock-power
+clock-power:
+	@mkdir -p $(build)/clock_power
+	POWER_DB=$(signoff_dir)/layout/final.odb POWER_SPEF=$(signoff_dir)/parasitics/typ_1p20V_25C.spef \
+	    POWER_TABLE=$(build)/clock_power/cells.tsv $(openroad) -log $(build)/clock_power/cells.log scripts/clock_power.tcl
+	python3 scripts/clock_power.py $(build)/clock_power/cells.tsv $(signoff_dir)/power/instances.tsv | tee $(build)/clock_power/clock_power.txt
+
 # area and utilization by kind of cell
 UTIL_DB ?= $(build)/final/svc.odb
 .PHONY: utilization utilization-fault

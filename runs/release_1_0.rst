@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is tagged ``v1.0``. Its flow, constraints, RTL and sign-off configuration are those of
+Release 1.0 is commit 680f6dd. Its flow, constraints, RTL and sign-off configuration are those of
 commit 3395ccf, at which run rounds (``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record``) ended
 SIGNOFF PASS for ``svc`` with every project check passing. The commits after 3395ccf change only
 records and documents.

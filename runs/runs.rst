@@ -499,6 +499,39 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,851,885
      - `Release 1.0`_
+   * - sized-b
+     - fe33e9f, sized tree at 0.10 ns with resized SRAM tap drivers, trial at 4 threads
+     - 8
+     - clock tree
+     - 0.00 (flow)
+     - 0.00 (flow)
+     - 0.05 (flow)
+     - not run
+     - not run
+     - 1,739,783
+     - `Clock tree power`_
+   * - sized-c
+     - fe33e9f, sized tree at 0.08 ns with resized SRAM tap drivers, trial at 4 threads
+     - 8
+     - clock tree
+     - 0.00 (flow)
+     - 0.00 (flow)
+     - 0.05 (flow)
+     - not run
+     - not run
+     - 1,746,407
+     - `Clock tree power`_
+   * - sized-d
+     - fe33e9f, sized tree at 0.06 ns with resized SRAM tap drivers, trial at 4 threads
+     - 8
+     - clock tree
+     - 0.00 (flow)
+     - 0.00 (flow)
+     - 0.04 (flow)
+     - not run
+     - not run
+     - 1,755,566
+     - `Clock tree power`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

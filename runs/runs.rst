@@ -532,6 +532,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - not run
      - 1,755,566
      - `Clock tree power`_
+   * - sized
+     - e4d8232, ``CLOCK_TREE=sized``, from the clock tree stage
+     - 8
+     - make signoff, SIGNOFF FAIL (antenna)
+     - +0.219
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,794,757
+     - `Clock tree power`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

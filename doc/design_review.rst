@@ -250,3 +250,94 @@ K1 to K8 below are its findings. The runs named are those of run rounds, whose c
      - low
      - One figure is given, in the budget section.
      - no run applies, text only
+
+Sized clock tree
+================
+
+The clock plan of release 1.1, which sizes the builder's buffers by load and
+leaves out the dummy loads, was reviewed before its first routed run against
+the requirements, the specification and the figures of release 1.0. C1 to C7
+below are its findings. The runs named are those of the release 1.1 candidate,
+described in the Runs document (Clock tree power, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The gain at the clock tree stage does not reach sign-off. In run h8
+       the worst clock gating check read +0.210 ns after the last setup pass
+       and +0.001 ns at sign-off, so the last round's margin of 0.2 ns leaves
+       the specification's +0.05 ns to chance, and hold repair after the
+       passes kept only 0.1 ns of setup.
+     - high
+     - In the last round the clock pins of the gates carry 0.2 ns more setup
+       uncertainty, so the passes aim those checks 0.2 ns higher, and hold
+       repair keeps 0.2 ns of setup.
+     - the setup check of sign-off in run clean-1.1, whose worst endpoint in
+       mode ``func`` is a clock gating check at +0.219 ns
+   * - C2
+     - The blend product path has no repair in the sized tree. Its
+       ``sg13g2_xnor2_1`` and ``sg13g2_xor2_1`` cells have no larger size,
+       and release 1.0 met it only by useful skew, in a step that the sized
+       tree's last round does not run. Deciding it by hand after the third
+       round would be a step outside make.
+     - high
+     - The last round gives a product bit useful skew when its setup slack on
+       re-read parasitics is under 0.2 ns after the first sizing pass and its
+       launched paths and data hold allow the delay.
+     - the setup and hold checks of sign-off in run clean-1.1, with bits 27,
+       28 and 42 to 44 skewed by the step
+   * - C3
+     - A tap hung on a small driver after the balance forces that driver to a
+       larger size, which loads its own driver and shifts arrivals the
+       balance has set.
+     - medium
+     - The SRAM taps take only tree nets driven by ``sg13g2_buf_8`` or
+       ``sg13g2_buf_16``, which the sized tree still has near every bank, and
+       no driver is resized.
+     - the SRAM lead of ``make clock-report`` on the final database of run
+       clean-1.1
+   * - C4
+     - Release 1.0's spread grew by 0.13 ns from the clock tree stage to the
+       routed database. From 0.26 ns at the clock tree stage the sized tree
+       would reach 0.39 ns, close to the 0.40 ns target, and smaller buffers
+       slow more per femtofarad of routed load.
+     - medium
+     - No change to the sizes. The project's clock report now fails when the
+       spread of the registers without deliberate skew exceeds 0.40 ns at the
+       slow corner.
+     - ``make clock-report`` on the final database of run clean-1.1, which
+       fails at 0.455 ns, so the finding stays open
+   * - C5
+     - The hold delay cells (870) and the cells without fill (66,792) of
+       release 1.0 are bounds of release 1.1, and nothing in the flow holds
+       the repair to them.
+     - medium
+     - No change to the flow. The cell kinds of the final database are
+       counted and compared in the release record. Both bounds are missed by
+       the candidate of release 1.1 and stand in the pending list.
+     - ``make utilization`` on the final database of run clean-1.1
+   * - C6
+     - The plan's figures came from a trial at 4 threads, while the release
+       is built at 12.
+     - low
+     - The clock tree stage was rebuilt at 12 threads. Its buffer sizes
+       (700 ``sg13g2_buf_2``, 633 ``sg13g2_buf_4``, 959 ``sg13g2_buf_8``, 81
+       ``sg13g2_buf_16``) and its leaf balance match the trial.
+     - the clock tree stage log of run sized, whose clock tree database is
+       that of run clean-1.1 bit for bit
+   * - C7
+     - The clock report printed no reason for a skewed register, since no
+       flow step recorded one.
+     - low
+     - Both skew steps write the reason as a property of the buffer at the
+       clock pin, and the report fails on a skewed register without one.
+     - ``make clock-report`` on the final database of run clean-1.1. On
+       release 1.0's final database, whose skew cells carry no reason, the
+       report fails.

@@ -873,6 +873,38 @@ the fast corner in run rounds, with the port registers within 0.134 ns of the
 mean at the slow corner, and the worst clock pin slew at 58.0 ps at the
 typical corner.
 
+Sized tree
+----------
+
+``CLOCK_TREE=sized`` builds the candidate of release 1.1, which keeps the
+trunk, the taps, the gate copies, the builder's topology and the leaf balance
+above, and changes the following.
+
+- The builder adds no dummy loads.
+- Each buffer that the builder places, and each tap, takes the smallest of
+  ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+  whose output slew at the slow corner stays within 0.06 ns on placement
+  parasitics, sized from the latest buffers up. The builder puts
+  ``sg13g2_buf_16`` on every level, and a ``sg13g2_buf_16`` takes about eight
+  times the internal energy of a ``sg13g2_buf_2`` per edge.
+- In the last repair round the clock pins of the gates carry 0.2 ns more
+  setup uncertainty than the specification's, so that the clock gating
+  checks, whose enables cross the die and are routed again after the round,
+  are aimed 0.2 ns higher than the other paths.
+- The useful skew of the blend product is decided by rule. A bit of
+  ``u_blend/product_low`` whose setup slack is still under 0.2 ns after the
+  first sizing pass gets one ``sg13g2_buf_2`` in front of its clock pin for
+  each 0.12 ns that it lacks, at most four, when the paths that it launches
+  keep 0.5 ns of setup beyond that delay and its inputs keep 0.05 ns of hold
+  beyond 0.07 ns a stage. The buffer at the clock pin records the reason,
+  which the clock report prints.
+
+In run clean-1.1 the tree takes 19.1 mW on the sustained workload, against
+36.7 mW in run rounds, the worst setup endpoint is a clock gating check, and
+bits 27, 28 and 42 to 44 of the blend product are skewed. Its registers span
+2.280 to 2.734 ns at the slow corner, 0.455 ns over the 0.40 ns target, so
+the sized tree is not yet the default.
+
 Modes and scan
 ==============
 
@@ -949,20 +981,32 @@ matrix join them. A west column holds the skid buffer, the address and tag
 units, the refill unit and the configuration and BIST registers. An east
 column holds the blend, the output FIFO and the pixel register. The macros are
 placed by script from their instance names, with a 40 um keep-out on each pin
-edge. The west and east macros of a row are 40 um apart, and soft blockages
-keep logic out of these channels, so they stay free for buffers and for the
-routes between the streets. Cell rows end 2 um short of each macro side. The
-NWell of a cell reaches 0.24 um past its boundary, so beside the east banks
-only 1.76 um of PWell remain between the last cell and the macro, under the
-1.8 um of rule NW.b1. This is an open sign-off item, and a wider gap is the
-fix.
+edge. The script sets the west and east macros of a row 40 um apart, and
+``place_macro`` then moves each bank onto the track grid, so in the macro
+stage of run trunk the west banks start at x = 463.76 um and the east banks
+at x = 1206.80 um, 40.21 um east of the west ones. Soft blockages keep logic
+out of these channels, so they stay free for buffers and for the routes
+between the streets.
+
+Cell rows end five sites (2.40 um) short of each macro side. The NWell of a
+cell reaches 0.24 um past its boundary and the NWell of a bank starts at its
+edge, so the 2.0 um gap of run street left 1.76 um of PWell, under the 1.8 um
+of rule NW.b1, and gave 150 markers. With the rows on the site grid, the
+nearest row end in the macro stage of run trunk lies 2.48 um from a macro
+side, which leaves at least 2.24 um of PWell. Sign-off's DRC of run trunk
+found no NW.b1 marker, nor any other.
 
 Each BIST input register drives the same pin of all eight macros, and the
 pins of banks 0 to 3 of source A face street A while those of source B face
-street B. The placement script therefore gives every such net one buffer per
-street at the centre of that street's pins, before the electrical repair, so
-that no branch of the net has to cross the middle macro rows. Timing-driven
-global placement leaves these nets unbuffered for the same reason.
+street B. Before global placement, the placement script gives every net that
+reaches several banks one ``sg13g2_buf_4`` at the centre of each bank's pins
+(``bank_buffer_*``). These buffers, the registers that capture DOUT and the
+drivers of the other SRAM input pins are placed in the rows just outside the
+keep-out in front of their pins, and held there while global placement
+spreads the rest. The placement stage of run trunk placed 3,176 such cells,
+1,160 of them bank buffers. Timing-driven global placement leaves the nets
+that feed the bank buffers unbuffered, because it would buffer each of them
+as one tree across the die, and the repair after legalization buffers them.
 
 Pins and power
 --------------
@@ -975,11 +1019,13 @@ ports are on the south edge at its west end. West and east pins are on
 Metal3, north and south pins on Metal2.
 
 The power grid has Metal1 rails, TopMetal1 straps running north to south and
-TopMetal2 straps running west to east, 2.2 um wide at a pitch of 75.6 um, with
-the supply pins on TopMetal2. Metal5 straps at a pitch of 10 um cross the
-Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` of each macro. Signals are
-routed on Metal2 to Metal5, which lies within the specification's Metal1 to
-Metal5, and Metal1 carries the cell rails.
+TopMetal2 straps running west to east, 2.2 um wide at a pitch of 75.6 um. The
+supply pins ``VDD`` and ``VSS`` cover the TopMetal2 straps, with short pins at
+the north and south ends of the TopMetal1 straps. Metal5 straps, 2.0 um wide
+at a pitch of 10 um, cross the Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` of each macro. Signals are routed on Metal2 to Metal5, which lies
+within the specification's Metal1 to Metal5, and Metal1 carries the cell
+rails. These figures were read back from the placed database of run trunk.
 
 Sizes
 -----
@@ -987,66 +1033,72 @@ Sizes
 The floorplan script derives the outline from the synthesized netlist. It
 counts each flop at the area of its scan twin, because scan replacement
 follows, and sizes the core for the specification's 53% starting utilization
-at 1.5:1, rounded to whole rows (3.78 um) and sites (0.48 um). The figures
-below come from the placement run at TILE_SLOTS = 8 recorded in runs/
-(Placement at 8 slots).
+at 1.5:1, rounded to whole rows (3.78 um) and sites (0.48 um). The margins to
+the die are 10 um rounded up to whole sites and rows. The figures below are
+those of run trunk, whose floorplan, macro, pin and placement stages run
+rounds and release 1.0 reuse. A result marked with a stage is printed in
+that stage's log, and the others are worked out from those.
 
-.. list-table:: Outline at TILE_SLOTS = 8
+.. list-table:: Outline, run trunk
    :header-rows: 1
    :widths: 30 46 24
 
    * - Figure
-     - Arithmetic
+     - Arithmetic or stage
      - Result
    * - Macro area
-     - 8 x 702.83 x 136.97
+     - 8 x 702.83 x 136.97 (floorplan stage)
      - 770,133 um2
-   * - Cell area, flops at scan area
-     - floorplan script
-     - 816,240 um2
+   * - Cell area, 6,429 flops at scan area
+     - floorplan stage
+     - 829,014 um2
    * - Cells and macros
-     - 816,240 + 770,133
-     - 1,586,373 um2
+     - 829,014 + 770,133
+     - 1,599,147 um2
    * - Core at 53% utilization
-     - 1,586,373 / 0.53
-     - 2.99 mm2
+     - 1,599,147 / 0.53
+     - 3.02 mm2
    * - Core at 1.5:1
      - H = sqrt(A / 1.5) in whole rows, W = 1.5 H in whole sites
-     - 2,120.6 x 1,413.7 um
+       (floorplan stage, 375 rows of 4,430 sites)
+     - 2,126.4 x 1,417.5 um
    * - Starting utilization
-     - 1,586,373 / (2,120.64 x 1,413.72)
-     - 52.91%
+     - 1,599,147 / (2,126.4 x 1,417.5) (floorplan stage)
+     - 53.05%
    * - Die
-     - core + 2 x 10.08 um and + 2 x 11.34 um
-     - 2,140.8 x 1,436.4 um
+     - core + 2 x 10.08 um and + 2 x 11.34 um (floorplan stage)
+     - 2,146.56 x 1,440.18 um
    * - Street height between macro rows
-     - (1,413.72 - 4 x 136.97) / 2
-     - 432.9 um
+     - (1,417.5 - 4 x 136.97) / 2 (macro stage)
+     - 434.8 um
    * - Street height free for cells
-     - 432.92 - 2 x 40
-     - 352.9 um
+     - 434.81 - 2 x 40
+     - 354.8 um
    * - Both columns
-     - 2,120.64 - 2 x 702.83 - 40
-     - 675.0 um
+     - 2,126.4 - 2 x 702.83 - 40
+     - 680.7 um
    * - West column
-     - two thirds of the columns, on the site grid
-     - 449.8 um
+     - two thirds of the columns, on the site grid (macro stage)
+     - 453.6 um
    * - East column
-     - 674.98 - 449.76
-     - 225.2 um
+     - 680.74 - 453.60 (macro stage)
+     - 227.1 um
    * - Cell density outside macros and keep-outs
-     - 816,240 / (2,997,991 - 770,133 - 8 x 702.83 x 40)
+     - 829,014 / (3,014,172 - 770,133 - 8 x 702.83 x 40)
      - 41%
 
 The west column takes two thirds of the width beside the macro rows
-(``west_share`` in the flow settings). After placement the utilization is 55%
-(1,634,435 um2 with the cells added by repair). With ideal clocks, placement
-gives a setup WNS of -0.09 ns and a TNS of -0.84 ns at the slow corner in
-mode ``func``, the worst path ending in the matrix sum of ``u_color_a``. The
-worst hold slack is -0.68 ns, on the SRAM inputs, which are left to the clock
-tree and hold repair.
+(``west_share`` in the flow settings). The column widths are those that the
+macro stage sets aside, before ``place_macro`` moves the west banks by 0.08 um
+and the east banks by 0.21 um. After the placement stage of run trunk the
+design area is 1,666,169 um2, 55% of the core, with the port, bank and repair
+buffers. With ideal clocks in mode ``func`` that placement has no setup
+violation at the slow corner, and its worst path, from
+``u_lut_input/entry_beat[25]`` to ``u_address/needed_a[0]``, has 0.178 ns of
+slack. The worst hold slack is -0.63 ns at the slow corner, on the write data
+inputs of the SRAMs, which are left to the clock tree and hold repair.
 
-.. list-table:: Pin edges at TILE_SLOTS = 8
+.. list-table:: Pin edges, pin stage of run trunk
    :header-rows: 1
    :widths: 12 10 48 30
 
@@ -1057,25 +1109,27 @@ tree and hold repair.
    * - west
      - 316
      - LUT stream in the north half and read master with ``status_rd_err``
-       in the south half, each over 686.9 um, ``clk`` and ``rst_n`` 4 um
+       in the south half, each over 688.8 um, ``clk`` and ``rst_n`` 3.78 um
        apart in the middle
-     - 5.20 um (LUT), 3.82 um (read master)
+     - 5.22 um (LUT), 3.83 um (read master)
    * - north
      - 219
-     - 429.8 um above the west column, from 10 um inside the core to 10 um
+     - 433.4 um above the west column, from 10 um inside the core to 10 um
        short of bank a0
-     - 1.97 um
+     - 1.99 um
    * - east
      - 36
-     - 144 um around the middle of the edge
-     - 4.11 um
+     - 144.1 um around the middle of the edge
+     - 4.12 um
    * - south
      - 18
-     - 72 um from 10 um inside the west core edge
+     - 72.0 um from 10 um inside the west core edge
      - 4.24 um
 
-The pin script stops with an error when a group would need a pitch below
-0.48 um.
+Spans run between the centres of the first and last pin of a group as
+placed, and pitches are the mean over a group, because each pin is snapped to
+a routing track. The pin script stops with an error when a group would need a
+pitch below 0.48 um.
 
 Budgets
 =======

@@ -151,7 +151,7 @@ routes its nets again. Tried on the final database of run sized, the flow's ante
 no violation and the router no marker. The change is confined to the last round, so that the rounds
 before it stay those of run sized.
 
-Run sized gave the following figures, which run clean-1.1 repeats up to its last repair round::
+Run sized gave the following figures. Run clean-1.1 repeats its stages up to the last repair round::
 
     power_mw=64.12 clock_power_mw=19.12 setup_slack_ns=0.218773 hold_slack_ns=0.060074
     setup/func/slow_1p08V_125C pass 0.21877 ns, u_address/camera_a[1]$_DFF_PN0_/Q to u_address/u_gate_address/u_icg_street_b_0_1/GATE
@@ -173,3 +173,23 @@ stage as in release 1.0, took a second one at global route. At the typical corne
 sized removed each delay cell whose hold slack exceeds 1.2 times its delay by 0.1 ns, which took out
 169 of the 1,154 (985 left, worst hold +0.04 ns on global route parasitics). That alone would not
 reach 870, and it was not carried into a flow run.
+
+Register spread
+---------------
+
+On the final database of run clean-1.1, ``make clock-report`` fails at the slow corner::
+
+    register clock pins                  6424
+    insertion delay, min                2.280 ns
+    insertion delay, mean               2.486 ns
+    insertion delay, max                2.734 ns
+    skew, max - min                     0.455 ns
+    skew, 95% - 5%                      0.265 ns
+    registers with deliberate skew: 5, not counted above
+    FAIL register spread 0.455 ns exceeds 0.40 ns
+
+The latest registers are ``u_color_a/g_select[2].camera_copy[0]`` to ``[3]`` at 2.726 to 2.734 ns,
+and the earliest ``u_color_b/g_row[0].product_low`` bits at 2.280 ns; 15 registers lie above
+2.68 ns. At the clock tree stage the same tree spread over 0.254 ns (1.999 to 2.253 ns), so routing
+added 0.2 ns, against 0.13 ns for the tree of release 1.0, as finding C4 of the Bomura-SVC Design
+Review expected for the smaller buffers. No attempt has been made on it yet.

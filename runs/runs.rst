@@ -543,6 +543,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,794,757
      - `Clock tree power`_
+   * - clean-1.1
+     - 8b7fe0b, clean checkout, empty build
+     - 8
+     - make signoff, SIGNOFF PASS, clock-report FAIL
+     - +0.219
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,794,774
+     - `Release 1.1`_
+   * - release-1.1
+     - 8b7fe0b, final database of run clean-1.1
+     - 8
+     - signoff --release, SIGNOFF FAIL (record)
+     - +0.219
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,794,774
+     - `Release 1.1`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -563,3 +585,5 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: cell_kinds.rst
 .. include:: hybrid_eco.rst
 .. include:: release_1_0.rst
+.. include:: clock_power.rst
+.. include:: release_1_1.rst

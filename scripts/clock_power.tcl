@@ -20,7 +20,10 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
 read_db $database
 if {$spef ne ""} {
+    # sign-off writes its SPEF with its own hierarchy divider
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef $spef
+    sta::set_path_divider /
 } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layers {Metal4 Metal5}

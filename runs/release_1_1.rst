@@ -21,10 +21,21 @@ Its sign-off ended::
     SIGNOFF PASS svc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The lock check had nothing to judge, because sign-off finds the locked files from the project's own
-folder and the clean checkout lay elsewhere. The record check only wrote the run's figures. Of the
-project's own checks, ``make clock-report`` fails on the register spread (0.455 ns against 0.40 ns),
-as the same script showed on the same database before the run reached it (`Clock tree power`_,
-Register spread). The other own checks had not finished when this record was written.
+folder and the clean checkout lay elsewhere. The record check only wrote the run's figures. The
+project's own checks then ended::
+
+    PASS  scan-sim
+    PASS  x-check
+    PASS  check-fanout
+    PASS  check-floorplan
+    PASS  check-floorplan-fault
+    FAIL  clock-report, see build/svc/own_checks/clock-report.log
+    PASS  clock-report-fault
+    PASS  utilization
+    PASS  utilization-fault
+
+The clock report fails on the register spread, 0.455 ns against 0.40 ns at the slow corner
+(`Clock tree power`_, Register spread).
 
 ``signoff run signoff/svc.toml --release -D layout=c12 -j 8`` was run from the working copy on the
 final database of run clean-1.1, while run clean-1.1 was still in its own sign-off. Its record check

@@ -26,7 +26,7 @@ uncertainty. `runs/signoff.csv` holds the figures of run rounds.
 `CLOCK_TREE=sized` builds a clock tree whose buffers are sized by their load, with the clock gating
 checks aimed higher in the last repair round (`runs/clock_power.rst`). Run clean-1.1, `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 8b7fe0b (branch `release-1.1`, where `sized` is
-the default; its flow is that of the current commit with `CLOCK_TREE=sized`), ended SIGNOFF PASS for `svc` (28 checks; the lock check had nothing to judge outside the project's folder), and the project's clock report fails on the register spread.
+the default; its flow is that of the current commit with `CLOCK_TREE=sized`), ended SIGNOFF PASS for `svc` (28 checks; the lock check had nothing to judge outside the project's folder), and of the project's checks all pass except the clock report, which fails on the register spread.
 It meets the two aims of the release, and misses three bounds that it was to keep from release 1.0,
 so release 1.0 stays the release and the default stays `trunk` (`runs/release_1_1.rst`):
 

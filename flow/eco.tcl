@@ -258,6 +258,93 @@ while {[check_antennas] > 0 && $rounds < 5} {
 }
 check_antennas -report_file $reports/antennas.rpt
 
+# gates that the diodes leave over a ratio
+# five rounds and nine diodes left fanout15361/A at a Metal3 ratio of 300 against 200 in the last
+# round of run sized, on a 260 um wire of net18719. in the last round a gate still over a ratio takes
+# the smallest cell of its kind whose gate area brings the ratio under 80% of the limit, and its nets
+# are routed again. an earlier round leaves such a gate to the rounds after it, which route its nets
+# again when they change.
+proc antenna_violations {report} {
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set violations [dict create]
+    set pin ""
+    set ratio 0.0
+    foreach line $lines {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[regexp {ratio:\s+([0-9.]+)$} [string trim $line] -> ratio]} continue
+        if {[regexp {Required ratio:\s+([0-9.]+) .*\(VIOLATED\)} $line -> limit] && $limit > 0} {
+            set factor [expr {$ratio / $limit}]
+            if {![dict exists $violations $pin] || [dict get $violations $pin] < $factor} {
+                dict set violations $pin $factor
+            }
+        }
+    }
+    return $violations
+}
+set violations [antenna_violations $reports/antennas.rpt]
+if {$to eq "final" && [dict size $violations] > 0} {
+    set file [open $platform_dir/lef/sg13g2_stdcell.lef]
+    set gate_areas [dict create]
+    foreach line [split [read $file] \n] {
+        regexp {^MACRO (\S+)} $line -> macro
+        regexp {^\s+PIN (\S+)} $line -> lef_pin
+        if {[regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+            dict set gate_areas $macro $lef_pin $area
+        }
+    }
+    close $file
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set resized {}
+    set held {}
+    dict for {pin factor} $violations {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set term [string range $pin [expr {$split + 1}] end]
+        set master [[$inst getMaster] getName]
+        set needed [expr {[dict get $gate_areas $master $term] * $factor / 0.8}]
+        regexp {^(.*_)[0-9]+$} $master -> kind
+        set best ""
+        dict for {candidate pins} $gate_areas {
+            if {![regexp "^${kind}\[0-9\]+\$" $candidate] || ![dict exists $pins $term]} continue
+            set area [dict get $pins $term]
+            if {$area >= $needed && ($best eq "" || $area < [lindex $best 1])} {
+                set best [list $candidate $area]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "antenna: no cell of kind %s gives %s a ratio under 80%% of the limit" $kind $pin]
+            continue
+        }
+        puts [format "antenna: %s at %.2f times the limit, %s to %s" $pin $factor $master [lindex $best 0]]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        lappend resized $inst
+    }
+    foreach inst [$block getInsts] {
+        if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $resized {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
+    check_antennas -report_file $reports/antennas.rpt
+}
+
 # fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

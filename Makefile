@@ -105,10 +105,18 @@ $(build)/route/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build
 # the round before it changed, since a round sees its own new wires only as placement estimates. the
 # first two rounds buffer and size, the last two size only, and the last one reads the extracted
 # parasitics again between its passes.
-$(build)/eco1/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
+# the first round of the sized tree balances the tree on the extracted parasitics
+ifeq ($(CLOCK_TREE),sized)
+first_round_steps := flow/eco_balance.tcl
+first_round := SVC_ECO_CLOCK=flow/eco_balance.tcl
+else
+first_round_steps :=
+first_round :=
+endif
+$(build)/eco1/svc.odb: $(first_round_steps) flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
 	$(call if_changed,eco1,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=route --only parasitics --out $(build)/route/signoff && \
-	    SVC_ECO_FROM=route SVC_ECO_TO=eco1 $(openroad) -log $(build)/eco1/eco.log flow/eco.tcl)
+	    SVC_ECO_FROM=route SVC_ECO_TO=eco1 $(first_round) $(openroad) -log $(build)/eco1/eco.log flow/eco.tcl)
 
 $(build)/eco2/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco1/svc.odb FORCE
 	$(call if_changed,eco2,$(filter-out FORCE,$^),\

@@ -106,6 +106,11 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# the first round of the sized tree balances the tree on the extracted parasitics before it repairs
+if {[info exists ::env(SVC_ECO_CLOCK)]} {
+    source $::env(SVC_ECO_CLOCK)
+}
+
 # slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are
 # not removed, because each removal would take two routed nets apart. the margins cover the difference
 # between a new net's placement estimate and its routed wire.

@@ -69,6 +69,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# the first round of the sized tree balances the tree on the extracted parasitics. it removes buffers,
+# which the incremental router cannot follow (GRT-0703), so it comes before the global route.
+if {[info exists ::env(SVC_ECO_CLOCK)]} {
+    source $::env(SVC_ECO_CLOCK)
+}
+
 # repair on the routed wires
 # the buffer moves build their trees from the global routes held in memory. the routes that the
 # database keeps are the guides of the global route stage, before its last repair, and they missed pins
@@ -104,11 +110,6 @@ foreach lib [[ord::get_db] getLibs] {
             set_dont_use [$master getName]
         }
     }
-}
-
-# the first round of the sized tree balances the tree on the extracted parasitics before it repairs
-if {[info exists ::env(SVC_ECO_CLOCK)]} {
-    source $::env(SVC_ECO_CLOCK)
 }
 
 # slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are

@@ -6,6 +6,11 @@
 # window, and each leaf group that arrives before the window gets one delay buffer in front of its
 # early registers. the window is 0.34 ns wide, against the bound of 0.40, since the nets that change
 # are judged on placement estimates until the next round extracts them.
+
+# nets that the balance changes are judged on placement estimates, the others on sign-off's figures
+estimate_parasitics -placement
+read_signoff_parasitics
+
 set balance_window 0.34
 set balance_buffer sg13g2_buf_2
 

@@ -105,10 +105,10 @@ $(build)/route/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build
 # the round before it changed, since a round sees its own new wires only as placement estimates. the
 # first two rounds buffer and size, the last two size only, and the last one reads the extracted
 # parasitics again between its passes.
-# the first round of the sized tree balances the tree on the extracted parasitics
+# the first round of the sized tree balances the tree on the extracted parasitics and removes surplus cells
 ifeq ($(CLOCK_TREE),sized)
-first_round_steps := flow/eco_balance.tcl
-first_round := SVC_ECO_CLOCK=flow/eco_balance.tcl
+first_round_steps := flow/eco_first.tcl
+first_round := SVC_ECO_FIRST=flow/eco_first.tcl
 else
 first_round_steps :=
 first_round :=

@@ -69,10 +69,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# the first round of the sized tree balances the tree on the extracted parasitics. it removes buffers,
-# which the incremental router cannot follow (GRT-0703), so it comes before the global route.
-if {[info exists ::env(SVC_ECO_CLOCK)]} {
-    source $::env(SVC_ECO_CLOCK)
+# the first round of the sized tree balances the tree on the extracted parasitics and removes cells that
+# the routed design no longer needs. it removes buffers, which the incremental router cannot follow
+# (GRT-0703), so it comes before the global route.
+if {[info exists ::env(SVC_ECO_FIRST)]} {
+    source $::env(SVC_ECO_FIRST)
 }
 
 # repair on the routed wires

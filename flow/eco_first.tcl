@@ -196,3 +196,54 @@ foreach entry [lsort -real -decreasing -index 1 [lmap cell $delay_cells {
     incr surplus
 }
 puts "surplus delay cells removed: $surplus of [llength $delay_cells]"
+
+# shared tie cells at the SRAM pins
+# the floorplan gives every tied pin a tie cell of its own, and 800 of the 824 tie cells of run clean-1.1
+# held one SRAM pin each (bit masks, unused write data, A_DLY and B_DLY). pins of one macro that are tied
+# to the same value share one tie cell in groups of eight neighbours, about 70 um of the pin row.
+set tie_group 8
+set shared_ties 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $sram_master} continue
+    set tied [dict create]
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || ![$term isInputSignal]} continue
+        set driver ""
+        set others 0
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isOutputSignal]} {
+                set driver $load
+            } elseif {[$load getInst] ne $macro && [$master getName] ne "sg13g2_antennanp"} {
+                incr others
+            }
+        }
+        if {$driver eq "" || $others > 0} continue
+        set tie_master [[[$driver getInst] getMaster] getName]
+        if {$tie_master ni {sg13g2_tielo sg13g2_tiehi}} continue
+        lassign [$term getAvgXY] -> x y
+        dict lappend tied $tie_master [list $x $net [$driver getInst]]
+    }
+    dict for {tie_master entries} $tied {
+        set entries [lsort -integer -index 0 $entries]
+        for {set first 0} {$first < [llength $entries]} {incr first $tie_group} {
+            set group [lrange $entries $first [expr {$first + $tie_group - 1}]]
+            lassign [lindex $group [expr {[llength $group] / 2}]] -> kept_net kept_tie
+            foreach entry $group {
+                lassign $entry -> net tie
+                if {$net eq $kept_net} continue
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        $load disconnect
+                        $load connect $kept_net
+                    }
+                }
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr shared_ties
+            }
+        }
+    }
+}
+puts "tie cells removed at the SRAM pins: $shared_ties"

@@ -1,8 +1,8 @@
 # the releases were built at 12 threads, and another count gives other figures
 NUM_CORES ?= 12
 
-# clock tree: trunk builds release 1.0, sized release 1.1, whose tree buffers are sized by load
-CLOCK_TREE ?= trunk
+# clock tree: sized builds release 1.1, whose tree buffers are sized by load, trunk release 1.0
+CLOCK_TREE ?= sized
 export SVC_CLOCK_TREE := $(CLOCK_TREE)
 
 build := build/svc

@@ -22,6 +22,8 @@ def kind(name, row):
         return 'useful skew'
     if 'clock_delay' in name:
         return 'delay buffer'
+    if 'clock_balance' in name:
+        return 'balance buffer'
     if name.startswith('clkload'):
         return 'dummy load'
     if 'lgcp' in row['master']:

@@ -257,8 +257,8 @@ Sized clock tree
 The clock plan of release 1.1, which sizes the builder's buffers by load and
 leaves out the dummy loads, was reviewed before its first routed run against
 the requirements, the specification and the figures of release 1.0. C1 to C7
-below are its findings. The runs named are those of the release 1.1 candidate,
-described in the Runs document (Clock tree power, Release 1.1).
+below are its findings. The runs named are those of release 1.1 and its first
+candidate, described in the Runs document (Clock tree power, Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +311,21 @@ described in the Runs document (Clock tree power, Release 1.1).
      - medium
      - No change to the sizes. The project's clock report now fails when the
        spread of the registers without deliberate skew exceeds 0.40 ns at the
-       slow corner.
-     - ``make clock-report`` on the final database of run clean-1.1, which
-       fails at 0.455 ns, so the finding stays open
+       slow corner. After run clean-1.1 failed it at 0.455 ns, the first
+       repair round balances the routed tree on sign-off's parasitics.
+     - ``make clock-report`` on the final database of run clean-1.1b, which
+       passes at 0.393 ns
    * - C5
      - The hold delay cells (870) and the cells without fill (66,792) of
        release 1.0 are bounds of release 1.1, and nothing in the flow holds
        the repair to them.
      - medium
-     - No change to the flow. The cell kinds of the final database are
-       counted and compared in the release record. Both bounds are missed by
-       the candidate of release 1.1 and stand in the pending list.
-     - ``make utilization`` on the final database of run clean-1.1
+     - The cell kinds of the final database are counted and compared in the
+       release record. Both bounds were missed by run clean-1.1, so the first
+       repair round now removes delay cells with hold slack to spare and lets
+       neighbouring SRAM pins share tie cells.
+     - ``make utilization`` on the final database of run clean-1.1b: 855
+       hold delay cells and 66,327 cells without fill
    * - C6
      - The plan's figures came from a trial at 4 threads, while the release
        is built at 12.

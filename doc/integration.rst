@@ -9,21 +9,22 @@ test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
 specified in the Bomura-SVC Interface document.
 
-The block is signed off. In run rounds every sign-off check passes. The worst
-setup slack is +0.001 ns at the slow corner, on the clock gating check of
-``u_sideband_hweights/g_stage[1].u_gate/u_icg_street_a_3_0``, and the worst
-hold slack is +0.056 ns at the fast corner. No pin is over its slew,
-capacitance or fanout limit, DRC shows no marker, and LVS, the antenna check
-and the IR drop check pass. No item is open.
+The block is signed off as release 1.1. In run clean-1.1b every sign-off
+check passes. The worst setup slack is +0.170 ns at the slow corner, on
+``u_color_a/g_row[1].product_low[50]``, the worst clock gating check has
++0.417 ns, and the worst hold slack is +0.060 ns at the fast corner. No pin is
+over its slew, capacitance or fanout limit, DRC shows no marker, and LVS, the
+antenna check and the IR drop check pass. No item is open.
 
 Every figure names the run that gave it. Runs are listed in the Runs
-document. Run rounds is ``make signoff`` at commit 3395ccf, which builds the
-hand-off views from the final database before sign-off reads it. It kept the
-floorplan, pins, placement, clock tree and routing of run trunk, whose inputs
-were unchanged, and rebuilt the repair of the routed database, which runs in
-four rounds, and every stage after it. Figures marked (estimate) rest on the
-SRAM's typical or abstract view. Slow is 1.08 V and 125 C, typical 1.20 V and
-25 C, and fast 1.32 V and -40 C.
+document. Run clean-1.1b is ``make signoff`` from a clean checkout of commit
+03c8b9b with an empty build folder, which builds the hand-off views from the
+final database before sign-off reads it. Release 1.1 changes the clock tree
+and the repair of the routed database of release 1.0 (run rounds), and keeps
+its floorplan, pins and placement stages, so the outline, pin and layer
+figures of run rounds below hold for both releases. Figures marked (estimate)
+rest on the SRAM's typical or abstract view. Slow is 1.08 V and 125 C,
+typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
 
 Outline and pins
 ================
@@ -44,8 +45,8 @@ The outline is derived in the Bomura-SVC Specification, section Sizes.
      - 2,126.4 x 1,417.5 um, 10.08 um (x) and 11.34 um (y) inside the die
      - rounds
    * - Utilization
-     - 53.05% at the floorplan, 61.44% routed without fill
-     - rounds
+     - 53.05% at the floorplan, 59.21% routed without fill
+     - rounds, clean-1.1b
 
 Every signal pin is one rectangle that starts at its edge, 1.0 um deep and
 0.2 um wide. The pins are placed on the routing tracks, so their pitch varies
@@ -142,7 +143,7 @@ from the chip's supply to the cells. The block's share is 1% (12 mV at
 1.20 V), which is the plan's estimate of 0.7% with margin, and the chip grid
 up to the block's TopMetal2 pins has the other 2%.
 
-.. list-table:: Static IR drop of the block, run rounds (estimate)
+.. list-table:: Static IR drop of the block, run clean-1.1b (estimate)
    :header-rows: 1
    :widths: 16 24 60
 
@@ -150,13 +151,13 @@ up to the block's TopMetal2 pins has the other 2%.
      - Drop
      - Worst point
    * - ``VDD``
-     - 0.225% (2.70 mV)
-     - ``clock_root_b`` at (1,192.56, 718.71) um
+     - 0.230% (2.76 mV)
+     - ``clock_delay15762`` at (1,185.19, 718.48) um
    * - ``VSS``
-     - 0.154% (1.85 mV)
-     - ``clock_root_b`` at (1,192.56, 721.59) um
+     - 0.182% (2.19 mV)
+     - ``clock_delay15930`` at (1,185.30, 722.29) um
 
-The drop was computed at the typical corner with the 81.7 mW of the sustained
+The drop was computed at the typical corner with the 64.1 mW of the sustained
 workload, with every one of the 57 TopMetal2 pin shapes of a rail held at the
 ideal supply. The SRAM currents enter at the macro pins of the abstract, so
 the drop inside the macros is not included. A chip grid that feeds the
@@ -176,22 +177,24 @@ From the ``clk`` pin a placed trunk of ``sg13g2_buf_16`` stages (an input
 buffer, one root per street and column, and eight branches) runs to 39 taps,
 each at the centre of the registers of its leaf region. Every clock gate is
 copied into each region that holds its registers, which gives 562 gates, and
-the tree builder adds buffers only below the taps and the gates. Delay
-buffers at the inputs of the early subtrees then balance the leaves. In run
-rounds the routed registers see ``clk`` at 2.149 to 2.666 ns at the slow
-corner (a spread of 0.517 ns) and at 0.975 to 1.235 ns at the fast corner,
-and the worst clock pin slew is 58.0 ps at the typical corner. The tree is
-described in full in the Bomura-SVC Specification, section Clock tree.
+the tree builder adds buffers only below the taps and the gates, each sized
+by its load. Delay buffers at the inputs of the early subtrees then balance
+the leaves, and the first repair round balances them again on the routed
+wires. In run clean-1.1b the routed registers see ``clk`` at 2.329 to
+2.721 ns at the slow corner (a spread of 0.393 ns) and at 1.021 to 1.273 ns
+at the fast corner, and the worst clock pin slew is 69.3 ps at the typical
+corner. The tree is described in full in the Bomura-SVC Specification,
+section Clock tree.
 
-The slow corner's maximum and spread include three registers that are late on
-purpose. The last repair round put three ``sg13g2_buf_2`` in series on the
-clock pins of ``u_blend/product_low[26]``, ``[27]`` and ``[28]`` as useful
-skew, and these registers see ``clk`` at 2.638 to 2.666 ns at the slow corner.
-The other 6,426 registers see it at 2.149 to 2.513 ns, a spread of 0.364 ns.
+Five registers get useful skew. The last repair round puts one
+``sg13g2_buf_2`` on the clock pins of bits 27, 28, 42 and 43 of
+``u_blend/product_low`` and two on bit 44, and these registers see ``clk`` at
+2.586 to 2.704 ns at the slow corner, inside the span of the others.
 
 The port budgets of the Bomura-SVC Interface document are external delays
 against the mean arrival of ``clk`` at the block's registers, and the port
-registers lie within 0.134 ns of that mean at the slow corner (run rounds).
+registers lie within 0.138 ns of that mean at the slow corner (run
+clean-1.1b).
 The clock report and sign-off time ``clk`` from an ``sg13g2_buf_4``, as the
 constraints set it. The Liberty models time it from an ideal edge at the pin,
 so the chip counts its own clock driver once.
@@ -204,36 +207,37 @@ so the chip counts its own clock driver once.
      - Slow (ns)
      - Fast (ns)
      - Run
-   * - Insertion delay at the 6,429 register clock pins, min, mean and max
-     - 2.149, 2.313, 2.666
-     - 0.975, 1.082, 1.235
-     - rounds, ``make clock-report``
+   * - Insertion delay at the 6,424 register clock pins without useful
+       skew, min, mean and max
+     - 2.329, 2.498, 2.721
+     - 1.021, 1.124, 1.273
+     - clean-1.1b, ``make clock-report``
    * - Mean arrival at the registers, as sign-off reads it
-     - 2.27
-     - 1.09
-     - rounds
+     - 2.47
+     - 1.13
+     - clean-1.1b
    * - Lead of each SRAM clock over its read data registers
-     - 0.381 to 0.428
-     - 0.148 to 0.166
-     - rounds, ``make clock-report``
+     - 0.272 to 0.489
+     - 0.107 to 0.194
+     - clean-1.1b, ``make clock-report``
    * - Liberty clock tree path of ``clk``, min (rise, fall)
-     - 1.712, 1.733
-     - 0.890, 0.897
-     - rounds
+     - 1.853, 1.839
+     - 0.928, 0.923
+     - clean-1.1b
    * - Liberty clock tree path of ``clk``, max (rise, fall)
-     - 2.487, 2.461
-     - 1.281, 1.261
-     - rounds
+     - 2.540, 2.497
+     - 1.322, 1.290
+     - clean-1.1b
    * - Liberty clock to output, 1 fF to 300 fF of load
-     - 2.593 to 4.445
-     - 1.290 to 2.134
-     - rounds
+     - 2.731 to 4.834
+     - 1.332 to 2.255
+     - clean-1.1b
 
 The clock tree path of a model is the latency that the chip's tree builder
 balances the block's ``clk`` pin with. At the slow corner its minimum is the
 earliest SRAM clock pin and its maximum the latest register, both without the
 5% derate. The ``clk`` pin loads the chip's clock net with 18.3 fF at the
-slow corner and 20.7 fF at the fast corner (run rounds), which is mostly the
+slow corner and 20.7 fF at the fast corner (run clean-1.1b), which is mostly the
 input of the first trunk buffer.
 
 Each SRAM takes its clock from its own ``sg13g2_buf_8``, earlier than the
@@ -354,7 +358,7 @@ period). In ``test_mode`` the read data registers beside the SRAMs capture
 their scan input instead of the SRAM output, and the SRAMs are covered by
 BIST.
 
-.. list-table:: Chain lengths, run rounds (``make scan-sim`` on the final netlist)
+.. list-table:: Chain lengths, run clean-1.1b (``make scan-sim`` on the final netlist)
    :header-rows: 1
    :widths: 50 50
 
@@ -368,29 +372,29 @@ BIST.
 Power
 =====
 
-Sign-off reads 81.7 mW on the sustained workload at the typical corner (run
-rounds, estimate). The activity comes from the final netlist, simulated
+Sign-off reads 64.1 mW on the sustained workload at the typical corner (run
+clean-1.1b, estimate). The activity comes from the final netlist, simulated
 without cell delays through the 261 us of the bench run
 ``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
 entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
 out. The SRAM power comes from the SRAM's typical view.
 
-.. list-table:: Power on the sustained workload, run rounds (estimate)
+.. list-table:: Power on the sustained workload, run clean-1.1b (estimate)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - mW
    * - Clock tree
-     - 36.7
+     - 19.3
    * - Sequential cells
      - 22.3
    * - Combinational logic
-     - 12.5
+     - 12.4
    * - SRAM macros
      - 10.2
-   * - Total (internal 60.4, switching 21.4, leakage 0.02)
-     - 81.7
+   * - Total (internal 45.8, switching 18.4, leakage 0.02)
+     - 64.1
 
 Hand-off views
 ==============
@@ -450,5 +454,5 @@ capacitance at the slow corner and 0.88 times at the fast corner. Constant outpu
 and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 ``test_mode`` have no arcs.
 
-In run rounds ``make views`` passed every check and its fault run rejected
-every damaged copy.
+In run clean-1.1b ``make views`` passed every check and its fault run
+rejected every damaged copy.

@@ -780,10 +780,14 @@ branches and leaves below it. The root stands 353 um from the centre of each
 street and 835 um and 948 um from the centres of the east and west column,
 so the nets from the roots to the street branches are about 360 um long and
 those to the column branches 1,190 to 1,300 um. The reach to the columns costs
-about 30 ps more wire delay than to the streets. Trunk nets are routed on
-Metal4 and Metal5 at twice the minimum width and spacing. Metal5 runs west to
-east and crosses the macros between their power straps, and Metal4 runs north
-to south in the columns and the channel.
+about 30 ps more wire delay than to the streets. Trunk nets are given Metal4
+and Metal5 at twice the minimum width and spacing at the clock tree stage.
+The global route stage takes the wider rule off again, since it stopped the
+incremental router in antenna repair (GRT-0183). Metal5 runs west to east and
+crosses the macros between their power straps, and Metal4 runs north to south
+in the columns and the channel. The router does not keep every trunk net on
+those layers: in run clean-1.1 it put 894 um of the root net of the west
+column on Metal3 and 217 um on Metal2, along the street below bank b0.
 
 Below the taps and the clock gates the tree builder builds the leaves, with
 at most 8 sinks a leaf, which is the library's fanout limit, clusters of at
@@ -876,7 +880,7 @@ typical corner.
 Sized tree
 ----------
 
-``CLOCK_TREE=sized`` builds the candidate of release 1.1, which keeps the
+``CLOCK_TREE=sized`` builds release 1.1, which keeps the
 trunk, the taps, the gate copies, the builder's topology and the leaf balance
 above, and changes the following.
 
@@ -891,6 +895,22 @@ above, and changes the following.
   setup uncertainty than the specification's, so that the clock gating
   checks, whose enables cross the die and are routed again after the round,
   are aimed 0.2 ns higher than the other paths.
+- The first repair round balances the routed tree on the parasitics that
+  sign-off extracts from it, since routing moves the taps unevenly: in run
+  clean-1.1 the registers of the west column arrived 0.48 ns later than the
+  tree stage had estimated, those of the streets and the east column about
+  0.34 ns later. The round takes the 0.34 ns window of arrivals at the slow
+  corner that holds the most registers. A register after the window loses
+  the delay buffer nearest to it whose whole subtree stays in the window, and
+  the registers of one leaf net that arrive before it get one buffer, sized
+  as above, in front of their clock pins. The arrivals include the late
+  derate of 5%, so the window is about 0.32 ns without it, against the
+  target of 0.40 ns, which leaves room for the nets that the round routes
+  again.
+- The same round removes each hold delay cell whose hold slack, less 1.2
+  times its own delay at the fast corner, keeps the 0.06 ns margin of hold
+  repair, and lets the SRAM pins of one macro that are tied to the same value
+  share one tie cell in groups of eight neighbours.
 - The useful skew of the blend product is decided by rule. A bit of
   ``u_blend/product_low`` whose setup slack is still under 0.2 ns after the
   first sizing pass gets one ``sg13g2_buf_2`` in front of its clock pin for
@@ -899,11 +919,11 @@ above, and changes the following.
   beyond 0.07 ns a stage. The buffer at the clock pin records the reason,
   which the clock report prints.
 
-In run clean-1.1 the tree takes 19.1 mW on the sustained workload, against
-36.7 mW in run rounds, the worst setup endpoint is a clock gating check, and
-bits 27, 28 and 42 to 44 of the blend product are skewed. Its registers span
-2.280 to 2.734 ns at the slow corner, 0.455 ns over the 0.40 ns target, so
-the sized tree is not yet the default.
+In run clean-1.1b the tree takes 19.3 mW on the sustained workload, against
+36.7 mW in run rounds, the worst clock gating check has +0.417 ns of setup,
+and bits 27, 28 and 42 to 44 of the blend product are skewed. Its other
+registers span 2.329 to 2.721 ns at the slow corner, 0.393 ns. Without the
+balance of the first repair round, in run clean-1.1, they spanned 0.455 ns.
 
 Modes and scan
 ==============

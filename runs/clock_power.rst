@@ -172,7 +172,10 @@ stage as in release 1.0, took a second one at global route. At the typical corne
 1.0. Repair diodes on signal nets rose from 509 to 714. A trial on the global route database of run
 sized removed each delay cell whose hold slack exceeds 1.2 times its delay by 0.1 ns, which took out
 169 of the 1,154 (985 left, worst hold +0.04 ns on global route parasitics). That alone would not
-reach 870, and it was not carried into a flow run.
+reach 870, and it was not carried into a flow run. The first repair round of release 1.1 removes such
+cells on sign-off's parasitics of the routed database instead, after the clock balance, and shares
+tie cells between SRAM pins, which left 855 hold delay cells and 66,327 cells without fill in run
+clean-1.1b (`Release 1.1`_).
 
 Register spread
 ---------------
@@ -192,4 +195,5 @@ The latest registers are ``u_color_a/g_select[2].camera_copy[0]`` to ``[3]`` at 
 and the earliest ``u_color_b/g_row[0].product_low`` bits at 2.280 ns; 15 registers lie above
 2.68 ns. At the clock tree stage the same tree spread over 0.254 ns (1.999 to 2.253 ns), so routing
 added 0.2 ns, against 0.13 ns for the tree of release 1.0, as finding C4 of the Bomura-SVC Design
-Review expected for the smaller buffers. No attempt has been made on it yet.
+Review expected for the smaller buffers. The first repair round of release 1.1 balances the routed
+tree on sign-off's parasitics, and run clean-1.1b ends at 0.393 ns (`Release 1.1`_).

@@ -565,6 +565,39 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,794,774
      - `Release 1.1`_
+   * - balance-1
+     - 6849191, route database of run clean-1.1, first repair round, trial at 3 threads
+     - 8
+     - first repair round, stopped by GRT-0703 at the first buffer removal
+     - -0.53 (before repair)
+     - -7.52 (before repair)
+     - -0.06 (before repair)
+     -
+     -
+     -
+     - `Release 1.1`_
+   * - clean-1.1b
+     - 03c8b9b, clean checkout, empty build
+     - 8
+     - make signoff, SIGNOFF PASS, every project check passes
+     - +0.170
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,784,588
+     - `Release 1.1`_
+   * - release-1.1b
+     - 03c8b9b, final database of run clean-1.1b
+     - 8
+     - signoff --release, SIGNOFF PASS
+     - +0.170
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,784,588
+     - `Release 1.1`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

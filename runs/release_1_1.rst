@@ -265,8 +265,82 @@ of ``make clock-power``.
      - 67,342
      - 66,327
 
-The clock tree of release 1.1 by kind, from sign-off's power of each instance (``make
-clock-power`` in run clean-1.1b)::
+.. list-table:: Clock tree by kind, typical corner, sustained workload (``make clock-power``)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 cells
+     - Release 1.0 mW
+     - Release 1.1 cells
+     - Release 1.1 mW
+   * - Trunk
+     - 13
+     - 0.851
+     - 13
+     - 0.778
+   * - Tap buffers
+     - 39
+     - 1.070
+     - 39
+     - 0.242
+   * - SRAM taps
+     - 8
+     - 0.180
+     - 8
+     - 0.178
+   * - Inner buffers
+     - 798
+     - 14.141
+     - 851
+     - 6.037
+   * - Leaf drivers
+     - 1,536
+     - 14.405
+     - 1,483
+     - 6.250
+   * - Delay buffers
+     - 660
+     - 3.154
+     - 1,078
+     - 3.541
+   * - Balance buffers
+     - 0
+     - 0.000
+     - 48
+     - 0.253
+   * - Dummy loads
+     - 508
+     - 0.396
+     - 0
+     - 0.000
+   * - Gates
+     - 171
+     - 0.751
+     - 171
+     - 0.601
+   * - Gate copies
+     - 391
+     - 1.729
+     - 391
+     - 1.378
+   * - Useful skew
+     - 9
+     - 0.019
+     - 6
+     - 0.013
+   * - Antenna diodes
+     - 34
+     - 0.000
+     - 36
+     - 0.000
+   * - Total
+     - 4,167
+     - 36.696
+     - 4,124
+     - 19.271
+
+Release 1.0's figures are those of `Clock tree power`_. The release 1.1 tree by kind in full, with
+internal, wire and pin power apart (``make clock-power`` in run clean-1.1b)::
 
     kind            cells  internal mW  wire mW  pins mW  total mW  wire pF  pin pF  masters
     antenna diode      36       -0.000    0.000    0.000    -0.000     0.00    0.00  antennanp 36

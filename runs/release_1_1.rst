@@ -5,7 +5,8 @@ Release 1.1 takes 47% of the clock tree's power back and gives the copied clock 
 while keeping every other figure of release 1.0 (commit 680f6dd) within its bound. It is commit
 03c8b9b, which makes ``CLOCK_TREE=sized`` the default, and its figures come from run clean-1.1b,
 ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit with an empty ``build/``
-at the default of 12 threads. ``CLOCK_TREE=trunk`` still builds release 1.0.
+at the default of 12 threads. ``CLOCK_TREE=trunk`` selects the flow of release 1.0 (see Not run
+below).
 
 First candidate
 ---------------
@@ -89,11 +90,11 @@ The first round of run clean-1.1b logged::
     surplus delay cells removed: 334 of 1154
     tie cells removed at the SRAM pins: 688
 
-These figures include the late derate of 5%, and the changed nets are estimates. The round routed 1,134 nets
-again. Its detailed route started from 12,366 markers and ended with none after its seventh pass,
-and its antenna repair added 104 diodes. On
-sign-off's parasitics the setup WNS entering the second, third and last rounds was -0.57, -0.24
-and 0.00 ns, against -0.32, -0.24 and -0.13 ns in run clean-1.1. Sign-off ended::
+These figures include the late derate of 5%, and the changed nets are estimates. The round routed
+1,134 nets again. Its detailed route started from 12,366 markers and ended with none after its
+seventh pass, and its antenna repair added 104 diodes. On sign-off's parasitics the setup WNS
+entering the second, third and last rounds was -0.57, -0.24 and 0.00 ns, against -0.32, -0.24 and
+-0.13 ns in run clean-1.1. Sign-off ended::
 
     PASS  lvs          10 of 10 items passed, 520 s
     PASS  drc          3 of 3 items passed, 1558 s

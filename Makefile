@@ -1,9 +1,10 @@
 # the releases were built at 12 threads, and another count gives other figures
 NUM_CORES ?= 12
 
-# clock tree: sized builds release 1.1, whose tree buffers are sized by load, trunk release 1.0
-CLOCK_TREE ?= sized
-export SVC_CLOCK_TREE := $(CLOCK_TREE)
+# spare cells and decap: no builds release 1.1, yes release 1.2. release 1.0 is built by commit 680f6dd
+# and release 1.1 by commit 03c8b9b.
+SPARES ?= no
+export SVC_SPARES := $(SPARES)
 
 build := build/svc
 openroad := openroad -no_splash -exit -threads $(NUM_CORES)
@@ -68,10 +69,25 @@ $(build)/scan/svc.odb: flow/scan.tcl flow/settings.tcl $(build)/pins/svc.odb FOR
 $(build)/pdn/svc.odb: flow/pdn.tcl flow/settings.tcl $(build)/scan/svc.odb FORCE
 	$(call if_changed,pdn,$(filter-out FORCE,$^),$(openroad) -log $(build)/pdn/pdn.log flow/pdn.tcl)
 
+# spare cell groups, fixed before global placement
+$(build)/spares/svc.odb: flow/spares.tcl flow/settings.tcl $(build)/pdn/svc.odb FORCE
+	$(call if_changed,spares,$(filter-out FORCE,$^),$(openroad) -log $(build)/spares/spares.log flow/spares.tcl)
+
+# the choice is an input of placement, which every later stage follows
+$(build)/spares.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
+
+ifeq ($(SPARES),yes)
+floorplan_db := $(build)/spares/svc.odb
+else
+floorplan_db := $(build)/pdn/svc.odb
+endif
+
 # placement, its reports and a picture
 # openroad finds no usable Qt platform for save_image on these machines, so klayout draws the picture
 $(build)/place/svc.odb: flow/place.tcl flow/place_report.tcl flow/picture.py flow/settings.tcl \
-        constraints/svc_func.sdc $(build)/constraints/svc_flow.sdc $(build)/pdn/svc.odb FORCE
+        constraints/svc_func.sdc $(build)/constraints/svc_flow.sdc $(build)/spares.txt $(floorplan_db) FORCE
 	$(call if_changed,place,$(filter-out FORCE,$^),\
 	    $(openroad) -log $(build)/place/place.log flow/place.tcl && \
 	    $(openroad) -log $(build)/place/place_report.log flow/place_report.tcl && \
@@ -82,19 +98,13 @@ $(build)/place/svc.odb: flow/place.tcl flow/place_report.tcl flow/picture.py flo
 $(build)/scan_stitch/svc.odb: flow/scan_stitch.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/place/svc.odb FORCE
 	$(call if_changed,scan_stitch,$(filter-out FORCE,$^),$(openroad) -log $(build)/scan_stitch/scan_stitch.log flow/scan_stitch.tcl)
 
-# the choice of tree is an input of the stages that it changes
-$(build)/clock_tree.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(CLOCK_TREE) | cmp -s - $@ || echo $(CLOCK_TREE) > $@
-
-$(build)/cts/svc.odb: flow/cts.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/clock_tree.txt \
-        $(build)/scan_stitch/svc.odb FORCE
+$(build)/cts/svc.odb: flow/cts.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/scan_stitch/svc.odb FORCE
 	$(call if_changed,cts,$(filter-out FORCE,$^),$(openroad) -log $(build)/cts/cts.log flow/cts.tcl)
 
 $(build)/grt/svc.odb: flow/global_route.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/cts/svc.odb FORCE
 	$(call if_changed,grt,$(filter-out FORCE,$^),$(openroad) -log $(build)/grt/global_route.log flow/global_route.tcl)
 
-$(build)/route/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/grt/svc.odb FORCE
+$(build)/route/svc.odb: flow/route.tcl flow/decap.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/grt/svc.odb FORCE
 	$(call if_changed,route,$(filter-out FORCE,$^),\
 	    $(openroad) -log $(build)/route/route.log flow/route.tcl && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/route/svc.def -rd "lef_files=$(layout_lefs)" \
@@ -105,41 +115,28 @@ $(build)/route/svc.odb: flow/route.tcl flow/picture.py flow/settings.tcl $(build
 # the round before it changed, since a round sees its own new wires only as placement estimates. the
 # first two rounds buffer and size, the last two size only, and the last one reads the extracted
 # parasitics again between its passes.
-# the first round of the sized tree balances the tree on the extracted parasitics and removes surplus cells
-ifeq ($(CLOCK_TREE),sized)
-first_round_steps := flow/eco_first.tcl
-first_round := SVC_ECO_FIRST=flow/eco_first.tcl
-else
-first_round_steps :=
-first_round :=
-endif
-$(build)/eco1/svc.odb: $(first_round_steps) flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
+# the first round balances the tree on the extracted parasitics and removes surplus cells, and the last
+# round has a step list of its own
+$(build)/eco1/svc.odb: flow/eco_first.tcl flow/eco.tcl flow/decap.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
 	$(call if_changed,eco1,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=route --only parasitics --out $(build)/route/signoff && \
-	    SVC_ECO_FROM=route SVC_ECO_TO=eco1 $(first_round) $(openroad) -log $(build)/eco1/eco.log flow/eco.tcl)
+	    SVC_ECO_FROM=route SVC_ECO_TO=eco1 SVC_ECO_FIRST=flow/eco_first.tcl $(openroad) -log $(build)/eco1/eco.log flow/eco.tcl)
 
-$(build)/eco2/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco1/svc.odb FORCE
+$(build)/eco2/svc.odb: flow/eco.tcl flow/decap.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco1/svc.odb FORCE
 	$(call if_changed,eco2,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=eco1 --only parasitics --out $(build)/eco1/signoff && \
 	    SVC_ECO_FROM=eco1 SVC_ECO_TO=eco2 $(openroad) -log $(build)/eco2/eco.log flow/eco.tcl)
 
-$(build)/eco3/svc.odb: flow/eco.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco2/svc.odb FORCE
+$(build)/eco3/svc.odb: flow/eco.tcl flow/decap.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco2/svc.odb FORCE
 	$(call if_changed,eco3,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=eco2 --only parasitics --out $(build)/eco2/signoff && \
 	    SVC_ECO_FROM=eco2 SVC_ECO_TO=eco3 SVC_ECO_MOVES=sizing $(openroad) -log $(build)/eco3/eco.log flow/eco.tcl)
 
-# the last round of release 1.0 wraps the repair of flow/eco.tcl, that of release 1.1 is a step list of its own
-ifeq ($(CLOCK_TREE),sized)
-last_round_steps := flow/eco_final.tcl
-last_round := SVC_ECO_STEPS=flow/eco_final.tcl $(openroad) -log $(build)/final/eco.log flow/eco.tcl
-else
-last_round_steps := flow/eco_last.tcl
-last_round := $(openroad) -log $(build)/final/eco.log flow/eco_last.tcl
-endif
-$(build)/final/svc.odb: $(last_round_steps) flow/eco.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
+$(build)/final/svc.odb: flow/eco_final.tcl flow/eco.tcl flow/decap.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
 	$(call if_changed,final,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=eco3 --only parasitics --out $(build)/eco3/signoff && \
-	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing $(last_round) && \
+	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing SVC_ECO_STEPS=flow/eco_final.tcl \
+	        $(openroad) -log $(build)/final/eco.log flow/eco.tcl && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_final.png -rd width=1600)
 
@@ -327,15 +324,15 @@ x-check: $(build)/synth/svc.v
 
 # scan shift through all eight chains (Icarus)
 # every scan flop is renamed to a wrapper of the bench that delays Q, because the zero-delay models race
-# behind the clock buffers. a chain file one flop short on chain 3 must fail, which shows that the check
-# can fail.
+# behind the clock buffers. the spare flops are in no chain. a chain file one flop short on chain 3 must
+# fail, which shows that the check can fail.
 SCAN_NETLIST ?= $(build)/final/svc.v
 scan_chains := $(build)/reports/scan_chains.txt
 .PHONY: scan-sim
 scan-sim: $(SCAN_NETLIST) $(scan_chains) tests/scan_shift_tb.v
 	@mkdir -p $(build)/scan_sim
 	sed -E 's/^(\s*)sg13g2_(sdf[a-z]+_[0-9]+)\s/\1scan_sim_\2 /' $(SCAN_NETLIST) > $(build)/scan_sim/svc.v
-	@flops=$$(grep -c '^\s*scan_sim_sdf' $(build)/scan_sim/svc.v); chained=$$(($$(wc -l < $(scan_chains)) - 1)); \
+	@flops=$$(grep '^\s*scan_sim_sdf' $(build)/scan_sim/svc.v | grep -vc ' spare_'); chained=$$(($$(wc -l < $(scan_chains)) - 1)); \
 	    if [ $$flops -ne $$chained ]; then \
 	        echo "scan-sim: $$flops scan flops in $(SCAN_NETLIST), $$chained in $(scan_chains)"; exit 1; \
 	    fi

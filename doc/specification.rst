@@ -880,8 +880,7 @@ typical corner.
 Sized tree
 ----------
 
-``CLOCK_TREE=sized`` builds release 1.1, which keeps the
-trunk, the taps, the gate copies, the builder's topology and the leaf balance
+Release 1.1 keeps the trunk, the taps, the gate copies, the builder's topology and the leaf balance
 above, and changes the following.
 
 - The builder adds no dummy loads.
@@ -1150,6 +1149,134 @@ Spans run between the centres of the first and last pin of a group as
 placed, and pitches are the mean over a group, because each pin is snapped to
 a routing track. The pin script stops with an error when a group would need a
 pitch below 0.48 um.
+
+Spare cells and decap
+=====================
+
+From release 1.2 the layout holds groups of spare cells for fixes in metal
+alone, and decap cells in the free sites of the rows. ``make SPARES=yes``
+selects both steps.
+
+Spare groups
+------------
+
+Once the chip's base layers are frozen, a functional fix in ``svc`` must be
+made on Metal1 to Metal5 and their vias. A fix takes its gates from the
+nearest spare group, whose inputs are cut from their tie cells and whose
+outputs are joined to the logic in metal. Every group has the same mix,
+chosen from the kinds that the synthesized netlist uses most (``nand2_1``
+10,828 times, ``xnor2_1`` 6,099, ``inv_1`` 4,334, ``nor2_1`` 4,232,
+``xor2_1`` 4,061, ``a21oi_1`` 2,602, ``o21ai_1`` 1,514) and from the usual
+metal fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance suffix
+     - Cell
+     - Use in a fix
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_2``
+     - inversion, one size up from the netlist's, to drive a detour
+   * - ``nand_0``, ``nand_1``
+     - ``sg13g2_nand2_1``
+     - two-input NAND
+   * - ``nor_0``, ``nor_1``
+     - ``sg13g2_nor2_1``
+     - two-input NOR
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - and-or-invert, a gated term added to a condition
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - or-and-invert, its dual
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 2:1 select, a bypass or a changed default
+   * - ``xor``, ``xnor``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - inversion under control, a parity or compare bit
+   * - ``buffer``
+     - ``sg13g2_buf_8``
+     - a long net, or a rebuffered fanout
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a state bit, the same scan flop with asynchronous reset as the design's
+   * - ``tie_0`` to ``tie_3``
+     - ``sg13g2_tielo``
+     - the constant on every input of the group, at most 8 pins each
+
+The 29 inputs of a group are tied low through its four tie cells, which the
+Liberty fanout limit of 8 sets, and the outputs are left open. A group is
+two rows of 30.72 um and holds 17 cells. The instances are named
+``spare_G_SUFFIX`` and the tie nets ``spare_G_tie_N_net``, where G numbers
+the groups from the south-west corner, so the prefix ``spare_`` selects
+every spare cell and nothing else.
+
+The spare flops are tied off, with ``CLK``, ``RESET_B``, ``D``, ``SCD`` and
+``SCE`` low, and are in no scan chain. A tied flop switches no clock, whereas
+118 more leaf loads would add clock power and leaf buffers and move the
+register spread, which holds by 7 ps in release 1.1. Sign-off's equiv and
+structure checks pass with them tied (run spares-1), because a cell whose
+output is open is neither compared nor a constant output, and the clocks and
+constrained checks time only registers on a clock. The full-scan target
+covers the design's registers, which all stay in the eight chains. A fix
+that uses a spare flop joins its ``CLK`` to the nearest leaf net and its
+``SCD`` and ``SCE`` into a chain in the same metal change, so the chains of
+the changed layout must be traced again.
+
+Groups stand on a checkerboard lattice of 125 um. Every point within 125 um
+of a group's centre is then within 150 um of all its cells, which leaves
+the group's own extent of 15.4 um by 3.8 um inside the specification's
+150 um. A lattice point that falls on a macro, a hard keep-out or the 25 um
+in front of an SRAM pin row, where placement packs the pin registers and bank
+buffers, moves to the nearest free place. The channels between the banks
+take groups, since the bottom of a channel is farther than 150 um from any
+place outside it. The spare stage then samples every row every 8 um outside
+the macros and hard keep-outs, and adds a group wherever a sample is more
+than 146 um from the farthest cell of every group. In run spares-1 the
+lattice gave 100 groups and the coverage pass 18 more, 118 groups and
+2,006 cells in all.
+
+The groups are placed after the power grid and before global placement, so
+the logic is placed around them. Each spare cell is FIRM, which the placer,
+the legalizer and the antenna repair treat as fixed, and the cells and tie
+nets are ``dont_touch``, which repair, sizing and buffer removal respect. The
+scan stitch, the clock tree's register lists and the clock report leave out
+the prefix ``spare_``. The check ``check-spares`` reads the final database
+and fails when a logic cell has no complete group within 150 um, when a
+group lacks a cell or has a cell moved, resized or not FIRM, when a spare
+input is not on a tie cell of its own group, or when a spare output is
+connected. ``make views`` writes the list of spare cells (group, instance,
+cell, location, orientation and tie net) as ``svc_spares.csv`` and checks it
+against the database.
+
+Decap
+-----
+
+The rows hold ``sg13g2_decap_8`` and ``sg13g2_decap_4``, whose gates are
+joined to ``VDD`` and ``VSS``. They go in at the start of the route stage,
+after the clock tree and every placement repair of the global route stage,
+and before the first detailed route, so that the router draws every wire
+around them. Each free span of a row takes the combination of the two cells
+that covers most of its sites, from its west end. Spans narrower than four
+sites, 1.92 um, take plain fill.
+
+Later steps legalize new and resized cells on a routed database: the antenna
+repair of the route stage and of each repair round, and the legalization of
+each repair round. Before each of them every decap cell is lifted, and
+afterwards each is put back at its place if no cell has taken its sites. A
+decap cell is therefore only ever in a place where it stood when the wires
+around it were routed, and no decap cell is added after the first detailed
+route. The sites that the repairs take, for buffers, delay cells, resized
+cells and diodes, stay with them, and the rest is plain fill.
+
+In the final database at least 40% of the row area that no logic, clock
+tree, spare, tie or antenna cell covers must be decap. With every free span
+filled, the repair rounds of release 1.1 would take a few percent of it.
+``make decap-map`` writes the decap capacitance in total and for each
+100 x 100 um tile beside the switching power of the tile's cells, from
+sign-off's power of each instance on the sustained workload, with a picture.
 
 Budgets
 =======

@@ -10,15 +10,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# trunk is the tree of release 1.0, sized the tree of release 1.1, whose buffers are sized by load
-set clock_tree trunk
-if {[info exists ::env(SVC_CLOCK_TREE)]} {
-    set clock_tree $::env(SVC_CLOCK_TREE)
-}
-if {$clock_tree ni {trunk sized}} {
-    error "SVC_CLOCK_TREE must be trunk or sized, not $clock_tree"
-}
-
 # sram clock pins
 # the tree builder would put the macros on a tree of their own, so their clock pins leave clk while the
 # register tree is built and are hung on it afterwards at a chosen depth
@@ -235,12 +226,8 @@ set leaf_nets [concat $tap_nets [lmap gate [$block getInsts] {
     if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
     [$gate findITerm GCLK] getNet
 }]]
-# the sized tree takes no dummy loads, which the builder sized for its own buf_16 leaves and which
-# the leaf balance below does better
-set builder_options {}
-if {$clock_tree eq "sized"} {
-    lappend builder_options -dont_use_dummy_load
-}
+# no dummy loads, which the builder sizes for its own buf_16 leaves and which the leaf balance below
+# does better
 clock_tree_synthesis \
     -clk_nets [join [lmap net $leaf_nets {$net getName}]] \
     -sink_clustering_enable \
@@ -248,7 +235,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 50 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -repair_clock_nets \
-    {*}$builder_options
+    -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 foreach net $trunk_nets {
     foreach term [$net getITerms] {
@@ -320,25 +307,23 @@ estimate_parasitics -placement
 # at the slow corner stays within 0.06 ns, from the latest buffers up, so that a driver is sized on the
 # input pins of the buffers that it drives. with 0.1 ns most leaves took a buf_2, the latest register
 # group came 0.3 ns later and the balance needed 1,119 delay buffers, against 1,096 with 0.06 ns.
-if {$clock_tree eq "sized"} {
-    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    set sized_slew 0.06
-    set buffers [lsort -real -decreasing -index 1 [lmap cell [get_cells {clkbuf_* clock_tap_*}] {
-        list $cell [get_property [get_pins -of_objects $cell -filter "direction == input"] arrival_max_rise]
-    }]]
-    set counts [dict create]
-    foreach entry $buffers {
-        set cell [lindex $entry 0]
-        set output [get_pins -of_objects $cell -filter "direction == output"]
-        foreach size $sizes {
-            replace_cell $cell $size
-            if {[get_property $output slew_max] <= $sized_slew} break
-        }
-        dict incr counts $size
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sized_slew 0.06
+set buffers [lsort -real -decreasing -index 1 [lmap cell [get_cells {clkbuf_* clock_tap_*}] {
+    list $cell [get_property [get_pins -of_objects $cell -filter "direction == input"] arrival_max_rise]
+}]]
+set counts [dict create]
+foreach entry $buffers {
+    set cell [lindex $entry 0]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach size $sizes {
+        replace_cell $cell $size
+        if {[get_property $output slew_max] <= $sized_slew} break
     }
-    puts "clock buffer sizes: $counts"
-    estimate_parasitics -placement
+    dict incr counts $size
 }
+puts "clock buffer sizes: $counts"
+estimate_parasitics -placement
 
 # leaf balance
 # a gated register sits one gate and up to two buffer levels deeper than a free-running one, and the
@@ -416,10 +401,18 @@ proc pad_subtree {net applied} {
     }
 }
 
+# the scan flops of the design, without the spare flops, whose clock pins are tied
+proc registers {} {
+    return [lmap cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
+        if {[string match spare_* [get_full_name $cell]]} continue
+        set cell
+    }]
+}
+
 set delay_master sg13g2_buf_2
 set delay_step 0.12
 set delay_buffers {}
-set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"]
+set register_pins [get_pins -of_objects [registers] -filter "name == CLK"]
 foreach {pass rounding} {1 0.0 2 0.3 3 0.3} {
     set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
     if {$pass == 1} {
@@ -550,7 +543,7 @@ proc spread {values} {
 }
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/clock_tree.txt w]
-set register_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == CLK"]
+set register_pins [get_pins -of_objects [registers] -filter "name == CLK"]
 puts $report "registers [llength $register_pins], clock gates [llength [get_cells -filter {ref_name =~ sg13g2_*lgcp*} *]], clock buffers [llength [get_cells -filter {ref_name =~ sg13g2_buf_*} {clock_* clkbuf_* delaybuf_* */clock_delay* u_bank_*/sram_clock_tap}]]"
 puts $report "late arrival, slow corner: [spread [lmap pin $register_pins {get_property $pin arrival_max_rise}]] ns"
 puts $report "early arrival, fast corner: [spread [lmap pin $register_pins {get_property $pin arrival_min_rise}]] ns"

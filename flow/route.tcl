@@ -10,6 +10,12 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 set reports $build_dir/route/reports
 file mkdir $reports
 
+# decap ahead of the first detailed route
+if {$spares} {
+    source flow/decap.tcl
+    puts "decap cells: [insert_decap]"
+}
+
 # detailed route
 # the router stops after 30 iterations, so that a run whose markers no longer fall still writes its
 # database for analysis and for a repair by ECO
@@ -18,14 +24,20 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -drout
 # antennas after routing
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
+    if {$spares} {
+        set lifted [lift_decap]
+    }
     repair_antennas sg13g2_antennanp
+    if {$spares} {
+        restore_decap $lifted
+    }
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
     incr rounds
 }
 check_antennas -report_file $reports/antennas.rpt
 
 # fill
-# plain fill only, because the decap cells break M1.b
+# plain fill only, because decap cells put in after routing break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

@@ -19,11 +19,11 @@ ends SIGNOFF PASS for `svc` (28 checks; the lock check has nothing to judge outs
 folder), and every project check passes. `signoff run signoff/svc.toml --release` on its final database also ends SIGNOFF PASS (30 checks, run release-1.1b). `runs/signoff.csv` holds the figures of
 run clean-1.1b, and `runs/release_1_1.rst` compares the release with release 1.0.
 
-Release 1.1 builds the clock tree with `CLOCK_TREE=sized` (the default): every buffer of the tree is
-sized by its load, no dummy loads are added, the first repair round balances the routed tree on
-sign-off's parasitics and removes surplus delay and tie cells, and the last round aims the clock
-gating checks 0.2 ns higher. `CLOCK_TREE=trunk` selects the flow of release 1.0 (commit 680f6dd,
-run rounds), which was not rebuilt after release 1.1 added its steps to the repair script.
+Release 1.1 sizes every buffer of the clock tree by its load, adds no dummy loads, balances the
+routed tree on sign-off's parasitics in the first repair round, removes surplus delay and tie cells
+there, and aims the clock gating checks 0.2 ns higher in the last round. Commit 680f6dd builds release
+1.0 and commit 03c8b9b release 1.1. `make SPARES=yes` adds the spare cell groups and the decap of the
+coming release 1.2, which is not signed off yet.
 
 | Release 1.1 target | Release 1.0 (rounds) | Release 1.1 (clean-1.1b) | State |
 |---|---|---|---|
@@ -144,6 +144,6 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make early` | `signoff run signoff/svc.toml --early build/svc/place/svc.odb` |
 
 Set `NUM_CORES` (default 12, the count at which the releases were built) to pin the thread count;
-another count gives other figures. `CLOCK_TREE` selects the clock tree, `sized` (default, release
-1.1) or `trunk` (release 1.0, commit 680f6dd). A stage reruns only when the checksums of its
+another count gives other figures. `SPARES=yes` adds the spare cells and decap of release 1.2. A
+stage reruns only when the checksums of its
 inputs change. `build/` may be a link to a cache folder.

@@ -59,11 +59,13 @@ proc mean {values} {
 }
 
 # register clock pins
-# the macros carry flip-flop models of their own, so they are left out of the registers here
+# the macros carry flip-flop models of their own, and the spare flops have their clock pins tied, so
+# both are left out of the registers here
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::sram_master} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] ne $::sram_master && ![string match spare_* [get_full_name $cell]]} {
             lappend pins $pin
         }
     }

@@ -172,6 +172,8 @@ views: $(build)/final/svc.odb $(build)/final/svc.gds
 	        $(openroad) -log $(views_dir)/work/sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
 	done
 	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/check.log scripts/check_views.tcl
+	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) VIEWS_CHECK=spares \
+	    $(openroad) -log $(views_dir)/work/check_spares.log scripts/check_views.tcl
 	VIEWS_DIR=$(views_dir) VIEWS_CHECK=sdc_shift $(openroad) -log $(views_dir)/work/check_shift.log scripts/check_views.tcl
 	for corner in slow fast; do \
 	    VIEWS_DIR=$(views_dir) VIEWS_CORNER=$$corner \
@@ -184,8 +186,8 @@ views: $(build)/final/svc.odb $(build)/final/svc.gds
 
 # the checks must reject, each in a copy of the views: a LEF without PIN m_axi_rlast, with clk on
 # Metal2, with TopMetal1 supply shapes and with a wider outline, a GDS against that outline, the
-# functional SDC given as the shift mode's, and a fast model that is the slow one renamed, written
-# from constraints with a driving cell
+# functional SDC given as the shift mode's, a fast model that is the slow one renamed, written from
+# constraints with a driving cell, and a spare list short of a cell and with a cell moved
 fault_dir := $(views_dir)/fault
 views-fault:
 	@rm -rf $(fault_dir) && mkdir -p $(fault_dir)/work
@@ -221,12 +223,40 @@ views-fault:
 	fi
 	@grep "FAIL liberty: .* clock to output entries of the fast model are no faster" $(fault_dir)/check_liberty.log
 	@grep -m 1 "FAIL liberty: svc_model.sdc sets a driving cell" $(fault_dir)/check_liberty.log
+ifeq ($(SPARES),yes)
+	awk -F, -v OFS=, '$$2 == "spare_0_nand_0" { next } $$2 == "spare_1_mux" { $$4 = sprintf("%.3f", $$4 + 10) } { print }' \
+	    $(views_dir)/svc_spares.csv > $(fault_dir)/svc_spares.csv
+	@if VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(fault_dir) VIEWS_CHECK=spares \
+	        $(openroad) scripts/check_views.tcl > $(fault_dir)/check_spares.log 2>&1; then \
+	    echo "check_views passed a spare list short of a cell and with a cell moved"; exit 1; \
+	fi
+	@grep "FAIL spares: spare_0_nand_0 is not listed" $(fault_dir)/check_spares.log
+	@grep "FAIL spares: spare_1_mux at .* in the list, .* in the database" $(fault_dir)/check_spares.log
+endif
 	@echo "the view checks rejected every bad view as expected"
 
 # west-edge pin order for the LUT fetcher and the memory bridge
 PIN_DB ?= $(build)/final/svc.odb
 pin-order: $(PIN_DB)
 	PIN_DB=$(PIN_DB) $(openroad) scripts/pin_order.tcl
+
+# spare groups, their connections and reach, and the share of decap in the free rows
+.PHONY: check-spares check-spares-fault
+check-spares: $(build)/final/svc.odb
+	$(openroad) scripts/check_spares.tcl
+
+# the check must reject a copy of the final design without group 1, with the flop of group 2 moved
+# 20 um east and with an inverter output of group 3 on a logic net
+check-spares-fault: $(build)/final/svc.odb
+	$(openroad) scripts/spares_fault.tcl
+	@if SPARES_DB=$(build)/fault/spares.odb SPARES_REPORT_DIR=$(build)/fault/spares_check \
+	        $(openroad) scripts/check_spares.tcl > $(build)/fault/spares_check.log 2>&1; then \
+	    echo "check_spares passed a bad spare set"; exit 1; \
+	fi
+	@grep "FAIL groups: group 1 is missing" $(build)/fault/spares_check/check_spares.txt
+	@grep "FAIL groups: spare_2_flop moved by (20.00, 0.00) um" $(build)/fault/spares_check/check_spares.txt
+	@grep "FAIL connections: spare_3_inv_0/Y is on net .*, not open" $(build)/fault/spares_check/check_spares.txt
+	@echo "check_spares rejected the missing group, the moved flop and the connected output as expected"
 
 # checks
 # fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or an open supply
@@ -289,6 +319,21 @@ clock-power:
 	POWER_DB=$(signoff_dir)/layout/final.odb POWER_SPEF=$(signoff_dir)/parasitics/typ_1p20V_25C.spef \
 	    POWER_TABLE=$(build)/clock_power/cells.tsv $(openroad) -log $(build)/clock_power/cells.log scripts/clock_power.tcl
 	python3 scripts/clock_power.py $(build)/clock_power/cells.tsv $(signoff_dir)/power/instances.tsv | tee $(build)/clock_power/clock_power.txt
+
+# decap capacitance per 100 um tile beside the switching power of the tile's cells, from sign-off's power
+# of each instance in its last run on the sustained workload and the database that the run used. the
+# capacitance of a cell comes from an ngspice ac analysis of the kit's netlist at the typical corner,
+# and the leakage of the decap cells, which sign-off's power leaves out, from the typical Liberty view.
+DECAP_DB ?= $(signoff_dir)/layout/final.odb
+DECAP_POWER ?= $(signoff_dir)/power/instances.tsv
+.PHONY: decap-map
+decap-map:
+	@mkdir -p $(build)/decap_map
+	python3 scripts/decap_capacitance.py $(build)/decap_map
+	DECAP_DB=$(DECAP_DB) DECAP_TABLE=$(build)/decap_map/instances.tsv \
+	    $(openroad) -log $(build)/decap_map/instances.log scripts/decap_map.tcl
+	python3 scripts/decap_map.py $(build)/decap_map/instances.tsv $(DECAP_POWER) $(build)/decap_map/capacitance.tsv \
+	    $(platform_dir)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(build)/decap_map
 
 # area and utilization by kind of cell
 UTIL_DB ?= $(build)/final/svc.odb
@@ -362,6 +407,9 @@ test:
 # lists it under its target name, and as failed otherwise.
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault clock-report \
     clock-report-fault utilization utilization-fault
+ifeq ($(SPARES),yes)
+own_checks += check-spares check-spares-fault decap-map
+endif
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -390,9 +438,10 @@ cell-kinds:
 	UTIL_STAGES="$(cell_kind_stages)" $(openroad) scripts/utilization.tcl
 
 # pictures of the final layout: the cells coloured by unit with the macros and the clock trunk, and the
-# clock tree alone. doc/images holds copies of both for the README, made by this rule.
+# clock tree alone, and the spare groups with the decap and fill. doc/images holds copies for the README,
+# made by this rule.
 .PHONY: pictures
-pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png
+pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png $(build)/pictures/svc_spares.png
 
 $(build)/pictures/svc_%.png: flow/picture_layout.py $(build)/final/svc.odb
 	@mkdir -p $(build)/pictures

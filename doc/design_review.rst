@@ -344,3 +344,95 @@ candidate, described in the Runs document (Clock tree power, Release 1.1).
      - ``make clock-report`` on the final database of run clean-1.1. On
        release 1.0's final database, whose skew cells carry no reason, the
        report fails.
+
+Spare cells and decap
+=====================
+
+The plan of release 1.2, which adds spare cell groups and decap, was reviewed
+before its first routed run against the requirements, the specification and
+the figures of release 1.1. S1 to S9 below are its findings. The runs named
+are described in the release record of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The hand-off netlist was written without the decap cells. Filled at
+       the route stage, the rows of release 1.1 take about 87,000 decap
+       cells with two MOS devices each, which the chip's LVS would extract
+       and not find in the netlist.
+     - medium
+     - The netlist leaves out only the plain fill, and the change is listed
+       among the differences of the views.
+     - ``make views`` of run clean-1.2
+   * - S2
+     - The plan claimed that sign-off accepts the tied spare flops, but the
+       only sign-off run on spares had their ``CLK`` open and failed the
+       structure check on 118 undriven pins and the constrained check on
+       the same registers.
+     - medium
+     - ``CLK`` is tied low like the other inputs, and the plan cites the
+       run in which the checks passed. ``check-spares`` fails on a spare
+       input that is not on a tie net of its own group.
+     - run spare-logic (structure, equiv, crossings, clocks and constrained
+       pass), ``make check-spares-fault``
+   * - S3
+     - ``make utilization`` had no kind for spare cells, so they counted as
+       logic, flops and repair buffers. On release 1.1's figures its count
+       would read 68,333 against the 66,792 bound, and 6,547 flops against
+       6,429 in the chains.
+     - medium
+     - Spare cells and decap are kinds of their own, and the bound is held
+       to the cells other than spare, decap, tie and fill.
+     - ``make utilization`` of run clean-1.2
+   * - S4
+     - The coverage pass sampled each row every 8 um from 4 um in, so a row
+       end could lie 8 um from a sample. On the trial placement the row end
+       at (461.04, 825.93) um beside bank a1 was 150.7 um from its nearest
+       complete group.
+     - low
+     - The last site of every row is sampled too.
+     - ``make check-spares`` of run clean-1.2
+   * - S5
+     - Groups were kept 25 um from the SRAM pin keep-outs, but placement
+       packs the pin cells of bank a0 up to 42.3 um deep, and eight of them
+       were moved by legalization around two groups.
+     - low
+     - Groups are kept 45 um from the pin keep-outs.
+     - the spare stage of run clean-1.2
+   * - S6
+     - The spares add 2.6% of cell area, over the 2% that sign-off's record
+       check allows against release 1.1's recorded figures.
+     - low
+     - The clean run records its own figures with ``SIGNOFF_ARGS=--record``
+       before the release run.
+     - run clean-1.2 and its release run
+   * - S7
+     - Sign-off's power leaves out the cells without signal pins, so the
+       decap leakage (about 0.056 mW at the typical corner) is not in its
+       total.
+     - low
+     - ``make decap-map`` adds the decap leakage from the typical Liberty
+       view, and the release record gives the total with it.
+     - ``make decap-map`` of run clean-1.2
+   * - S8
+     - A metal-only fix cannot add a diode, and release 1.1 needed 3,951 of
+       them. A fix that takes a spare 140 um away can break an antenna rule
+       with no means of repair.
+     - low
+     - Each group holds one ``sg13g2_antennanp`` on its tie net, which a fix
+       can move to the new net.
+     - ``make check-spares`` of run clean-1.2
+   * - S9
+     - The planned checks were not in the flow, so a moved, resized or
+       disconnected spare would pass ``make signoff``.
+     - low
+     - ``check-spares`` and its fault run are among the checks of ``make
+       signoff``, and ``make views`` checks the list of spare cells.
+     - run clean-1.2

@@ -1202,24 +1202,32 @@ metal fixes.
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - a state bit, the same scan flop with asynchronous reset as the design's
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - a diode for a gate whose new wire breaks an antenna rule, since a metal
+       change cannot add one
    * - ``tie_0`` to ``tie_3``
      - ``sg13g2_tielo``
      - the constant on every input of the group, at most 8 pins each
 
-The 29 inputs of a group are tied low through its four tie cells, which the
-Liberty fanout limit of 8 sets, and the outputs are left open. A group is
-two rows of 30.72 um and holds 17 cells. The instances are named
+The 30 inputs of a group, the diode's included, are tied low through its four
+tie cells, which the Liberty fanout limit of 8 sets, and the outputs are left
+open. A group is two rows of 30.72 um and holds 18 cells. The instances are named
 ``spare_G_SUFFIX`` and the tie nets ``spare_G_tie_N_net``, where G numbers
 the groups from the south-west corner, so the prefix ``spare_`` selects
 every spare cell and nothing else.
 
 The spare flops are tied off, with ``CLK``, ``RESET_B``, ``D``, ``SCD`` and
 ``SCE`` low, and are in no scan chain. A tied flop switches no clock, whereas
-118 more leaf loads would add clock power and leaf buffers and move the
-register spread, which holds by 7 ps in release 1.1. Sign-off's equiv and
-structure checks pass with them tied (run spares-1), because a cell whose
-output is open is neither compared nor a constant output, and the clocks and
-constrained checks time only registers on a clock. The full-scan target
+124 more leaf loads would add clock power and leaf buffers and move the
+register spread, which holds by 7 ps in release 1.1. A spare flop's clock pin
+is then a constant from ``sg13g2_tielo``, which the timing checks accept for
+a register. An open clock pin is not accepted: with ``CLK`` unconnected the
+structure check failed on 118 undriven pins and the constrained check on the
+same registers. With ``CLK`` tied, sign-off's structure, equiv, crossings,
+clocks and constrained checks passed on the final database of release 1.1 with the groups added (run
+spare-logic), since a cell whose output is open is neither compared nor a
+constant output. The full-scan target
 covers the design's registers, which all stay in the eight chains. A fix
 that uses a spare flop joins its ``CLK`` to the nearest leaf net and its
 ``SCD`` and ``SCE`` into a chain in the same metal change, so the chains of
@@ -1228,15 +1236,15 @@ the changed layout must be traced again.
 Groups stand on a checkerboard lattice of 125 um. Every point within 125 um
 of a group's centre is then within 150 um of all its cells, which leaves
 the group's own extent of 15.4 um by 3.8 um inside the specification's
-150 um. A lattice point that falls on a macro, a hard keep-out or the 25 um
+150 um. A lattice point that falls on a macro, a hard keep-out or the 45 um
 in front of an SRAM pin row, where placement packs the pin registers and bank
-buffers, moves to the nearest free place. The channels between the banks
+buffers up to 42 um deep, moves to the nearest free place. The channels between the banks
 take groups, since the bottom of a channel is farther than 150 um from any
-place outside it. The spare stage then samples every row every 8 um outside
-the macros and hard keep-outs, and adds a group wherever a sample is more
-than 146 um from the farthest cell of every group. In run spares-1 the
-lattice gave 100 groups and the coverage pass 18 more, 118 groups and
-2,006 cells in all.
+place outside it. The spare stage then samples every row every 8 um and at its
+last site, outside the macros and hard keep-outs, and adds a group wherever
+a sample is more than 146 um from the farthest cell of every group. On the
+floorplan of release 1.1 the lattice gives 98 groups and the coverage pass
+26 more, 124 groups and 2,232 cells in all.
 
 The groups are placed after the power grid and before global placement, so
 the logic is placed around them. Each spare cell is FIRM, which the placer,
@@ -1277,6 +1285,22 @@ filled, the repair rounds of release 1.1 would take a few percent of it.
 ``make decap-map`` writes the decap capacitance in total and for each
 100 x 100 um tile beside the switching power of the tile's cells, from
 sign-off's power of each instance on the sustained workload, with a picture.
+The capacitance of a cell comes from a small-signal AC analysis in ngspice
+of the kit's netlist with its typical models at 1.20 V and 25 C, which gives
+35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``, about
+three quarters of the oxide capacitance times the gate area. Sign-off's power
+leaves out cells without signal pins, so the decap leakage is added from the
+typical Liberty view (791 pW for ``sg13g2_decap_8``, 396 pW for
+``sg13g2_decap_4``).
+
+The hand-off netlist holds the spare cells and the decap cells, since the
+chip's LVS extracts their devices, and leaves out only the plain fill.
+
+Release 1.2 adds 124 x 225 um2 of spare cell area, 2.8% of release 1.1's
+standard cell area, which is more than the 2% that sign-off's record check
+allows against the recorded figures. The clean run of release 1.2 therefore
+records its own figures with ``SIGNOFF_ARGS=--record`` before the release
+run, as release 1.1 did.
 
 Budgets
 =======

@@ -1,8 +1,8 @@
 import re
 import pya
 
-if mode not in ("units", "clock"):
-    raise RuntimeError("mode must be units or clock, not " + mode)
+if mode not in ("units", "clock", "spares"):
+    raise RuntimeError("mode must be units, clock or spares, not " + mode)
 
 # library cells
 cell_sizes = {}
@@ -226,6 +226,46 @@ if mode == "clock":
         layer("level %d" % step, 0).insert(pya.Box(x, legend_top - row, x + swatch, legend_top - row + swatch))
     label("tree level 0 (clk) to %d" % deepest, die_box.left + column, legend_top - 2 * row)
     legend_bottom = legend_top - 2 * row - round(6 * pixel)
+
+if mode == "spares":
+    view.set_config("text-color", "#000000")
+    kinds = [("logic and clock tree", 0xc8c8c8), ("decap", 0x3f8fc4), ("plain fill", 0xf0f0f0),
+             ("antenna diodes", 0x23862f), ("spare cells", 0xe0007a)]
+    counts = {}
+    groups = {}
+    for name, master, x, y, orient in instances:
+        if master.startswith("RM_"):
+            continue
+        box = placed_box(master, int(x), int(y), orient)
+        if name.startswith("spare_"):
+            kind = "spare cells"
+            group = name.split("_")[1]
+            groups[group] = groups[group] + box if group in groups else box
+        elif master.startswith("sg13g2_decap"):
+            kind = "decap"
+        elif master.startswith("sg13g2_fill"):
+            kind = "plain fill"
+        elif master == "sg13g2_antennanp":
+            kind = "antenna diodes"
+        else:
+            kind = "logic and clock tree"
+        counts[kind] = counts.get(kind, 0) + 1
+        layer(kind, dict(kinds)[kind]).insert(box)
+    if not groups:
+        raise SystemExit("no spare cells (spare_*) in the DEF")
+    print(" ".join("%s=%d" % item for item in sorted(counts.items())) + ", spare groups=%d" % len(groups))
+
+    # each group is ringed, since a group of 31 um is a few pixels wide
+    ring = round(4 * pixel)
+    for box in groups.values():
+        layer("spare groups", 0xe0007a, 0xe0007a, 2, True).insert(box.enlarged(ring, ring))
+    for name, box in macros:
+        layer("macros", 0xffffff, 0x000000, 2).insert(box)
+        label(name.split("/")[0], box.center().x, box.center().y, centred=True)
+
+    for index, (string, colour) in enumerate(kinds):
+        legend_entry(index, string, colour)
+    legend_bottom = legend_top - 4 * row - round(6 * pixel)
 
 layer("die", 0xffffff, 0x000000, 1, True).insert(die_box)
 

@@ -10,7 +10,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # group mix
-# the kinds and sizes that the netlist uses most, with the drive of a long net and the design's scan flop
+# the kinds and sizes that the netlist uses most, with the drive of a long net and the design's scan
+# flop. a metal-only change cannot add a diode, so each group holds one for a rerouted gate.
 set group_cells {
     flop sg13g2_sdfrbpq_1
     mux sg13g2_mux2_1
@@ -25,6 +26,7 @@ set group_cells {
     nor_1 sg13g2_nor2_1
     inv_0 sg13g2_inv_2
     inv_1 sg13g2_inv_2
+    diode sg13g2_antennanp
 }
 set tie_master [$db findMaster sg13g2_tielo]
 set tie_fanout 8
@@ -61,10 +63,10 @@ puts [format "spare group: %d cells and %d tie cells for %d inputs, %.2f x %.2f 
     [dict size $group_cells] $ties $inputs [expr {$group_width / double($dbu)}] [expr {$group_height / double($dbu)}]]
 
 # keep-outs
-# groups stay off the macros, their keep-outs and the rows in front of the SRAM pins, where the
-# placement stage packs the pin registers and bank buffers. the channels between the banks take groups,
+# groups stay off the macros, their keep-outs and the 45 um in front of the SRAM pins, where the
+# placement stage packs the pin registers and bank buffers up to 42 um deep (bank a0, run spares-1). the channels between the banks take groups,
 # since no point at the bottom of a channel is within reach of a group outside it.
-set pin_rows [expr {round(25.0 * $dbu)}]
+set pin_rows [expr {round(45.0 * $dbu)}]
 set clearance [expr {round(2.0 * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -182,8 +184,9 @@ for {set row 0} {[$core yMin] + $row * $pitch <= [$core yMax]} {incr row} {
 puts "spare groups on the lattice: [llength $origins]"
 
 # coverage of the rows
-# every site of a row outside the macros and their keep-outs must reach a whole group within the
-# specification's 150 um less 4 um for the sample step. a point still out of reach gets a group of its own.
+# every site of a row outside the macros and their keep-outs, its last site included, must reach a
+# whole group within the specification's 150 um less 4 um for the sample step. a point still out of
+# reach gets a group of its own.
 set reach_limit [expr {round(146.0 * $dbu)}]
 set sample [expr {round(8.0 * $dbu)}]
 set hard {}
@@ -201,7 +204,12 @@ set points {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set xs {}
     for {set x [expr {[$box xMin] + $sample / 2}]} {$x < [$box xMax]} {incr x $sample} {
+        lappend xs $x
+    }
+    lappend xs [expr {[$box xMax] - $site_width / 2}]
+    foreach x $xs {
         set inside 0
         foreach area $hard {
             if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {

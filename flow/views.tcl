@@ -36,9 +36,37 @@ foreach name {VDD VSS} {
 write_abstract_lef -bloat_occupied_layers $views_dir/svc.lef
 
 # netlist
-# fill cells have no logic and the supplies are pins of the LEF, so neither is written. antenna diodes
-# stay, because the SPEF counts them as loads.
-write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $views_dir/svc.v
+# fill cells have no devices and the supplies are pins of the LEF, so neither is written. decap cells
+# stay for the chip's LVS, which extracts their devices, and antenna diodes because the SPEF counts
+# them as loads.
+write_verilog -remove_cells {sg13g2_fill_*} $views_dir/svc.v
+
+# spare cells
+# a gate lists the tie nets of its inputs, a tie cell its own output net
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spare_rows {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} continue
+    set tie [string match spare_*_tie_* [$inst getName]]
+    set nets {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && ($tie ? [$term isOutputSignal] : [$term isInputSignal])} {
+            lappend nets [[$term getNet] getName]
+        }
+    }
+    set box [$inst getBBox]
+    lappend spare_rows [list $group [$inst getName] [[$inst getMaster] getName] \
+        [format %.3f [expr {double([$box xMin]) / $dbu}]] [format %.3f [expr {double([$box yMin]) / $dbu}]] \
+        [$inst getOrient] [join [lsort -unique $nets] " "]]
+}
+set file [open $views_dir/svc_spares.csv w]
+puts $file "group,instance,cell,x_um,y_um,orientation,nets"
+foreach row [lsort -integer -index 0 [lsort -dictionary -index 1 $spare_rows]] {
+    puts $file [join $row ,]
+}
+close $file
+puts "spare list: [llength $spare_rows] cells"
 
 # parasitics
 # the rules file holds one process corner (model 0), so one SPEF serves both timing corners

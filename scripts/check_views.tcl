@@ -4,7 +4,7 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$buil
 set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/final/svc.odb"}]
 set checks [expr {[info exists ::env(VIEWS_CHECK)] ? $::env(VIEWS_CHECK) : "netlist lef spef sdc_func"}]
 foreach check $checks {
-    if {$check ni {netlist lef spef sdc_func sdc_shift liberty}} {
+    if {$check ni {netlist lef spef sdc_func sdc_shift liberty spares}} {
         error "no check $check"
     }
 }
@@ -292,6 +292,81 @@ if {"lef" in $checks} {
         }
         puts "lef: OBS on [lsort -unique $blocked], over the whole outline on [lsort -unique $covered]"
     }
+}
+
+if {"spares" in $checks} {
+    if {![file exists $views_db]} {
+        error "$views_db is missing"
+    }
+    set spare_db [odb::dbDatabase_create]
+    odb::read_db $spare_db $views_db
+    set spare_block [[$spare_db getChip] getBlock]
+    set spare_dbu [$spare_block getDbUnitsPerMicron]
+
+    # the database's spare cells in the terms of the list
+    set spares [dict create]
+    foreach inst [$spare_block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set tie [string match spare_*_tie_* [$inst getName]]
+        set nets {}
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && ($tie ? [$term isOutputSignal] : [$term isInputSignal])} {
+                lappend nets [[$term getNet] getName]
+            }
+        }
+        set box [$inst getBBox]
+        if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+            set group ""
+        }
+        dict set spares [$inst getName] [list $group [[$inst getMaster] getName] \
+            [expr {double([$box xMin]) / $spare_dbu}] [expr {double([$box yMin]) / $spare_dbu}] \
+            [$inst getOrient] [lsort -unique $nets]]
+    }
+
+    set rows [split [string trimright [read_text [view_file svc_spares.csv]] \n] \n]
+    if {[lindex $rows 0] ne "group,instance,cell,x_um,y_um,orientation,nets"} {
+        fail spares "header '[lindex $rows 0]'"
+    }
+    set listed [dict create]
+    foreach row [lrange $rows 1 end] {
+        set fields [split $row ,]
+        if {[llength $fields] != 7} {
+            fail spares "row '$row' has [llength $fields] fields, not 7"
+            continue
+        }
+        lassign $fields group name cell x y orient nets
+        if {[dict exists $listed $name]} {
+            fail spares "$name is listed twice"
+            continue
+        }
+        dict set listed $name 1
+        if {![dict exists $spares $name]} {
+            fail spares "$name is no spare cell of the database"
+            continue
+        }
+        lassign [dict get $spares $name] db_group db_cell db_x db_y db_orient db_nets
+        if {$group ne $db_group} {
+            fail spares "$name in group $group in the list, in group $db_group by its name"
+        }
+        if {$cell ne $db_cell} {
+            fail spares "$name is $cell in the list, $db_cell in the database"
+        }
+        if {![string is double -strict $x] || ![string is double -strict $y] || abs($x - $db_x) > 0.0005 || abs($y - $db_y) > 0.0005} {
+            fail spares [format "%s at (%s, %s) in the list, (%.3f, %.3f) in the database" $name $x $y $db_x $db_y]
+        }
+        if {$orient ne $db_orient} {
+            fail spares "$name is $orient in the list, $db_orient in the database"
+        }
+        if {[lsort -unique [split $nets " "]] ne $db_nets} {
+            fail spares "$name on '$nets' in the list, '[join $db_nets " "]' in the database"
+        }
+    }
+    foreach name [dict keys $spares] {
+        if {![dict exists $listed $name]} {
+            fail spares "$name is not listed"
+        }
+    }
+    puts "spares: [expr {[llength $rows] - 1}] rows, [dict size $spares] spare cells in the database"
 }
 
 if {"spef" in $checks} {

@@ -46,6 +46,10 @@ proc cell_kind {inst clock_cells} {
     set type [$master getType]
     if {[$master isBlock]} {
         return macros
+    } elseif {[string match spare_* [$inst getName]]} {
+        return {spare cells}
+    } elseif {[string match sg13g2_decap_* $name]} {
+        return decap
     } elseif {$type eq "CORE_SPACER"} {
         return fill
     } elseif {$type eq "CORE_WELLTAP"} {
@@ -68,7 +72,12 @@ proc cell_kind {inst clock_cells} {
     return logic
 }
 
-set kinds {logic flops {clock gates} {clock buffers} {hold delay cells} {repair buffers} {tie cells} {antenna diodes} tap fill macros}
+set kinds {logic flops {clock gates} {clock buffers} {hold delay cells} {repair buffers} {tie cells} {spare cells} {antenna diodes} tap decap fill macros}
+
+# cells held to the bound of 66,792
+# release 1.1 counted its tie cells into the bound, release 1.2 leaves them out with the spare and decap cells
+set limit_total {cells without spare, decap, tie and fill}
+set limit_excluded {{spare cells} decap {tie cells} fill macros}
 
 # kinds by stage
 # UTIL_STAGES holds pairs of stage and database, or for synthesis the netlist (svc.v). every
@@ -143,23 +152,23 @@ if {[info exists ::env(UTIL_STAGES)]} {
     set lines {}
     lappend lines "standard cells and area by kind"
     lappend lines ""
-    set header [format "%-28s" ""]
-    set units [format "%-28s" kind]
+    set header [format "%-40s" ""]
+    set units [format "%-40s" kind]
     foreach {stage path} $stages {
         append header [format "  %16s" $stage]
         append units [format "  %7s %8s" cells um2]
     }
     lappend lines $header $units
     foreach kind $kinds {
-        set line [format "%-28s" $kind]
+        set line [format "%-40s" $kind]
         foreach {stage path} $stages {
             append line [format "  %7d %8.0f" [dict get $counts $stage $kind] [dict get $areas $stage $kind]]
         }
         lappend lines $line
     }
-    set totals [list {cells without tap and fill} {tap fill macros} {all instances} {}]
+    set totals [list $limit_total $limit_excluded {all instances} {}]
     foreach {total excluded} $totals {
-        set line [format "%-28s" $total]
+        set line [format "%-40s" $total]
         foreach {stage path} $stages {
             set count 0
             set area 0.0
@@ -256,13 +265,19 @@ set die_area [area [$block getDieArea]]
 set macro_area [dict get $areas macros]
 set cell_area 0.0
 set cell_count 0
+set limit_area 0.0
+set limit_count 0
 foreach kind $kinds {
-    if {$kind in {tap fill macros}} continue
+    if {$kind ni $limit_excluded} {
+        set limit_area [expr {$limit_area + [dict get $areas $kind]}]
+        incr limit_count [dict get $counts $kind]
+    }
+    if {$kind in {tap decap fill macros}} continue
     set cell_area [expr {$cell_area + [dict get $areas $kind]}]
     incr cell_count [dict get $counts $kind]
 }
 set tap_area [expr {$cell_area + [dict get $areas tap]}]
-set fill_area [expr {$tap_area + [dict get $areas fill]}]
+set fill_area [expr {$tap_area + [dict get $areas decap] + [dict get $areas fill]}]
 set utilization [expr {$core_area > 0 ? 100.0 * ($tap_area + $macro_area) / $core_area : 0.0}]
 
 set lines {}
@@ -277,11 +292,11 @@ lappend lines [format "%-44s %14.1f" "standard cells with tap" $tap_area]
 lappend lines [format "%-44s %14.1f" "standard cells with tap and fill" $fill_area]
 lappend lines [format "%-44s %13.2f%%" "core utilization, cells and macros, no fill" $utilization]
 lappend lines ""
-lappend lines [format "%-24s %9s %14s" kind instances um2]
+lappend lines [format "%-40s %9s %14s" kind instances um2]
 foreach kind $kinds {
-    lappend lines [format "%-24s %9d %14.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
+    lappend lines [format "%-40s %9d %14.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
-lappend lines [format "%-24s %9d %14.1f" "cells without tap and fill" $cell_count $cell_area]
+lappend lines [format "%-40s %9d %14.1f" $limit_total $limit_count $limit_area]
 
 if {[llength $unplaced] > 0} {
     lappend failures "[llength $unplaced] instances unplaced, first [lindex $unplaced 0]"

@@ -1,0 +1,68 @@
+source flow/settings.tcl
+
+set spares_db [expr {[info exists ::env(SPARES_DB)] ? $::env(SPARES_DB) : "$build_dir/final/svc.odb"}]
+set fault_db [expr {[info exists ::env(SPARES_FAULT_DB)] ? $::env(SPARES_FAULT_DB) : "$build_dir/fault/spares.odb"}]
+
+read_db $spares_db
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name {spare_1_flop spare_2_flop spare_3_inv_0} {
+    if {[$block findInst $name] eq "NULL"} {
+        error "no $name in $spares_db"
+    }
+}
+
+# odb refuses to change a dont_touch cell or net and to move a FIRM one, so each change lifts the
+# mark first
+
+# group 1 removed with its tie nets
+foreach net [$block getNets] {
+    if {[string match spare_1_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+set removed 0
+foreach inst [$block getInsts] {
+    if {[string match spare_1_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_1_* [$net getName]]} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "fault: group 1 removed, $removed cells"
+
+# the flop of group 2 moved 20 um east
+set flop [$block findInst spare_2_flop]
+lassign [$flop getLocation] x y
+$flop setPlacementStatus PLACED
+$flop setLocation [expr {$x + round(20.0 * $dbu)}] $y
+$flop setPlacementStatus FIRM
+puts "fault: spare_2_flop moved 20 um east"
+
+# an inverter output of group 3 on the output net of the nearest logic cell
+set inverter [$block findInst spare_3_inv_0]
+lassign [$inverter getLocation] x y
+set nearest NULL
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && ($nearest eq "NULL" || $distance < $nearest_distance)} {
+            set nearest [$term getNet]
+            set nearest_distance $distance
+        }
+    }
+}
+$inverter setDoNotTouch 0
+[$inverter findITerm Y] connect $nearest
+$inverter setDoNotTouch 1
+puts "fault: spare_3_inv_0/Y on net [$nearest getName]"
+
+file mkdir [file dirname $fault_db]
+write_db $fault_db

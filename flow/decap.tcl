@@ -91,6 +91,7 @@ proc insert_decap {} {
         }
     }
     global_connect
+    check_placement
     return $count
 }
 set decap_index 0
@@ -136,6 +137,11 @@ proc restore_decap {lifted} {
     }
     global_connect
     puts "decap cells put back: $restored of [llength $lifted]"
+
+    # the legalizer keeps the cell list of its last run, in which the decap was lifted, and the filler
+    # step would place fill over every decap cell put back (85,380 overlaps, run clean-1.2-first).
+    # check_placement reads the database again.
+    check_placement
     return $restored
 }
 

@@ -21,10 +21,13 @@ foreach line [split [read $sdc_log] "\n"] {
 close $sdc_log
 
 # unconstrained endpoints and clocks
-# the scan inputs of the flops stay open until the chains are stitched, so only those are passed over
+# the scan inputs of the flops stay open until the chains are stitched, and the spare flops have their
+# clock pins tied low, so only those are passed over, and the count of unclocked pins must be theirs
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $reports/check_setup.rpt
 set setup_report [open $reports/check_setup.rpt]
 set open_scan_pins 0
+set tied_clock_pins 0
+set unclocked 0
 foreach line [split [read $setup_report] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [regexp {unconstrained endpoints\.$} $line]} continue
@@ -32,10 +35,18 @@ foreach line [split [read $setup_report] "\n"] {
         incr open_scan_pins
         continue
     }
+    if {[regexp {^spare_[0-9]+_flop/CLK$} $line]} {
+        incr tied_clock_pins
+        continue
+    }
+    if {[regexp {There are ([0-9]+) unclocked register/latch pins\.$} $line -> unclocked]} continue
     lappend failures "check_setup: $line"
 }
 close $setup_report
-puts "open scan inputs before stitching: $open_scan_pins"
+puts "open scan inputs before stitching: $open_scan_pins, tied spare flop clock pins: $tied_clock_pins"
+if {$unclocked != $tied_clock_pins} {
+    lappend failures "check_setup: $unclocked unclocked register pins, of them $tied_clock_pins spare flop clock pins"
+}
 
 # macros legal and inside the core
 set core [$block getCoreArea]

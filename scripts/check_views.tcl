@@ -132,15 +132,20 @@ if {"netlist" in $checks} {
     foreach inst [$block getInsts] {
         dict incr cells [[$inst getMaster] getName]
     }
+    # decap cells stay for the chip's LVS, fill cells hold no devices
+    set decap 0
     foreach master [dict keys $cells] {
-        if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
+        if {[string match sg13g2_fill_* $master]} {
             fail netlist "[dict get $cells $master] instances of $master"
+        }
+        if {[string match sg13g2_decap_* $master]} {
+            incr decap [dict get $cells $master]
         }
     }
     if {![dict exists $cells $sram_master]} {
         fail netlist "no instance of $sram_master"
     }
-    puts "netlist: [llength [$block getInsts]] instances, [dict get $cells $sram_master] of $sram_master"
+    puts "netlist: [llength [$block getInsts]] instances, [dict get $cells $sram_master] of $sram_master, $decap decap cells"
 }
 
 if {"lef" in $checks} {

@@ -100,7 +100,7 @@ if shutil.which('ngspice') is None:
 # the models are loaded here rather than through the kit's .spiceinit, which ngspice is told to skip, so
 # that a user's own copy cannot load them twice
 os.makedirs(build_dir, exist_ok=True)
-deck = os.path.join(build_dir, 'decap_capacitance.cir')
+deck = os.path.abspath(os.path.join(build_dir, 'decap_capacitance.cir'))
 lines = ['decap capacitance at the typical corner', '.control']
 lines += [f'pre_osdi {os.path.join(osdi_dir, name)}' for name in ('psp103.osdi', 'psp103_nqs.osdi')]
 lines += ['.endc', f'.lib {model_dir}/cornerMOSlv.lib mos_tt', f'.include {netlist}', f'.temp {temperature}']

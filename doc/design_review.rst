@@ -412,15 +412,18 @@ are described in the release record of release 1.2.
      - low
      - The clean run records its own figures with ``SIGNOFF_ARGS=--record``
        before the release run.
-     - run clean-1.2 and its release run
+     - run clean-1.2, which recorded its own figures; no release run has
+       been made
    * - S7
-     - Sign-off's power leaves out the cells without signal pins, so the
-       decap leakage (about 0.056 mW at the typical corner) is not in its
-       total.
+     - The decap leakage (about 0.056 mW at the typical corner) was thought
+       to be left out of sign-off's power, with the cells without signal
+       pins.
      - low
-     - ``make decap-map`` adds the decap leakage from the typical Liberty
-       view, and the release record gives the total with it.
-     - ``make decap-map`` of run clean-1.2
+     - ``make decap-map`` takes the decap leakage from sign-off's rows, or
+       from the typical Liberty view for a cell without a row. In run
+       clean-1.2 sign-off counted every decap cell (leakage 0.070 mW in all,
+       0.054 mW of it decap), so the finding did not hold.
+     - ``make decap-map`` on the sign-off run of clean-1.2
    * - S8
      - A metal-only fix cannot add a diode, and release 1.1 needed 3,951 of
        them. A fix that takes a spare 140 um away can break an antenna rule

@@ -369,6 +369,57 @@ BIST.
    * - 1, 3, 4, 6, 7
      - 804 each
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 (``make SPARES=yes``) the layout holds 124 groups of spare cells, so that a functional fix after
+the chip's base layers are frozen can be made on Metal1 to Metal5 and Via1 to
+Via4 alone. Every logic cell has a complete group within 150 um (Manhattan,
+centre to centre). A group holds two ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an
+``sg13g2_o21ai_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an
+``sg13g2_xnor2_1``, an ``sg13g2_buf_8``, an ``sg13g2_sdfrbpq_1`` and an
+``sg13g2_antennanp``, and four ``sg13g2_tielo`` that hold every input of the
+group low. The outputs are open, the flop is in no scan chain and its clock
+pin is tied low. The Bomura-SVC Specification (Spare cells and decap) gives
+the reasons for the mix.
+
+``make views`` writes the list of spare cells as ``svc_spares.csv``, one row
+per cell with its group, instance, cell, lower-left corner in um,
+orientation and nets (the tie net of each input, or a tie cell's own output
+net). Every spare instance, tie cells included, is named ``spare_G_SUFFIX``.
+
+A metal-only change is a script on the final database of the release, run as
+a stage of its own. It must not move, add, remove or resize any cell, fill
+and decap included, and it changes no layer below Metal1 and no layer of the
+power grid (TopMetal1, TopMetal2 and the Metal5 straps over the SRAMs). The
+steps are these.
+
+#. Read the final database and the constraints, and set every instance
+   FIXED, so that no step can legalize or resize a cell.
+#. Start the incremental global route (``global_route
+   -start_incremental``).
+#. Take the gates from the nearest groups. Each used input is disconnected
+   from its tie net and connected to its new net, and an unused input stays
+   on its tie net. A used output is connected to its load net.
+#. A used spare flop needs its ``CLK`` on the nearest leaf net of the clock
+   tree (every leaf net of the release drives at most 7 loads against the
+   fanout limit of 8), and its ``SCD`` and ``SCE`` spliced into a scan chain,
+   whose order must then be traced again for the tester.
+#. A gate whose new wire breaks an antenna rule takes the group's
+   ``sg13g2_antennanp``, moved from its tie net to the gate's net.
+#. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``),
+   end the incremental global route (``global_route -end_incremental``), and
+   run ``detailed_route`` and ``check_antennas``.
+#. Write the database and the GDS as a new stage, and run sign-off on it with
+   the same limits and a ``[frozen]`` table that compares it with the
+   release's final database, keeping ``base_layers`` and ``pins``, with the
+   spare cells used listed under ``except``.
+
+The router may move wires of nets beside the changed ones, since it repairs
+spacing where the new wires pass, so the change is judged on the whole
+layout by sign-off.
+
 Power
 =====
 
@@ -426,9 +477,13 @@ same database. Both targets take ``NUM_CORES`` for the thread count.
        and equal to the database's shape, supply pins on TopMetal2 alone,
        Metal1 to Metal5 blocked
    * - ``svc.v``
-     - routed netlist with the scan chains stitched, without fill and decap
-       cells and without supply pins
+     - routed netlist with the scan chains stitched, the spare cells and the
+       decap cells, without fill cells and without supply pins
      - ports equal to the declarations, eight SRAM instances, no fill
+   * - ``svc_spares.csv``
+     - the spare cells with their group, cell, place, orientation and nets
+     - every spare cell of the database listed once, with its cell, place,
+       orientation and nets
    * - ``svc.spef``
      - parasitics extracted with the platform's rules, which hold one model,
        so one file serves both corners

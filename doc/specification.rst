@@ -1289,9 +1289,9 @@ The capacitance of a cell comes from a small-signal AC analysis in ngspice
 of the kit's netlist with its typical models at 1.20 V and 25 C, which gives
 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``, about
 three quarters of the oxide capacitance times the gate area. Sign-off's power
-leaves out cells without signal pins, so the decap leakage is added from the
-typical Liberty view (791 pW for ``sg13g2_decap_8``, 396 pW for
-``sg13g2_decap_4``).
+counts the decap cells, and ``make decap-map`` takes their leakage from it,
+or from the typical Liberty view (791 pW for ``sg13g2_decap_8``, 396 pW for
+``sg13g2_decap_4``) for a cell without a row.
 
 The hand-off netlist holds the spare cells and the decap cells, since the
 chip's LVS extracts their devices, and leaves out only the plain fill.

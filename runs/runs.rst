@@ -598,6 +598,61 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,784,588
      - `Release 1.1`_
+   * - spare-logic
+     - d3f369e, final database of run clean-1.1b with 118 spare groups added, cells overlapping
+     - 8
+     - signoff --only structure, equiv, crossings, clocks, constrained: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2`_
+   * - spares-1
+     - ced154f with SPARES=yes, trial at 8 threads, 118 groups of 13 cells, 25 um from the pin keep-outs
+     - 8
+     - global route
+     - -0.10
+     - -0.51
+     - +0.01
+     - 0
+     -
+     - 1,815,209
+     - `Release 1.2`_
+   * - clean-1.2-first
+     - 5d01444, clean checkout, empty build
+     - 8
+     - route stage, stopped by DPL-0033 at the fill step (85,380 overlaps); global route figures
+     - -0.11
+     - -0.71
+     - -0.11
+     - 0
+     - 0
+     - 1,808,313
+     - `Release 1.2`_
+   * - clean-1.2
+     - a54f0ab, clean checkout, empty build; views, sign-off and project checks again at aa317d5 after the view check stopped
+     - 8
+     - make signoff, SIGNOFF PASS, every project check passes but clock-report (spread 0.419 ns)
+     - +0.288
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1,811,016
+     - `Release 1.2`_
+   * - clean-1.2b
+     - a8e2508, make signoff in a copy of the folder of run clean-1.2, last repair round rebuilt
+     - 8
+     - make signoff, SIGNOFF PASS, every project check passes but decap-map (path, fixed in 7e0a2f8)
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.2`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -620,3 +675,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: release_1_0.rst
 .. include:: clock_power.rst
 .. include:: release_1_1.rst
+.. include:: release_1_2.rst

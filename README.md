@@ -22,8 +22,34 @@ run clean-1.1b, and `runs/release_1_1.rst` compares the release with release 1.0
 Release 1.1 sizes every buffer of the clock tree by its load, adds no dummy loads, balances the
 routed tree on sign-off's parasitics in the first repair round, removes surplus delay and tie cells
 there, and aims the clock gating checks 0.2 ns higher in the last round. Commit 680f6dd builds release
-1.0 and commit 03c8b9b release 1.1. `make SPARES=yes` adds the spare cell groups and the decap of the
-coming release 1.2, which is not signed off yet.
+1.0 and commit 03c8b9b release 1.1, which is also what `make` builds by default.
+
+**Release 1.2 is not signed off yet.** `make SPARES=yes` adds its 124 groups of spare cells for fixes
+in metal alone and fills the free row sites with decap before detailed routing
+(`doc/images/svc_spares_1_2.png`). Its clean run clean-1.2 (commit a54f0ab, the candidate with these
+steps as the default) ended SIGNOFF PASS (28 checks) and passed every project check but one: the
+register spread read 0.419 ns against 0.40 ns, because the first repair round's balance cannot make the
+latest leaves earlier. The last repair round now also balances the early registers on extracted wires
+(commit c5c8021, with `SPARES=yes`). Run clean-1.2b, `make signoff` at commit a8e2508 (the candidate
+with that step) in a copy of the folder of run clean-1.2, rebuilt the last round and ran sign-off:
+SIGNOFF PASS, every target met and every project check passed but `decap-map`, which failed on a path
+fixed in commit 7e0a2f8. Its stages up to the third repair round are those of run clean-1.2, unchanged
+in content, so a clean run of the fixed candidate from an empty `build/` and its release run remain to
+be made. `runs/release_1_2.rst` has the record.
+
+| Release 1.2 target | Release 1.1 (clean-1.1b) | Candidate (clean-1.2) | Candidate with final balance (clean-1.2b) | State |
+|---|---|---|---|---|
+| SIGNOFF PASS, DRC 0, LVS, antenna, IR drop, hold at both corners, no slew, capacitance or fanout miss | met | met; IR 0.217% | met; IR 0.218%, hold +0.060 ns fast, +0.071 ns slow | met |
+| Setup WNS at least 0 and TNS 0 in both modes | +0.170 ns | +0.288 ns in `func`, +26.342 ns in `shift` | +0.277 ns, +26.332 ns | met |
+| Every clock gating check at +0.05 ns or more (`func`) | +0.417 ns | +0.414 ns (`u_bank_a2/u_gate_write/u_icg`, sign-off's slack table) | +0.419 ns | met |
+| Every logic cell within 150 um of a complete spare group | no spares | worst 144.9 um (`bank_buffer_1026`, group 17), 124 groups | 144.9 um | met |
+| Decap at least 40% of the row area free of other cells | no decap | 93.5% (84,316 cells, 2.44 nF) | 93.4% (84,143 cells, 2.44 nF) | met |
+| Register spread at most 0.40 ns (slow corner) | 0.393 ns | 0.419 ns (2.306 to 2.725 ns) | 0.342 ns (2.383 to 2.725 ns) | met in clean-1.2b |
+| Clock pin slew at most 150 ps | 69.3 ps | 67.4 ps | 120.0 ps | met |
+| Clock tree power at most 27.5 mW, total at most 73 mW (typical, sustained workload, decap and spare leakage included) | 19.3, 64.1 mW | 19.5, 64.4 mW | 19.8, 64.7 mW | met |
+| Hold delay cells at most 870 | 855 | 855 | 855 | met |
+| Cells other than spare, decap, tie and fill at most 66,792 | 66,191 | 65,915 | 66,039 | met |
+| Same die, macros and pins | 2146.56 x 1440.18 um | same die (2146.56 x 1440.18 um), macros and pins | same | met |
 
 | Release 1.1 target | Release 1.0 (rounds) | Release 1.1 (clean-1.1b) | State |
 |---|---|---|---|

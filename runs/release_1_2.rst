@@ -253,8 +253,8 @@ commit a8e2508 predates the fix; run again with the fixed script on the run's si
 The clock pin slew rose to 120.0 ps, since a ``sg13g2_buf_2`` drives up to seven registers at the end of
 each new chain. It stays under the 150 ps bound, but a larger last stage would keep more margin.
 
-A release needs a clean run of the fixed candidate (commit a8e2508 with the path fix of 7e0a2f8) from an
-empty ``build/``, and its release run. Neither has been made, and the clean run takes about three and a
+A release needs a clean run of the fixed candidate (commit 79c99ec on the branch ``release-1.2``, which is
+a8e2508 with the path fix of 7e0a2f8) from an empty ``build/``, and its release run. Neither has been made, and the clean run takes about three and a
 half hours at 12 threads.
 
 Not run

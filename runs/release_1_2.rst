@@ -260,6 +260,10 @@ half hours at 12 threads.
 Not run
 -------
 
-No ``signoff run --release`` was made, since the only database that met every target (run clean-1.2b)
-was not built from an empty ``build/``. ``make clock-power``
+``signoff run signoff/svc.toml --release`` was run once, in the folder of run clean-1.2b on its final
+database and GDS, with the figures that run had recorded (run release-1.2b). It ended SIGNOFF PASS with
+29 checks passed, the record check among them, and DRC without the kit's extra rules and density, as
+sign-off notes for a release of over 10,000 cells. The lock check had nothing to judge outside the
+project's folder. It is not the release run of a clean candidate, since that candidate has no clean
+run yet. ``make clock-power``
 was not run on run clean-1.2, so the clock tree by kind and level is not recorded for it.

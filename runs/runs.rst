@@ -653,6 +653,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,812,168
      - `Release 1.2`_
+   * - release-1.2b
+     - a8e2508, final database of run clean-1.2b, in its folder
+     - 8
+     - signoff --release, SIGNOFF PASS (29 checks, record included)
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.2`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

@@ -35,7 +35,8 @@ with that step) in a copy of the folder of run clean-1.2, rebuilt the last round
 SIGNOFF PASS, every target met and every project check passed but `decap-map`, which failed on a path
 fixed in commit 7e0a2f8. Its stages up to the third repair round are those of run clean-1.2, unchanged
 in content, so a clean run of the fixed candidate from an empty `build/` and its release run remain to
-be made. That candidate is commit 79c99ec (branch `release-1.2`): main with `SPARES=yes` made the only
+be made. `signoff run --release` on the final database of run clean-1.2b ended SIGNOFF PASS with 29
+checks, the record included (run release-1.2b). That candidate is commit 79c99ec (branch `release-1.2`): main with `SPARES=yes` made the only
 flow and the variable removed. `runs/release_1_2.rst` has the record.
 
 | Release 1.2 target | Release 1.1 (clean-1.1b) | Candidate (clean-1.2) | Candidate with final balance (clean-1.2b) | State |

@@ -267,3 +267,7 @@ sign-off notes for a release of over 10,000 cells. The lock check had nothing to
 project's folder. It is not the release run of a clean candidate, since that candidate has no clean
 run yet. ``make clock-power``
 was not run on run clean-1.2, so the clock tree by kind and level is not recorded for it.
+
+Known weaknesses of the new checks: ``check-spares`` finds a missing group by a gap in the group
+numbers, so the loss of the highest-numbered group shows only in its reach item, and it finds a moved
+cell by repeating the layout rule of ``flow/spares.tcl``, which it must follow if that rule changes.

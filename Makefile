@@ -1,10 +1,7 @@
 # the releases were built at 12 threads, and another count gives other figures
 NUM_CORES ?= 12
 
-# spare cells and decap: no builds release 1.1, yes release 1.2. release 1.0 is built by commit 680f6dd
-# and release 1.1 by commit 03c8b9b.
-SPARES ?= no
-export SVC_SPARES := $(SPARES)
+# release 1.0 is built by commit 680f6dd and release 1.1 by commit 03c8b9b
 
 build := build/svc
 openroad := openroad -no_splash -exit -threads $(NUM_CORES)
@@ -73,21 +70,10 @@ $(build)/pdn/svc.odb: flow/pdn.tcl flow/settings.tcl $(build)/scan/svc.odb FORCE
 $(build)/spares/svc.odb: flow/spares.tcl flow/settings.tcl $(build)/pdn/svc.odb FORCE
 	$(call if_changed,spares,$(filter-out FORCE,$^),$(openroad) -log $(build)/spares/spares.log flow/spares.tcl)
 
-# the choice is an input of placement, which every later stage follows
-$(build)/spares.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(SPARES) | cmp -s - $@ || echo $(SPARES) > $@
-
-ifeq ($(SPARES),yes)
-floorplan_db := $(build)/spares/svc.odb
-else
-floorplan_db := $(build)/pdn/svc.odb
-endif
-
 # placement, its reports and a picture
 # openroad finds no usable Qt platform for save_image on these machines, so klayout draws the picture
 $(build)/place/svc.odb: flow/place.tcl flow/place_report.tcl flow/picture.py flow/settings.tcl \
-        constraints/svc_func.sdc $(build)/constraints/svc_flow.sdc $(build)/spares.txt $(floorplan_db) FORCE
+        constraints/svc_func.sdc $(build)/constraints/svc_flow.sdc $(build)/spares/svc.odb FORCE
 	$(call if_changed,place,$(filter-out FORCE,$^),\
 	    $(openroad) -log $(build)/place/place.log flow/place.tcl && \
 	    $(openroad) -log $(build)/place/place_report.log flow/place_report.tcl && \
@@ -223,7 +209,6 @@ views-fault:
 	fi
 	@grep "FAIL liberty: .* clock to output entries of the fast model are no faster" $(fault_dir)/check_liberty.log
 	@grep -m 1 "FAIL liberty: svc_model.sdc sets a driving cell" $(fault_dir)/check_liberty.log
-ifeq ($(SPARES),yes)
 	awk -F, -v OFS=, '$$2 == "spare_0_nand_0" { next } $$2 == "spare_1_mux" { $$4 = sprintf("%.3f", $$4 + 10) } { print }' \
 	    $(views_dir)/svc_spares.csv > $(fault_dir)/svc_spares.csv
 	@if VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(fault_dir) VIEWS_CHECK=spares \
@@ -232,7 +217,6 @@ ifeq ($(SPARES),yes)
 	fi
 	@grep "FAIL spares: spare_0_nand_0 is not listed" $(fault_dir)/check_spares.log
 	@grep "FAIL spares: spare_1_mux at .* in the list, .* in the database" $(fault_dir)/check_spares.log
-endif
 	@echo "the view checks rejected every bad view as expected"
 
 # west-edge pin order for the LUT fetcher and the memory bridge
@@ -406,10 +390,7 @@ test:
 # the project's own checks, each with its fault run. a failing check counts as open when signoff/pending
 # lists it under its target name, and as failed otherwise.
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault clock-report \
-    clock-report-fault utilization utilization-fault
-ifeq ($(SPARES),yes)
-own_checks += check-spares check-spares-fault decap-map
-endif
+    clock-report-fault utilization utilization-fault check-spares check-spares-fault decap-map
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff

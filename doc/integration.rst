@@ -372,7 +372,7 @@ BIST.
 Spare cells and metal-only changes
 ==================================
 
-From release 1.2 (``make SPARES=yes``) the layout holds 124 groups of spare cells, so that a functional fix after
+From release 1.2 the layout holds 124 groups of spare cells, so that a functional fix after
 the chip's base layers are frozen can be made on Metal1 to Metal5 and Via1 to
 Via4 alone. Every logic cell has a complete group within 150 um (Manhattan,
 centre to centre). A group holds two ``sg13g2_inv_2``, two

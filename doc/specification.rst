@@ -1154,8 +1154,8 @@ Spare cells and decap
 =====================
 
 From release 1.2 the layout holds groups of spare cells for fixes in metal
-alone, and decap cells in the free sites of the rows. ``make SPARES=yes``
-selects both steps.
+alone, and decap cells in the free sites of the rows. Both steps are part
+of the default flow.
 
 Spare groups
 ------------

@@ -29,9 +29,7 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 set reports $build_dir/$to/reports
 file mkdir $reports
-if {$spares} {
-    source flow/decap.tcl
-}
+source flow/decap.tcl
 
 # routed parasitics
 # the repair reads the parasitics that the sign-off command extracts from the routed database at each
@@ -85,11 +83,7 @@ if {[info exists ::env(SVC_ECO_FIRST)]} {
 # that moved later, so rebuffering stopped on such a net (RSZ-0074 "found route to 1 pins, expected 2",
 # run eco-street). the design is therefore routed globally again here, on the placed cells, before
 # the incremental repair. the detailed wires of unchanged nets stay as they are.
-if {$spares} {
-    remove_plain_fill
-} else {
-    remove_fillers
-}
+remove_plain_fill
 global_route_settings
 global_route -congestion_report_file $reports/congestion.rpt
 
@@ -230,13 +224,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set wanted [$inst getName] [$inst getLocation]
     }
 }
-if {$spares} {
-    set lifted [lift_decap]
-}
+set lifted [lift_decap]
 detailed_placement
-if {$spares} {
-    restore_decap $lifted
-}
+restore_decap $lifted
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -272,13 +262,9 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 5} {
-    if {$spares} {
-        set lifted [lift_decap]
-    }
+    set lifted [lift_decap]
     repair_antennas sg13g2_antennanp
-    if {$spares} {
-        restore_decap $lifted
-    }
+    restore_decap $lifted
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
     incr rounds
 }
@@ -354,13 +340,9 @@ if {$to eq "final" && [dict size $violations] > 0} {
             lappend held $inst
         }
     }
-    if {$spares} {
-        set lifted [lift_decap]
-    }
+    set lifted [lift_decap]
     detailed_placement
-    if {$spares} {
-        restore_decap $lifted
-    }
+    restore_decap $lifted
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }

@@ -26,69 +26,66 @@ set_clock_uncertainty -setup 0.4 $gate_clock_pins
 # than 0.34 ns before the latest one gets buffers in front of it, by the net that clocks it, one for
 # each 0.1 ns that it lacks and at most three, when the paths that it launches keep 0.2 ns of setup
 # beyond that delay and its data inputs keep 0.05 ns of hold beyond 0.07 ns a stage at the fast corner.
-# release 1.2 only (SPARES=yes)
-if {$spares} {
-    set balance_window 0.34
-    set balance_step 0.1
-    set balance_registers [lmap cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
-        if {[string match spare_* [get_full_name $cell]]} continue
-        set cell
-    }]
-    set balance_arrivals [dict create]
-    foreach cell $balance_registers {
-        dict set balance_arrivals $cell [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
-    }
-    set balance_latest [tcl::mathfunc::max {*}[dict values $balance_arrivals]]
-    set balance_low [expr {$balance_latest - $balance_window}]
-    set balance_groups [dict create]
-    dict for {cell arrival} $balance_arrivals {
-        if {$arrival >= $balance_low} continue
-        dict lappend balance_groups [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]] $cell
-    }
-    puts [format "final clock balance: latest %.3f ns, window from %.3f ns, %d early registers on %d nets" \
-        $balance_latest $balance_low [tcl::mathop::+ 0 {*}[lmap {net cells} $balance_groups {llength $cells}]] [dict size $balance_groups]]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set balanced 0
-    set group 0
-    dict for {net cells} $balance_groups {
-        set earliest [tcl::mathfunc::min {*}[lmap cell $cells {dict get $balance_arrivals $cell}]]
-        set stages [expr {min(int(ceil(($balance_low - $earliest) / $balance_step)), 3)}]
-        set output_slack [tcl::mathfunc::min {*}[lmap cell $cells {get_property [get_pins -of_objects $cell -filter "name == Q"] slack_max}]]
-        set hold_slack [tcl::mathfunc::min {*}[lmap cell $cells {
-            tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell -filter "direction == input && name != CLK"] {get_property $pin slack_min}]
-        }]]
-        if {$output_slack < 0.2 + $balance_step * $stages || $hold_slack < 0.05 + 0.07 * $stages} {
-            puts [format "final clock balance: %s left, %d registers from %.3f ns, launched paths %.3f ns, hold %.3f ns" \
-                $net [llength $cells] $earliest $output_slack $hold_slack]
-            continue
-        }
-        set load [lmap cell $cells {get_pins -of_objects $cell -filter "name == CLK"}]
-        set x 0
-        set y 0
-        foreach cell $cells {
-            lassign [[sta::sta_to_db_inst $cell] getLocation] cell_x cell_y
-            incr x $cell_x
-            incr y $cell_y
-        }
-        set location [list [expr {$x / [llength $cells] / double($dbu)}] [expr {$y / [llength $cells] / double($dbu)}]]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -location $location \
-                -buffer_name clock_balance_final_${group}_$stage -net_name clock_balance_final_net_${group}_$stage
-            set new_net [get_nets -of_objects [lindex $load 0]]
-            [sta::sta_to_db_net $new_net] setSigType CLOCK
-            set driver [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
-            set load [get_pins -of_objects $driver -filter "direction == input"]
-        }
-        puts [format "final clock balance: %s, %d registers from %.3f ns, %d stages" $net [llength $cells] $earliest $stages]
-        incr balanced [llength $cells]
-        incr group
-    }
-    puts "final clock balance: $balanced registers behind $group new buffer chains"
-    estimate_parasitics -placement
-    read_signoff_parasitics
-    set arrivals [lmap cell $balance_registers {get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise}]
-    puts [format "final clock balance after: registers %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set balance_window 0.34
+set balance_step 0.1
+set balance_registers [lmap cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
+    if {[string match spare_* [get_full_name $cell]]} continue
+    set cell
+}]
+set balance_arrivals [dict create]
+foreach cell $balance_registers {
+    dict set balance_arrivals $cell [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
 }
+set balance_latest [tcl::mathfunc::max {*}[dict values $balance_arrivals]]
+set balance_low [expr {$balance_latest - $balance_window}]
+set balance_groups [dict create]
+dict for {cell arrival} $balance_arrivals {
+    if {$arrival >= $balance_low} continue
+    dict lappend balance_groups [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]] $cell
+}
+puts [format "final clock balance: latest %.3f ns, window from %.3f ns, %d early registers on %d nets" \
+    $balance_latest $balance_low [tcl::mathop::+ 0 {*}[lmap {net cells} $balance_groups {llength $cells}]] [dict size $balance_groups]]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set balanced 0
+set group 0
+dict for {net cells} $balance_groups {
+    set earliest [tcl::mathfunc::min {*}[lmap cell $cells {dict get $balance_arrivals $cell}]]
+    set stages [expr {min(int(ceil(($balance_low - $earliest) / $balance_step)), 3)}]
+    set output_slack [tcl::mathfunc::min {*}[lmap cell $cells {get_property [get_pins -of_objects $cell -filter "name == Q"] slack_max}]]
+    set hold_slack [tcl::mathfunc::min {*}[lmap cell $cells {
+        tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell -filter "direction == input && name != CLK"] {get_property $pin slack_min}]
+    }]]
+    if {$output_slack < 0.2 + $balance_step * $stages || $hold_slack < 0.05 + 0.07 * $stages} {
+        puts [format "final clock balance: %s left, %d registers from %.3f ns, launched paths %.3f ns, hold %.3f ns" \
+            $net [llength $cells] $earliest $output_slack $hold_slack]
+        continue
+    }
+    set load [lmap cell $cells {get_pins -of_objects $cell -filter "name == CLK"}]
+    set x 0
+    set y 0
+    foreach cell $cells {
+        lassign [[sta::sta_to_db_inst $cell] getLocation] cell_x cell_y
+        incr x $cell_x
+        incr y $cell_y
+    }
+    set location [list [expr {$x / [llength $cells] / double($dbu)}] [expr {$y / [llength $cells] / double($dbu)}]]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -location $location \
+            -buffer_name clock_balance_final_${group}_$stage -net_name clock_balance_final_net_${group}_$stage
+        set new_net [get_nets -of_objects [lindex $load 0]]
+        [sta::sta_to_db_net $new_net] setSigType CLOCK
+        set driver [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+        set load [get_pins -of_objects $driver -filter "direction == input"]
+    }
+    puts [format "final clock balance: %s, %d registers from %.3f ns, %d stages" $net [llength $cells] $earliest $stages]
+    incr balanced [llength $cells]
+    incr group
+}
+puts "final clock balance: $balanced registers behind $group new buffer chains"
+estimate_parasitics -placement
+read_signoff_parasitics
+set arrivals [lmap cell $balance_registers {get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise}]
+puts [format "final clock balance after: registers %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # setup by sizing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning

@@ -229,7 +229,7 @@ if mode == "clock":
 
 if mode == "spares":
     view.set_config("text-color", "#000000")
-    kinds = [("logic cells", 0xc8c8c8), ("decap", 0x3f8fc4), ("plain fill", 0xf0f0f0),
+    kinds = [("logic and clock tree", 0xc8c8c8), ("decap", 0x3f8fc4), ("plain fill", 0xf0f0f0),
              ("antenna diodes", 0x23862f), ("spare cells", 0xe0007a)]
     counts = {}
     groups = {}
@@ -248,7 +248,7 @@ if mode == "spares":
         elif master == "sg13g2_antennanp":
             kind = "antenna diodes"
         else:
-            kind = "logic cells"
+            kind = "logic and clock tree"
         counts[kind] = counts.get(kind, 0) + 1
         layer(kind, dict(kinds)[kind]).insert(box)
     if not groups:

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 load_libraries
-read_db $build_dir/[expr {$spares ? "spares" : "pdn"}]/svc.odb
+read_db $build_dir/spares/svc.odb
 read_sdc $build_dir/constraints/svc_flow.sdc
 load_wire_models
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd*}

@@ -11,10 +11,8 @@ set reports $build_dir/route/reports
 file mkdir $reports
 
 # decap ahead of the first detailed route
-if {$spares} {
-    source flow/decap.tcl
-    puts "decap cells: [insert_decap]"
-}
+source flow/decap.tcl
+puts "decap cells: [insert_decap]"
 
 # detailed route
 # the router stops after 30 iterations, so that a run whose markers no longer fall still writes its
@@ -24,13 +22,9 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -drout
 # antennas after routing
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
-    if {$spares} {
-        set lifted [lift_decap]
-    }
+    set lifted [lift_decap]
     repair_antennas sg13g2_antennanp
-    if {$spares} {
-        restore_decap $lifted
-    }
+    restore_decap $lifted
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
     incr rounds
 }

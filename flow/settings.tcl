@@ -4,9 +4,6 @@ if {[info exists ::env(SVC_BUILD)]} {
     set build_dir $::env(SVC_BUILD)
 }
 
-# spare cell groups at the floorplan and decap before each detailed route, the steps of release 1.2
-set spares [expr {[info exists ::env(SVC_SPARES)] && $::env(SVC_SPARES) eq "yes"}]
-
 # views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -64,8 +64,9 @@ puts [format "spare group: %d cells and %d tie cells for %d inputs, %.2f x %.2f 
 
 # keep-outs
 # groups stay off the macros, their keep-outs and the 45 um in front of the SRAM pins, where the
-# placement stage packs the pin registers and bank buffers up to 42 um deep (bank a0, run spares-1). the channels between the banks take groups,
-# since no point at the bottom of a channel is within reach of a group outside it.
+# placement stage packs the pin registers and bank buffers up to 42 um deep (bank a0, run spares-1).
+# the channels between the banks take groups, since no point at the bottom of a channel is within
+# reach of a group outside it.
 set pin_rows [expr {round(45.0 * $dbu)}]
 set clearance [expr {round(2.0 * $dbu)}]
 set keepouts {}

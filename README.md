@@ -24,20 +24,13 @@ routed tree on sign-off's parasitics in the first repair round, removes surplus 
 there, and aims the clock gating checks 0.2 ns higher in the last round. Commit 680f6dd builds release
 1.0 and commit 03c8b9b release 1.1, which is also what `make` builds by default.
 
-**Release 1.2 is not signed off yet.** `make SPARES=yes` adds its 124 groups of spare cells for fixes
-in metal alone and fills the free row sites with decap before detailed routing
-(`doc/images/svc_spares_1_2.png`). Its clean run clean-1.2 (commit a54f0ab, the candidate with these
-steps as the default) ended SIGNOFF PASS (28 checks) and passed every project check but one: the
-register spread read 0.419 ns against 0.40 ns, because the first repair round's balance cannot make the
-latest leaves earlier. The last repair round now also balances the early registers on extracted wires
-(commit c5c8021, with `SPARES=yes`). Run clean-1.2b, `make signoff` at commit a8e2508 (the candidate
-with that step) in a copy of the folder of run clean-1.2, rebuilt the last round and ran sign-off:
-SIGNOFF PASS, every target met and every project check passed but `decap-map`, which failed on a path
-fixed in commit 7e0a2f8. Its stages up to the third repair round are those of run clean-1.2, unchanged
-in content, so a clean run of the fixed candidate from an empty `build/` and its release run remain to
-be made. `signoff run --release` on the final database of run clean-1.2b ended SIGNOFF PASS with 29
-checks, the record included (run release-1.2b). That candidate is commit 79c99ec (branch `release-1.2`): main with `SPARES=yes` made the only
-flow and the variable removed. `runs/release_1_2.rst` has the record.
+**Release 1.2 is not signed off yet.** This commit makes its steps the only flow: 124 groups of spare
+cells for fixes in metal alone, and decap in the free row sites before each detailed route
+(`doc/images/svc_spares_1_2.png`). Its flow is that of commit 79c99ec. Run clean-1.2 (commit a54f0ab)
+ended SIGNOFF PASS and missed only the register spread (0.419 ns against 0.40 ns); run clean-1.2b
+(commit a8e2508, last repair round rebuilt in a copy of the folder of run clean-1.2) met every target,
+and its release run release-1.2b ended SIGNOFF PASS with 29 checks. A clean run from an empty `build/`
+of this flow and its release run remain to be made. `runs/release_1_2.rst` has the record.
 
 | Release 1.2 target | Release 1.1 (clean-1.1b) | Candidate (clean-1.2) | Candidate with final balance (clean-1.2b) | State |
 |---|---|---|---|---|
@@ -172,6 +165,6 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make early` | `signoff run signoff/svc.toml --early build/svc/place/svc.odb` |
 
 Set `NUM_CORES` (default 12, the count at which the releases were built) to pin the thread count;
-another count gives other figures. `SPARES=yes` adds the spare cells and decap of release 1.2. A
+another count gives other figures. A
 stage reruns only when the checksums of its
 inputs change. `build/` may be a link to a cache folder.

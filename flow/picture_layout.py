@@ -128,8 +128,8 @@ column = round(150 * pixel)
 swatch = round(11 * pixel)
 macros = [(name, placed_box(master, int(x), int(y), orient)) for name, master, x, y, orient in instances if master.startswith("RM_")]
 
-def legend_entry(index, string, colour):
-    x = die_box.left + (index // 4) * column
+def legend_entry(index, string, colour, width=None):
+    x = die_box.left + (index // 4) * (width or column)
     y = legend_top - (index % 4 + 1) * row
     layer(string, colour).insert(pya.Box(x, y, x + swatch, y + swatch))
     label(string, x + swatch + round(5 * pixel), y)
@@ -263,8 +263,9 @@ if mode == "spares":
         layer("macros", 0xffffff, 0x000000, 2).insert(box)
         label(name.split("/")[0], box.center().x, box.center().y, centred=True)
 
+    # the longest label, "logic and clock tree", needs a wider column than the default
     for index, (string, colour) in enumerate(kinds):
-        legend_entry(index, string, colour)
+        legend_entry(index, string, colour, round(220 * pixel))
     legend_bottom = legend_top - 4 * row - round(6 * pixel)
 
 layer("die", 0xffffff, 0x000000, 1, True).insert(die_box)

@@ -9,20 +9,22 @@ test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
 specified in the Bomura-SVC Interface document.
 
-The block is signed off as release 1.1. In run clean-1.1b every sign-off
-check passes. The worst setup slack is +0.170 ns at the slow corner, on
-``u_color_a/g_row[1].product_low[50]``, the worst clock gating check has
-+0.417 ns, and the worst hold slack is +0.060 ns at the fast corner. No pin is
-over its slew, capacitance or fanout limit, DRC shows no marker, and LVS, the
-antenna check and the IR drop check pass. No item is open.
+The block is signed off as release 1.2. In run clean-1.2c every sign-off
+check passes. The worst setup slack is +0.277 ns at the slow corner, on
+``u_address/hweights_b[17]``, the worst clock gating check has +0.419 ns,
+and the worst hold slack is +0.060 ns at the fast corner. No pin is over its
+slew, capacitance or fanout limit, DRC shows no marker, and LVS, the antenna
+check and the IR drop check pass. No item is open.
 
 Every figure names the run that gave it. Runs are listed in the Runs
-document. Run clean-1.1b is ``make signoff`` from a clean checkout of commit
-03c8b9b with an empty build folder, which builds the hand-off views from the
-final database before sign-off reads it. Release 1.1 changes the clock tree
-and the repair of the routed database of release 1.0 (run rounds), and keeps
-its floorplan, pins and placement stages, so the outline, pin and layer
-figures of run rounds below hold for both releases. Figures marked (estimate)
+document. Run clean-1.2c is ``make signoff`` from a clean checkout of commit
+2e2a3b7 with an empty build folder, which builds the hand-off views from the
+final database before sign-off reads it. Release 1.2 adds spare cell groups
+and decap to release 1.1 (run clean-1.1b), which changed the clock tree and
+the repair of the routed database of release 1.0 (run rounds). All three
+releases keep the floorplan and the pins, so the outline, pin and layer
+figures of run rounds below hold for each, and the LEF of release 1.2 is the
+same file, byte for byte, as that of release 1.1. Figures marked (estimate)
 rest on the SRAM's typical or abstract view. Slow is 1.08 V and 125 C,
 typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
 
@@ -45,8 +47,8 @@ The outline is derived in the Bomura-SVC Specification, section Sizes.
      - 2,126.4 x 1,417.5 um, 10.08 um (x) and 11.34 um (y) inside the die
      - rounds
    * - Utilization
-     - 53.05% at the floorplan, 59.21% routed without fill
-     - rounds, clean-1.1b
+     - 53.05% at the floorplan, 60.12% routed without decap and fill
+     - rounds, clean-1.2c
 
 Every signal pin is one rectangle that starts at its edge, 1.0 um deep and
 0.2 um wide. The pins are placed on the routing tracks, so their pitch varies
@@ -143,7 +145,7 @@ from the chip's supply to the cells. The block's share is 1% (12 mV at
 1.20 V), which is the plan's estimate of 0.7% with margin, and the chip grid
 up to the block's TopMetal2 pins has the other 2%.
 
-.. list-table:: Static IR drop of the block, run clean-1.1b (estimate)
+.. list-table:: Static IR drop of the block, run clean-1.2c (estimate)
    :header-rows: 1
    :widths: 16 24 60
 
@@ -151,13 +153,13 @@ up to the block's TopMetal2 pins has the other 2%.
      - Drop
      - Worst point
    * - ``VDD``
-     - 0.230% (2.76 mV)
-     - ``clock_delay15762`` at (1,185.19, 718.48) um
+     - 0.218% (2.61 mV)
+     - ``clock_delay15715`` at (1,185.19, 718.48) um
    * - ``VSS``
-     - 0.182% (2.19 mV)
-     - ``clock_delay15930`` at (1,185.30, 722.29) um
+     - 0.192% (2.31 mV)
+     - ``decap_80721`` at (1,180.79, 722.36) um
 
-The drop was computed at the typical corner with the 64.1 mW of the sustained
+The drop was computed at the typical corner with the 64.7 mW of the sustained
 workload, with every one of the 57 TopMetal2 pin shapes of a rail held at the
 ideal supply. The SRAM currents enter at the macro pins of the abstract, so
 the drop inside the macros is not included. A chip grid that feeds the
@@ -179,22 +181,20 @@ each at the centre of the registers of its leaf region. Every clock gate is
 copied into each region that holds its registers, which gives 562 gates, and
 the tree builder adds buffers only below the taps and the gates, each sized
 by its load. Delay buffers at the inputs of the early subtrees then balance
-the leaves, and the first repair round balances them again on the routed
-wires. In run clean-1.1b the routed registers see ``clk`` at 2.329 to
-2.721 ns at the slow corner (a spread of 0.393 ns) and at 1.021 to 1.273 ns
-at the fast corner, and the worst clock pin slew is 69.3 ps at the typical
-corner. The tree is described in full in the Bomura-SVC Specification,
-section Clock tree.
-
-Five registers get useful skew. The last repair round puts one
-``sg13g2_buf_2`` on the clock pins of bits 27, 28, 42 and 43 of
-``u_blend/product_low`` and two on bit 44, and these registers see ``clk`` at
-2.586 to 2.704 ns at the slow corner, inside the span of the others.
+the leaves, the first repair round balances them again on the routed
+wires, and the last repair round puts ``sg13g2_buf_2`` chains in front of the
+registers that are still more than 0.34 ns early. In run clean-1.2c the
+routed registers see ``clk`` at 2.383 to 2.725 ns at the slow corner (a
+spread of 0.342 ns) and at 1.042 to 1.241 ns at the fast corner, and the worst
+clock pin slew is 120.0 ps at the typical corner. The tree is described in
+full in the Bomura-SVC Specification, section Clock tree. No register of
+release 1.2 gets useful skew. The spare flops have their clock pins tied low
+and are not clocked.
 
 The port budgets of the Bomura-SVC Interface document are external delays
 against the mean arrival of ``clk`` at the block's registers, and the port
-registers lie within 0.138 ns of that mean at the slow corner (run
-clean-1.1b).
+registers lie within 0.107 ns of that mean at the slow corner (run
+clean-1.2c).
 The clock report and sign-off time ``clk`` from an ``sg13g2_buf_4``, as the
 constraints set it. The Liberty models time it from an ideal edge at the pin,
 so the chip counts its own clock driver once.
@@ -207,37 +207,36 @@ so the chip counts its own clock driver once.
      - Slow (ns)
      - Fast (ns)
      - Run
-   * - Insertion delay at the 6,424 register clock pins without useful
-       skew, min, mean and max
-     - 2.329, 2.498, 2.721
-     - 1.021, 1.124, 1.273
-     - clean-1.1b, ``make clock-report``
+   * - Insertion delay at the 6,429 register clock pins, min, mean and max
+     - 2.383, 2.521, 2.725
+     - 1.042, 1.127, 1.241
+     - clean-1.2c, ``make clock-report``
    * - Mean arrival at the registers, as sign-off reads it
-     - 2.47
-     - 1.13
-     - clean-1.1b
+     - 2.49
+     - 1.14
+     - clean-1.2c
    * - Lead of each SRAM clock over its read data registers
-     - 0.272 to 0.489
-     - 0.107 to 0.194
-     - clean-1.1b, ``make clock-report``
+     - 0.340 to 0.536
+     - 0.136 to 0.209
+     - clean-1.2c, ``make clock-report``
    * - Liberty clock tree path of ``clk``, min (rise, fall)
-     - 1.853, 1.839
-     - 0.928, 0.923
-     - clean-1.1b
+     - 1.879, 1.871
+     - 0.944, 0.930
+     - clean-1.2c
    * - Liberty clock tree path of ``clk``, max (rise, fall)
-     - 2.540, 2.497
-     - 1.322, 1.290
-     - clean-1.1b
+     - 2.542, 2.506
+     - 1.287, 1.282
+     - clean-1.2c
    * - Liberty clock to output, 1 fF to 300 fF of load
-     - 2.731 to 4.834
-     - 1.332 to 2.255
-     - clean-1.1b
+     - 2.739 to 4.814
+     - 1.348 to 2.240
+     - clean-1.2c
 
 The clock tree path of a model is the latency that the chip's tree builder
 balances the block's ``clk`` pin with. At the slow corner its minimum is the
 earliest SRAM clock pin and its maximum the latest register, both without the
-5% derate. The ``clk`` pin loads the chip's clock net with 18.3 fF at the
-slow corner and 20.7 fF at the fast corner (run clean-1.1b), which is mostly the
+5% derate. The ``clk`` pin loads the chip's clock net with 18.6 fF at the
+slow corner and 21.0 fF at the fast corner (run clean-1.2c), which is mostly the
 input of the first trunk buffer.
 
 Each SRAM takes its clock from its own ``sg13g2_buf_8``, earlier than the
@@ -358,7 +357,7 @@ period). In ``test_mode`` the read data registers beside the SRAMs capture
 their scan input instead of the SRAM output, and the SRAMs are covered by
 BIST.
 
-.. list-table:: Chain lengths, run clean-1.1b (``make scan-sim`` on the final netlist)
+.. list-table:: Chain lengths, run clean-1.2c (``make scan-sim`` on the final netlist)
    :header-rows: 1
    :widths: 50 50
 
@@ -423,29 +422,31 @@ layout by sign-off.
 Power
 =====
 
-Sign-off reads 64.1 mW on the sustained workload at the typical corner (run
-clean-1.1b, estimate). The activity comes from the final netlist, simulated
+Sign-off reads 64.7 mW on the sustained workload at the typical corner (run
+clean-1.2c, estimate). The activity comes from the final netlist, simulated
 without cell delays through the 261 us of the bench run
 ``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
 entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
-out. The SRAM power comes from the SRAM's typical view.
+out. The SRAM power comes from the SRAM's typical view. The figures include
+the leakage of the 84,143 decap cells (54 uW) and of the spare cells, which
+do not switch.
 
-.. list-table:: Power on the sustained workload, run clean-1.1b (estimate)
+.. list-table:: Power on the sustained workload, run clean-1.2c (estimate)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - mW
    * - Clock tree
-     - 19.3
+     - 19.8
    * - Sequential cells
      - 22.3
    * - Combinational logic
      - 12.4
    * - SRAM macros
      - 10.2
-   * - Total (internal 45.8, switching 18.4, leakage 0.02)
-     - 64.1
+   * - Total (internal 46.1, switching 18.6, leakage 0.07)
+     - 64.7
 
 Hand-off views
 ==============
@@ -509,5 +510,25 @@ capacitance at the slow corner and 0.88 times at the fast corner. Constant outpu
 and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 ``test_mode`` have no arcs.
 
-In run clean-1.1b ``make views`` passed every check and its fault run
+In run clean-1.2c ``make views`` passed every check and its fault run
 rejected every damaged copy.
+
+Changes in the views against release 1.1
+----------------------------------------
+
+The views of run clean-1.2c against those of run clean-1.1b:
+
+- ``svc.lef`` is the same file, byte for byte: outline, pins, supply pins
+  and obstructions are unchanged, and so is the West-Edge Pin Order.
+- ``svc.v`` holds 152,558 instances against 66,335: the 2,232 spare cells
+  with their tie cells and the 84,143 decap cells are new, and the logic
+  and tree cells changed with the new placement.
+- ``svc_spares.csv`` is new.
+- ``svc_func.sdc`` and ``svc_shift.sdc`` differ only in the register whose
+  clock pin is the reference for the port budgets, which is now
+  ``u_output/g_word[15].word[6]``, the register nearest the new mean
+  arrival. The budgets are unchanged.
+- ``svc_slow.lib`` and ``svc_fast.lib`` keep their pins and arcs. Their
+  figures follow the new tree (table Clock figures), and their area,
+  2,712,847 um2 against 1,788,398 um2, now counts the decap and spare cells.
+- ``svc.gds`` and ``svc.spef`` are those of the new layout.

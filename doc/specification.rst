@@ -924,6 +924,28 @@ and bits 27, 28 and 42 to 44 of the blend product are skewed. Its other
 registers span 2.329 to 2.721 ns at the slow corner, 0.393 ns. Without the
 balance of the first repair round, in run clean-1.1, they spanned 0.455 ns.
 
+Final balance
+-------------
+
+Release 1.2 places the logic around the spare groups, which moves the leaves.
+In its first clean run, clean-1.2, the registers spanned 0.419 ns after the
+third repair round: the first round's balance can make a late register earlier
+only by removing a delay buffer above it, and the late leaves in front of bank
+a0 and in ``u_output`` hold none. The last repair round therefore balances the
+early registers once more, on the parasitics that sign-off extracts from the
+third round's wires. Every register more than 0.34 ns before the latest one
+gets one ``sg13g2_buf_2`` for each 0.1 ns that it lacks, at most three, in
+front of its clock pin, one chain for the early registers of each leaf net,
+when the paths that it launches keep 0.2 ns of setup beyond that delay and its
+data inputs keep 0.05 ns of hold beyond 0.07 ns a stage at the fast corner.
+The spare flops are left out. In run clean-1.2c the step put 505 registers
+behind 127 chains, and the registers span 2.383 to 2.725 ns at the slow
+corner, 0.342 ns. No bit of the blend product was under 0.2 ns of setup after
+the first sizing pass, so release 1.2 has no useful skew. The chains end on
+an ``sg13g2_buf_2`` that drives up to seven clock pins, which raised the worst
+clock pin slew from 67.4 ps (run clean-1.2) to 120.0 ps, against the bound of
+150 ps.
+
 Modes and scan
 ==============
 

@@ -664,6 +664,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,812,168
      - `Release 1.2`_
+   * - clean-1.2c
+     - 2e2a3b7, clean checkout, empty build, 12 threads (the release)
+     - 8
+     - make signoff, SIGNOFF PASS, every project check passes
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.2`_
+   * - release-1.2c
+     - 2e2a3b7, final database of run clean-1.2c, in its folder
+     - 8
+     - signoff --release, SIGNOFF PASS (29 checks, record included)
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.2`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

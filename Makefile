@@ -128,6 +128,42 @@ $(build)/final/svc.odb: flow/eco_final.tcl flow/eco.tcl flow/decap.tcl flow/pict
 
 $(build)/final/svc.v: $(build)/final/svc.odb ;
 
+# release 1.3: a change of function made in metal on release 1.2's final database
+# the rtl, bench and model are copied and patched, so that the rules above still build release 1.2
+eco_src := $(build)/eco_src
+eco_files := $(addprefix $(eco_src)/,$(rtl_files))
+eco_design := $(eco_src)/design.json
+
+.PHONY: eco-src eco-synth metal-fix
+eco-src: $(eco_design)
+eco-synth: $(build)/eco_synth/svc.v
+metal-fix: $(build)/metal_fix/svc.odb
+
+$(eco_design): eco/svc.patch design.json $(rtl_files) tb/svc_tb.sv model/svc_model_pkg.sv
+	rm -rf $(eco_src) && mkdir -p $(eco_src)
+	cp -r rtl tb model $(eco_src)/
+	patch -p1 --no-backup-if-mismatch -d $(eco_src) < eco/svc.patch
+	jq --arg dir $(eco_src)/ '.files |= map($$dir + .) | .bench.files |= map($$dir + .) | .model = $$dir + .model' \
+	    design.json > $@
+
+$(eco_files): $(eco_design) ;
+
+$(build)/eco_synth/svc.v: $(eco_design) $(eco_files) flow/config.mk $(build)/constraints/svc_flow.sdc FORCE
+	$(call if_changed,eco_synth,$(eco_files) flow/config.mk $(build)/constraints/svc_flow.sdc,\
+	    $(orfs_eco) clean_synth && $(orfs_eco) synth && cp $(build)/eco_synth/orfs/results/ihp-sg13g2/svc/base/1_2_yosys.v $@)
+
+orfs_eco = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(build)/eco_synth/orfs \
+    NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(CURDIR)/,$(eco_files))"
+
+# the fix in Metal1 to Metal5 on the spare cells, with its own GDS through the rule below. it starts only
+# from the final database of release 1.2 as run clean-1.2c built it, which eco/release_1_2.sha256 holds.
+$(build)/metal_fix/svc.odb: eco/fix.tcl eco/release_1_2.sha256 flow/settings.tcl $(build)/constraints/svc_flow.sdc \
+        $(build)/final/svc.odb FORCE
+	$(call if_changed,metal_fix,$(filter-out FORCE,$^),\
+	    sha256sum --check eco/release_1_2.sha256 && $(openroad) -log $(build)/metal_fix/fix.log eco/fix.tcl)
+
+$(build)/metal_fix/svc.v: $(build)/metal_fix/svc.odb ;
+
 # gds
 # klayout reads the LEF paths of its technology file from the folder of the DEF, so the file is made there.
 # without it the signal vias are lost with a warning only.
@@ -147,18 +183,21 @@ $(build)/%/svc.gds: $(build)/%/svc.odb FORCE
 # hand-off views
 # the folder is emptied first, so that a view that is not written again fails its check. each mode's
 # SDC and each corner's model is written in a session of its own.
-views_dir := $(build)/views
+# VIEWS_STAGE=metal_fix writes release 1.3's views from the fixed database into views_metal_fix.
+VIEWS_STAGE ?= final
+views_db = $(build)/$(VIEWS_STAGE)/svc.odb
+views_dir = $(build)/views$(if $(filter-out final,$(VIEWS_STAGE)),_$(VIEWS_STAGE))
 .PHONY: views views-fault pin-order
-views: $(build)/final/svc.odb $(build)/final/svc.gds
+views: $(build)/$(VIEWS_STAGE)/svc.odb $(build)/$(VIEWS_STAGE)/svc.gds
 	rm -rf $(views_dir) && mkdir -p $(views_dir)/work
 	sed '/^set_driving_cell/d' constraints/svc_func.sdc > $(views_dir)/work/svc_model.sdc
-	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/views.log flow/views.tcl
+	VIEWS_DB=$(views_db) VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/views.log flow/views.tcl
 	for mode in func shift; do \
-	    VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) VIEWS_MODE=$$mode \
+	    VIEWS_DB=$(views_db) VIEWS_DIR=$(views_dir) VIEWS_MODE=$$mode \
 	        $(openroad) -log $(views_dir)/work/sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
 	done
-	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/check.log scripts/check_views.tcl
-	VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(views_dir) VIEWS_CHECK=spares \
+	VIEWS_DB=$(views_db) VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/check.log scripts/check_views.tcl
+	VIEWS_DB=$(views_db) VIEWS_DIR=$(views_dir) VIEWS_CHECK=spares \
 	    $(openroad) -log $(views_dir)/work/check_spares.log scripts/check_views.tcl
 	VIEWS_DIR=$(views_dir) VIEWS_CHECK=sdc_shift $(openroad) -log $(views_dir)/work/check_shift.log scripts/check_views.tcl
 	for corner in slow fast; do \
@@ -166,15 +205,16 @@ views: $(build)/final/svc.odb $(build)/final/svc.gds
 	        $(openroad) -log $(views_dir)/work/model_$$corner.log flow/views_model.tcl || exit 1; \
 	done
 	VIEWS_DIR=$(views_dir) VIEWS_CHECK=liberty $(openroad) -log $(views_dir)/work/check_liberty.log scripts/check_views.tcl
-	cp $(build)/final/svc.gds $(views_dir)/svc.gds
+	cp $(build)/$(VIEWS_STAGE)/svc.gds $(views_dir)/svc.gds
 	$(PYTHON_EXE) scripts/check_gds.py $(views_dir)/svc.gds $(views_dir)/svc.lef
-	@$(MAKE) --no-print-directory views-fault
+	@$(MAKE) --no-print-directory views-fault VIEWS_STAGE=$(VIEWS_STAGE)
 
 # the checks must reject, each in a copy of the views: a LEF without PIN m_axi_rlast, with clk on
 # Metal2, with TopMetal1 supply shapes and with a wider outline, a GDS against that outline, the
 # functional SDC given as the shift mode's, a fast model that is the slow one renamed, written from
-# constraints with a driving cell, and a spare list short of a cell and with a cell moved
-fault_dir := $(views_dir)/fault
+# constraints with a driving cell, and a spare list short of a cell, with a cell moved and with a used
+# cell listed as unused
+fault_dir = $(views_dir)/fault
 views-fault:
 	@rm -rf $(fault_dir) && mkdir -p $(fault_dir)/work
 	cp $(views_dir)/svc.v $(fault_dir)/svc.v
@@ -182,7 +222,7 @@ views-fault:
 	    awk '/^  PIN clk$$/ { clock = 1 } clock && /LAYER Metal3/ { sub(/Metal3/, "Metal2"); clock = 0 } { print }' | \
 	    awk '/^  PIN VDD$$/ { supply = 1 } supply && /^      LAYER TopMetal2/ { print "      LAYER TopMetal1 ;"; print "        RECT  0 0 2 2 ;"; supply = 0 } { print }' | \
 	    sed -E 's/^(  SIZE )([0-9.]+)/\1 1\2/' > $(fault_dir)/svc.lef
-	@if VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(fault_dir) VIEWS_CHECK=lef \
+	@if VIEWS_DB=$(views_db) VIEWS_DIR=$(fault_dir) VIEWS_CHECK=lef \
 	        $(openroad) scripts/check_views.tcl > $(fault_dir)/check_lef.log 2>&1; then \
 	    echo "check_views passed a bad LEF"; exit 1; \
 	fi
@@ -209,14 +249,18 @@ views-fault:
 	fi
 	@grep "FAIL liberty: .* clock to output entries of the fast model are no faster" $(fault_dir)/check_liberty.log
 	@grep -m 1 "FAIL liberty: svc_model.sdc sets a driving cell" $(fault_dir)/check_liberty.log
-	awk -F, -v OFS=, '$$2 == "spare_0_nand_0" { next } $$2 == "spare_1_mux" { $$4 = sprintf("%.3f", $$4 + 10) } { print }' \
+	awk -F, -v OFS=, '$$2 == "spare_0_nand_0" { next } $$2 == "spare_1_mux" { $$4 = sprintf("%.3f", $$4 + 10) } \
+	    $$2 == "spare_5_nor_0" { $$0 = $$1 OFS $$2 OFS $$3 OFS $$4 OFS $$5 OFS $$6 OFS $$7 OFS "unused" OFS } { print }' \
 	    $(views_dir)/svc_spares.csv > $(fault_dir)/svc_spares.csv
-	@if VIEWS_DB=$(build)/final/svc.odb VIEWS_DIR=$(fault_dir) VIEWS_CHECK=spares \
+	{ echo instance,function; [ -z "$$SPARES_USED" ] || tail -n +2 "$$SPARES_USED" | grep -v '^spare_5_nor_0,'; \
+	    echo 'spare_5_nor_0,nor of the fault run'; } > $(fault_dir)/spares_used.csv
+	@if VIEWS_DB=$(views_db) VIEWS_DIR=$(fault_dir) VIEWS_CHECK=spares SPARES_USED=$(fault_dir)/spares_used.csv \
 	        $(openroad) scripts/check_views.tcl > $(fault_dir)/check_spares.log 2>&1; then \
-	    echo "check_views passed a spare list short of a cell and with a cell moved"; exit 1; \
+	    echo "check_views passed a spare list short of a cell, with a cell moved and with a used cell listed as unused"; exit 1; \
 	fi
 	@grep "FAIL spares: spare_0_nand_0 is not listed" $(fault_dir)/check_spares.log
 	@grep "FAIL spares: spare_1_mux at .* in the list, .* in the database" $(fault_dir)/check_spares.log
+	@grep "FAIL spares: spare_5_nor_0 is unused in the list, used in spares_used.csv" $(fault_dir)/check_spares.log
 	@echo "the view checks rejected every bad view as expected"
 
 # west-edge pin order for the LUT fetcher and the memory bridge
@@ -224,23 +268,28 @@ PIN_DB ?= $(build)/final/svc.odb
 pin-order: $(PIN_DB)
 	PIN_DB=$(PIN_DB) $(openroad) scripts/pin_order.tcl
 
-# spare groups, their connections and reach, and the share of decap in the free rows
+# spare groups, their connections and reach, and the share of decap in the free rows. SPARES_USED names
+# the list of spare cells that a metal-only change uses (instance,function), and none is used without it.
 .PHONY: check-spares check-spares-fault
 check-spares: $(build)/final/svc.odb
 	$(openroad) scripts/check_spares.tcl
 
-# the check must reject a copy of the final design without group 1, with the flop of group 2 moved
-# 20 um east and with an inverter output of group 3 on a logic net
+# the check must reject a copy of the final design without groups 1 and 123, with the flop of group 2
+# moved 20 um east and with an inverter output of group 3 on a logic net, read with a list that names
+# the still tied spare_5_nor_0 as used
 check-spares-fault: $(build)/final/svc.odb
-	$(openroad) scripts/spares_fault.tcl
-	@if SPARES_DB=$(build)/fault/spares.odb SPARES_REPORT_DIR=$(build)/fault/spares_check \
+	SPARES_DB=$(build)/final/svc.odb SPARES_FAULT_DB=$(build)/fault/spares.odb $(openroad) scripts/spares_fault.tcl
+	printf 'instance,function\nspare_5_nor_0,nor of the fault run\n' > $(build)/fault/spares_used.csv
+	@if SPARES_DB=$(build)/fault/spares.odb SPARES_REPORT_DIR=$(build)/fault/spares_check SPARES_USED=$(build)/fault/spares_used.csv \
 	        $(openroad) scripts/check_spares.tcl > $(build)/fault/spares_check.log 2>&1; then \
 	    echo "check_spares passed a bad spare set"; exit 1; \
 	fi
 	@grep "FAIL groups: group 1 is missing" $(build)/fault/spares_check/check_spares.txt
+	@grep "FAIL groups: group 123 is missing" $(build)/fault/spares_check/check_spares.txt
 	@grep "FAIL groups: spare_2_flop moved by (20.00, 0.00) um" $(build)/fault/spares_check/check_spares.txt
 	@grep "FAIL connections: spare_3_inv_0/Y is on net .*, not open" $(build)/fault/spares_check/check_spares.txt
-	@echo "check_spares rejected the missing group, the moved flop and the connected output as expected"
+	@grep "FAIL used: spare_5_nor_0 is listed as used, but every input is still on a tie net" $(build)/fault/spares_check/check_spares.txt
+	@echo "check_spares rejected the missing groups, the moved flop, the connected output and the tied used cell as expected"
 
 # checks
 # fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or an open supply
@@ -272,12 +321,13 @@ check-fanout: $(build)/place/svc.odb
 # session a corner. CLOCK_PARASITICS is extract, a SPEF file, or placement for a database before routing.
 CLOCK_DB ?= $(build)/final/svc.odb
 CLOCK_PARASITICS ?= extract
+CLOCK_REPORT_DIR ?= $(build)/clock_report
 .PHONY: clock-report clock-report-fault
 clock-report: $(CLOCK_DB)
-	@mkdir -p $(build)/clock_report
+	@mkdir -p $(CLOCK_REPORT_DIR)
 	@status=0; for corner in slow fast; do \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CORNER=$$corner \
-	        $(openroad) -log $(build)/clock_report/$$corner.log scripts/clock_report.tcl || status=1; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CORNER=$$corner CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	        $(openroad) -log $(CLOCK_REPORT_DIR)/$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # the report must fail when the A_CLK of the earliest bank hangs on the latest register clock net, and
@@ -295,14 +345,16 @@ clock-report-fault: $(build)/cts/svc.odb
 	@echo "clock_report rejected the late sram clock and the early register as expected"
 
 # clock tree power by kind and level, from sign-off's power of each instance in its last run, on the
-# database and typical parasitics that the run used
-signoff_dir := build/signoff/svc
+# database and typical parasitics that the run used. POWER_RUN=svc-eco reads release 1.3's run.
+POWER_RUN ?= svc
+signoff_dir = build/signoff/$(POWER_RUN)
+clock_power_dir = $(build)/clock_power$(if $(filter-out svc,$(POWER_RUN)),_$(POWER_RUN))
 .PHONY: clock-power
 clock-power:
-	@mkdir -p $(build)/clock_power
+	@mkdir -p $(clock_power_dir)
 	POWER_DB=$(signoff_dir)/layout/final.odb POWER_SPEF=$(signoff_dir)/parasitics/typ_1p20V_25C.spef \
-	    POWER_TABLE=$(build)/clock_power/cells.tsv $(openroad) -log $(build)/clock_power/cells.log scripts/clock_power.tcl
-	python3 scripts/clock_power.py $(build)/clock_power/cells.tsv $(signoff_dir)/power/instances.tsv | tee $(build)/clock_power/clock_power.txt
+	    POWER_TABLE=$(clock_power_dir)/cells.tsv $(openroad) -log $(clock_power_dir)/cells.log scripts/clock_power.tcl
+	python3 scripts/clock_power.py $(clock_power_dir)/cells.tsv $(signoff_dir)/power/instances.tsv | tee $(clock_power_dir)/clock_power.txt
 
 # decap capacitance per 100 um tile beside the switching power of the tile's cells, from sign-off's power
 # of each instance in its last run on the sustained workload and the database that the run used. the
@@ -321,9 +373,10 @@ decap-map:
 
 # area and utilization by kind of cell
 UTIL_DB ?= $(build)/final/svc.odb
+UTIL_REPORT_DIR ?= $(build)/utilization
 .PHONY: utilization utilization-fault
 utilization: $(UTIL_DB)
-	UTIL_DB=$(UTIL_DB) $(openroad) scripts/utilization.tcl
+	UTIL_DB=$(UTIL_DB) UTIL_REPORT_DIR=$(UTIL_REPORT_DIR) $(openroad) scripts/utilization.tcl
 
 # the floorplan database has its cells unplaced, which the script must reject
 utilization-fault: $(build)/floorplan/svc.odb
@@ -339,65 +392,80 @@ utilization-fault: $(build)/floorplan/svc.odb
 # a run that skips the reset must fail, which shows that the check can fail
 cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-x-check: $(build)/synth/svc.v
-	@mkdir -p $(build)/xcheck
-	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(build)/xcheck/sim -s reset_x_tb tests/reset_x_tb.v $< \
+XCHECK_NETLIST ?= $(build)/synth/svc.v
+XCHECK_DIR ?= $(XCHECK_DIR)
+x-check: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(XCHECK_DIR)/sim -s reset_x_tb tests/reset_x_tb.v $< \
 	    $(cell_models)/sg13g2_udp.v $(cell_models)/sg13g2_stdcell.v \
 	    $(sram_models)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(sram_models)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	    > $(build)/xcheck/compile.log 2>&1
-	vvp -n $(build)/xcheck/sim | tee $(build)/xcheck/run.log
-	grep -q "^1 passed, 0 failed" $(build)/xcheck/run.log
-	vvp -n $(build)/xcheck/sim +skip_reset > $(build)/xcheck/fault.log
-	grep -q "^0 passed, 1 failed" $(build)/xcheck/fault.log
+	    > $(XCHECK_DIR)/compile.log 2>&1
+	vvp -n $(XCHECK_DIR)/sim | tee $(XCHECK_DIR)/run.log
+	grep -q "^1 passed, 0 failed" $(XCHECK_DIR)/run.log
+	vvp -n $(XCHECK_DIR)/sim +skip_reset > $(XCHECK_DIR)/fault.log
+	grep -q "^0 passed, 1 failed" $(XCHECK_DIR)/fault.log
 	@echo "x-check: a run without reset failed as expected"
 
 # scan shift through all eight chains (Icarus)
 # every scan flop is renamed to a wrapper of the bench that delays Q, because the zero-delay models race
-# behind the clock buffers. the spare flops are in no chain. a chain file one flop short on chain 3 must
-# fail, which shows that the check can fail.
+# behind the clock buffers. the unused spare flops are in no chain, and a used one is counted from the
+# list of used spares. a chain file one flop short on chain 3 must fail, which shows that the check can
+# fail.
 SCAN_NETLIST ?= $(build)/final/svc.v
-scan_chains := $(build)/reports/scan_chains.txt
+SCAN_CHAINS ?= $(build)/reports/scan_chains.txt
+SCAN_SIM_DIR ?= $(build)/scan_sim
+SPARES_USED ?=
+scan_chains = $(SCAN_CHAINS)
 .PHONY: scan-sim
-scan-sim: $(SCAN_NETLIST) $(scan_chains) tests/scan_shift_tb.v
-	@mkdir -p $(build)/scan_sim
-	sed -E 's/^(\s*)sg13g2_(sdf[a-z]+_[0-9]+)\s/\1scan_sim_\2 /' $(SCAN_NETLIST) > $(build)/scan_sim/svc.v
-	@flops=$$(grep '^\s*scan_sim_sdf' $(build)/scan_sim/svc.v | grep -vc ' spare_'); chained=$$(($$(wc -l < $(scan_chains)) - 1)); \
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.v
+	@mkdir -p $(SCAN_SIM_DIR)
+	sed -E 's/^(\s*)sg13g2_(sdf[a-z]+_[0-9]+)\s/\1scan_sim_\2 /' $(SCAN_NETLIST) > $(SCAN_SIM_DIR)/svc.v
+	@flops=$$(grep '^\s*scan_sim_sdf' $(SCAN_SIM_DIR)/svc.v | grep -vc ' spare_'); \
+	    used=$$( [ -n "$(SPARES_USED)" ] && grep -c '^spare_[0-9]*_flop,' $(SPARES_USED) || true); flops=$$((flops + $${used:-0})); \
+	    chained=$$(($$(wc -l < $(scan_chains)) - 1)); \
 	    if [ $$flops -ne $$chained ]; then \
 	        echo "scan-sim: $$flops scan flops in $(SCAN_NETLIST), $$chained in $(scan_chains)"; exit 1; \
 	    fi
-	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(build)/scan_sim/sim -s scan_shift_tb tests/scan_shift_tb.v \
-	    $(build)/scan_sim/svc.v $(cell_models)/sg13g2_udp.v $(cell_models)/sg13g2_stdcell.v \
+	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(SCAN_SIM_DIR)/sim -s scan_shift_tb tests/scan_shift_tb.v \
+	    $(SCAN_SIM_DIR)/svc.v $(cell_models)/sg13g2_udp.v $(cell_models)/sg13g2_stdcell.v \
 	    $(sram_models)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(sram_models)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	    > $(build)/scan_sim/compile.log 2>&1
-	vvp -n $(build)/scan_sim/sim +chain_file=$(scan_chains) | tee $(build)/scan_sim/run.log
-	grep -q "^8 passed, 0 failed" $(build)/scan_sim/run.log
+	    > $(SCAN_SIM_DIR)/compile.log 2>&1
+	vvp -n $(SCAN_SIM_DIR)/sim +chain_file=$(scan_chains) | tee $(SCAN_SIM_DIR)/run.log
+	grep -q "^8 passed, 0 failed" $(SCAN_SIM_DIR)/run.log
 	awk 'NR == FNR { if ($$1 == 3) last = FNR; next } FNR != last' $(scan_chains) $(scan_chains) \
-	    > $(build)/scan_sim/fault_chains.txt
-	vvp -n $(build)/scan_sim/sim +chain_file=$(build)/scan_sim/fault_chains.txt > $(build)/scan_sim/fault.log
-	grep -q "^7 passed, 1 failed" $(build)/scan_sim/fault.log
-	grep -q "^chain 3: length [0-9]*, bits checked [0-9]*, mismatches [1-9]" $(build)/scan_sim/fault.log
+	    > $(SCAN_SIM_DIR)/fault_chains.txt
+	vvp -n $(SCAN_SIM_DIR)/sim +chain_file=$(SCAN_SIM_DIR)/fault_chains.txt > $(SCAN_SIM_DIR)/fault.log
+	grep -q "^7 passed, 1 failed" $(SCAN_SIM_DIR)/fault.log
+	grep -q "^chain 3: length [0-9]*, bits checked [0-9]*, mismatches [1-9]" $(SCAN_SIM_DIR)/fault.log
 	@echo "scan-sim: a chain file one flop short on chain 3 failed as expected"
 
-# front end of sign-off: lock, design, bench, mutants and coverage
-bench:
+# front end of sign-off: lock, design, bench, mutants and coverage, on release 1.2's sources and on
+# the patched copy of release 1.3
+bench: $(eco_design)
 	signoff run signoff/svc.toml --only lock,design,bench
+	signoff run signoff/svc_eco.toml --only lock,design,bench
 
-test:
+test: $(eco_design)
 	signoff run signoff/svc.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/svc_eco.toml --only lock,design,bench,mutants,coverage
 
 # full sign-off
-# every stage whose inputs changed is rebuilt first. the sign-off command then runs in full, followed by
-# the project's own checks, each with its fault run. a failing check counts as open when signoff/pending
-# lists it under its target name, and as failed otherwise.
+# every stage whose inputs changed is rebuilt first: release 1.2's stages, then the fix of release 1.3
+# in metal. the sign-off command then runs on both configurations, followed by the project's own
+# checks, each with its fault run. a failing check counts as open when signoff/pending lists it under
+# its target name, and as failed otherwise.
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault clock-report \
-    clock-report-fault utilization utilization-fault check-spares check-spares-fault decap-map
+    clock-report-fault utilization utilization-fault check-spares check-spares-fault decap-map \
+    trace-chains trace-chains-fault eco-scan-sim eco-x-check eco-clock-report eco-utilization \
+    eco-check-spares lef-unchanged pin-order-unchanged
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(build)/final/svc.gds views
+signoff: $(build)/final/svc.gds views $(build)/metal_fix/svc.gds eco-views $(eco_design)
 	@mkdir -p $(build)/own_checks
 	@status=0; \
 	signoff run signoff/svc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/svc_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(own_checks); do \
 	    if $(MAKE) --no-print-directory $$check > $(build)/own_checks/$$check.log 2>&1; then \
 	        echo "PASS  $$check"; \
@@ -408,6 +476,67 @@ signoff: $(build)/final/svc.gds views
 	    fi; \
 	done; \
 	exit $$status
+
+# release 1.3 checks on the fixed database, with the list of the spare cells that the fix uses
+eco_used := eco/spares_used.csv
+.PHONY: eco-views trace-chains trace-chains-fault eco-scan-sim eco-x-check eco-clock-report eco-utilization \
+    eco-check-spares lef-unchanged pin-order-unchanged
+eco-views: $(build)/metal_fix/svc.odb $(build)/metal_fix/svc.gds $(build)/metal_fix/reports/scan_chains.txt
+	$(MAKE) --no-print-directory views VIEWS_STAGE=metal_fix SPARES_USED=$(eco_used)
+	cp $(build)/metal_fix/reports/scan_chains.txt $(build)/views_metal_fix/svc_scan_chains.txt
+
+# scan chain order traced from a database's netlist, for the tester and the shift simulation. traced
+# on release 1.2's database it must equal the order that the stitching wrote.
+$(build)/%/reports/scan_chains.txt: $(build)/%/svc.odb scripts/trace_chains.tcl
+	@mkdir -p $(@D)
+	TRACE_DB=$< TRACE_FILE=$@ $(openroad) -log $(@D)/trace_chains.log scripts/trace_chains.tcl
+
+trace-chains: $(build)/final/reports/scan_chains.txt $(build)/reports/scan_chains.txt
+	cmp $^
+	@echo "trace-chains: the chains traced on the final database equal the stitched order"
+
+# the trace must reject a copy with the last flop of chain 3 taken out of its chain
+trace-chains-fault: $(build)/final/svc.odb
+	@mkdir -p $(build)/fault
+	@if TRACE_DB=$< TRACE_FAULT=1 TRACE_FILE=$(build)/fault/scan_chains.txt \
+	        $(openroad) scripts/trace_chains.tcl > $(build)/fault/trace_chains.log 2>&1; then \
+	    echo "trace_chains passed a flop out of its chain"; exit 1; \
+	fi
+	@grep "FAIL .* is clocked and in no chain" $(build)/fault/trace_chains.log
+	@echo "trace_chains rejected the flop out of chain 3 as expected"
+
+eco-scan-sim: $(build)/metal_fix/reports/scan_chains.txt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(build)/metal_fix/svc.v SCAN_CHAINS=$< \
+	    SCAN_SIM_DIR=$(build)/scan_sim_metal_fix SPARES_USED=$(eco_used)
+
+eco-x-check: $(build)/eco_synth/svc.v
+	$(MAKE) --no-print-directory x-check XCHECK_NETLIST=$< XCHECK_DIR=$(build)/xcheck_eco
+
+eco-clock-report: $(build)/metal_fix/svc.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$< CLOCK_REPORT_DIR=$(build)/clock_report_metal_fix
+
+eco-utilization: $(build)/metal_fix/svc.odb
+	$(MAKE) --no-print-directory utilization UTIL_DB=$< UTIL_REPORT_DIR=$(build)/utilization_metal_fix
+
+eco-check-spares: $(build)/metal_fix/svc.odb
+	SPARES_DB=$< SPARES_USED=$(eco_used) SPARES_REPORT_DIR=$(build)/spares_check_metal_fix $(openroad) scripts/check_spares.tcl
+
+# the abstract and the west-edge pin order of release 1.3 must equal release 1.2's. a pin order with
+# two pins swapped must fail the comparison.
+lef-unchanged:
+	cmp $(build)/views/svc.lef $(build)/views_metal_fix/svc.lef
+	@echo "lef-unchanged: the LEF of release 1.3 equals release 1.2's byte for byte"
+
+pin-order-unchanged: $(build)/metal_fix/svc.odb
+	@mkdir -p $(build)/pin_order_metal_fix
+	PIN_DB=$< PIN_DOC=$(build)/pin_order_metal_fix/pin_order.rst $(openroad) scripts/pin_order.tcl
+	cmp doc/pin_order.rst $(build)/pin_order_metal_fix/pin_order.rst
+	awk '/``status_rd_err``/ { held = $$0; next } held && /``/ { print; print held; held = ""; next } { print }' \
+	    $(build)/pin_order_metal_fix/pin_order.rst > $(build)/pin_order_metal_fix/fault.rst
+	@if cmp -s doc/pin_order.rst $(build)/pin_order_metal_fix/fault.rst; then \
+	    echo "pin-order-unchanged: a pin order with two pins swapped compared equal"; exit 1; \
+	fi
+	@echo "pin-order-unchanged: the pin order of release 1.3 equals the document, and a swapped order did not"
 
 # standard cells and area by kind at every stage, with the name prefixes that tell which step added them
 # the databases are not prerequisites, so that no stage is rebuilt here, and the script fails on a missing one
@@ -422,7 +551,15 @@ cell-kinds:
 # clock tree alone, and the spare groups with the decap and fill. doc/images holds copies for the README,
 # made by this rule.
 .PHONY: pictures
-pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png $(build)/pictures/svc_spares.png
+pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png $(build)/pictures/svc_spares.png \
+    $(build)/pictures/svc_eco.png
+
+# the fix of release 1.3, in a window around its wires
+$(build)/pictures/svc_eco.png: flow/picture_layout.py $(build)/metal_fix/svc.odb $(eco_used)
+	@mkdir -p $(build)/pictures
+	klayout -zz -r flow/picture_layout.py -rd def_file=$(build)/metal_fix/svc.def -rd "lef_files=$(layout_lefs)" \
+	    -rd mode=eco -rd used_file=$(eco_used) -rd changed_file=$(build)/metal_fix/reports/changed_nets.txt \
+	    -rd image_file=$@ -rd width=800
 
 $(build)/pictures/svc_%.png: flow/picture_layout.py $(build)/final/svc.odb
 	@mkdir -p $(build)/pictures

@@ -439,3 +439,54 @@ are described in the release record of release 1.2.
      - ``check-spares`` and its fault run are among the checks of ``make
        signoff``, and ``make views`` checks the list of spare cells.
      - run clean-1.2
+
+Read error status in metal
+==========================
+
+The plan of release 1.3, which changes ``status_rd_err`` in metal on the
+spare cells of release 1.2, was reviewed before its first routed fix against
+the requirements and the figures of release 1.2: the behaviour at the frame
+edge, at reset and in BIST, the gate-level change, the nets that it taps, the
+spare flop's clock, reset and scan connections, and the setup and hold of
+the new paths. E1 to E3 below are its findings. The runs named are described
+in the release record of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The fix read the new paths on the incremental global routes, which a
+       database read from disk gives to the changed nets alone. Every other
+       net had no wire, the clock insertion read 1.51 ns against 2.71 ns at
+       sign-off, and the check that gates the detailed route would have
+       passed a change that misses by up to 1.4 ns of setup or tens of
+       picoseconds of hold. It also read only four endpoints.
+     - medium
+     - The fix reads placement estimates on every net before and after the
+       change, in one session, and judges the change of each path through a
+       joined net, at each pin that the fix drives and at every sink of the
+       clock leaf. After the detailed route it reads the same paths and the
+       whole design on the platform's extraction, and stops on a miss.
+     - ``eco/fix.tcl`` in run clean-1.3, reports ``new_paths.rpt`` and
+       ``new_paths_routed.rpt``, then sign-off's slack on the fixed database
+   * - E2
+     - The specification did not say what happens when a frame's first entry
+       already waits in the entry register as ``mbist_en`` rises. The entry
+       still moves once the entry ahead of it hits, so the frame edge falls
+       during BIST entry and the entry's refill, with any error beat, comes
+       before BIST mode.
+     - low
+     - The specification and the interface state the case.
+     - ``test=error`` of the release 1.3 bench, case 5e
+   * - E3
+     - The ECO's specification held a broken sentence in its definition of
+       the frame edge.
+     - low
+     - Rewritten in the interface, section Read error status.
+     - this document

@@ -555,9 +555,71 @@ base + 16 MiB - 1. Each burst is aligned to its length and does not cross a
 4 KiB boundary.
 
 An R beat with ``m_axi_rresp`` other than 0 is taken like any other beat.
-The refill completes, the data are written as returned, the tile becomes
-valid, and ``status_rd_err`` is set. ``status_rd_err`` is 1 by the edge at
-which the tile becomes valid and stays 1 until reset.
+The refill completes, the data are written as returned, and the tile becomes
+valid. The beat is reported on ``status_rd_err`` as the next section states.
+
+Read error status
+=================
+
+From release 1.3 ``status_rd_err`` reports, for a whole frame, whether an R
+beat with an error response was counted to the frame before it. The chip's
+error handler can sample it once a frame, at its own frame interrupt, and
+learns from it which frame was hit and whether the errors have stopped.
+
+The frame edge E(k) is the ``clk`` edge at which the first entry of frame k,
+an entry beat with ``tuser[0]`` = 1, moves from the entry register into the
+address registers. All cached tiles are invalidated at the same edge. An
+entry accepted at edge n into an empty entry register moves at edge n + 1
+unless the entry ahead of it still waits for a refill. It then moves at the
+first edge after that entry has hit. The first entry of a frame always
+misses, since every tile has just been invalidated and source B always has a
+weight of at least 1, so ``m_axi_arvalid`` of its first refill rises at edge
+E(k) + 3.
+
+An error beat counts to the frame of the entry whose miss started its
+refill. That entry stays in the address registers until all its refills are
+complete, so every beat accepted between E(k) and E(k + 1) counts to frame k.
+``status_rd_err`` changes only at frame edges. From edge E(k + 1) to edge
+E(k + 2) it is 1 exactly when an error beat counted to frame k, so a receiver
+that samples it at an edge n with E(k + 1) < n <= E(k + 2) sees frame k's
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - ``status_rd_err`` and the errors counted to the frame in progress
+   * - Reset
+     - Both are cleared. ``status_rd_err`` is 0 until E(1), the first frame
+       edge after reset.
+   * - Entries before the first frame start
+     - The entries accepted after reset and before the first entry with
+       ``tuser[0]`` = 1 form frame 0, since a LUT stream can start in
+       mid-frame. Their error beats are shown after E(1), for the whole of
+       frame 1.
+   * - An error beat at a frame edge
+     - Does not occur, because no refill is outstanding when a first entry
+       moves and its own first AR follows three edges later. Such a beat would
+       count to the ending frame, whose entries started every refill that
+       could deliver it.
+   * - BIST entry
+     - A refill in progress completes before BIST mode, and its error beats
+       count to the frame in progress. A first entry that already waits in
+       the entry register when ``mbist_en`` rises still moves, once the entry
+       ahead of it has hit, so the frame edge can fall while BIST entry waits.
+       That entry's refills complete and count to the new frame, and BIST
+       mode then begins inside it.
+   * - BIST mode and BIST exit
+     - Both hold. No R beat is taken in BIST mode. Leaving BIST mode
+       invalidates all cached tiles but is not a frame edge, so the frame in
+       progress continues until the next first entry.
+   * - Configuration and base beats
+     - No effect.
+
+In release 1.2 ``status_rd_err`` was set by the first error beat, was 1 by the
+edge at which the refilled tile became valid, and stayed 1 until reset. That
+behaviour ends with release 1.3.
 
 Memory layout
 =============
@@ -720,9 +782,10 @@ Requests that meet
      - All cached tiles are invalidated before the next LUT beat is
        accepted, so the March data do not reach a pixel.
    * - An error response
-     - The refill completes with the data as returned, the tile is valid, and
-       ``status_rd_err`` stays 1 until reset. Pixels from that tile are
-       computed from the returned data.
+     - The refill completes with the data as returned, and the tile is valid.
+       Pixels from that tile are computed from the returned data. The beat
+       counts to the frame of the entry that missed, and ``status_rd_err``
+       shows it for the whole of the next frame (section Read error status).
    * - Reset during a burst
      - Not supported unless the memory bridge is reset together with the
        block. Otherwise the remaining R beats of the old burst would be taken

@@ -511,6 +511,55 @@ select at edge 10 need no copy per entry. A base beat also invalidates all
 slots of its camera in both sources. A configuration beat right behind an
 entry that hits is written 17 cycles after it entered the entry register.
 
+Read error status
+=================
+
+An R beat with an error response is written like any other beat, and its
+refill completes. From release 1.3 the beat counts to the frame of the entry
+whose miss started the refill, and ``status_rd_err`` shows for a whole frame
+whether the frame before it had such a beat. The chip's error handler samples
+the flag once a frame, at its own frame interrupt, and cannot reset the block
+while the display runs, so a flag held until reset, as in release 1.2, told it
+neither which frame was hit nor whether the errors had stopped.
+
+The frame edge is the edge at which a frame's first entry moves from the entry
+register into the address registers, which is the edge ``frame_start`` of
+``lut_input`` that invalidates every tile. The refill unit holds two bits,
+both cleared by its reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Next state
+   * - ``frame_rd_err``
+     - ``rd_err_seen`` and not ``frame_start``, where ``rd_err_seen`` is
+       ``frame_rd_err`` or a registered beat with an error response
+       (``beat_valid`` and ``beat_error``)
+   * - ``status_rd_err``
+     - ``rd_err_seen`` at a frame edge, else held
+
+An entry leaves the address registers only when all its banks hit, so every
+refill that an entry starts ends before the next entry moves, and every beat
+taken between two frame edges belongs to an entry of the frame that the
+first edge began. No refill is outstanding at a frame edge, so no beat can
+arrive at one. A beat there would belong to a refill that the ending frame
+started, and the logic counts it there. The entries accepted after reset and
+ahead of the first entry with ``tuser[0]`` = 1 form a frame of their own,
+since a LUT stream may start in mid-frame, and its errors are shown during
+the first frame. BIST mode moves no beat and holds both bits, and leaving it
+invalidates the tiles without a frame edge, since the memory test runs
+between frames and changes no frame's record. A first entry that waits in
+the entry register when ``mbist_en`` rises moves once the entry ahead of it
+has hit, because BIST entry waits for the pipeline to drain, so that frame
+begins before BIST mode. The Bomura-SVC Interface (Read error status) gives
+the behaviour at the ports.
+
+Release 1.3 makes the change in metal on release 1.2's layout, as section
+Change in metal of release 1.3 describes. The RTL of release 1.2 stays as it
+is, and the change is a patch applied to a copy.
+
 BIST mode
 =========
 
@@ -1323,6 +1372,56 @@ standard cell area, which is more than the 2% that sign-off's record check
 allows against the recorded figures. The clean run of release 1.2 therefore
 records its own figures with ``SIGNOFF_ARGS=--record`` before the release
 run, as release 1.1 did.
+
+Change in metal of release 1.3
+------------------------------
+
+The read error status of release 1.3 is made on release 1.2's final database
+with the cells of spare group 55, which stands 75 um from the status register
+in the west column, and with new wires on Metal1 to Metal5 alone. No cell is
+added, removed, resized or moved. The gates follow the resynthesized patched
+RTL, which adds one register and an enable on ``status_rd_err`` to
+release 1.2's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Instance
+     - Cell
+     - Connections
+   * - ``spare_55_aoi``
+     - ``sg13g2_a21oi_1``
+     - ``beat_valid`` and ``beat_error`` on A1 and A2, ``frame_rd_err`` on B1,
+       giving ``rd_err_seen_n``
+   * - ``spare_55_nor_0``
+     - ``sg13g2_nor2_1``
+     - ``rd_err_seen_n`` and ``frame_start``, giving the next state of
+       ``frame_rd_err``
+   * - ``spare_55_inv_0``
+     - ``sg13g2_inv_2``
+     - ``rd_err_seen_n``, giving ``rd_err_seen``
+   * - ``spare_55_mux``
+     - ``sg13g2_mux2_1``
+     - ``status_rd_err`` on A0, ``rd_err_seen`` on A1, ``frame_start`` on S,
+       giving the next state of ``status_rd_err``
+   * - ``spare_55_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - the ``frame_rd_err`` register, on the status register's clock leaf,
+       reset and scan enable, spliced into chain 2
+
+The nets tapped are ``u_refill/beat_valid``, ``u_refill/beat_error``, the
+status register's output, ``frame_start``, the refill registers' reset and scan
+enable nets and the ungated clock leaf of the refill control registers. The
+leaf drives 8 clock pins after the change against the Liberty fanout limit
+of 8, and a gated leaf cannot serve, since the new register must take every
+edge. The spare flop follows ``status_rd_err`` in chain 2, ahead of
+``wr_data[8]``, so chain 2 grows to 804 flops and the design to 6,430 scan
+flops. The former next-state gate of ``status_rd_err``, ``u_refill/_1004_``,
+keeps its inputs and drives nothing. ``frame_start`` now runs about 420 um
+from its ``sg13g2_and2_1`` in the north of the west column to group 55, which
+costs the path through it into the tag valid registers about 0.54 ns at the
+slow corner.
 
 Budgets
 =======

@@ -1,8 +1,8 @@
 import re
 import pya
 
-if mode not in ("units", "clock", "spares"):
-    raise RuntimeError("mode must be units, clock or spares, not " + mode)
+if mode not in ("units", "clock", "spares", "eco"):
+    raise RuntimeError("mode must be units, clock, spares or eco, not " + mode)
 
 # library cells
 cell_sizes = {}
@@ -267,6 +267,52 @@ if mode == "spares":
     for index, (string, colour) in enumerate(kinds):
         legend_entry(index, string, colour, round(220 * pixel))
     legend_bottom = legend_top - 4 * row - round(6 * pixel)
+
+# the fix in metal: the used spare cells and the nets whose wires it changed, in a window around them
+if mode == "eco":
+    view.set_config("text-color", "#000000")
+    used = [line.split(",")[0] for line in open(used_file).read().split("\n")[1:] if line.strip()]
+    changed = dict(reversed(line.split()) for line in open(changed_file) if line.strip())
+    missing = [name for name in used if name not in masters] + [net for net in changed if net not in nets]
+    if missing:
+        raise SystemExit("not in the DEF: " + " ".join(missing))
+    window = None
+    for net in changed:
+        for points in wire_segments(net):
+            for x, y in points:
+                window = pya.Box(x, y, x, y) if window is None else window + pya.Point(x, y)
+    window = window.enlarged(20000, 20000) & die_box
+    pixel = window.width() / (int(width) - 20)
+    row = round(19 * pixel)
+    swatch = round(11 * pixel)
+    margin = round(10 * pixel)
+    legend_top = window.bottom - margin
+    kinds = [("logic and clock tree", 0xdcdcdc), ("unused spare cells", 0xf4b6d6), ("used spare cells", 0xe0007a),
+             ("new nets", 0x1f5fbf), ("rerouted nets", 0xe07b00)]
+    for name, master, x, y, orient in instances:
+        if master.startswith(("RM_", "sg13g2_fill", "sg13g2_decap")):
+            continue
+        box = placed_box(master, int(x), int(y), orient)
+        if not box.overlaps(window):
+            continue
+        kind = "used spare cells" if name in used else "unused spare cells" if name.startswith("spare_") else "logic and clock tree"
+        layer(kind, dict(kinds)[kind]).insert(box)
+    for net, change in changed.items():
+        kind = "new nets" if change == "new" else "rerouted nets"
+        for points in wire_segments(net):
+            layer(kind, dict(kinds)[kind], dict(kinds)[kind], 2).insert(pya.Path([pya.Point(x, y) for x, y in points], round(1.5 * pixel)))
+    for name in used:
+        instance = [item for item in instances if item[0] == name][0]
+        box = placed_box(instance[1], int(instance[2]), int(instance[3]), instance[4])
+        label(name.replace("spare_", ""), box.center().x, box.top + round(8 * pixel), centred=True)
+    print("used spare cells %d, changed nets %d, window %s" % (len(used), len(changed), window.to_dtype(0.001)))
+    for index, (string, colour) in enumerate(kinds):
+        x = window.left + (index // 3) * round(220 * pixel)
+        y = legend_top - (index % 3 + 1) * row
+        layer(string, colour).insert(pya.Box(x, y, x + swatch, y + swatch))
+        label(string, x + swatch + round(5 * pixel), y)
+    legend_bottom = legend_top - 3 * row - round(6 * pixel)
+    die_box = window
 
 layer("die", 0xffffff, 0x000000, 1, True).insert(die_box)
 

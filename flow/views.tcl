@@ -42,7 +42,22 @@ write_abstract_lef -bloat_occupied_layers $views_dir/svc.lef
 write_verilog -remove_cells {sg13g2_fill_*} $views_dir/svc.v
 
 # spare cells
-# a gate lists the tie nets of its inputs, a tie cell its own output net
+# a gate lists the nets of its inputs, a tie cell its own output net. the cells of the used list
+# (SPARES_USED, instance,function) are marked used with their function, every other cell unused.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set file [open $::env(SPARES_USED)]
+    foreach row [lrange [split [string map {"\r" ""} [string trimright [read $file]]] \n] 1 end] {
+        if {[regexp {^\s*([^,\s]+)\s*,(.*)$} $row -> name function]} {
+            set function [string trim $function]
+            if {[regexp {^"(.*)"$} $function -> quoted]} {
+                set function [string map {{""} {"}} $quoted]
+            }
+            dict set used $name $function
+        }
+    }
+    close $file
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spare_rows {}
@@ -56,17 +71,27 @@ foreach inst [$block getInsts] {
         }
     }
     set box [$inst getBBox]
+    if {[dict exists $used [$inst getName]]} {
+        set use used
+        set function [dict get $used [$inst getName]]
+        if {[regexp {[",]} $function]} {
+            set function "\"[string map {{"} {""}} $function]\""
+        }
+    } else {
+        set use unused
+        set function ""
+    }
     lappend spare_rows [list $group [$inst getName] [[$inst getMaster] getName] \
         [format %.3f [expr {double([$box xMin]) / $dbu}]] [format %.3f [expr {double([$box yMin]) / $dbu}]] \
-        [$inst getOrient] [join [lsort -unique $nets] " "]]
+        [$inst getOrient] [join [lsort -unique $nets] " "] $use $function]
 }
 set file [open $views_dir/svc_spares.csv w]
-puts $file "group,instance,cell,x_um,y_um,orientation,nets"
+puts $file "group,instance,cell,x_um,y_um,orientation,nets,use,function"
 foreach row [lsort -integer -index 0 [lsort -dictionary -index 1 $spare_rows]] {
     puts $file [join $row ,]
 }
 close $file
-puts "spare list: [llength $spare_rows] cells"
+puts "spare list: [llength $spare_rows] cells, [llength [lsearch -all -index 7 $spare_rows used]] used"
 
 # parasitics
 # the rules file holds one process corner (model 0), so one SPEF serves both timing corners

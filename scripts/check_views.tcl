@@ -44,6 +44,23 @@ proc pin_edge {name} {
     return {}
 }
 
+# fields of a CSV row, where a quoted field may hold commas and doubled quotes
+proc csv_fields {row} {
+    set fields {}
+    while 1 {
+        if {[regexp {^"((?:[^"]|"")*)"(,|$)(.*)$} $row -> field separator rest]} {
+            lappend fields [string map {{""} {"}} $field]
+        } else {
+            regexp {^([^,]*)(,|$)(.*)$} $row -> field separator rest
+            lappend fields $field
+        }
+        if {$separator eq ""} {
+            return $fields
+        }
+        set row $rest
+    }
+}
+
 proc read_text {path} {
     set file [open $path]
     set text [read $file]
@@ -309,14 +326,31 @@ if {"spares" in $checks} {
     set spare_dbu [$spare_block getDbUnitsPerMicron]
 
     # the database's spare cells in the terms of the list
+    # a gate counts as used once an input leaves the tie nets or an output is connected
     set spares [dict create]
     foreach inst [$spare_block getInsts] {
         if {![string match spare_* [$inst getName]]} continue
         set tie [string match spare_*_tie_* [$inst getName]]
         set nets {}
+        set use unused
         foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && ($tie ? [$term isOutputSignal] : [$term isInputSignal])} {
-                lappend nets [[$term getNet] getName]
+            set net [$term getNet]
+            if {$net ne "NULL" && ($tie ? [$term isOutputSignal] : [$term isInputSignal])} {
+                lappend nets [$net getName]
+            }
+            if {$tie || $net eq "NULL"} continue
+            if {[$term isOutputSignal]} {
+                set use used
+            } elseif {[$term isInputSignal]} {
+                set drivers {}
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend drivers [[$other getInst] getName]
+                    }
+                }
+                if {[llength [$net getBTerms]] > 0 || [llength $drivers] != 1 || ![string match spare_*_tie_* [lindex $drivers 0]]} {
+                    set use used
+                }
             }
         }
         set box [$inst getBBox]
@@ -325,21 +359,47 @@ if {"spares" in $checks} {
         }
         dict set spares [$inst getName] [list $group [[$inst getMaster] getName] \
             [expr {double([$box xMin]) / $spare_dbu}] [expr {double([$box yMin]) / $spare_dbu}] \
-            [$inst getOrient] [lsort -unique $nets]]
+            [$inst getOrient] [lsort -unique $nets] $use]
+    }
+
+    # the used list, whose function is the rest of the row
+    set used [dict create]
+    set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+    if {$used_file ne ""} {
+        set used_lines [split [string map {"\r" ""} [string trimright [read_text $used_file]]] \n]
+        if {[lindex $used_lines 0] ne "instance,function"} {
+            fail spares "[file tail $used_file] begins with '[lindex $used_lines 0]', not 'instance,function'"
+        }
+        foreach row [lrange $used_lines 1 end] {
+            if {[string trim $row] eq ""} continue
+            if {![regexp {^\s*([^,\s]+)\s*,(.*)$} $row -> name function]} {
+                fail spares "row '$row' of [file tail $used_file] names no instance"
+                continue
+            }
+            set function [string trim $function]
+            if {[regexp {^"(.*)"$} $function -> quoted]} {
+                set function [string map {{""} {"}} $quoted]
+            }
+            dict set used $name $function
+            if {![dict exists $spares $name]} {
+                fail spares "$name of [file tail $used_file] is no spare cell of the database"
+            }
+        }
     }
 
     set rows [split [string trimright [read_text [view_file svc_spares.csv]] \n] \n]
-    if {[lindex $rows 0] ne "group,instance,cell,x_um,y_um,orientation,nets"} {
+    if {[lindex $rows 0] ne "group,instance,cell,x_um,y_um,orientation,nets,use,function"} {
         fail spares "header '[lindex $rows 0]'"
     }
     set listed [dict create]
+    set used_rows 0
     foreach row [lrange $rows 1 end] {
-        set fields [split $row ,]
-        if {[llength $fields] != 7} {
-            fail spares "row '$row' has [llength $fields] fields, not 7"
+        set fields [csv_fields $row]
+        if {[llength $fields] != 9} {
+            fail spares "row '$row' has [llength $fields] fields, not 9"
             continue
         }
-        lassign $fields group name cell x y orient nets
+        lassign $fields group name cell x y orient nets use function
         if {[dict exists $listed $name]} {
             fail spares "$name is listed twice"
             continue
@@ -349,7 +409,7 @@ if {"spares" in $checks} {
             fail spares "$name is no spare cell of the database"
             continue
         }
-        lassign [dict get $spares $name] db_group db_cell db_x db_y db_orient db_nets
+        lassign [dict get $spares $name] db_group db_cell db_x db_y db_orient db_nets db_use
         if {$group ne $db_group} {
             fail spares "$name in group $group in the list, in group $db_group by its name"
         }
@@ -365,13 +425,31 @@ if {"spares" in $checks} {
         if {[lsort -unique [split $nets " "]] ne $db_nets} {
             fail spares "$name on '$nets' in the list, '[join $db_nets " "]' in the database"
         }
+        if {$use ni {used unused}} {
+            fail spares "$name is '$use' in the list, neither used nor unused"
+            continue
+        }
+        if {$use eq "used"} {
+            incr used_rows
+        }
+        if {$use ne $db_use} {
+            fail spares "$name is $use in the list, $db_use in the database"
+        }
+        set expected_use [expr {[dict exists $used $name] ? "used" : "unused"}]
+        if {$use ne $expected_use} {
+            fail spares "$name is $use in the list, $expected_use in [expr {$used_file eq "" ? "the empty used list" : [file tail $used_file]}]"
+        } elseif {$use eq "used" && $function ne [dict get $used $name]} {
+            fail spares "$name has function '$function' in the list, '[dict get $used $name]' in [file tail $used_file]"
+        } elseif {$use eq "unused" && $function ne ""} {
+            fail spares "$name is unused in the list but has function '$function'"
+        }
     }
     foreach name [dict keys $spares] {
         if {![dict exists $listed $name]} {
             fail spares "$name is not listed"
         }
     }
-    puts "spares: [expr {[llength $rows] - 1}] rows, [dict size $spares] spare cells in the database"
+    puts "spares: [expr {[llength $rows] - 1}] rows, $used_rows used, [dict size $spares] spare cells in the database"
 }
 
 if {"spef" in $checks} {

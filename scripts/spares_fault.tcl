@@ -6,35 +6,45 @@ set fault_db [expr {[info exists ::env(SPARES_FAULT_DB)] ? $::env(SPARES_FAULT_D
 read_db $spares_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach name {spare_1_flop spare_2_flop spare_3_inv_0} {
+foreach name {spare_1_flop spare_2_flop spare_3_inv_0 spare_5_nor_0 spare_123_flop} {
     if {[$block findInst $name] eq "NULL"} {
         error "no $name in $spares_db"
+    }
+}
+
+# the fault run lists spare_5_nor_0 as used, which only fails while the cell is still tied
+foreach term [[$block findInst spare_5_nor_0] getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal] && ($net eq "NULL" || ![string match spare_5_tie_*_net [$net getName]])} {
+        error "spare_5_nor_0/[[$term getMTerm] getName] is off the tie nets of group 5 in $spares_db"
     }
 }
 
 # odb refuses to change a dont_touch cell or net and to move a FIRM one, so each change lifts the
 # mark first
 
-# group 1 removed with its tie nets
-foreach net [$block getNets] {
-    if {[string match spare_1_* [$net getName]]} {
-        $net setDoNotTouch 0
+# groups 1 and 123, the last one, removed with their tie nets
+foreach group {1 123} {
+    foreach net [$block getNets] {
+        if {[string match spare_${group}_* [$net getName]]} {
+            $net setDoNotTouch 0
+        }
     }
-}
-set removed 0
-foreach inst [$block getInsts] {
-    if {[string match spare_1_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-        odb::dbInst_destroy $inst
-        incr removed
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_${group}_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            incr removed
+        }
     }
-}
-foreach net [$block getNets] {
-    if {[string match spare_1_* [$net getName]]} {
-        odb::dbNet_destroy $net
+    foreach net [$block getNets] {
+        if {[string match spare_${group}_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
     }
+    puts "fault: group $group removed, $removed cells"
 }
-puts "fault: group 1 removed, $removed cells"
 
 # the flop of group 2 moved 20 um east
 set flop [$block findInst spare_2_flop]

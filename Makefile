@@ -521,8 +521,8 @@ eco-utilization: $(build)/metal_fix/svc.odb
 eco-check-spares: $(build)/metal_fix/svc.odb
 	SPARES_DB=$< SPARES_USED=$(eco_used) SPARES_REPORT_DIR=$(build)/spares_check_metal_fix $(openroad) scripts/check_spares.tcl
 
-# the abstract and the west-edge pin order of release 1.3 must equal release 1.2's. a pin order with
-# two pins swapped must fail the comparison.
+# the abstract and the west-edge pin order of release 1.3 must equal release 1.2's, apart from the line
+# that names the database. a pin order with two pins swapped must fail the comparison.
 lef-unchanged:
 	cmp $(build)/views/svc.lef $(build)/views_metal_fix/svc.lef
 	@echo "lef-unchanged: the LEF of release 1.3 equals release 1.2's byte for byte"
@@ -530,10 +530,13 @@ lef-unchanged:
 pin-order-unchanged: $(build)/metal_fix/svc.odb
 	@mkdir -p $(build)/pin_order_metal_fix
 	PIN_DB=$< PIN_DOC=$(build)/pin_order_metal_fix/pin_order.rst $(openroad) scripts/pin_order.tcl
-	cmp doc/pin_order.rst $(build)/pin_order_metal_fix/pin_order.rst
-	awk '/``status_rd_err``/ { held = $$0; next } held && /``/ { print; print held; held = ""; next } { print }' \
-	    $(build)/pin_order_metal_fix/pin_order.rst > $(build)/pin_order_metal_fix/fault.rst
-	@if cmp -s doc/pin_order.rst $(build)/pin_order_metal_fix/fault.rst; then \
+	tail -n +2 doc/pin_order.rst > $(build)/pin_order_metal_fix/release_1_2.rst
+	tail -n +2 $(build)/pin_order_metal_fix/pin_order.rst > $(build)/pin_order_metal_fix/release_1_3.rst
+	cmp $(build)/pin_order_metal_fix/release_1_2.rst $(build)/pin_order_metal_fix/release_1_3.rst
+	awk '{ line[NR] = $$0 } /^``m_axi_rdata\[127\]``/ { at = NR } END { swap = line[at]; line[at] = line[at - 1]; \
+	    line[at - 1] = swap; for (n = 1; n <= NR; n++) print line[n] }' \
+	    $(build)/pin_order_metal_fix/release_1_3.rst > $(build)/pin_order_metal_fix/fault.rst
+	@if cmp -s $(build)/pin_order_metal_fix/release_1_2.rst $(build)/pin_order_metal_fix/fault.rst; then \
 	    echo "pin-order-unchanged: a pin order with two pins swapped compared equal"; exit 1; \
 	fi
 	@echo "pin-order-unchanged: the pin order of release 1.3 equals the document, and a swapped order did not"
@@ -558,7 +561,7 @@ pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png $(buil
 $(build)/pictures/svc_eco.png: flow/picture_layout.py $(build)/metal_fix/svc.odb $(eco_used)
 	@mkdir -p $(build)/pictures
 	klayout -zz -r flow/picture_layout.py -rd def_file=$(build)/metal_fix/svc.def -rd "lef_files=$(layout_lefs)" \
-	    -rd mode=eco -rd used_file=$(eco_used) -rd changed_file=$(build)/metal_fix/reports/changed_nets.txt \
+	    -rd mode=eco -rd used_file=$(eco_used) -rd changed_file=$(build)/metal_fix/reports/changed_nets.txt -rd focus=frame_start \
 	    -rd image_file=$@ -rd width=800
 
 $(build)/pictures/svc_%.png: flow/picture_layout.py $(build)/final/svc.odb

@@ -385,39 +385,91 @@ the reasons for the mix.
 
 ``make views`` writes the list of spare cells as ``svc_spares.csv``, one row
 per cell with its group, instance, cell, lower-left corner in um,
-orientation and nets (the tie net of each input, or a tie cell's own output
-net). Every spare instance, tie cells included, is named ``spare_G_SUFFIX``.
+orientation, nets (the tie net of each input, or a tie cell's own output
+net), whether it is used, and for a used cell the function that it took.
+Every spare instance, tie cells included, is named ``spare_G_SUFFIX``.
 
 A metal-only change is a script on the final database of the release, run as
 a stage of its own. It must not move, add, remove or resize any cell, fill
 and decap included, and it changes no layer below Metal1 and no layer of the
 power grid (TopMetal1, TopMetal2 and the Metal5 straps over the SRAMs). The
-steps are these.
+steps below are those of release 1.3, whose script ``eco/fix.tcl`` can serve
+as the pattern for the next change.
 
-#. Read the final database and the constraints, and set every instance
-   FIXED, so that no step can legalize or resize a cell.
+#. Check that the start database is the release's own. The stage compares
+   its checksum with ``eco/release_1_2.sha256`` before it runs, and the
+   database repeats byte for byte at 12 threads.
+#. Read the database and the constraints, and set every instance FIRM
+   (OpenDB's name for FIXED), so that no step can legalize a cell. Keep each
+   instance's status and restore it before the database is written.
+#. Read the timing on placement estimates of every net: the worst path
+   through each net that the change joins or splits, at each pin that it
+   drives, and at every sink of the clock leaf that it loads, at both
+   corners.
 #. Start the incremental global route (``global_route
    -start_incremental``).
-#. Take the gates from the nearest groups. Each used input is disconnected
+#. Take the gates from the nearest group. The spare cells and their tie nets
+   are ``dont_touch``, so each connection clears the mark on the cell and on
+   both nets and sets it again afterwards. Each used input is disconnected
    from its tie net and connected to its new net, and an unused input stays
    on its tie net. A used output is connected to its load net.
-#. A used spare flop needs its ``CLK`` on the nearest leaf net of the clock
-   tree (every leaf net of the release drives at most 7 loads against the
-   fanout limit of 8), and its ``SCD`` and ``SCE`` spliced into a scan chain,
-   whose order must then be traced again for the tester.
-#. A gate whose new wire breaks an antenna rule takes the group's
-   ``sg13g2_antennanp``, moved from its tie net to the gate's net.
-#. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``),
-   end the incremental global route (``global_route -end_incremental``), and
-   run ``detailed_route`` and ``check_antennas``.
-#. Write the database and the GDS as a new stage, and run sign-off on it with
-   the same limits and a ``[frozen]`` table that compares it with the
-   release's final database, keeping ``base_layers`` and ``pins``, with the
-   spare cells used listed under ``except``.
+#. A used spare flop needs its ``CLK`` on an ungated leaf net of the clock
+   tree with room (every leaf net of the release drives at most 7 loads
+   against the fanout limit of 8), its ``RESET_B`` on the reset net of the
+   registers that it joins, its ``SCE`` on their scan enable net, and its
+   ``SCD`` and ``Q`` spliced into a scan chain. ``make eco-views`` traces the
+   chains of the changed netlist again for the tester
+   (``svc_scan_chains.txt``).
+#. Destroy the wires of every net whose pins changed
+   (``odb::dbWire_destroy``), tie nets and the former input net of a
+   rewired pin included, and end the incremental global route (``global_route
+   -end_incremental``).
+#. Read the same timing again on the same estimates and stop if a path
+   misses. Judge an existing path by its change, since placement estimates
+   read the whole design about 2.5 ns better than sign-off does. Do not judge
+   on the incremental global routes, which exist only for the changed nets
+   when the database is read from disk and leave every other net without a
+   wire.
+#. Run ``detailed_route`` and ``check_antennas``. A gate whose new wire
+   breaks an antenna rule takes the group's ``sg13g2_antennanp``, moved from
+   its tie net to the gate's net, since no diode can be added.
+#. Write the database, its DEF and netlist, extract, and read the same paths
+   and the whole design once more. ``make build/svc/metal_fix/svc.gds``
+   streams the GDS with the release's rule.
+#. Run sign-off with the same limits and a ``[frozen]`` table that compares
+   the database with the release's final database, keeping ``base_layers``,
+   ``pins``, ``pin_order`` and ``outline`` and the layers TopVia1 to
+   TopMetal2, with goals of 0 cells added, removed, resized and moved. The
+   used spare cells need no ``except`` entry, since each stays the same cell
+   in the same place. Run ``check-spares`` and the view checks with the list
+   of used spares (``SPARES_USED``), which the change commits beside its
+   script.
 
 The router may move wires of nets beside the changed ones, since it repairs
 spacing where the new wires pass, so the change is judged on the whole
-layout by sign-off.
+layout by sign-off. The Metal5 straps over the SRAMs share Metal5 with the
+signal wires, so the frozen check cannot hold Metal5 alone. Sign-off's grid
+and IR drop checks judge the straps instead.
+
+Release 1.3 as an example
+-------------------------
+
+Release 1.3 changes ``status_rd_err`` to a per-frame report (Bomura-SVC
+Interface, Read error status). The change in function is ``eco/svc.patch``,
+applied to a copy of the RTL and bench under ``build/svc/eco_src``, and
+``make eco-synth`` synthesizes the copy with the release's flow. The gates of
+the resynthesized netlist that differ from release 1.2's are a new register
+``frame_rd_err``, its next-state logic and an enable on ``status_rd_err``.
+They map onto five cells of group 55, the nearest group to the status
+register (75 um), as the Bomura-SVC Specification (Change in metal of
+release 1.3) lists. ``eco/spares_used.csv`` names the five cells with their
+functions.
+
+``make metal-fix`` runs the change in about 8 minutes at 12 threads, against
+about 3 h 20 min for the full flow. Of the release's 63,804 routed signal
+nets, 17 had their wires destroyed and routed again, 5 of them new. Section
+Changes in the views against release 1.2 gives what the change does to the
+views.
 
 Power
 =====

@@ -97,7 +97,7 @@
    logic bist_left = 1'b0;
    int error_request_beat = -1;
    logic [1:0] error_request_response = 2'b10;
-@@ -246,6 +261,18 @@
+@@ -246,6 +261,19 @@
    logic beat_at_first_edge = 1'b0;
    logic peers_reset = 1'b1;
  
@@ -112,11 +112,12 @@
 +  logic start_immediate = 1'b0;
 +  int   last_error_beat_cycle = -1;
 +  int   last_start_accepted = -1;
++  int   last_frame_edge = -1;
 +
    // reporting
  
    function automatic void fail(string message);
-@@ -357,7 +384,13 @@
+@@ -357,7 +385,13 @@
      entries_in_line = 0;
      pixels_in_line = 0;
      error_beat_cycle = -1;
@@ -131,7 +132,7 @@
      error_request_beat = -1;
      bist_left = 1'b0;
      s_axis_lut_tvalid = 1'b0;
-@@ -368,7 +401,7 @@
+@@ -368,7 +402,7 @@
      bist_ready_cycle = -1;
    endfunction
  
@@ -140,7 +141,7 @@
      fetch_t [7:0] fetches;
      int count;
      read_expected_t r;
-@@ -380,6 +413,7 @@
+@@ -380,6 +414,7 @@
          r.address = burst_address(frame, fetches[i].tile, k);
          r.frame = frame;
          r.entry = index;
@@ -148,7 +149,7 @@
          reads_expected.push_back(r);
        end
      end
-@@ -391,15 +425,29 @@
+@@ -391,15 +426,29 @@
      int count;
      expected_t x;
      recent_t history;
@@ -178,7 +179,7 @@
      recent.push_back(history);
      if (recent.size() > 8)
        void'(recent.pop_front());
-@@ -413,7 +461,7 @@
+@@ -413,7 +462,7 @@
      end
  
      e = entry_decode(s_axis_lut_tdata, s_axis_lut_tuser, s_axis_lut_tlast);
@@ -187,7 +188,7 @@
  
      x.index = entries_accepted;
      x.tdata = pixel(configuration, e, generation);
-@@ -469,7 +517,7 @@
+@@ -469,7 +518,7 @@
            cache = invalidate_camera(cache, recent[i].beat.tdata[121:120]);
        end else begin
          e = entry_decode(recent[i].beat.tdata, recent[i].beat.tuser, recent[i].beat.tlast);
@@ -196,7 +197,7 @@
          foreach (expected[k])
            if (expected[k].index == recent[i].entry)
              expected[k].hit = (count == 0);
-@@ -540,6 +588,7 @@
+@@ -540,6 +589,7 @@
        fail($sformatf("AR %08h not aligned to %0d bytes", address, burst_alignment()));
      if ((address & 32'hfff) + bytes > 4096)
        fail($sformatf("AR %08h crosses a 4 KiB boundary", address));
@@ -204,7 +205,7 @@
      if (reads_expected.size() == 0) begin
        fail($sformatf("AR %08h without a predicted miss", address));
      end else begin
-@@ -548,6 +597,7 @@
+@@ -548,6 +598,7 @@
          fail($sformatf("AR %08h outside the frame at %08h", address, r.frame));
        if (address != r.address)
          fail($sformatf("AR %08h for entry %0d, model %08h", address, r.entry, r.address));
@@ -212,7 +213,7 @@
      end
  
      b.address = address;
-@@ -558,6 +608,13 @@
+@@ -558,6 +609,13 @@
      b.error_response = error_request_response;
      b.erroneous = 1'b0;
      error_request_beat = -1;
@@ -226,7 +227,7 @@
      if (bursts.size() >= bursts_per_tile())
        fail($sformatf("AR %08h while an earlier refill is outstanding", address));
      bursts.push_back(b);
-@@ -568,16 +625,17 @@
+@@ -568,16 +626,17 @@
      last_progress_cycle = cycle;
      beats_returned++;
      b = bursts[0];
@@ -247,7 +248,7 @@
        void'(bursts.pop_front());
      end else begin
        bursts[0] = b;
-@@ -651,6 +709,78 @@
+@@ -651,6 +710,79 @@
        fail($sformatf("outputs %h %s, reset values %h", seen, when, reset_value));
    endfunction
  
@@ -300,6 +301,7 @@
 +      if (trace)
 +        $display("trace %0d frame %0d edge %0d, first entry accepted %0d, status_rd_err %0b", cycle,
 +                 start.frame_index, frame_edge, start.accepted, new_value);
++      last_frame_edge = frame_edge;
 +      frames_shown = start.frame_index;
 +      exact_from = cycle + 1;
 +      flag_switched = 1'b0;
@@ -326,7 +328,7 @@
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n)
        rising_edges = 0;
-@@ -750,13 +880,7 @@
+@@ -750,13 +882,7 @@
      if (functional && now_seen.pix_tvalid && expected.size() > 0 && expected[0].presented < 0)
        expected[0].presented = cycle;
  
@@ -341,7 +343,7 @@
  
      // BIST handshake and read-back
      if (mbist_en)
-@@ -1607,7 +1731,64 @@
+@@ -1607,7 +1733,67 @@
      wait_idle(60000);
    endtask
  
@@ -402,11 +404,14 @@
    task automatic test_error();
 +    int row;
 +    int start;
++    int request;
++    int accepted;
++    logic flag_before;
 +
      send_colors(30);
      start_frame();
      send_window_entries(100, 300, 320, 300, 320, 0, 1, 0);
-@@ -1622,25 +1803,120 @@
+@@ -1622,25 +1808,166 @@
      wait_idle(20000);
      if (error_beat_cycle < 0)
        fail("no error response was given");
@@ -478,7 +483,8 @@
 +    bist_exit();
 +    start_idle_frame(16 * 24 + 5, row);
 +    check_frame_flag(1'b1, "an error in the frame before, ahead of BIST");
-+
+ 
+-    // only reset clears it
 +    // and keeps a frame without error at 0
 +    send_window_entries(50, 300, 320, 300, 320, 0, 1, 0);
 +    wait_idle(20000);
@@ -487,8 +493,7 @@
 +    bist_exit();
 +    start_idle_frame(16 * 25 + 5, row);
 +    check_frame_flag(1'b0, "BIST in a frame without error");
- 
--    // only reset clears it
++
 +    // reset clears the flag and the error of the frame in progress
 +    plan_error(1, 16 * 42 + 5, row + 16, 1, 7, 2'b11);
 +    send_entry(texel_entry(16 * 42 + 5, row + 16, 1, 1'b0));
@@ -527,10 +532,56 @@
 +    check_frame_flag(1'b1, "an error before the first frame start after reset");
 +    start_idle_frame(16 * 21 + 5, row);
 +    check_frame_flag(1'b0, "a frame without error");
++
++    // a frame with an error, then one without, so the flag falls at the next frame edge
++    plan_error(1, 16 * 45 + 5, row + 16, 0, 3, 2'b10);
++    send_entry(texel_entry(16 * 45 + 5, row + 16, 1, 1'b0));
++    start_idle_frame(16 * 27 + 5, row);
++    check_frame_flag(1'b1, "an error in the frame before");
++
++    // BIST requested while a first entry waits in the entry register behind a
++    // refill. mbist_en is raised once that refill is open, so the frame start
++    // is loaded before the request blocks the entry register.
++    wait_idle(20000);
++    plan_error(1, 16 * 47 + 5, row + 16, bursts_per_tile() - 1, burst_length() - 1, 2'b10);
++    send_entry(texel_entry(16 * 46 + 5, row + 16, 1, 1'b0));
++    send_entry(texel_entry(16 * 47 + 5, row + 16, 1, 1'b1));
++    start = cycle;
++    while (!(frame_starts.size() > 0 && bursts.size() > 0 &&
++             bursts[0].address == tile_burst(1, 16 * 46 + 5, row + 16, 0))) begin
++      if (cycle - start > 2000) begin
++        fail("error run: no refill open ahead of the waiting frame start");
++        break;
++      end
++      step();
++    end
++    request = cycle;
++    accepted = last_start_accepted;
++    flag_before = now_seen.status_rd_err;
++    bist_enter(3000);
++    $display("note: frame start accepted at %0d, mbist_en sampled at %0d, frame edge %0d, failing beat %0d, mbist_ready %0d",
++             accepted, request + 1, last_frame_edge, last_error_beat_cycle, bist_ready_cycle);
++    if (accepted < 0 || accepted > request)
++      fail("error run: the frame start was not accepted before mbist_en was sampled");
++    if (frame_starts.size() != 0 || last_frame_edge <= request + 1 || last_frame_edge >= bist_ready_cycle)
++      fail("error run: the frame edge did not fall while BIST entry waited");
++    if (planned_errors.size() != 0 || last_error_beat_cycle <= last_frame_edge ||
++        last_error_beat_cycle >= bist_ready_cycle)
++      fail("error run: the failing beat of the new frame was not taken before mbist_ready rose");
++    if (expected.size() != 0)
++      fail($sformatf("error run: %0d entries held across BIST mode", expected.size()));
++    if (!flag_before || now_seen.status_rd_err)
++      fail("error run: status_rd_err did not fall at the frame edge during BIST entry");
++    bist_march(4);
++    bist_exit();
++    start_idle_frame(16 * 28 + 5, row);
++    check_frame_flag(1'b1, "an error in the first refill of a frame that BIST entry waited for");
++    start_idle_frame(16 * 29 + 5, row);
++    check_frame_flag(1'b0, "a frame without error");
    endtask
  
    // the first beat after a reset waits at the port as the block leaves reset
-@@ -1854,6 +2130,27 @@
+@@ -1854,6 +2181,27 @@
      start_frame();
      send_window_entries(100, 600, 615, 100, 115, 1, 2, 0);
      wait_idle(20000);
@@ -558,7 +609,7 @@
      report_latency(1'b0);
    endtask
  
-@@ -1981,6 +2278,10 @@
+@@ -1981,6 +2329,10 @@
      run_cycles(40);
      if (expected.size() != 0 || reads_expected.size() != 0)
        fail("entries or refills left open at the end");

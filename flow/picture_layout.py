@@ -276,8 +276,9 @@ if mode == "eco":
     missing = [name for name in used if name not in masters] + [net for net in changed if net not in nets]
     if missing:
         raise SystemExit("not in the DEF: " + " ".join(missing))
+    # the window takes the new nets and the nets named in focus, and clips the long rerouted ones
     window = None
-    for net in changed:
+    for net in [net for net, change in changed.items() if change == "new" or net in focus.split()]:
         for points in wire_segments(net):
             for x, y in points:
                 window = pya.Box(x, y, x, y) if window is None else window + pya.Point(x, y)
@@ -301,10 +302,14 @@ if mode == "eco":
         kind = "new nets" if change == "new" else "rerouted nets"
         for points in wire_segments(net):
             layer(kind, dict(kinds)[kind], dict(kinds)[kind], 2).insert(pya.Path([pya.Point(x, y) for x, y in points], round(1.5 * pixel)))
+    groups = {}
     for name in used:
         instance = [item for item in instances if item[0] == name][0]
         box = placed_box(instance[1], int(instance[2]), int(instance[3]), instance[4])
-        label(name.replace("spare_", ""), box.center().x, box.top + round(8 * pixel), centred=True)
+        group = "spare group " + name.split("_")[1]
+        groups[group] = groups[group] + box if group in groups else box
+    for group, box in groups.items():
+        label(group, box.center().x, box.top + round(10 * pixel), centred=True)
     print("used spare cells %d, changed nets %d, window %s" % (len(used), len(changed), window.to_dtype(0.001)))
     for index, (string, colour) in enumerate(kinds):
         x = window.left + (index // 3) * round(220 * pixel)

@@ -59,15 +59,29 @@ proc mean {values} {
 }
 
 # register clock pins
-# the macros carry flip-flop models of their own, and the spare flops have their clock pins tied, so
-# both are left out of the registers here
+# the macros carry flip-flop models of their own, and an unused spare flop has its clock pin tied, so
+# both are left out of the registers here. a spare flop that a metal change put on a clock leaf counts.
+proc tied_clock {cell} {
+    set net [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm CLK]
+    set net [$net getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] ne $::sram_master && ![string match spare_* [get_full_name $cell]]} {
-            lappend pins $pin
-        }
+        if {[get_property $cell ref_name] eq $::sram_master} continue
+        if {[string match spare_* [get_full_name $cell]] && [tied_clock $cell]} continue
+        lappend pins $pin
     }
     return $pins
 }

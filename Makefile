@@ -393,7 +393,7 @@ utilization-fault: $(build)/floorplan/svc.odb
 cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 XCHECK_NETLIST ?= $(build)/synth/svc.v
-XCHECK_DIR ?= $(XCHECK_DIR)
+XCHECK_DIR ?= $(build)/xcheck
 x-check: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
 	iverilog -g2012 -gno-specify -DFUNCTIONAL -o $(XCHECK_DIR)/sim -s reset_x_tb tests/reset_x_tb.v $< \
@@ -461,7 +461,7 @@ own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-faul
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(build)/final/svc.gds views $(build)/metal_fix/svc.gds eco-views $(eco_design)
+signoff: $(build)/final/svc.gds views $(build)/metal_fix/svc.gds eco-views $(eco_design) $(build)/eco_synth/svc.v
 	@mkdir -p $(build)/own_checks
 	@status=0; \
 	signoff run signoff/svc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -520,6 +520,15 @@ eco-utilization: $(build)/metal_fix/svc.odb
 
 eco-check-spares: $(build)/metal_fix/svc.odb
 	SPARES_DB=$< SPARES_USED=$(eco_used) SPARES_REPORT_DIR=$(build)/spares_check_metal_fix $(openroad) scripts/check_spares.tcl
+
+# setup, hold and clock pin slew of the paths that the fix makes or changes, on the parasitics of the
+# last sign-off run of svc-eco, one corner and mode a session
+.PHONY: eco-paths
+eco-paths:
+	@for corner in slow typ fast; do for mode in func shift; do \
+	    PATHS_CORNER=$$corner PATHS_MODE=$$mode $(openroad) -log $(build)/metal_fix/reports/paths_$${corner}_$$mode.log \
+	        eco/report_paths.tcl || exit 1; \
+	done; done
 
 # the abstract and the west-edge pin order of release 1.3 must equal release 1.2's, apart from the line
 # that names the database. a pin order with two pins swapped must fail the comparison.

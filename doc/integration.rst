@@ -565,6 +565,33 @@ and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 In run clean-1.2c ``make views`` passed every check and its fault run
 rejected every damaged copy.
 
+Changes in the views against release 1.2
+----------------------------------------
+
+The views of release 1.3 (``make eco-views`` into ``build/svc/views_metal_fix``)
+against those of release 1.2, both built from the databases of run
+clean-1.3:
+
+- ``svc.lef`` is the same file, byte for byte, and so is the West-Edge Pin
+  Order apart from the line that names the database (``make
+  lef-unchanged``, ``make pin-order-unchanged``).
+- ``svc_func.sdc`` and ``svc_shift.sdc`` are the same files.
+- ``svc.v`` has the same instances. The five used spare cells of group 55
+  are joined to the logic, five nets are new, and the status register and
+  ``wr_data[8]`` take their new inputs.
+- ``svc_spares.csv`` gains the columns ``use`` and ``function``, and lists
+  five cells as used.
+- ``svc_scan_chains.txt`` is new: the chain order traced from the changed
+  netlist, with chain 2 at 804 flops.
+- ``svc_slow.lib`` and ``svc_fast.lib`` keep their pins and arcs. The
+  figures of 54 pins move by more than 1 ps at the slow corner, all at the
+  west edge beside the change. The largest moves are the clock to output of
+  ``scan_out[2]`` (119 ps slower at the slow corner, 49 ps at the fast
+  corner), whose last flop ``beat_valid`` now also drives the new gates, and
+  of ``status_rd_err`` (52 ps and 20 ps), whose register now drives the mux
+  and the spare flop's scan input.
+- ``svc.gds`` and ``svc.spef`` are those of the changed layout.
+
 Changes in the views against release 1.1
 ----------------------------------------
 

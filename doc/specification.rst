@@ -1321,14 +1321,22 @@ The groups are placed after the power grid and before global placement, so
 the logic is placed around them. Each spare cell is FIRM, which the placer,
 the legalizer and the antenna repair treat as fixed, and the cells and tie
 nets are ``dont_touch``, which repair, sizing and buffer removal respect. The
-scan stitch, the clock tree's register lists and the clock report leave out
-the prefix ``spare_``. The check ``check-spares`` reads the final database
-and fails when a logic cell has no complete group within 150 um, when a
-group lacks a cell or has a cell moved, resized or not FIRM, when a spare
-input is not on a tie cell of its own group, or when a spare output is
-connected. ``make views`` writes the list of spare cells (group, instance,
-cell, location, orientation and tie net) as ``svc_spares.csv`` and checks it
-against the database.
+scan stitch and the clock tree's register lists leave out the prefix
+``spare_``, and the clock report leaves out a spare flop whose clock pin is
+tied. The check ``check-spares`` reads the final database and repeats the
+group placement of the spare stage from the floorplan alone, so it knows the
+124 groups without reading them. It fails when a group is missing or stands
+off its place, when a group lacks a cell or has a cell moved, resized or not
+FIRM, when a spare input is not on a tie cell of its own group, when a spare
+output is connected, or when a logic cell has no complete group within
+150 um. After a change in metal it takes the list of used spare cells: a
+listed cell must have an input off its tie nets and an output with a load,
+every other spare must stay tied and open, and the worst distance from a
+logic cell to an unused spare of each kind must stay within 150 um for the
+kinds that the change did not use. ``make views`` writes the list of spare
+cells (group, instance, cell, location, orientation, nets, use and function)
+as ``svc_spares.csv`` and checks it against the database and the list of
+used cells.
 
 Decap
 -----

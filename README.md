@@ -95,7 +95,8 @@ highest-numbered group shows only in its reach item. No item of `signoff/pending
 ## Verification
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
-lock,design,bench,mutants,coverage`. All twelve bench runs pass, 29 of 30 mutants over all modules and
+lock,design,bench,mutants,coverage` followed by the same on `signoff/svc_eco.toml`, the configuration of
+release 1.3, whose RTL and bench are the copy patched by `eco/svc.patch`. All twelve bench runs pass, 29 of 30 mutants over all modules and
 19 of 20 in control logic are caught (the two survivors change nothing at the ports,
 `runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (run clean-1.2c). CI
 (`.ci/run`) also runs the flow through placement with its checks, the early sign-off, the four-state
@@ -159,6 +160,13 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make clock-power` | clock tree power by kind of cell and by level, from the last sign-off run's power of each instance |
 | `make pictures` | the layout pictures of the final database (units, clock tree, spare groups and decap) |
 | `make early` | `signoff run signoff/svc.toml --early build/svc/place/svc.odb` |
+| `make eco-src`, `eco-synth` | release 1.3: the copy of the RTL and bench patched by `eco/svc.patch`, and its synthesis |
+| `make metal-fix` | release 1.3: the change in metal on release 1.2's final database (`eco/fix.tcl`), to `build/svc/metal_fix` |
+| `make eco-views` | the hand-off views of release 1.3 into `build/svc/views_metal_fix`, with the chain order for the tester |
+| `make trace-chains`, `eco-scan-sim` | chain order traced from a database (equal to the stitched order on release 1.2), and the scan shift simulation of release 1.3's netlist |
+| `make eco-check-spares`, `eco-clock-report`, `eco-utilization`, `eco-x-check` | the project checks on release 1.3's database or netlist |
+| `make lef-unchanged`, `pin-order-unchanged` | release 1.3's LEF and west-edge pin order against release 1.2's |
+| `make eco-paths` | setup, hold and clock pin slew of the paths that the change makes, on the last sign-off run's parasitics of `svc-eco` |
 
 Set `NUM_CORES` (default 12, the count at which the releases were built) to pin the thread count;
 another count gives other figures. A

@@ -465,6 +465,13 @@ register (75 um), as the Bomura-SVC Specification (Change in metal of
 release 1.3) lists. ``eco/spares_used.csv`` names the five cells with their
 functions.
 
+The new register takes the status register's clock leaf,
+``clknet_2_0__leaf_clock_tap_net_west_0_2_regs``, which now drives 8 clock
+pins and has no room left for another change, and joins chain 2 between the
+status register and ``wr_data[8]``. Group 55 keeps its second ``inv_2`` and
+``nor2_1`` and its other cells. The nearest unused ``a21oi_1``, ``mux2_1``
+and flop are now up to 186 um from a logic cell, in groups 34, 35 and 59.
+
 ``make metal-fix`` runs the change in about 8 minutes at 12 threads, against
 about 3 h 20 min for the full flow. Of the release's 63,804 routed signal
 nets, 17 had their wires destroyed and routed again, 5 of them new. Section
@@ -475,7 +482,8 @@ Power
 =====
 
 Sign-off reads 64.7 mW on the sustained workload at the typical corner (run
-clean-1.2c, estimate). The activity comes from the final netlist, simulated
+clean-1.2c, estimate), and 64.71 mW on the fixed database of release 1.3 (run
+clean-1.3b), whose clock tree takes 19.81 mW. The activity comes from the final netlist, simulated
 without cell delays through the 261 us of the bench run
 ``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
 entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
@@ -570,7 +578,7 @@ Changes in the views against release 1.2
 
 The views of release 1.3 (``make eco-views`` into ``build/svc/views_metal_fix``)
 against those of release 1.2, both built from the databases of run
-clean-1.3:
+clean-1.3b:
 
 - ``svc.lef`` is the same file, byte for byte, and so is the West-Edge Pin
   Order apart from the line that names the database (``make

@@ -1,10 +1,13 @@
 source flow/settings.tcl
 
 # one corner and one mode a session, on the parasitics that sign-off extracted from the fixed database
+# PATHS_STAGE=final and PATHS_RUN=svc read the same paths on release 1.2 for comparison
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
-set run_dir build/signoff/svc-eco
-set reports $build_dir/metal_fix/reports
+set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "metal_fix"}]
+set run_dir build/signoff/[expr {[info exists ::env(PATHS_RUN)] ? $::env(PATHS_RUN) : "svc-eco"}]
+set reports $build_dir/$stage/reports
+file mkdir $reports
 
 # the typical corner gives the clock pin slew that the specification bounds
 dict set corner_libs typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
@@ -12,7 +15,7 @@ define_corners $corner
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_db $build_dir/metal_fix/svc.odb
+read_db $build_dir/$stage/svc.odb
 set ::clock_tree_built 1
 read_sdc constraints/svc_$mode.sdc
 set spef [glob -nocomplain $run_dir/parasitics/${corner}_*.spef]
@@ -44,12 +47,18 @@ foreach delay {max min} {
         puts $file [format "%-4s through %-44s %8s  %s -> %s" $delay $name $slack $from $to]
     }
     foreach name $checked_pins {
-        lassign [worst_path -to [get_pins $name] -path_delay $delay] slack from to
+        set pins [get_pins -quiet $name]
+        lassign [expr {[llength $pins] ? [worst_path -to $pins -path_delay $delay] : [list none "" ""]}] slack from to
         puts $file [format "%-4s to %-49s %8s  %s" $delay $name $slack $from]
     }
     lassign [worst_path -path_delay $delay] slack from to
     puts $file [format "%-4s %-52s %8s  %s -> %s" $delay "whole design" $slack $from $to]
 }
+
+# clock gating checks, at the enables of the clock gates
+set gates [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == GATE"]
+lassign [worst_path -to $gates -path_delay max] slack from to
+puts $file [format "%-4s %-52s %8s  %s -> %s" max "clock gating checks" $slack $from $to]
 
 # clock pin slew on the leaf that the spare flop joined
 set slews {}

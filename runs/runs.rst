@@ -686,6 +686,72 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,812,168
      - `Release 1.2`_
+   * - eco-grt
+     - release 1.2 RTL and final database of run clean-1.2c, patched RTL of the change
+     - 8
+     - metal fix through incremental global route, unrouted; structure, crossings, equiv, rtl, frozen pass
+     - (not timed)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Release 1.3`_
+   * - eco-1
+     - 2cca2e3 before commit, final database of run clean-1.2c, 12 threads
+     - 8
+     - make metal-fix (8 min 9 s), signoff svc_eco.toml: 31 checks pass, record has no row
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.3`_
+   * - clean-1.3a
+     - 2cca2e3, clean checkout, release 1.2 stages of run clean-1.2c reused, 12 threads
+     - 8
+     - make signoff: svc PASS; svc-eco FAIL (size, equiv, gatesim: no resynthesized netlist built); x-check FAIL
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.3`_
+   * - clean-1.3b
+     - 16f2774, clean checkout, release 1.2 stages of run clean-1.2c reused, 12 threads (the release)
+     - 8
+     - make signoff, SIGNOFF PASS for svc and svc-eco, every project check passes
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.3`_
+   * - release-1.3
+     - 16f2774, fixed database of run clean-1.3b, in its folder
+     - 8
+     - signoff svc_eco.toml --release, SIGNOFF PASS (31 checks, record included)
+     - +0.277
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,812,168
+     - `Release 1.3`_
+   * - clean-1.3
+     - 2cca2e3, clean checkout, empty build, 12 threads, lowest priority
+     - 8
+     - in the repair rounds when recorded; placement to eco1 equal to clean-1.2c byte for byte
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Release 1.3`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -709,3 +775,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: clock_power.rst
 .. include:: release_1_1.rst
 .. include:: release_1_2.rst
+.. include:: release_1_3.rst

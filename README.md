@@ -11,17 +11,43 @@ macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run
 clean-1.2c: the eight banks in two pairs of rows, the two source streets between them, the west
 column at the left and the east column at the right, the standard cells coloured by unit and the
-clock trunk in black. `doc/images/svc_clock.png` shows the clock tree alone, and
-`doc/images/svc_spares_1_2.png` the 124 spare cell groups and the decap in the rows.
+clock trunk in black. Release 1.3 has the same cells in the same places. `doc/images/svc_clock.png`
+shows the clock tree alone, `doc/images/svc_spares_1_2.png` the 124 spare cell groups and the decap in
+the rows, and `doc/images/svc_eco_1_3.png` the change in metal of release 1.3.
 
-**The design is signed off, and release 1.2 (commit 2e2a3b7) is the release.** Run clean-1.2c,
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of that commit with an empty `build/`,
-ends SIGNOFF PASS for `svc` (28 checks; the lock check has nothing to judge outside the project's
-folder), and every project check passes. `signoff run signoff/svc.toml --release` on its final
-database also ends SIGNOFF PASS with 29 checks, the record included (run release-1.2c). `runs/signoff.csv` holds the figures of run
-clean-1.2c. Release 1.2 keeps release 1.1 and adds 124 groups of spare cells for fixes in metal
-alone, and decap in the free row sites before each detailed route; `runs/release_1_2.rst` has the
-record. Commit 680f6dd builds release 1.0 and commit 03c8b9b release 1.1.
+**The design is signed off, and release 1.3 (commit 16f2774) is the release.** Release 1.3 changes
+`status_rd_err` to report, for a whole frame, whether the frame before it had a read error (Bomura-SVC
+Interface, Read error status), and makes the change in metal alone on release 1.2's final database, with
+five cells of spare group 55 and new wires on Metal1 to Metal5 (`eco/fix.tcl`). The RTL, bench and
+flow scripts that build release 1.2 are unchanged; the change of function is `eco/svc.patch`, which make applies to a
+copy. Run clean-1.3b, `make signoff SIGNOFF_ARGS=--record` at 12 threads from a clean checkout of
+commit 16f2774 whose `build/` held only the release 1.2 stages of run clean-1.2c (reused, since their
+inputs are unchanged; the fix checks the start database's checksum), rebuilt the patched copy, its
+synthesis, the fix, its GDS and both sets of views, and ended SIGNOFF PASS for `svc` on release 1.2's
+database (28 checks) and for `svc-eco` on the fixed one (30 checks, `frozen` and three faults in the
+new logic included), with every project check passing. `signoff run signoff/svc_eco.toml --release`
+on the fixed database ended SIGNOFF PASS with 31 checks, the record included (run release-1.3, DRC without the kit's extra rules and density, as sign-off notes). A run of `make signoff` from an empty `build/` (run clean-1.3) was still in the repair rounds when
+these records were written. Its databases from placement to the first repair round equal those of run
+clean-1.2c byte for byte, and its sign-off has not run.
+`runs/release_1_3.rst` has the record. Commit 680f6dd builds release 1.0, 03c8b9b release 1.1 and
+2e2a3b7 release 1.2.
+
+| Release 1.3 target | Release 1.2 (clean-1.2c) | Release 1.3 (clean-1.3b) | State |
+|---|---|---|---|
+| Base layers kept: `frozen` with `base_layers`, `pins`, `pin_order`, `outline`, TopVia1 to TopMetal2 | | 0 changes; cells added, removed, resized, moved 0; 17 nets rerouted | met |
+| Start database is release 1.2's, and `signoff/svc.toml` passes on it | | checksum equal to run clean-1.2c's final database; SIGNOFF PASS | met |
+| `equiv` against the resynthesized patched RTL, `rtl` against the patched RTL | | both pass (`svc-eco`) | met |
+| Bench covers the new behaviour, fails on release 1.2's RTL, passes on the patched RTL and the fixed netlist from random starts and all ones | | 3 runs fail on release 1.2's RTL; bench and gatesim pass | met |
+| A mutant of the new logic caught; mutants and coverage at release 1.2's figures or better | 29 of 30, 19 of 20; 100% of 555 lines and 173 branches | three faults in the new logic caught; 29 of 30, 19 of 20; 100% of 560 lines and 177 branches | met |
+| Full scan holds: 6,430 scan flops, shift simulation through all eight chains, chain order written again | 6,429 | 6,430, chain 2 at 804; `eco-scan-sim` passes; `svc_scan_chains.txt` in the views | met |
+| SIGNOFF PASS, setup WNS at least 0 and TNS 0 in both modes | +0.277 / +26.332 ns | +0.277 ns `func`, +26.331 ns `shift` | met |
+| Every clock gating check at +0.05 ns or more (`func`) | +0.419 ns | +0.419 ns | met |
+| Hold at both corners, no slew, capacitance or fanout miss, DRC 0, LVS and antenna, IR drop, port budgets, register fanout | met | met; hold +0.060 ns fast, +0.071 ns slow; IR 0.218% | met |
+| Register spread at most 0.40 ns, slow | 0.342 ns | 0.342 ns (6,430 registers) | met |
+| Clock pin slew at most 150 ps (typical) | 120.0 ps | 120.0 ps; 30.8 ps at the new flop | met |
+| Clock tree at most 27.5 mW, total at most 73 mW | 19.8, 64.7 mW | 19.8, 64.7 mW | met |
+| LEF byte-identical, West-Edge Pin Order unchanged | | `make lef-unchanged`, `pin-order-unchanged` pass | met |
+| Only the kinds that the fix used exceed 150 um from an unused spare of their kind | 144.9 um to a complete group | `sg13g2_a21oi_1` 186.2 um, `sg13g2_mux2_1` 185.3 um, `sg13g2_sdfrbpq_1` 186.2 um; every other kind 137.0 um at most | met |
 
 | Release 1.2 target | Release 1.1 (clean-1.1b) | Release 1.2 (clean-1.2c) | State |
 |---|---|---|---|
@@ -50,66 +76,73 @@ record. Commit 680f6dd builds release 1.0 and commit 03c8b9b release 1.1.
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, and come from the sign-off command's own
-extraction and timing in run clean-1.2c at commit 2e2a3b7, except where another run is named. Runs
-are listed in `runs/runs.rst`.
+extraction and timing of the fixed database of release 1.3 (configuration `svc-eco`) in run
+clean-1.3b at commit 16f2774, except where another run is named. Release 1.2's figures (run clean-1.2c)
+are the same unless the release tables above say otherwise. Runs are listed in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.277 ns, TNS 0; typical and fast corners met | clean-1.2c | met |
-| Hold uncertainty 50 ps, slow and fast corners | +0.071 ns at the slow corner, +0.060 ns at the fast corner | clean-1.2c | met |
-| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.3 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | clean-1.2c | met |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.107 ns of the mean clock arrival | clean-1.2c | met |
-| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 60.1% utilization without decap and fill | clean-1.2c | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | clean-1.2c | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | clean-1.2c | met |
-| Static IR drop 3% per rail | 0.218% (2.61 mV) on VDD, 0.192% (2.31 mV) on VSS, fed over the 57 TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | clean-1.2c | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | clean-1.2c (bench on RTL) | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | clean-1.2c (bench on RTL) | met |
-| No datapath register drives more than 24 sinks after placement | check-fanout passes | clean-1.2c | met |
-| About 32,000 standard cells (estimate) | 51,892 cells at synthesis (49,268 logic cells), 66,039 in the final database without spare, decap, tie and fill cells | clean-1.2c | over the estimate, `runs/cell_kinds.rst` |
-| Full scan and clock gating | 6,429 scan flops in eight chains, 171 clock gates, copied to 556 | clean-1.2c | met |
-| Clock: register spread at most 0.40 ns routed, slow corner, registers with deliberate skew listed apart (project target) | 2.383 to 2.725 ns (0.342 ns), no register with deliberate skew; fast: 1.042 to 1.241 ns | clean-1.2c, `make clock-report` | met |
-| Clock pin slew at most 150 ps (typical) | worst 120.0 ps | clean-1.2c | met |
-| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes | clean-1.2c | met |
-| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes (the release run left out the kit's extra rules and density, as sign-off notes) | clean-1.2c, release-1.2c | met |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.277 ns, TNS 0; typical and fast corners met | clean-1.3b | met |
+| Hold uncertainty 50 ps, slow and fast corners | +0.071 ns at the slow corner, +0.060 ns at the fast corner | clean-1.3b | met |
+| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.3 ns), hold as in `func`; scan shift simulation passes through all eight chains of the fixed netlist | clean-1.3b | met |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.107 ns of the mean clock arrival | clean-1.3b | met |
+| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 60.1% utilization without decap and fill | clean-1.3b | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | clean-1.3b | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | clean-1.3b | met |
+| Static IR drop 3% per rail | 0.218% (2.61 mV) on VDD, 0.192% (2.31 mV) on VSS, fed over the 57 TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | clean-1.3b | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | clean-1.3b (bench on the patched RTL) | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | clean-1.3b (bench on the patched RTL) | met |
+| No datapath register drives more than 24 sinks after placement | check-fanout passes | clean-1.3b | met |
+| About 32,000 standard cells (estimate) | 51,900 cells at synthesis of the patched RTL (49,274 logic cells), 66,039 in the final database without spare, decap, tie and fill cells | clean-1.3b | over the estimate, `runs/cell_kinds.rst` |
+| Full scan and clock gating | 6,430 scan flops in eight chains, 171 clock gates, copied to 556 | clean-1.3b | met |
+| Clock: register spread at most 0.40 ns routed, slow corner, registers with deliberate skew listed apart (project target) | 2.383 to 2.725 ns (0.342 ns), no register with deliberate skew; fast: 1.042 to 1.241 ns | clean-1.3b, `make eco-clock-report` | met |
+| Clock pin slew at most 150 ps (typical) | worst 120.0 ps | clean-1.3b | met |
+| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes | clean-1.3b | met |
+| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes (the release run left out the kit's extra rules and density, as sign-off notes) | clean-1.3b, release-1.3 | met |
 
 Power on the sustained workload is 64.7 mW, of which 19.8 mW in the clock tree, 10.2 mW in the
-SRAMs and 0.07 mW of leakage, 0.05 mW of it in the decap (run clean-1.2c, typical corner, estimate on
+SRAMs and 0.07 mW of leakage, 0.05 mW of it in the decap (run clean-1.3b, typical corner, estimate on
 the SRAM's typical view). The gate-level bench passes on the synthesized and the final netlist from
 three random starts and from all ones, and equivalence and the RTL comparison of the final netlist
 pass.
 
 ### Closed and open
 
-Closed in release 1.2, against release 1.1: the layout holds 124 groups of spare cells, every logic
-cell within 144.9 um of a complete group, and 84,143 decap cells (2.44 nF) put in before each detailed
-route, and every figure of release 1.1 holds; the register spread has more margin (0.393 to
-0.342 ns). Closed in run clean-1.2c, against the first clean run of release 1.2 (run clean-1.2): the
-register spread (0.419 to 0.342 ns), by the balance of the early registers in the last repair round.
+Closed in release 1.3, against release 1.2: `status_rd_err` reports read errors per frame, made in
+metal alone with every figure of release 1.2 held; the spare check now fails on the loss of the
+highest-numbered group (on release 1.2's check that loss passed outright, since every logic cell still
+had a complete group within 144.9 um), tells used spare cells from unused ones and bounds the reach of
+each unused kind.
 
-Open, with reasons: the balance chains end on an `sg13g2_buf_2` that drives up to seven clock pins,
-which raised the worst clock pin slew from 67.4 ps (run clean-1.2) to 120.0 ps against the bound of
-150 ps. `make check-spares` finds a missing group by a gap in the group numbers, so the loss of the
-highest-numbered group shows only in its reach item. No item of `signoff/pending` is left.
+Open, with reasons: the balance chains of release 1.2 end on an `sg13g2_buf_2` that drives up to seven
+clock pins, which keeps the worst clock pin slew at 120.0 ps against the bound of 150 ps; a metal change
+cannot resize it, so a larger last stage waits for the next release that may change the base layers.
+After the change the nearest unused `sg13g2_a21oi_1`, `sg13g2_mux2_1` and `sg13g2_sdfrbpq_1` are up to
+186.2, 185.3 and 186.2 um from a logic cell near group 55, and a complete group up to 200.1 um. Tile
+(8, 5) of the decap map, at bank b0's pin row, holds no decap. `runs/release_1_3.rst` lists the other
+weaknesses found. No item of `signoff/pending` is left.
 
 ## Verification
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
 lock,design,bench,mutants,coverage` followed by the same on `signoff/svc_eco.toml`, the configuration of
-release 1.3, whose RTL and bench are the copy patched by `eco/svc.patch`. All twelve bench runs pass, 29 of 30 mutants over all modules and
-19 of 20 in control logic are caught (the two survivors change nothing at the ports,
-`runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (run clean-1.2c). CI
+release 1.3, whose RTL and bench are the copy patched by `eco/svc.patch`. All twelve bench runs pass in both, 29 of 30 mutants over all modules
+and 19 of 20 in control logic are caught (the two survivors change nothing at the ports,
+`runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (run clean-1.3b). CI
 (`.ci/run`) also runs the flow through placement with its checks, the early sign-off, the four-state
 reset check, the floorplan check with its fault run and the fanout check.
 
 The RTL is frozen at commit fe33e9f (`runs/rtl_freeze.rst`). From then on an RTL change needs a reason
 from a report, a review or a failing test.
 
-`make signoff` rebuilds every stage whose inputs changed, up to the repaired routed database, its GDS
-and the hand-off views, then runs `signoff run signoff/svc.toml` in full and the project's own checks:
-the scan shift simulation through all eight chains, the four-state reset check, the register fanout,
-the floorplan check, the clock report, the utilization and the spare cell check, each with its fault
-run, and the decap map. Open items stand in `signoff/pending`.
+`make signoff` rebuilds every stage whose inputs changed, up to the repaired routed database of
+release 1.2, its GDS and views, then the patched copy, its synthesis, the change in metal of release
+1.3, its GDS and views. It runs `signoff run signoff/svc.toml` and `signoff run signoff/svc_eco.toml`
+in full and the project's own checks: the scan shift simulation through all eight chains, the
+four-state reset check, the register fanout, the floorplan check, the clock report, the utilization and
+the spare cell check, each with its fault run, the decap map, the chain trace with its fault run, the
+same checks on release 1.3's database and netlist, and the comparison of release 1.3's LEF and pin
+order with release 1.2's. Open items stand in `signoff/pending`.
 
 ## Layout of the repository
 

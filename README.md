@@ -151,11 +151,12 @@ order with release 1.2's. Open items stand in `signoff/pending`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model package |
 | `tb/` | self-checking testbench |
-| `tests/` | four-state reset bench and scan shift bench for the netlists |
+| `tests/` | four-state reset bench and scan shift bench for the netlists, and the deliberate faults of release 1.3 (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the own OpenROAD stages and the view scripts |
 | `scripts/` | the project's own checks and the pin order generator |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations (`svc.toml` for release 1.2's database, `svc_eco.toml` for release 1.3's), the specification's limits and the open items |
+| `eco/` | release 1.3: the patch of the RTL and bench, the fix in metal, the list of used spare cells, the start database's checksum and the path report |
 | `doc/` | specification, interface, integration notes, pin order, design review |
 | `runs/` | runs table and run records |
 

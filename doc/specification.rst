@@ -1428,8 +1428,8 @@ edge. The spare flop follows ``status_rd_err`` in chain 2, ahead of
 flops. The former next-state gate of ``status_rd_err``, ``u_refill/_1004_``,
 keeps its inputs and drives nothing. ``frame_start`` now runs about 420 um
 from its ``sg13g2_and2_1`` in the north of the west column to group 55, which
-costs the path through it into the tag valid registers about 0.54 ns at the
-slow corner.
+takes the path through it into the tag valid registers from +0.984 ns to
++0.517 ns at the slow corner (run clean-1.3b).
 
 Budgets
 =======

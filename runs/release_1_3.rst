@@ -5,11 +5,12 @@ Release 1.3 is the first change of function made in metal alone. ``status_rd_err
 whole frame, whether a read beat of the frame before had an error response, where release 1.2 held it
 from the first error until reset (Bomura-SVC Interface, Read error status). The change is made on the
 final database of release 1.2 (run clean-1.2c) with five cells of spare group 55 and new wires on
-Metal1 to Metal5, and no cell is added, removed, resized or moved. It is signed off: run clean-1.3b, ``make signoff SIGNOFF_ARGS=--record`` at 12
-threads from a clean checkout of commit 16f2774 with release 1.2's stages in ``build/``, ended SIGNOFF
-PASS on both configurations with every project check passing, and ``signoff run signoff/svc_eco.toml
---release`` on the fixed database ended SIGNOFF PASS (run release-1.3). The RTL, bench and
-scripts of release 1.2 are unchanged, so ``make`` still builds release 1.2's database. The change of
+Metal1 to Metal5, and no cell is added, removed, resized or moved. It is signed off: run clean-1.3b,
+``make signoff SIGNOFF_ARGS=--record`` at 12 threads from a clean checkout of commit 16f2774 with
+release 1.2's stages in ``build/``, ended SIGNOFF PASS on both configurations with every project check
+passing, and ``signoff run signoff/svc_eco.toml --release`` on the fixed database ended SIGNOFF PASS
+(run release-1.3). The RTL, bench and flow scripts of release 1.2 are unchanged, so ``make`` still
+builds release 1.2's database. The change of
 function is ``eco/svc.patch``, applied to a copy, and the fix is ``eco/fix.tcl``. The plan is in the
 Bomura-SVC Specification (Read error status; Change in metal of release 1.3), its review in the
 Bomura-SVC Design Review (Read error status in metal), and the procedure in the Bomura-SVC Integration
@@ -125,16 +126,16 @@ against the database.
      - 5
 
 The nets tapped are ``u_refill/beat_valid`` and ``u_refill/beat_error`` (the registered R beat),
-``net1363`` (the output of ``u_refill/status_rd_err$_DFF_PN0_``), ``frame_start`` (the
-``sg13g2_and2_1`` ``u_lut_input/_337_``), the reset net ``u_refill/net10556`` and scan enable net
-``u_refill/net14590`` of the refill registers, and the ungated clock leaf
-``clknet_2_0__leaf_clock_tap_net_west_0_2_regs``, which now drives 8 clock pins. The status register's
-``D`` and the scan input of ``u_refill/wr_data[8]`` moved to new nets. The former next-state gate
-``u_refill/_1004_`` keeps its inputs and drives nothing. Of the 17 nets whose wires were destroyed and routed again, five are new, seven are
-the nets joined (``frame_start``, ``net1363``, ``u_refill/beat_valid``, ``u_refill/beat_error``,
-``u_refill/net10556``, ``u_refill/net14590`` and the clock leaf), four are the tie nets of group 55, and
-one is ``u_refill/_0001_``, the former input of the status register. ``frozen`` counts the same 17 nets
-as rerouted, so the router moved no wire of another net.
+``net1363`` (the output of ``u_refill/status_rd_err$_DFF_PN0_``), ``frame_start`` (the ``sg13g2_and2_1``
+``u_lut_input/_337_``), the reset net ``u_refill/net10556`` and scan enable net ``u_refill/net14590`` of
+the refill registers, and the ungated clock leaf ``clknet_2_0__leaf_clock_tap_net_west_0_2_regs``, which
+now drives 8 clock pins. The status register's ``D`` and the scan input of ``u_refill/wr_data[8]`` moved
+to new nets. The former next-state gate ``u_refill/_1004_`` keeps its inputs and drives nothing. Of the
+17 nets whose wires were destroyed and routed again, five are new, seven are the nets joined
+(``frame_start``, ``net1363``, ``u_refill/beat_valid``, ``u_refill/beat_error``, ``u_refill/net10556``,
+``u_refill/net14590`` and the clock leaf), four are the tie nets of group 55, and one is
+``u_refill/_0001_``, the former input of the status register. ``frozen`` counts the same 17 nets as
+rerouted, so the router moved no wire of another net.
 
 Paths of the change
 -------------------
@@ -241,8 +242,8 @@ the nearest unused spare of that kind. The kinds that the fix used may exceed 15
 The logic cells that lost their nearest ``a21oi_1``, ``mux2_1`` or flop lie around group 55. The worst
 is ``u_color_b/fanout14607``, 186.2 um from the ``a21oi_1`` of group 59, and the worst cell without a
 complete group is ``u_color_b/fanout14606``, 200.1 um from group 35. A second change near the status
-register would take these kinds from groups 34, 35 or 59. Every unused spare keeps its ties and its open output
-(``connections`` item of the check).
+register would take these kinds from groups 34, 35 or 59. Every unused spare keeps its ties and its
+open output (``connections`` item of the check).
 
 Bench
 -----
@@ -284,7 +285,8 @@ Checks of the bench that changed with the behaviour:
 
 Three deliberate faults in the new logic, listed under ``[[fault]]`` in ``signoff/svc_eco.toml``, must
 each fail the bench: ``frame_rd_err`` not cleared at a frame start, ``status_rd_err`` loaded every
-cycle, and ``status_rd_err`` cleared at every frame start. The faults check of ``svc-eco`` caught all three in run clean-1.3b.
+cycle, and ``status_rd_err`` cleared at every frame start. The faults check of ``svc-eco`` caught all
+three in run clean-1.3b.
 
 Runs
 ----

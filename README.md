@@ -18,19 +18,20 @@ the rows, and `doc/images/svc_eco_1_3.png` the change in metal of release 1.3.
 **The design is signed off, and release 1.3 (commit 16f2774) is the release.** Release 1.3 changes
 `status_rd_err` to report, for a whole frame, whether the frame before it had a read error (Bomura-SVC
 Interface, Read error status), and makes the change in metal alone on release 1.2's final database, with
-five cells of spare group 55 and new wires on Metal1 to Metal5 (`eco/fix.tcl`). The RTL, bench and
-flow scripts that build release 1.2 are unchanged; the change of function is `eco/svc.patch`, which make applies to a
-copy. Run clean-1.3b, `make signoff SIGNOFF_ARGS=--record` at 12 threads from a clean checkout of
-commit 16f2774 whose `build/` held only the release 1.2 stages of run clean-1.2c (reused, since their
-inputs are unchanged; the fix checks the start database's checksum), rebuilt the patched copy, its
-synthesis, the fix, its GDS and both sets of views, and ended SIGNOFF PASS for `svc` on release 1.2's
-database (28 checks) and for `svc-eco` on the fixed one (30 checks, `frozen` and three faults in the
-new logic included), with every project check passing. `signoff run signoff/svc_eco.toml --release`
-on the fixed database ended SIGNOFF PASS with 31 checks, the record included (run release-1.3, DRC without the kit's extra rules and density, as sign-off notes). A run of `make signoff` from an empty `build/` (run clean-1.3) was still in the repair rounds when
-these records were written. Its databases from placement to the first repair round equal those of run
-clean-1.2c byte for byte, and its sign-off has not run.
-`runs/release_1_3.rst` has the record. Commit 680f6dd builds release 1.0, 03c8b9b release 1.1 and
-2e2a3b7 release 1.2.
+five cells of spare group 55 and new wires on Metal1 to Metal5 (`eco/fix.tcl`). The RTL, bench and flow
+scripts that build release 1.2 are unchanged; the change of function is `eco/svc.patch`, which make
+applies to a copy. Run clean-1.3b, `make signoff SIGNOFF_ARGS=--record` at 12 threads from a clean
+checkout of commit 16f2774 whose `build/` held only the release 1.2 stages of run clean-1.2c (reused,
+since their inputs are unchanged; the fix checks the start database's checksum), rebuilt the patched
+copy, its synthesis, the fix, its GDS and both sets of views, and ended SIGNOFF PASS for `svc` on
+release 1.2's database (28 checks) and for `svc-eco` on the fixed one (30 checks, `frozen` and three
+faults in the new logic included), with every project check passing. `signoff run signoff/svc_eco.toml
+--release` on the fixed database ended SIGNOFF PASS with 31 checks, the record included (run
+release-1.3, DRC without the kit's extra rules and density, as sign-off notes). A run of `make signoff`
+from an empty `build/` (run clean-1.3) was still in the repair rounds when these records were written.
+Its databases from placement to the first repair round equal those of run clean-1.2c byte for byte, and
+its sign-off has not run. `runs/release_1_3.rst` has the record. Commit 680f6dd builds release 1.0,
+03c8b9b release 1.1 and 2e2a3b7 release 1.2.
 
 | Release 1.3 target | Release 1.2 (clean-1.2c) | Release 1.3 (clean-1.3b) | State |
 |---|---|---|---|
@@ -126,11 +127,11 @@ weaknesses found. No item of `signoff/pending` is left.
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
 lock,design,bench,mutants,coverage` followed by the same on `signoff/svc_eco.toml`, the configuration of
-release 1.3, whose RTL and bench are the copy patched by `eco/svc.patch`. All twelve bench runs pass in both, 29 of 30 mutants over all modules
-and 19 of 20 in control logic are caught (the two survivors change nothing at the ports,
-`runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches (run clean-1.3b). CI
-(`.ci/run`) also runs the flow through placement with its checks, the early sign-off, the four-state
-reset check, the floorplan check with its fault run and the fanout check.
+release 1.3, whose RTL and bench are the copy patched by `eco/svc.patch`. All twelve bench runs pass in
+both, 29 of 30 mutants over all modules and 19 of 20 in control logic are caught (the two survivors
+change nothing at the ports, `runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches
+(run clean-1.3b). CI (`.ci/run`) also runs the flow through placement with its checks, the early
+sign-off, the four-state reset check, the floorplan check with its fault run and the fanout check.
 
 The RTL is frozen at commit fe33e9f (`runs/rtl_freeze.rst`). From then on an RTL change needs a reason
 from a report, a review or a failing test.

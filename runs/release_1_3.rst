@@ -93,7 +93,12 @@ mW at the typical corner on the sustained workload.
 Spare cells used
 ----------------
 
-All five cells come from group 55, 75 um from the status register. ``eco/spares_used.csv`` lists them
+Synthesis of the patched RTL maps the refill unit anew (775 cells in release 1.2, 783 after the patch),
+so the fix follows the difference of the next-state functions, register by register: the new register
+``frame_rd_err`` and the next state of ``status_rd_err``, whose gates in the resynthesized netlist are
+``u_refill/_1015_``, ``_1016_``, ``_1054_`` and ``_1055_``. Every other register keeps its next state,
+which sign-off's ``equiv`` check proves against the resynthesized netlist. All five cells come from
+group 55, 75 um from the status register. ``eco/spares_used.csv`` lists them
 with their functions, and ``make eco-check-spares`` and the spare list of the views check the list
 against the database.
 

@@ -296,7 +296,8 @@ three in run clean-1.3b.
 Runs
 ----
 
-Run eco-grt took the fix through the incremental global route, wrote the database with the new nets
+A first run of ``make metal-fix``, started before the review, was stopped in its first pass of the
+detailed route, and wrote no database. Run eco-grt took the fix through the incremental global route, wrote the database with the new nets
 unrouted, and ran sign-off's structure, crossings, equiv, rtl and frozen checks on it. All passed, so
 the mapping onto the spare cells was proved against the resynthesized patched RTL before any route.
 Its timing read on the incremental global routes gave +2.384 ns through ``frame_start`` and +0.229 ns

@@ -345,13 +345,12 @@ svc-eco: 31 passed; not applicable: lock, rebuilt, levels`` in 15 min 38 s, the 
 left out the kit's extra rules and the density, as sign-off notes for a release of over 10,000 cells.
 
 Run clean-1.3 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2cca2e3 with an
-empty ``build/``, at 12 threads and the lowest priority beside the other runs. When this record was
-written it was in the repair rounds: its databases of placement, the clock tree, global route, route and
-the first repair round equal those of run clean-1.2c byte for byte, and its sign-off had not run. At
-that commit its sign-off of ``svc-eco`` would fail as run clean-1.3a did. Release 1.3's claim to a clean
-build from an empty ``build/`` therefore rests on runs clean-1.2, clean-1.2b and clean-1.2c, which built
-release 1.2's final database three times byte for byte at 12 threads, and on the checksum that the fix
-checks before it starts.
+empty ``build/``, at 12 threads and the lowest priority beside the other runs. Every database it wrote
+equals run clean-1.2c's byte for byte, from placement to ``final`` (``d4fe01ee...``, which the fix
+stage checked), and its fix database equals that of runs eco-1 and clean-1.3b (``a61f2b0f...``). The
+GDS files differ only in their time stamps. When this record was written its sign-off had not run. At
+that commit its sign-off of ``svc-eco`` would fail as run clean-1.3a did, so release 1.3's sign-off
+rests on run clean-1.3b, whose databases are the same files.
 
 Weaknesses and open items
 -------------------------

@@ -744,7 +744,7 @@ OpenROAD reports, with the eight macros (770,133 um2).
    * - clean-1.3
      - 2cca2e3, clean checkout, empty build, 12 threads, lowest priority
      - 8
-     - in the repair rounds when recorded; placement to eco1 equal to clean-1.2c byte for byte
+     - through the fix and its views when recorded; every database equal to clean-1.2c's and clean-1.3b's byte for byte; sign-off not run
      - 
      - 
      - 

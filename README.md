@@ -28,10 +28,10 @@ release 1.2's database (28 checks) and for `svc-eco` on the fixed one (30 checks
 faults in the new logic included), with every project check passing. `signoff run signoff/svc_eco.toml
 --release` on the fixed database ended SIGNOFF PASS with 31 checks, the record included (run
 release-1.3, DRC without the kit's extra rules and density, as sign-off notes). A run of `make signoff`
-from an empty `build/` (run clean-1.3) was still in the repair rounds when these records were written.
-Its databases from placement to the first repair round equal those of run clean-1.2c byte for byte, and
-its sign-off has not run. `runs/release_1_3.rst` has the record. Commit 680f6dd builds release 1.0,
-03c8b9b release 1.1 and 2e2a3b7 release 1.2.
+from an empty `build/` (run clean-1.3, at commit 2cca2e3) rebuilt every database of release 1.2 and the
+fix byte for byte equal to those of runs clean-1.2c and clean-1.3b; its sign-off had not run when these
+records were written. `runs/release_1_3.rst` has the record. Commit 680f6dd builds release 1.0, 03c8b9b
+release 1.1 and 2e2a3b7 release 1.2.
 
 | Release 1.3 target | Release 1.2 (clean-1.2c) | Release 1.3 (clean-1.3b) | State |
 |---|---|---|---|

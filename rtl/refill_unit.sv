@@ -10,6 +10,7 @@ module refill_unit #(
     input  logic                      rst_n,
     input  logic                      scan_en,
     input  logic                      stall,
+    input  logic                      frame_start,
     input  logic [3:0]                bank_miss_a,
     input  logic [3:0]                bank_miss_b,
     input  logic [1:0]                camera_a,
@@ -282,11 +283,27 @@ module refill_unit #(
         if (!rst_n) begin
             m_axi_rready <= 1'b0;
             last_write <= 1'b0;
-            status_rd_err <= 1'b0;
         end else begin
             m_axi_rready <= allocating || (m_axi_rready && !final_beat);
             last_write <= final_beat;
-            status_rd_err <= status_rd_err || (beat_valid && beat_error);
+        end
+    end
+
+    // read errors of the frame in progress, shown for the whole of the next frame. no refill is
+    // outstanding at a frame start, but a beat at that edge would belong to the ending frame, so it
+    // is counted there.
+    logic frame_rd_err;
+    logic rd_err_seen;
+
+    assign rd_err_seen = frame_rd_err || (beat_valid && beat_error);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_rd_err <= 1'b0;
+            status_rd_err <= 1'b0;
+        end else begin
+            frame_rd_err <= rd_err_seen && !frame_start;
+            status_rd_err <= frame_start ? rd_err_seen : status_rd_err;
         end
     end
 

@@ -268,6 +268,7 @@ module svc #(
         .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .stall         (stall),
+        .frame_start   (frame_start),
         .bank_miss_a   (bank_miss_a),
         .bank_miss_b   (bank_miss_b),
         .camera_a      (camera_a),

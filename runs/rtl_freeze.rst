@@ -31,3 +31,25 @@ database existed yet) and gave:
 
 ``signoff run signoff/svc.toml --only coverage`` passed on the same RTL in 31 s, with 99.64% of lines
 and 98.84% of branches. From the freeze on, CI runs coverage with the test command (``make test``).
+
+Change after the freeze: per-frame read error status
+----------------------------------------------------
+
+Release 1.3 changed the function of ``status_rd_err`` (Bomura-SVC Interface, Read error status): the
+flag shows for a whole frame whether an error beat was counted to the frame before it, instead of
+holding until reset. Release 1.3 made the change in metal on release 1.2's spare cells, with the RTL
+and bench change kept as a patch. The patch is now part of ``rtl/`` and ``tb/`` for the base-layer
+spin of release 1.4, unchanged, so the RTL equals release 1.3's patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/refill_unit.sv``
+     - new input ``frame_start``, the register ``frame_rd_err`` of the frame in progress, and
+       ``status_rd_err`` loaded from it at each frame start
+   * - ``rtl/svc.sv``
+     - ``frame_start`` of ``u_lut_input`` connected to ``u_refill``
+   * - ``tb/svc_tb.sv``
+     - the expected flag per frame, the frame edges seen at the ports and the planned error beats

@@ -1,10 +1,12 @@
 # the releases were built at 12 threads, and another count gives other figures
 NUM_CORES ?= 12
 
-# release 1.0 is built by commit 680f6dd and release 1.1 by commit 03c8b9b
+# releases 1.0 to 1.3 are built by commits 680f6dd, 03c8b9b, 2e2a3b7 and 16f2774
 
 build := build/svc
 openroad := openroad -no_splash -exit -threads $(NUM_CORES)
+# recipes call make through this name, so that make -n prints them instead of running them
+make_quiet = $(MAKE) --no-print-directory
 orfs := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(build)/orfs NUM_CORES=$(NUM_CORES)
 rtl_files = $(shell jq -r '.files[]' design.json)
 platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -128,48 +130,14 @@ $(build)/final/svc.odb: flow/eco_final.tcl flow/eco.tcl flow/decap.tcl flow/pict
 
 $(build)/final/svc.v: $(build)/final/svc.odb ;
 
-# release 1.3: a change of function made in metal on release 1.2's final database
-# the rtl, bench and model are copied and patched, so that the rules above still build release 1.2
-eco_src := $(build)/eco_src
-eco_files := $(addprefix $(eco_src)/,$(rtl_files))
-eco_design := $(eco_src)/design.json
-
-.PHONY: eco-src eco-synth metal-fix
-eco-src: $(eco_design)
-eco-synth: $(build)/eco_synth/svc.v
-metal-fix: $(build)/metal_fix/svc.odb
-
-$(eco_design): eco/svc.patch design.json $(rtl_files) tb/svc_tb.sv model/svc_model_pkg.sv
-	rm -rf $(eco_src) && mkdir -p $(eco_src)
-	cp -r rtl tb model $(eco_src)/
-	patch -p1 --no-backup-if-mismatch -d $(eco_src) < eco/svc.patch
-	jq --arg dir $(eco_src)/ '.files |= map($$dir + .) | .bench.files |= map($$dir + .) | .model = $$dir + .model' \
-	    design.json > $@
-
-$(eco_files): $(eco_design) ;
-
-$(build)/eco_synth/svc.v: $(eco_design) $(eco_files) flow/config.mk $(build)/constraints/svc_flow.sdc FORCE
-	$(call if_changed,eco_synth,$(eco_files) flow/config.mk $(build)/constraints/svc_flow.sdc,\
-	    $(orfs_eco) clean_synth && $(orfs_eco) synth && cp $(build)/eco_synth/orfs/results/ihp-sg13g2/svc/base/1_2_yosys.v $@)
-
-orfs_eco = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(build)/eco_synth/orfs \
-    NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(CURDIR)/,$(eco_files))"
-
-# the fix in Metal1 to Metal5 on the spare cells, with its own GDS through the rule below. it starts only
-# from the final database of release 1.2 as run clean-1.2c built it, which eco/release_1_2.sha256 holds.
-$(build)/metal_fix/svc.odb: eco/fix.tcl eco/release_1_2.sha256 flow/settings.tcl $(build)/constraints/svc_flow.sdc \
-        $(build)/final/svc.odb FORCE
-	$(call if_changed,metal_fix,$(filter-out FORCE,$^),\
-	    sha256sum --check eco/release_1_2.sha256 && $(openroad) -log $(build)/metal_fix/fix.log eco/fix.tcl)
-
-$(build)/metal_fix/svc.v: $(build)/metal_fix/svc.odb ;
-
 # gds
 # klayout reads the LEF paths of its technology file from the folder of the DEF, so the file is made there.
 # without it the signal vias are lost with a warning only.
 sram_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 sram_empty_cells := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-# the rule also streams the routed database before its repair, for a sign-off run with -D layout=route
+# the rule also streams the routed database before its repair, for a sign-off run with -D layout=route.
+# the stream is written once more without its date records, so that the same database always gives
+# the same file and the hand-off manifest can name it by its checksum.
 $(build)/%/svc.gds: $(build)/%/svc.odb FORCE
 	$(call if_changed,gds_$*,$(filter-out FORCE,$^),\
 	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/sg13g2.lyt \
@@ -178,20 +146,25 @@ $(build)/%/svc.gds: $(build)/%/svc.odb FORCE
 	    GDS_ALLOW_EMPTY='$(sram_empty_cells)' klayout -zz -rd design_name=svc -rd in_def=$(build)/$*/svc.def \
 	        -rd in_files="$(platform_dir)/gds/sg13g2_stdcell.gds $(sram_gds)" -rd seal_file="" -rd out_file=$@ \
 	        -rd tech_file=$(build)/$*/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	        > $(build)/gds_$*/gds.log 2>&1)
+	        > $(build)/gds_$*/gds.log 2>&1 && \
+	    $(PYTHON_EXE) -c '$(gds_without_dates)' $@)
+gds_without_dates = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+    options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[1], options)
 
 # hand-off views
 # the folder is emptied first, so that a view that is not written again fails its check. each mode's
-# SDC and each corner's model is written in a session of its own.
-# VIEWS_STAGE=metal_fix writes release 1.3's views from the fixed database into views_metal_fix.
-VIEWS_STAGE ?= final
-views_db = $(build)/$(VIEWS_STAGE)/svc.odb
-views_dir = $(build)/views$(if $(filter-out final,$(VIEWS_STAGE)),_$(VIEWS_STAGE))
-.PHONY: views views-fault pin-order
-views: $(build)/$(VIEWS_STAGE)/svc.odb $(build)/$(VIEWS_STAGE)/svc.gds
+# SDC and each corner's model is written in a session of its own. views/ holds copies of the small
+# views, made by make views-commit, and sign-off's rebuilt check holds them to the ones built here.
+# the GDS, netlist and SPEF are named by their checksums in svc.sha256, which views/ also holds.
+views_db = $(build)/final/svc.odb
+views_dir = $(build)/views
+committed_views := svc.lef svc_slow.lib svc_fast.lib svc_func.sdc svc_shift.sdc svc_spares.csv svc_scan_chains.txt svc.sha256
+.PHONY: views views-fault views-commit pin-order
+views: $(build)/final/svc.odb $(build)/final/svc.gds $(build)/final/reports/scan_chains.txt
 	rm -rf $(views_dir) && mkdir -p $(views_dir)/work
 	sed '/^set_driving_cell/d' constraints/svc_func.sdc > $(views_dir)/work/svc_model.sdc
 	VIEWS_DB=$(views_db) VIEWS_DIR=$(views_dir) $(openroad) -log $(views_dir)/work/views.log flow/views.tcl
+	sed -i '1,5s/^\*DATE .*/*DATE ""/' $(views_dir)/svc.spef
 	for mode in func shift; do \
 	    VIEWS_DB=$(views_db) VIEWS_DIR=$(views_dir) VIEWS_MODE=$$mode \
 	        $(openroad) -log $(views_dir)/work/sdc_$$mode.log flow/views_sdc.tcl || exit 1; \
@@ -205,9 +178,18 @@ views: $(build)/$(VIEWS_STAGE)/svc.odb $(build)/$(VIEWS_STAGE)/svc.gds
 	        $(openroad) -log $(views_dir)/work/model_$$corner.log flow/views_model.tcl || exit 1; \
 	done
 	VIEWS_DIR=$(views_dir) VIEWS_CHECK=liberty $(openroad) -log $(views_dir)/work/check_liberty.log scripts/check_views.tcl
-	cp $(build)/$(VIEWS_STAGE)/svc.gds $(views_dir)/svc.gds
+	cp $(build)/final/svc.gds $(views_dir)/svc.gds
 	$(PYTHON_EXE) scripts/check_gds.py $(views_dir)/svc.gds $(views_dir)/svc.lef
-	@$(MAKE) --no-print-directory views-fault VIEWS_STAGE=$(VIEWS_STAGE)
+	cp $(build)/final/reports/scan_chains.txt $(views_dir)/svc_scan_chains.txt
+	PIN_DB=$(views_db) PIN_DOC=$(views_dir)/pin_order.rst $(openroad) -log $(views_dir)/work/pin_order.log scripts/pin_order.tcl
+	cd $(views_dir) && sha256sum svc.gds svc.v svc.spef > svc.sha256
+	@$(make_quiet) views-fault
+	cd $(views_dir) && sha256sum --check $(CURDIR)/views/svc.sha256
+
+# copies of the small views for the repository, after make views
+views-commit:
+	cd $(views_dir) && cp $(committed_views) $(CURDIR)/views/
+	cp $(views_dir)/pin_order.rst doc/pin_order.rst
 
 # the checks must reject, each in a copy of the views: a LEF without PIN m_axi_rlast, with clk on
 # Metal2, with TopMetal1 supply shapes and with a wider outline, a GDS against that outline, the
@@ -345,10 +327,9 @@ clock-report-fault: $(build)/cts/svc.odb
 	@echo "clock_report rejected the late sram clock and the early register as expected"
 
 # clock tree power by kind and level, from sign-off's power of each instance in its last run, on the
-# database and typical parasitics that the run used. POWER_RUN=svc-eco reads release 1.3's run.
-POWER_RUN ?= svc
-signoff_dir = build/signoff/$(POWER_RUN)
-clock_power_dir = $(build)/clock_power$(if $(filter-out svc,$(POWER_RUN)),_$(POWER_RUN))
+# database and typical parasitics that the run used.
+signoff_dir = build/signoff/svc
+clock_power_dir = $(build)/clock_power
 .PHONY: clock-power
 clock-power:
 	@mkdir -p $(clock_power_dir)
@@ -439,35 +420,29 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.v
 	grep -q "^chain 3: length [0-9]*, bits checked [0-9]*, mismatches [1-9]" $(SCAN_SIM_DIR)/fault.log
 	@echo "scan-sim: a chain file one flop short on chain 3 failed as expected"
 
-# front end of sign-off: lock, design, bench, mutants and coverage, on release 1.2's sources and on
-# the patched copy of release 1.3
-bench: $(eco_design)
+# front end of sign-off: lock, design, bench, mutants and coverage
+bench:
 	signoff run signoff/svc.toml --only lock,design,bench
-	signoff run signoff/svc_eco.toml --only lock,design,bench
 
-test: $(eco_design)
+test:
 	signoff run signoff/svc.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/svc_eco.toml --only lock,design,bench,mutants,coverage
 
 # full sign-off
-# every stage whose inputs changed is rebuilt first: release 1.2's stages, then the fix of release 1.3
-# in metal. the sign-off command then runs on both configurations, followed by the project's own
-# checks, each with its fault run. a failing check counts as open when signoff/pending lists it under
-# its target name, and as failed otherwise.
+# every stage whose inputs changed is rebuilt first, then the views. the sign-off command then runs,
+# followed by the project's own checks, each with its fault run. a failing check counts as open when
+# signoff/pending lists it under its target name, and as failed otherwise.
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault clock-report \
     clock-report-fault utilization utilization-fault check-spares check-spares-fault decap-map \
-    trace-chains trace-chains-fault eco-scan-sim eco-x-check eco-clock-report eco-utilization \
-    eco-check-spares lef-unchanged pin-order-unchanged
+    trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(build)/final/svc.gds views $(build)/metal_fix/svc.gds eco-views $(eco_design) $(build)/eco_synth/svc.v
+signoff: $(build)/final/svc.gds views
 	@mkdir -p $(build)/own_checks
 	@status=0; \
 	signoff run signoff/svc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/svc_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(own_checks); do \
-	    if $(MAKE) --no-print-directory $$check > $(build)/own_checks/$$check.log 2>&1; then \
+	    if $(make_quiet) $$check > $(build)/own_checks/$$check.log 2>&1; then \
 	        echo "PASS  $$check"; \
 	    elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
 	        echo "OPEN  $$check (signoff/pending)"; \
@@ -477,16 +452,9 @@ signoff: $(build)/final/svc.gds views $(build)/metal_fix/svc.gds eco-views $(eco
 	done; \
 	exit $$status
 
-# release 1.3 checks on the fixed database, with the list of the spare cells that the fix uses
-eco_used := eco/spares_used.csv
-.PHONY: eco-views trace-chains trace-chains-fault eco-scan-sim eco-x-check eco-clock-report eco-utilization \
-    eco-check-spares lef-unchanged pin-order-unchanged
-eco-views: $(build)/metal_fix/svc.odb $(build)/metal_fix/svc.gds $(build)/metal_fix/reports/scan_chains.txt
-	$(MAKE) --no-print-directory views VIEWS_STAGE=metal_fix SPARES_USED=$(eco_used)
-	cp $(build)/metal_fix/reports/scan_chains.txt $(build)/views_metal_fix/svc_scan_chains.txt
-
-# scan chain order traced from a database's netlist, for the tester and the shift simulation. traced
-# on release 1.2's database it must equal the order that the stitching wrote.
+# scan chain order traced from the final database's netlist, for the tester and the shift simulation. it
+# must equal the order that the stitching wrote.
+.PHONY: trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged
 $(build)/%/reports/scan_chains.txt: $(build)/%/svc.odb scripts/trace_chains.tcl
 	@mkdir -p $(@D)
 	TRACE_DB=$< TRACE_FILE=$@ $(openroad) -log $(@D)/trace_chains.log scripts/trace_chains.tcl
@@ -505,50 +473,33 @@ trace-chains-fault: $(build)/final/svc.odb
 	@grep "FAIL .* is clocked and in no chain" $(build)/fault/trace_chains.log
 	@echo "trace_chains rejected the flop out of chain 3 as expected"
 
-eco-scan-sim: $(build)/metal_fix/reports/scan_chains.txt
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(build)/metal_fix/svc.v SCAN_CHAINS=$< \
-	    SCAN_SIM_DIR=$(build)/scan_sim_metal_fix SPARES_USED=$(eco_used)
-
-eco-x-check: $(build)/eco_synth/svc.v
-	$(MAKE) --no-print-directory x-check XCHECK_NETLIST=$< XCHECK_DIR=$(build)/xcheck_eco
-
-eco-clock-report: $(build)/metal_fix/svc.odb
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$< CLOCK_REPORT_DIR=$(build)/clock_report_metal_fix
-
-eco-utilization: $(build)/metal_fix/svc.odb
-	$(MAKE) --no-print-directory utilization UTIL_DB=$< UTIL_REPORT_DIR=$(build)/utilization_metal_fix
-
-eco-check-spares: $(build)/metal_fix/svc.odb
-	SPARES_DB=$< SPARES_USED=$(eco_used) SPARES_REPORT_DIR=$(build)/spares_check_metal_fix $(openroad) scripts/check_spares.tcl
-
-# setup, hold and clock pin slew of the paths that the fix makes or changes, on the parasitics of the
-# last sign-off run of svc-eco, one corner and mode a session
-.PHONY: eco-paths
-eco-paths:
-	@for corner in slow typ fast; do for mode in func shift; do \
-	    PATHS_CORNER=$$corner PATHS_MODE=$$mode $(openroad) -log $(build)/metal_fix/reports/paths_$${corner}_$$mode.log \
-	        eco/report_paths.tcl || exit 1; \
-	done; done
-
-# the abstract and the west-edge pin order of release 1.3 must equal release 1.2's, apart from the line
-# that names the database. a pin order with two pins swapped must fail the comparison.
+# the chip's view of the block is release 1.3's: the abstract by the checksum of release 1.3's LEF,
+# and the west-edge pin order by the document. a LEF with one pin moved and a pin order with two pins
+# swapped must fail.
 lef-unchanged:
-	cmp $(build)/views/svc.lef $(build)/views_metal_fix/svc.lef
-	@echo "lef-unchanged: the LEF of release 1.3 equals release 1.2's byte for byte"
+	cd $(views_dir) && sha256sum --check $(CURDIR)/views/release_1_3_lef.sha256
+	@echo "lef-unchanged: the LEF equals release 1.3's byte for byte"
 
-pin-order-unchanged: $(build)/metal_fix/svc.odb
-	@mkdir -p $(build)/pin_order_metal_fix
-	PIN_DB=$< PIN_DOC=$(build)/pin_order_metal_fix/pin_order.rst $(openroad) scripts/pin_order.tcl
-	tail -n +2 doc/pin_order.rst > $(build)/pin_order_metal_fix/release_1_2.rst
-	tail -n +2 $(build)/pin_order_metal_fix/pin_order.rst > $(build)/pin_order_metal_fix/release_1_3.rst
-	cmp $(build)/pin_order_metal_fix/release_1_2.rst $(build)/pin_order_metal_fix/release_1_3.rst
+lef-unchanged-fault:
+	@mkdir -p $(build)/fault/lef
+	awk '/^  PIN status_rd_err$$/ { pin = 1 } pin && $$1 == "RECT" { printf "        RECT  %s %.2f %s %.2f ;\n", $$2, $$3 + 0.1, $$4, $$5 + 0.1; pin = 0; next } { print }' \
+	    $(views_dir)/svc.lef > $(build)/fault/lef/svc.lef
+	@if cd $(build)/fault/lef && sha256sum --check $(CURDIR)/views/release_1_3_lef.sha256; then \
+	    echo "lef-unchanged passed a LEF with a pin moved"; exit 1; \
+	fi
+	@echo "lef-unchanged rejected the LEF with a pin moved as expected"
+
+pin-order-unchanged: $(build)/final/svc.odb
+	@mkdir -p $(build)/pin_order
+	PIN_DB=$< PIN_DOC=$(build)/pin_order/pin_order.rst $(openroad) scripts/pin_order.tcl
+	cmp doc/pin_order.rst $(build)/pin_order/pin_order.rst
 	awk '{ line[NR] = $$0 } /^``m_axi_rdata\[127\]``/ { at = NR } END { swap = line[at]; line[at] = line[at - 1]; \
 	    line[at - 1] = swap; for (n = 1; n <= NR; n++) print line[n] }' \
-	    $(build)/pin_order_metal_fix/release_1_3.rst > $(build)/pin_order_metal_fix/fault.rst
-	@if cmp -s $(build)/pin_order_metal_fix/release_1_2.rst $(build)/pin_order_metal_fix/fault.rst; then \
+	    $(build)/pin_order/pin_order.rst > $(build)/pin_order/fault.rst
+	@if cmp -s doc/pin_order.rst $(build)/pin_order/fault.rst; then \
 	    echo "pin-order-unchanged: a pin order with two pins swapped compared equal"; exit 1; \
 	fi
-	@echo "pin-order-unchanged: the pin order of release 1.3 equals the document, and a swapped order did not"
+	@echo "pin-order-unchanged: the pin order equals the document, and a swapped order did not"
 
 # standard cells and area by kind at every stage, with the name prefixes that tell which step added them
 # the databases are not prerequisites, so that no stage is rebuilt here, and the script fails on a missing one
@@ -563,15 +514,7 @@ cell-kinds:
 # clock tree alone, and the spare groups with the decap and fill. doc/images holds copies for the README,
 # made by this rule.
 .PHONY: pictures
-pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png $(build)/pictures/svc_spares.png \
-    $(build)/pictures/svc_eco.png
-
-# the fix of release 1.3, in a window around its wires
-$(build)/pictures/svc_eco.png: flow/picture_layout.py $(build)/metal_fix/svc.odb $(eco_used)
-	@mkdir -p $(build)/pictures
-	klayout -zz -r flow/picture_layout.py -rd def_file=$(build)/metal_fix/svc.def -rd "lef_files=$(layout_lefs)" \
-	    -rd mode=eco -rd used_file=$(eco_used) -rd changed_file=$(build)/metal_fix/reports/changed_nets.txt -rd focus=frame_start \
-	    -rd image_file=$@ -rd width=800
+pictures: $(build)/pictures/svc_units.png $(build)/pictures/svc_clock.png $(build)/pictures/svc_spares.png
 
 $(build)/pictures/svc_%.png: flow/picture_layout.py $(build)/final/svc.odb
 	@mkdir -p $(build)/pictures

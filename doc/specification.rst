@@ -556,9 +556,9 @@ has hit, because BIST entry waits for the pipeline to drain, so that frame
 begins before BIST mode. The Bomura-SVC Interface (Read error status) gives
 the behaviour at the ports.
 
-Release 1.3 makes the change in metal on release 1.2's layout, as section
-Change in metal of release 1.3 describes. The RTL of release 1.2 stays as it
-is, and the change is a patch applied to a copy.
+Release 1.3 made the change in metal on release 1.2's layout, with a patch of
+the RTL applied to a copy. From release 1.4 the change is part of the RTL, and
+the layout is built again from it (section Release 1.4).
 
 BIST mode
 =========
@@ -1381,55 +1381,69 @@ allows against the recorded figures. The clean run of release 1.2 therefore
 records its own figures with ``SIGNOFF_ARGS=--record`` before the release
 run, as release 1.1 did.
 
-Change in metal of release 1.3
-------------------------------
+Release 1.4
+-----------
 
-The read error status of release 1.3 is made on release 1.2's final database
-with the cells of spare group 55, which stands 75 um from the status register
-in the west column, and with new wires on Metal1 to Metal5 alone. No cell is
-added, removed, resized or moved. The gates follow the resynthesized patched
-RTL, which adds one register and an enable on ``status_rd_err`` to
-release 1.2's netlist.
+Release 1.4 is a new spin of the base layers. The RTL holds the per-frame
+read error status that release 1.3 made in metal, and the whole flow builds
+the layout again from it, on the floorplan, pins, grid and spare lattice of
+release 1.2. The chip therefore sees the same die, macro places, pins and
+abstract, and the LEF is the same file as release 1.3's. The following
+changes against release 1.3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 24 76
 
-   * - Instance
-     - Cell
-     - Connections
-   * - ``spare_55_aoi``
-     - ``sg13g2_a21oi_1``
-     - ``beat_valid`` and ``beat_error`` on A1 and A2, ``frame_rd_err`` on B1,
-       giving ``rd_err_seen_n``
-   * - ``spare_55_nor_0``
-     - ``sg13g2_nor2_1``
-     - ``rd_err_seen_n`` and ``frame_start``, giving the next state of
-       ``frame_rd_err``
-   * - ``spare_55_inv_0``
-     - ``sg13g2_inv_2``
-     - ``rd_err_seen_n``, giving ``rd_err_seen``
-   * - ``spare_55_mux``
-     - ``sg13g2_mux2_1``
-     - ``status_rd_err`` on A0, ``rd_err_seen`` on A1, ``frame_start`` on S,
-       giving the next state of ``status_rd_err``
-   * - ``spare_55_flop``
-     - ``sg13g2_sdfrbpq_1``
-     - the ``frame_rd_err`` register, on the status register's clock leaf,
-       reset and scan enable, spliced into chain 2
+   * - Item
+     - Change and reason
+   * - Read error status
+     - ``frame_rd_err`` and the enable of ``status_rd_err`` are synthesized
+       from ``rtl/refill_unit.sv`` like any other logic. The five cells of
+       spare group 55 that release 1.3 used are spares again, so every group
+       is complete and unused.
+   * - Cells and wires
+     - Every cell is placed and every net routed anew, so every figure moves
+       by the usual variation between runs. The synthesized netlist has one
+       register more than release 1.2's.
+   * - Ends of the balance chains
+     - A chain of delay buffers ends on the buffer that drives a group of up
+       to eight clock pins. The chains of the tree stage and of the last repair
+       round end on ``sg13g2_buf_2``, and in release 1.3 those of the last round
+       drove up to seven pins at 120.0 ps at the typical corner. Each chain end
+       now takes the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``,
+       ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose output slew at the slow
+       corner stays within 0.06 ns, the rule of the other tree buffers. The tree
+       stage sizes its chain ends after the leaf balance, because ends sized
+       as each chain went in took the balance from 1,005 to 1,234 delay
+       buffers (runs tree-1.4a and tree-1.4b). The last round sizes the end of
+       each chain as it inserts it.
+   * - Decap in the pin keep-outs
+     - The 40 um keep-outs in front of the bank pins hold the placer off the
+       pins. At the route stage each shrinks to the 5 um next to its bank, and
+       decap fills the rows that this frees, which puts decap in front of every
+       bank's pin row. In release 1.3 tile (8, 5) of the decap map, at bank
+       b0's pin row, held none, because the pin registers and bank buffers
+       take every free site outside the keep-out. The 5 um strip keeps the
+       cells' nwell 4.8 um from the bank's, against the 1.8 um of NW.b1.
+       Repairs after the route stage can use the freed rows too.
+   * - Views in the repository
+     - ``views/`` holds the LEF, the Liberty models at both corners, the SDC
+       of each mode, the spare list, the scan chain order and the checksums
+       of the GDS, netlist and SPEF, and ``doc/pin_order.rst`` the pin order.
+       ``make views`` writes them and ``make views-commit`` copies them, and
+       sign-off's ``rebuilt`` check holds the copies to the built views. The
+       GDS is written without date records and the SPEF with an empty date, so
+       that one database always gives the same checksums.
 
-The nets tapped are ``u_refill/beat_valid``, ``u_refill/beat_error``, the
-status register's output, ``frame_start``, the refill registers' reset and scan
-enable nets and the ungated clock leaf of the refill control registers. The
-leaf drives 8 clock pins after the change against the Liberty fanout limit
-of 8, and a gated leaf cannot serve, since the new register must take every
-edge. The spare flop follows ``status_rd_err`` in chain 2, ahead of
-``wr_data[8]``, so chain 2 grows to 804 flops and the design to 6,430 scan
-flops. The former next-state gate of ``status_rd_err``, ``u_refill/_1004_``,
-keeps its inputs and drives nothing. ``frame_start`` now runs about 420 um
-from its ``sg13g2_and2_1`` in the north of the west column to group 55, which
-takes the path through it into the tag valid registers from +0.984 ns to
-+0.517 ns at the slow corner (run clean-1.3b).
+The targets of release 1.4 are those of release 1.3 with these changes:
+the worst clock pin slew is at most 80 ps at the typical corner, the delay
+and balance buffers of the tree number at most 1,259 together (release 1.3:
+1,074 and 185), the clock tree takes at most 20.2 mW and the block at most
+66.0 mW at the typical corner on the sustained workload, every spare kind lies
+within 150 um of every logic cell, and tile (8, 5) of the decap map holds
+decap. The LEF is held to the checksum of release 1.3's LEF, and the pin order
+to ``doc/pin_order.rst``.
 
 Budgets
 =======

@@ -445,6 +445,25 @@ foreach {pass rounding} {1 0.0 2 0.3 3 0.3} {
 set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
 puts [format "leaf balance: registers %.3f to %.3f, delay buffers %d" [lindex $arrivals 0] [lindex $arrivals end] [llength $delay_buffers]]
 
+# chain ends
+# a delay buffer whose output slew exceeds the bound above, which in practice is the last of a chain
+# in front of a register group, takes the smallest size that keeps it. sized as each chain went in,
+# the ends took the balance to 1,234 delay buffers against 1,005 unsized (runs tree-1.4a and
+# tree-1.4b), so they are sized once the balance is done.
+set chain_ends [dict create]
+foreach buffer $delay_buffers {
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    if {[get_property $output slew_max] <= $sized_slew} continue
+    foreach size $sizes {
+        replace_cell $buffer $size
+        if {[get_property $output slew_max] <= $sized_slew} break
+    }
+    dict incr chain_ends $size
+}
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+puts [format "chain ends resized: %s, registers %.3f to %.3f" $chain_ends [lindex $arrivals 0] [lindex $arrivals end]]
+
 # free-running tree nets with the late arrival at their driver
 set tree_nets {}
 set pending [list [[$block findBTerm clk] getNet]]

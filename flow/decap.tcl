@@ -5,6 +5,39 @@
 # were drawn with it in place.
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 
+# keep-outs in front of the bank pins
+# the keep-outs hold the placer off the pins, for the routes into them on Metal2 and above. from the
+# first decap on, each shrinks to the 5 um next to its bank, and decap fills the rows that it frees.
+# a cell's nwell reaches past its row, and NW.b1 needs 1.8 um of pwell to the bank's nwell at its
+# edge. without decap in the keep-outs, tile (8, 5) of the decap map, in front of bank b0's pins,
+# held none (run clean-1.2c).
+set decap_clearance 5.0
+proc shrink_keepouts {} {
+    set block [ord::get_db_block]
+    set clearance [expr {round($::decap_clearance * [$block getDbUnitsPerMicron])}]
+    set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+    set shrunk 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        foreach bank $banks {
+            if {[$box xMin] != [$bank xMin] || [$box xMax] != [$bank xMax]} continue
+            if {[$box yMax] == [$bank yMin] && [$box getDY] > $clearance} {
+                set strip [list [$box xMin] [expr {[$box yMax] - $clearance}] [$box xMax] [$box yMax]]
+            } elseif {[$box yMin] == [$bank yMax] && [$box getDY] > $clearance} {
+                set strip [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $clearance}]]
+            } else {
+                continue
+            }
+            odb::dbBlockage_destroy $blockage
+            odb::dbBlockage_create $block {*}$strip
+            incr shrunk
+            break
+        }
+    }
+    return $shrunk
+}
+
 # occupied spans of every row by its lower edge, from the cells and the hard blockages
 proc row_spans {} {
     set block [ord::get_db_block]
@@ -16,23 +49,25 @@ proc row_spans {} {
     set boxes {}
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
-        lappend boxes [$inst getBBox]
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach blockage [$block getBlockages] {
         if {![$blockage isSoft]} {
-            lappend boxes [$blockage getBBox]
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     set core_y [[$block getCoreArea] yMin]
     foreach box $boxes {
-        set y0 [$box yMin]
+        lassign $box x0 y0 x1 y1
         set first [expr {$core_y + (($y0 - $core_y + $height) / $height) * $height - $height}]
         if {$first + $height <= $y0} {
             incr first $height
         }
-        for {set y $first} {$y < [$box yMax]} {incr y $height} {
+        for {set y $first} {$y < $y1} {incr y $height} {
             if {[dict exists $spans $y]} {
-                dict lappend spans $y [list [$box xMin] [$box xMax]]
+                dict lappend spans $y [list $x0 $x1]
             }
         }
     }
@@ -41,6 +76,7 @@ proc row_spans {} {
 
 # decap cells of the largest total width in each free span of the rows
 proc insert_decap {} {
+    puts "keep-outs shrunk for decap: [shrink_keepouts]"
     set block [ord::get_db_block]
     set db [ord::get_db]
     set site [[lindex [$block getRows] 0] getSite]

@@ -28,6 +28,13 @@ set_clock_uncertainty -setup 0.4 $gate_clock_pins
 # beyond that delay and its data inputs keep 0.05 ns of hold beyond 0.07 ns a stage at the fast corner.
 set balance_window 0.34
 set balance_step 0.1
+
+# the stage at the registers takes the smallest size whose output slew at the slow corner stays within
+# 0.06 ns, as in the tree stage. a sg13g2_buf_2 there drove up to seven clock pins at 120.0 ps at the
+# typical corner in release 1.3 (run clean-1.3b).
+set balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_slew 0.06
+set balance_end_sizes [dict create]
 set balance_registers [lmap cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
     if {[string match spare_* [get_full_name $cell]]} continue
     set cell
@@ -75,13 +82,21 @@ dict for {net cells} $balance_groups {
         set new_net [get_nets -of_objects [lindex $load 0]]
         [sta::sta_to_db_net $new_net] setSigType CLOCK
         set driver [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+        if {$stage == 1} {
+            set output [get_pins -of_objects $driver -filter "direction == output"]
+            foreach size $balance_sizes {
+                replace_cell $driver $size
+                if {[get_property $output slew_max] <= $balance_slew} break
+            }
+            dict incr balance_end_sizes $size
+        }
         set load [get_pins -of_objects $driver -filter "direction == input"]
     }
     puts [format "final clock balance: %s, %d registers from %.3f ns, %d stages" $net [llength $cells] $earliest $stages]
     incr balanced [llength $cells]
     incr group
 }
-puts "final clock balance: $balanced registers behind $group new buffer chains"
+puts "final clock balance: $balanced registers behind $group new buffer chains, chain ends $balance_end_sizes"
 estimate_parasitics -placement
 read_signoff_parasitics
 set arrivals [lmap cell $balance_registers {get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise}]

@@ -340,9 +340,10 @@ foreach name [dict keys $used] {
 set used_groups [lsort -unique -integer $used_groups]
 
 # expected groups
-# the lattice and the groups added for coverage depend only on the core, the macros and the hard
-# blockages, which no stage after the spare stage changes. the groups are numbered in the order of
-# their origins, by row and then from west to east.
+# the lattice and the groups added for coverage depend only on the core, the macros and the keep-outs
+# in front of the bank pins as the spare stage saw them. the groups are numbered in the order of
+# their origins, by row and then from west to east. the route stage shrinks the keep-outs for decap,
+# so they are taken from the banks' pin edges and the halo here.
 set rule [dict create]
 foreach {- name value} [regexp -all -inline {set (\w+) \[expr \{round\(([0-9.]+) \* \$dbu\)\}\]} $spares_text] {
     dict set rule $name [expr {round($value * $dbu)}]
@@ -363,16 +364,23 @@ set hard {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend hard $box
+    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend keepouts [list [expr {[$box xMin] - [dict get $rule clearance]}] [expr {[$box yMin] - [dict get $rule clearance]}] \
         [expr {[$box xMax] + [dict get $rule clearance]}] [expr {[$box yMax] + [dict get $rule clearance]}]]
 }
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend hard $box
-    lappend keepouts [list [expr {[$box xMin] - [dict get $rule clearance]}] [expr {[$box yMin] - [dict get $rule pin_rows]}] \
-        [expr {[$box xMax] + [dict get $rule clearance]}] [expr {[$box yMax] + [dict get $rule pin_rows]}]]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set keepout [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]
+    } else {
+        set keepout [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]
+    }
+    lassign $keepout x0 y0 x1 y1
+    lappend hard $keepout
+    lappend keepouts [list [expr {$x0 - [dict get $rule clearance]}] [expr {$y0 - [dict get $rule pin_rows]}] \
+        [expr {$x1 + [dict get $rule clearance]}] [expr {$y1 + [dict get $rule pin_rows]}]]
 }
 set pitch [dict get $rule pitch]
 set origins {}
@@ -401,7 +409,8 @@ foreach row [$block getRows] {
     foreach x $xs {
         set inside 0
         foreach area $hard {
-            if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+            lassign $area x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
                 set inside 1
                 break
             }

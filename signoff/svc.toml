@@ -2,6 +2,10 @@ include = "signoff/svc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the clock pins of every register switch within 80 ps at the typical corner
+[limits]
+clock_slew_ps = 80
+
 # the layout stage under judgement: final after the repair of the routed database, route before it
 [vars]
 layout = "final"
@@ -53,3 +57,62 @@ names = ["m_axi_rlast", "s_axis_lut_tdata[109]", "s_axis_lut_tdata[110]", "s_axi
     "s_axis_lut_tdata[122]", "s_axis_lut_tdata[123]", "s_axis_lut_tdata[124]", "s_axis_lut_tdata[125]",
     "s_axis_lut_tdata[126]"]
 reason = "the refill unit counts the beats of a burst, so RLAST is not needed, and these LUT bits are reserved in entries and in both configuration beats"
+
+# clock tree power and total power on the sustained workload, typical corner
+[[goal]]
+figure = "clock_power_mw"
+max = 20.2
+
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
+# faults in the per-frame read error status, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/rd_err_frame_count_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/rd_err_flag_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/rd_err_flag_cleared.patch"
+fails = "bench"
+
+# hand-off views, written by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/svc.lef"
+built = "build/svc/views/svc.lef"
+
+[[rebuilt]]
+committed = "views/svc_slow.lib"
+built = "build/svc/views/svc_slow.lib"
+
+[[rebuilt]]
+committed = "views/svc_fast.lib"
+built = "build/svc/views/svc_fast.lib"
+
+[[rebuilt]]
+committed = "views/svc_func.sdc"
+built = "build/svc/views/svc_func.sdc"
+
+[[rebuilt]]
+committed = "views/svc_shift.sdc"
+built = "build/svc/views/svc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/svc_spares.csv"
+built = "build/svc/views/svc_spares.csv"
+
+[[rebuilt]]
+committed = "views/svc_scan_chains.txt"
+built = "build/svc/views/svc_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/svc.sha256"
+built = "build/svc/views/svc.sha256"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/svc/views/pin_order.rst"

@@ -155,7 +155,8 @@ gds_without_dates = import sys, klayout.db as db; layout = db.Layout(); layout.r
 # the folder is emptied first, so that a view that is not written again fails its check. each mode's
 # SDC and each corner's model is written in a session of its own. views/ holds copies of the small
 # views, made by make views-commit, and sign-off's rebuilt check holds them to the ones built here.
-# the GDS, netlist and SPEF are named by their checksums in svc.sha256, which views/ also holds.
+# the GDS, netlist and SPEF are named by their checksums in svc.sha256, which views/ also holds, so that
+# a hand-off copy can be checked with sha256sum --check.
 views_db = $(build)/final/svc.odb
 views_dir = $(build)/views
 committed_views := svc.lef svc_slow.lib svc_fast.lib svc_func.sdc svc_shift.sdc svc_spares.csv svc_scan_chains.txt svc.sha256
@@ -182,9 +183,8 @@ views: $(build)/final/svc.odb $(build)/final/svc.gds $(build)/final/reports/scan
 	$(PYTHON_EXE) scripts/check_gds.py $(views_dir)/svc.gds $(views_dir)/svc.lef
 	cp $(build)/final/reports/scan_chains.txt $(views_dir)/svc_scan_chains.txt
 	PIN_DB=$(views_db) PIN_DOC=$(views_dir)/pin_order.rst $(openroad) -log $(views_dir)/work/pin_order.log scripts/pin_order.tcl
-	cd $(views_dir) && sha256sum svc.gds svc.v svc.spef > svc.sha256
+	cd $(views_dir) && sha256sum svc.gds svc.v svc.spef > svc.sha256 && sha256sum --check svc.sha256
 	@$(make_quiet) views-fault
-	cd $(views_dir) && sha256sum --check $(CURDIR)/views/svc.sha256
 
 # copies of the small views for the repository, after make views
 views-commit:
@@ -194,8 +194,8 @@ views-commit:
 # the checks must reject, each in a copy of the views: a LEF without PIN m_axi_rlast, with clk on
 # Metal2, with TopMetal1 supply shapes and with a wider outline, a GDS against that outline, the
 # functional SDC given as the shift mode's, a fast model that is the slow one renamed, written from
-# constraints with a driving cell, and a spare list short of a cell, with a cell moved and with a used
-# cell listed as unused
+# constraints with a driving cell, a spare list short of a cell, with a cell moved and with a used
+# cell listed as unused, and a netlist changed after the manifest
 fault_dir = $(views_dir)/fault
 views-fault:
 	@rm -rf $(fault_dir) && mkdir -p $(fault_dir)/work
@@ -243,6 +243,13 @@ views-fault:
 	@grep "FAIL spares: spare_0_nand_0 is not listed" $(fault_dir)/check_spares.log
 	@grep "FAIL spares: spare_1_mux at .* in the list, .* in the database" $(fault_dir)/check_spares.log
 	@grep "FAIL spares: spare_5_nor_0 is unused in the list, used in spares_used.csv" $(fault_dir)/check_spares.log
+	cp $(views_dir)/svc.sha256 $(fault_dir)/svc.sha256
+	cp $(views_dir)/svc.gds $(views_dir)/svc.spef $(fault_dir)/
+	echo "// changed after the manifest" >> $(fault_dir)/svc.v
+	@if cd $(fault_dir) && sha256sum --check svc.sha256 > check_manifest.log 2>&1; then \
+	    echo "the manifest passed a changed netlist"; exit 1; \
+	fi
+	@grep "svc.v: FAILED" $(fault_dir)/check_manifest.log
 	@echo "the view checks rejected every bad view as expected"
 
 # west-edge pin order for the LUT fetcher and the memory bridge
@@ -330,12 +337,25 @@ clock-report-fault: $(build)/cts/svc.odb
 # database and typical parasitics that the run used.
 signoff_dir = build/signoff/svc
 clock_power_dir = $(build)/clock_power
-.PHONY: clock-power
+.PHONY: clock-power clock-power-fault
 clock-power:
 	@mkdir -p $(clock_power_dir)
 	POWER_DB=$(signoff_dir)/layout/final.odb POWER_SPEF=$(signoff_dir)/parasitics/typ_1p20V_25C.spef \
 	    POWER_TABLE=$(clock_power_dir)/cells.tsv $(openroad) -log $(clock_power_dir)/cells.log scripts/clock_power.tcl
-	python3 scripts/clock_power.py $(clock_power_dir)/cells.tsv $(signoff_dir)/power/instances.tsv | tee $(clock_power_dir)/clock_power.txt
+	python3 scripts/clock_power.py $(clock_power_dir)/cells.tsv $(signoff_dir)/power/instances.tsv > $(clock_power_dir)/clock_power.txt; \
+	    status=$$?; cat $(clock_power_dir)/clock_power.txt; exit $$status
+
+# the count must fail on a copy of the cell table with 300 more delay buffers, read without the power
+# table, which lacks them
+clock-power-fault:
+	@mkdir -p $(clock_power_dir)/fault
+	awk -F '\t' -v OFS='\t' '{ print } $$1 ~ /^clock_delay/ && added < 300 { $$1 = $$1 "_fault"; print; added++ }' \
+	    $(clock_power_dir)/cells.tsv > $(clock_power_dir)/fault/cells.tsv
+	@if python3 scripts/clock_power.py $(clock_power_dir)/fault/cells.tsv > $(clock_power_dir)/fault/clock_power.txt 2>&1; then \
+	    echo "clock_power passed 300 more delay buffers"; exit 1; \
+	fi
+	@grep "FAIL .* delay and balance buffers, over 1259" $(clock_power_dir)/fault/clock_power.txt
+	@echo "clock_power rejected the added delay buffers as expected"
 
 # decap capacitance per 100 um tile beside the switching power of the tile's cells, from sign-off's power
 # of each instance in its last run on the sustained workload and the database that the run used. the
@@ -352,6 +372,19 @@ decap-map:
 	python3 scripts/decap_map.py $(build)/decap_map/instances.tsv $(DECAP_POWER) $(build)/decap_map/capacitance.tsv \
 	    $(platform_dir)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(build)/decap_map
 
+# the map must fail when the decap of tile (8, 5), in front of bank b0's pins, is taken out
+.PHONY: decap-map-fault
+decap-map-fault:
+	@mkdir -p $(build)/decap_map/fault
+	awk -F '\t' '!($$2 ~ /^sg13g2_decap_/ && $$3 >= 800 && $$3 < 900 && $$4 >= 500 && $$4 < 600)' \
+	    $(build)/decap_map/instances.tsv > $(build)/decap_map/fault/instances.tsv
+	@if python3 scripts/decap_map.py $(build)/decap_map/fault/instances.tsv $(DECAP_POWER) $(build)/decap_map/capacitance.tsv \
+	        $(platform_dir)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(build)/decap_map/fault > $(build)/decap_map/fault/run.log 2>&1; then \
+	    echo "decap_map passed a busy tile without decap"; exit 1; \
+	fi
+	@grep "FAIL tile (8, 5) .* no decap" $(build)/decap_map/fault/run.log
+	@echo "decap_map rejected tile (8, 5) without decap as expected"
+
 # area and utilization by kind of cell
 UTIL_DB ?= $(build)/final/svc.odb
 UTIL_REPORT_DIR ?= $(build)/utilization
@@ -359,15 +392,22 @@ UTIL_REPORT_DIR ?= $(build)/utilization
 utilization: $(UTIL_DB)
 	UTIL_DB=$(UTIL_DB) UTIL_REPORT_DIR=$(UTIL_REPORT_DIR) $(openroad) scripts/utilization.tcl
 
-# the floorplan database has its cells unplaced, which the script must reject
-utilization-fault: $(build)/floorplan/svc.odb
+# the floorplan database has its cells unplaced, and the clock tree one breaks lowered bounds, which the
+# script must both reject
+utilization-fault: $(build)/floorplan/svc.odb $(build)/cts/svc.odb
 	@mkdir -p $(build)/utilization/fault
 	@if UTIL_DB=$< UTIL_REPORT_DIR=$(build)/utilization/fault \
 	        $(openroad) scripts/utilization.tcl > $(build)/utilization/fault/check.log 2>&1; then \
 	    echo "utilization passed an unplaced design"; exit 1; \
 	fi
 	@grep "FAIL .* instances unplaced" $(build)/utilization/fault/check.log
-	@echo "utilization rejected the unplaced design as expected"
+	@if UTIL_DB=$(build)/cts/svc.odb UTIL_REPORT_DIR=$(build)/utilization/fault UTIL_DELAY_LIMIT=10 UTIL_CELL_LIMIT=1000 \
+	        $(openroad) scripts/utilization.tcl > $(build)/utilization/fault/bounds.log 2>&1; then \
+	    echo "utilization passed bounds of 10 hold delay cells and 1,000 cells"; exit 1; \
+	fi
+	@grep "FAIL .* hold delay cells, over 10" $(build)/utilization/fault/bounds.log
+	@grep "FAIL .* cells without spare, decap, tie and fill, over 1000" $(build)/utilization/fault/bounds.log
+	@echo "utilization rejected the unplaced design and the lowered bounds as expected"
 
 # four-state reset check on the synthesized netlist (Icarus)
 # a run that skips the reset must fail, which shows that the check can fail
@@ -432,8 +472,8 @@ test:
 # followed by the project's own checks, each with its fault run. a failing check counts as open when
 # signoff/pending lists it under its target name, and as failed otherwise.
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault clock-report \
-    clock-report-fault utilization utilization-fault check-spares check-spares-fault decap-map \
-    trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged
+    clock-report-fault clock-power clock-power-fault utilization utilization-fault check-spares \
+    check-spares-fault decap-map decap-map-fault trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff

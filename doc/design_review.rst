@@ -473,7 +473,7 @@ in the release record of release 1.3.
        joined net, at each pin that the fix drives and at every sink of the
        clock leaf. After the detailed route it reads the same paths and the
        whole design on the platform's extraction, and stops on a miss.
-     - ``eco/fix.tcl`` in run clean-1.3b, reports ``new_paths.rpt`` and
+     - ``eco/fix.tcl`` (commit 16f2774) in run clean-1.3b, reports ``new_paths.rpt`` and
        ``new_paths_routed.rpt``, then sign-off's slack on the fixed database
    * - E2
      - The specification did not say what happens when a frame's first entry

@@ -393,12 +393,13 @@ A metal-only change is a script on the final database of the release, run as
 a stage of its own. It must not move, add, remove or resize any cell, fill
 and decap included, and it changes no layer below Metal1 and no layer of the
 power grid (TopMetal1, TopMetal2 and the Metal5 straps over the SRAMs). The
-steps below are those of release 1.3, whose script ``eco/fix.tcl`` can serve
-as the pattern for the next change.
+steps below are those of release 1.3, whose script ``eco/fix.tcl`` at commit
+16f2774 can serve as the pattern for the next change. The files of release
+1.3 named in this section are those of that commit, which builds it.
 
-#. Check that the start database is the release's own. The stage compares
-   its checksum with ``eco/release_1_2.sha256`` before it runs, and the
-   database repeats byte for byte at 12 threads.
+#. Check that the start database is the release's own. Release 1.3's stage
+   compared its checksum with ``eco/release_1_2.sha256`` before it ran, and
+   the database repeats byte for byte at 12 threads.
 #. Read the database and the constraints, and set every instance FIRM
    (OpenDB's name for FIXED), so that no step can legalize a cell. Keep each
    instance's status and restore it before the database is written.
@@ -417,9 +418,9 @@ as the pattern for the next change.
    tree with room (every leaf net of the release drives at most 7 loads
    against the fanout limit of 8), its ``RESET_B`` on the reset net of the
    registers that it joins, its ``SCE`` on their scan enable net, and its
-   ``SCD`` and ``Q`` spliced into a scan chain. ``make eco-views`` traces the
-   chains of the changed netlist again for the tester
-   (``svc_scan_chains.txt``).
+   ``SCD`` and ``Q`` spliced into a scan chain. The chains of the changed
+   netlist are traced again for the tester (``svc_scan_chains.txt``, by
+   ``scripts/trace_chains.tcl``).
 #. Destroy the wires of every net whose pins changed
    (``odb::dbWire_destroy``), tie nets and the former input net of a
    rewired pin included, and end the incremental global route (``global_route
@@ -434,8 +435,9 @@ as the pattern for the next change.
    breaks an antenna rule takes the group's ``sg13g2_antennanp``, moved from
    its tie net to the gate's net, since no diode can be added.
 #. Write the database, its DEF and netlist, extract, and read the same paths
-   and the whole design once more. ``make build/svc/metal_fix/svc.gds``
-   streams the GDS with the release's rule.
+   and the whole design once more, each read sorted by slack. Stream the GDS
+   with the release's rule, as ``make build/svc/metal_fix/svc.gds`` did for
+   release 1.3.
 #. Run sign-off with the same limits and a ``[frozen]`` table that compares
    the database with the release's final database, keeping ``base_layers``,
    ``pins``, ``pin_order`` and ``outline`` and the layers TopVia1 to
@@ -454,29 +456,59 @@ and IR drop checks judge the straps instead.
 Release 1.3 as an example
 -------------------------
 
-Release 1.3 changes ``status_rd_err`` to a per-frame report (Bomura-SVC
-Interface, Read error status). The change in function is ``eco/svc.patch``,
+Release 1.3 changed ``status_rd_err`` to a per-frame report (Bomura-SVC
+Interface, Read error status). The change in function was ``eco/svc.patch``,
 applied to a copy of the RTL and bench under ``build/svc/eco_src``, and
-``make eco-synth`` synthesizes the copy with the release's flow. The gates of
-the resynthesized netlist that differ from release 1.2's are a new register
+``make eco-synth`` synthesized the copy with the release's flow. The gates of
+the resynthesized netlist that differed from release 1.2's were a new register
 ``frame_rd_err``, its next-state logic and an enable on ``status_rd_err``.
-They map onto five cells of group 55, the nearest group to the status
-register (75 um), as the Bomura-SVC Specification (Change in metal of
-release 1.3) lists. ``eco/spares_used.csv`` names the five cells with their
-functions.
+They were mapped onto five cells of group 55, the nearest group to the status
+register (75 um), listed in ``eco/spares_used.csv`` with their functions. No
+cell was added, removed, resized or moved.
 
-The new register takes the status register's clock leaf,
-``clknet_2_0__leaf_clock_tap_net_west_0_2_regs``, which now drives 8 clock
-pins and has no room left for another change, and joins chain 2 between the
-status register and ``wr_data[8]``. Group 55 keeps its second ``inv_2`` and
-``nor2_1`` and its other cells. The nearest unused ``a21oi_1``, ``mux2_1``
-and flop are now up to 186 um from a logic cell, in groups 34, 35 and 59.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
 
-``make metal-fix`` runs the change in about 8 minutes at 12 threads, against
+   * - Instance
+     - Cell
+     - Connections
+   * - ``spare_55_aoi``
+     - ``sg13g2_a21oi_1``
+     - ``beat_valid`` and ``beat_error`` on A1 and A2, ``frame_rd_err`` on B1,
+       giving ``rd_err_seen_n``
+   * - ``spare_55_nor_0``
+     - ``sg13g2_nor2_1``
+     - ``rd_err_seen_n`` and ``frame_start``, giving the next state of
+       ``frame_rd_err``
+   * - ``spare_55_inv_0``
+     - ``sg13g2_inv_2``
+     - ``rd_err_seen_n``, giving ``rd_err_seen``
+   * - ``spare_55_mux``
+     - ``sg13g2_mux2_1``
+     - ``status_rd_err`` on A0, ``rd_err_seen`` on A1, ``frame_start`` on S,
+       giving the next state of ``status_rd_err``
+   * - ``spare_55_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - the ``frame_rd_err`` register, on the status register's clock leaf,
+       reset and scan enable, spliced into chain 2
+
+The new register took the status register's ungated clock leaf,
+``clknet_2_0__leaf_clock_tap_net_west_0_2_regs``, which then drove 8 clock
+pins against the Liberty fanout limit of 8. A gated leaf could not serve,
+since the register must take every edge. It joined chain 2 between the
+status register and ``wr_data[8]``, which made chain 2 804 flops long. The
+former next-state gate of ``status_rd_err`` kept its inputs and drove
+nothing. ``frame_start`` ran about 420 um to group 55, which took the path
+through it into the tag valid registers from +0.984 ns to +0.517 ns at the
+slow corner. The nearest unused ``a21oi_1``, ``mux2_1`` and flop were then
+up to 186 um from a logic cell.
+
+``make metal-fix`` ran the change in about 8 minutes at 12 threads, against
 about 3 h 20 min for the full flow. Of the release's 63,804 routed signal
-nets, 17 had their wires destroyed and routed again, 5 of them new. Section
-Changes in the views against release 1.2 gives what the change does to the
-views.
+nets, 17 had their wires destroyed and routed again, 5 of them new.
+Release 1.4 takes the change into the RTL and builds the layout again, so
+its spare groups are all unused (Bomura-SVC Specification, Release 1.4).
 
 Power
 =====
@@ -511,14 +543,28 @@ do not switch.
 Hand-off views
 ==============
 
-No view is kept in the repository. ``make views`` builds every view below
-from the final database into ``build/svc/views``, reads each one back and
-checks it, and then runs ``make views-fault``, which must see every check
-reject a damaged copy. The LEF, netlist and SPEF are written in one OpenROAD
-session, each mode's SDC and each corner's model in a session of its own, and
-the GDS is the one that ``make gds`` streams from the same database.
-``make pin-order`` writes the Bomura-SVC West-Edge Pin Order document from the
-same database. Both targets take ``NUM_CORES`` for the thread count.
+``make views`` builds every view below from the final database into
+``build/svc/views``, reads each one back and checks it, and then runs ``make
+views-fault``, which must see every check reject a damaged copy. The LEF,
+netlist and SPEF are written in one OpenROAD session, each mode's SDC and each
+corner's model in a session of its own, and the GDS is the one that ``make
+gds`` streams from the same database. The target also writes the Bomura-SVC
+West-Edge Pin Order document (``pin_order.rst``) and the scan chain order
+traced from the final database (``svc_scan_chains.txt``, one row per flop
+with its chain and position from scan in).
+
+From release 1.4 the repository holds the views that are small enough to
+keep: ``views/`` holds the LEF, both Liberty models, both SDC files, the spare
+list, the scan chain order and ``svc.sha256``, and ``doc/pin_order.rst`` the
+pin order. They are generated files, copied from ``build/svc/views`` by ``make
+views-commit``, and sign-off's ``rebuilt`` check holds each copy to the view
+just built. The GDS, netlist and SPEF stay out of the repository and are
+named by their SHA-256 checksums in ``svc.sha256``, which ``make views``
+writes and then checks the built files against the committed copy. The GDS is
+written without date records and the SPEF with an empty ``*DATE``, so that
+one database gives the same checksums in every run. ``views/`` also holds
+the checksum of release 1.3's LEF (``release_1_3_lef.sha256``), against which
+``make lef-unchanged`` compares the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +607,17 @@ same database. Both targets take ``NUM_CORES`` for the thread count.
      - pins equal to the netlist's, corner voltage, clock tree path given,
        fast clock to output below slow in every table entry, no driving cell
        in the constraints
+   * - ``svc_scan_chains.txt``
+     - every scan flop with its chain and position, traced from the final
+       netlist
+     - equal to the order that the stitching wrote (``make trace-chains``),
+       and shifted through every chain by ``make scan-sim``
+   * - ``pin_order.rst``
+     - the Bomura-SVC West-Edge Pin Order
+     - equal to ``doc/pin_order.rst`` (``make pin-order-unchanged``)
+   * - ``svc.sha256``
+     - SHA-256 checksums of ``svc.gds``, ``svc.v`` and ``svc.spef``
+     - the built files against the committed copy in ``views/``
 
 The timing models leave out the port delays, the 5% derates and the scan
 mode, and their setup and hold figures are single values. They rest on the
@@ -576,7 +633,7 @@ rejected every damaged copy.
 Changes in the views against release 1.2
 ----------------------------------------
 
-The views of release 1.3 (``make eco-views`` into ``build/svc/views_metal_fix``)
+The views of release 1.3 (``make eco-views`` at commit 16f2774, into ``build/svc/views_metal_fix``)
 against those of release 1.2, both built from the databases of run
 clean-1.3b:
 

@@ -1418,6 +1418,14 @@ changes against release 1.3.
        as each chain went in took the balance from 1,005 to 1,234 delay
        buffers (runs tree-1.4a and tree-1.4b). The last round sizes the end of
        each chain as it inserts it.
+   * - Clock pin slew in the last round
+     - After its balance, the last repair round gives each tree buffer whose
+       slew at a register or gate clock pin exceeds 0.11 ns at the slow corner
+       on the extracted parasitics the next size up, in two passes. The slow
+       corner's clock pin slew is about 1.6 times the typical corner's, so
+       0.11 ns is about 69 ps against the bound of 80 ps. In release 1.3 two
+       ``sg13g2_buf_8`` leaf drivers of six and seven gate copies reached
+       74 ps besides the chain ends.
    * - Decap in the pin keep-outs
      - The 40 um keep-outs in front of the bank pins hold the placer off the
        pins. At the route stage each shrinks to the 5 um next to its bank, and

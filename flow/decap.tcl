@@ -10,7 +10,8 @@ set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 # first decap on, each shrinks to the 5 um next to its bank, and decap fills the rows that it frees.
 # a cell's nwell reaches past its row, and NW.b1 needs 1.8 um of pwell to the bank's nwell at its
 # edge. without decap in the keep-outs, tile (8, 5) of the decap map, in front of bank b0's pins,
-# held none (run clean-1.2c).
+# held none (run clean-1.2c). the decap of the freed rows is never lifted, so that no later
+# legalization puts logic there, where the spare groups do not reach.
 set decap_clearance 5.0
 proc shrink_keepouts {} {
     set block [ord::get_db_block]
@@ -136,11 +137,42 @@ proc is_decap {inst} {
     return [expr {[[$inst getMaster] getName] in $::decap_masters}]
 }
 
-# lift every decap cell, keeping its place
+# rows freed from the keep-outs, by bank
+proc decap_bands {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($::macro_halo * $dbu)}]
+    set clearance [expr {round($::decap_clearance * $dbu)}]
+    set bands {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set bank [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            lappend bands [list [$bank xMin] [expr {[$bank yMin] - $halo}] [$bank xMax] [expr {[$bank yMin] - $clearance}]]
+        } else {
+            lappend bands [list [$bank xMin] [expr {[$bank yMax] + $clearance}] [$bank xMax] [expr {[$bank yMax] + $halo}]]
+        }
+    }
+    return $bands
+}
+
+proc in_band {inst bands} {
+    set box [$inst getBBox]
+    foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# lift every decap cell outside the freed rows, keeping its place
 proc lift_decap {} {
     set lifted {}
+    set bands [decap_bands]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_decap $inst]} continue
+        if {![is_decap $inst] || [in_band $inst $bands]} continue
         lappend lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
         odb::dbInst_destroy $inst
     }

@@ -30,10 +30,12 @@ set balance_window 0.34
 set balance_step 0.1
 
 # the stage at the registers takes the smallest size whose output slew at the slow corner stays within
-# 0.06 ns, as in the tree stage. a sg13g2_buf_2 there drove up to seven clock pins at 120.0 ps at the
-# typical corner in release 1.3 (run clean-1.3b).
+# 0.10 ns, about 62 ps at the typical corner. a sg13g2_buf_2 there drove up to seven clock pins at
+# 120.0 ps at the typical corner in release 1.3 (run clean-1.3b). the 0.06 ns of the tree stage put
+# sg13g2_buf_8 on 54 of 127 ends (run ends-1.4a), each 9.2 uW over a sg13g2_buf_2 on the sustained
+# workload, against 2.7 uW for a sg13g2_buf_4, which the clock power bound cannot take.
 set balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set balance_slew 0.06
+set balance_slew 0.10
 set balance_end_sizes [dict create]
 set balance_registers [lmap cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
     if {[string match spare_* [get_full_name $cell]]} continue
@@ -101,6 +103,47 @@ estimate_parasitics -placement
 read_signoff_parasitics
 set arrivals [lmap cell $balance_registers {get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise}]
 puts [format "final clock balance after: registers %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# clock pin slew
+# the specification bounds the slew at every register's clock pin at 80 ps at the typical corner, which
+# is about 130 ps at the slow corner (1.6 times, run clean-1.3b). a tree buffer whose slew at one of its
+# clock pins exceeds 0.11 ns at the slow corner on these parasitics takes the next size, in two passes.
+# in release 1.3 buffers of 6 and 7 gate copies on long leaf nets reached 74 ps at the typical corner
+# besides the ends of the balance chains.
+set clock_slew_bound 0.11
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_pins [get_pins -hierarchical */CLK]
+proc slow_clock_drivers {} {
+    set drivers [dict create]
+    foreach pin $::clock_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::clock_slew_bound} continue
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set name [get_full_name $driver]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+            dict set drivers $name $slew
+        }
+    }
+    return $drivers
+}
+foreach pass {1 2} {
+    set resized 0
+    dict for {name slew} [slow_clock_drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        set index [lsearch $clock_sizes $master]
+        if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+            puts [format "clock pin slew: %s (%s) at %.3f ns cannot be sized" $name $master $slew]
+            continue
+        }
+        replace_cell [get_cells $name] [lindex $clock_sizes [expr {$index + 1}]]
+        puts [format "clock pin slew: %s at %.3f ns, %s to %s" $name $slew $master [lindex $clock_sizes [expr {$index + 1}]]]
+        incr resized
+    }
+    read_signoff_parasitics
+    puts "clock pin slew pass $pass: $resized buffers resized"
+}
+set worst_clock_slew [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
+puts [format "clock pin slew after: worst %.3f ns at the slow corner" $worst_clock_slew]
 
 # setup by sizing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning

@@ -75,3 +75,10 @@ for group, table in groups.items():
           f"{total['pins'] * 1e3:>8.3f} {(total['internal'] + total['wire'] + total['pins']) * 1e3:>9.3f} "
           f"{total['wire_pf'] * 1e12:>8.2f} {total['pin_pf'] * 1e12:>7.2f}")
     print()
+
+# delay and balance buffers of the tree, against the bound of release 1.4
+buffer_bound = 1259
+buffers = sum(groups['kind'][key]['cells'] for key in ('delay buffer', 'balance buffer'))
+print(f"delay and balance buffers: {buffers}, bound {buffer_bound}")
+if buffers > buffer_bound:
+    sys.exit(f"FAIL {buffers} delay and balance buffers, over {buffer_bound}")

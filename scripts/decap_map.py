@@ -315,3 +315,13 @@ draw_text(image, margin, title_height + map_height + margin,
 picture = os.path.join(arguments.out_dir, 'decap_map.png')
 write_png(picture, image)
 print(f'\nwritten to {arguments.out_dir}: tiles.tsv, summary.txt, decap_map.png')
+
+# every tile with more than the busy switching power holds decap
+bare = [tile for tile in busy if tile['cells'] == 0]
+for tile in bare:
+    print(f'FAIL tile ({tile["column"]}, {tile["row"]}) at ({tile["x0"]:g}, {tile["y0"]:g}) um has '
+          f'{tile["switching"]:.3f} mW of switching power and no decap')
+if bare:
+    sys.exit(1)
+print(f'every tile above {arguments.busy:g} mW of switching power holds decap')
+

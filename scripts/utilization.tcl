@@ -304,6 +304,16 @@ if {[llength $unplaced] > 0} {
 if {$cell_count == 0} {
     lappend failures "no standard cells"
 }
+
+# bounds of the specification on the final database
+set delay_limit [expr {[info exists ::env(UTIL_DELAY_LIMIT)] ? $::env(UTIL_DELAY_LIMIT) : 870}]
+set cell_limit [expr {[info exists ::env(UTIL_CELL_LIMIT)] ? $::env(UTIL_CELL_LIMIT) : 66792}]
+if {[dict get $counts {hold delay cells}] > $delay_limit} {
+    lappend failures "[dict get $counts {hold delay cells}] hold delay cells, over $delay_limit"
+}
+if {$limit_count > $cell_limit} {
+    lappend failures "$limit_count $limit_total, over $cell_limit"
+}
 lappend lines ""
 foreach failure $failures {
     lappend lines "FAIL $failure"

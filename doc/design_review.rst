@@ -490,3 +490,60 @@ in the release record of release 1.3.
      - low
      - Rewritten in the interface, section Read error status.
      - this document
+
+Base-layer spin of release 1.4
+==============================
+
+The plan of release 1.4 (Bomura-SVC Specification, Release 1.4) was reviewed
+against the requirements and release 1.3's figures after the tree stage of
+run clean-1.4 and before its detailed route, on that run's placed database.
+S1 to S3 below are its findings. The review recomputed and found to hold the
+chain ends of a group of seven registers (one stage of ``sg13g2_buf_8``
+adds 0.099 ns at 0.052 ns of slew, slow), the spread after the tree stage's
+end sizing (0.158 ns), the count of delay and balance buffers (about 1,174),
+the decap share (about 94%), the place of tile (8, 5) in the freed rows, the
+NW.b1 spacing of the freed rows (at least 6.4 um), the LEF's independence of
+the cell placement, and the GDS written without date records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare lattice keeps its groups 85 um from each pin edge and never
+       samples the keep-outs, so 1,106 of 22,464 points of the freed rows lie
+       over 150 um from every group (178.2 um in front of bank b1). The legalizer
+       of each repair round runs with the decap lifted, so a buffer or delay
+       cell at an SRAM pin could land there. Moved there in a copy,
+       ``bank_buffer_1074`` failed the reach check at 174.18 um and six kinds
+       failed their reach.
+     - high
+     - The decap of the freed rows is never lifted, so that no legalization
+       puts logic there.
+     - ``make check-spares`` on the final database of run clean-1.4
+   * - S2
+     - Sized to 0.06 ns at the slow corner, most ends of the last round's
+       balance chains take ``sg13g2_buf_8``, 9.2 uW each over a
+       ``sg13g2_buf_2`` against 2.7 uW for a ``sg13g2_buf_4``. With half of
+       127 ends at ``sg13g2_buf_8`` the clock tree comes to about 20.3 mW
+       against the bound of 20.2 mW.
+     - medium
+     - The last round sizes its chain ends to 0.10 ns at the slow corner,
+       about 62 ps at the typical corner, which a ``sg13g2_buf_4`` meets for
+       seven pins.
+     - ``make clock-power`` and sign-off's power on run clean-1.4
+   * - S3
+     - ``make views`` ended by checking the built files against the committed
+       ``views/svc.sha256``, which did not exist yet, so ``make signoff`` from
+       a clean checkout would stop before sign-off, and every later change of
+       the flow would need two full runs.
+     - low
+     - ``make views`` checks the built files against the manifest that it
+       writes, and sign-off's ``rebuilt`` check compares the manifest with the
+       committed copy.
+     - ``make views`` and sign-off's ``rebuilt`` check in run clean-1.4

@@ -1413,11 +1413,15 @@ changes against release 1.3.
        drove up to seven pins at 120.0 ps at the typical corner. Each chain end
        now takes the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``,
        ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose output slew at the slow
-       corner stays within 0.06 ns, the rule of the other tree buffers. The tree
-       stage sizes its chain ends after the leaf balance, because ends sized
-       as each chain went in took the balance from 1,005 to 1,234 delay
-       buffers (runs tree-1.4a and tree-1.4b). The last round sizes the end of
-       each chain as it inserts it.
+       corner stays within a bound. The tree stage uses 0.06 ns, the rule of
+       the other tree buffers, and sizes its chain ends after the leaf balance,
+       because ends sized as each chain went in took the balance from 1,005 to
+       1,234 delay buffers (runs tree-1.4a and tree-1.4b). The last round sizes
+       the end of each chain as it inserts it, to 0.10 ns, about 62 ps at the
+       typical corner. At 0.06 ns it put ``sg13g2_buf_8`` on 54 of 127 ends
+       (run ends-1.4a), each 9.2 uW more than a ``sg13g2_buf_2`` on the
+       sustained workload, which the clock power bound does not allow
+       (review finding S2).
    * - Clock pin slew in the last round
      - After its balance, the last repair round gives each tree buffer whose
        slew at a register or gate clock pin exceeds 0.11 ns at the slow corner
@@ -1425,7 +1429,10 @@ changes against release 1.3.
        corner's clock pin slew is about 1.6 times the typical corner's, so
        0.11 ns is about 69 ps against the bound of 80 ps. In release 1.3 two
        ``sg13g2_buf_8`` leaf drivers of six and seven gate copies reached
-       74 ps besides the chain ends.
+       74 ps besides the chain ends. Those pins were the clock pins of gate
+       copies, which are no registers, and a larger driver barely changed
+       them, so the step leaves the gates out and takes back a size that gains
+       less than 5 ps.
    * - Decap in the pin keep-outs
      - The 40 um keep-outs in front of the bank pins hold the placer off the
        pins. At the route stage each shrinks to the 5 um next to its bank, and
@@ -1434,15 +1441,18 @@ changes against release 1.3.
        b0's pin row, held none, because the pin registers and bank buffers
        take every free site outside the keep-out. The 5 um strip keeps the
        cells' nwell 4.8 um from the bank's, against the 1.8 um of NW.b1.
-       Repairs after the route stage can use the freed rows too.
+       The decap of the freed rows is never lifted for a later legalization,
+       so no repair puts logic there, where the spare groups do not reach
+       (review finding S1).
    * - Views in the repository
      - ``views/`` holds the LEF, the Liberty models at both corners, the SDC
        of each mode, the spare list, the scan chain order and the checksums
        of the GDS, netlist and SPEF, and ``doc/pin_order.rst`` the pin order.
-       ``make views`` writes them and ``make views-commit`` copies them, and
-       sign-off's ``rebuilt`` check holds the copies to the built views. The
-       GDS is written without date records and the SPEF with an empty date, so
-       that one database always gives the same checksums.
+       ``make views`` writes them and checks the built files against the
+       checksums, ``make views-commit`` copies them, and sign-off's ``rebuilt``
+       check holds the copies to the built views. The GDS is written without
+       date records and the SPEF with an empty date, so that one database
+       always gives the same checksums.
 
 The targets of release 1.4 are those of release 1.3 with these changes:
 the worst clock pin slew is at most 80 ps at the typical corner, the delay

@@ -107,28 +107,30 @@ puts [format "final clock balance after: registers %.3f to %.3f ns" [tcl::mathfu
 # clock pin slew
 # the specification bounds the slew at every register's clock pin at 80 ps at the typical corner, which
 # is about 130 ps at the slow corner (1.6 times, run clean-1.3b). a tree buffer whose slew at one of its
-# clock pins exceeds 0.11 ns at the slow corner on these parasitics takes the next size, in two passes.
-# in release 1.3 buffers of 6 and 7 gate copies on long leaf nets reached 74 ps at the typical corner
-# besides the ends of the balance chains.
+# register clock pins exceeds 0.11 ns at the slow corner on these parasitics takes the next size, in
+# two passes, and goes back to its size where that gains less than 5 ps. the clock pins of the gates
+# are left out: they are no registers, and their worst slews, 74 ps at the typical corner in release
+# 1.3, come from long leaf wires that a larger driver barely changes (run ends-1.4a).
 set clock_slew_bound 0.11
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_pins [get_pins -hierarchical */CLK]
-proc slow_clock_drivers {} {
+set clock_pins [lmap pin [get_pins -hierarchical */CLK] {
+    expr {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
+}]
+proc clock_driver_slews {} {
     set drivers [dict create]
     foreach pin $::clock_pins {
         set slew [get_property $pin slew_max]
-        if {$slew <= $::clock_slew_bound} continue
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        set name [get_full_name $driver]
-        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
-            dict set drivers $name $slew
+        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew} {
+            dict set drivers $driver $slew
         }
     }
     return $drivers
 }
 foreach pass {1 2} {
-    set resized 0
-    dict for {name slew} [slow_clock_drivers] {
+    set resized [dict create]
+    dict for {name slew} [clock_driver_slews] {
+        if {$slew <= $clock_slew_bound} continue
         set master [get_property [get_cells $name] ref_name]
         set index [lsearch $clock_sizes $master]
         if {$index < 0 || $index == [llength $clock_sizes] - 1} {
@@ -136,14 +138,33 @@ foreach pass {1 2} {
             continue
         }
         replace_cell [get_cells $name] [lindex $clock_sizes [expr {$index + 1}]]
-        puts [format "clock pin slew: %s at %.3f ns, %s to %s" $name $slew $master [lindex $clock_sizes [expr {$index + 1}]]]
-        incr resized
+        dict set resized $name [list $master $slew]
+    }
+    if {[dict size $resized] == 0} {
+        puts "clock pin slew pass $pass: no buffer over the bound"
+        break
     }
     read_signoff_parasitics
-    puts "clock pin slew pass $pass: $resized buffers resized"
+    set slews [clock_driver_slews]
+    set kept 0
+    dict for {name entry} $resized {
+        lassign $entry master slew
+        set after [dict get $slews $name]
+        if {$after > $slew - 0.005} {
+            set tried [get_property [get_cells $name] ref_name]
+            replace_cell [get_cells $name] $master
+            puts [format "clock pin slew: %s at %.3f ns, %.3f ns as %s, kept as %s" $name $slew $after $tried $master]
+            continue
+        }
+        puts [format "clock pin slew: %s from %.3f to %.3f ns, %s to %s" $name $slew $after $master \
+            [get_property [get_cells $name] ref_name]]
+        incr kept
+    }
+    read_signoff_parasitics
+    puts "clock pin slew pass $pass: [dict size $resized] buffers tried, $kept resized"
 }
-set worst_clock_slew [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
-puts [format "clock pin slew after: worst %.3f ns at the slow corner" $worst_clock_slew]
+set worst_clock_slew [tcl::mathfunc::max {*}[dict values [clock_driver_slews]]]
+puts [format "clock pin slew after: worst %.3f ns at register clock pins, slow corner" $worst_clock_slew]
 
 # setup by sizing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning

@@ -126,24 +126,22 @@ weaknesses found. No item of `signoff/pending` is left.
 ## Verification
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
-lock,design,bench,mutants,coverage` followed by the same on `signoff/svc_eco.toml`, the configuration of
-release 1.3, whose RTL and bench are the copy patched by `eco/svc.patch`. All twelve bench runs pass in
-both, 29 of 30 mutants over all modules and 19 of 20 in control logic are caught (the two survivors
-change nothing at the ports, `runs/mutants.rst`), and coverage reads 100% of lines and 100% of branches
-(run clean-1.3b). CI (`.ci/run`) also runs the flow through placement with its checks, the early
-sign-off, the four-state reset check, the floorplan check with its fault run and the fanout check.
+lock,design,bench,mutants,coverage`. All twelve bench runs pass, 29 of 30 mutants over all modules and
+19 of 20 in control logic are caught (the two survivors change nothing at the ports, `runs/mutants.rst`),
+and coverage reads 100% of 560 lines and 177 branches (run front-1.4). CI (`.ci/run`) also runs the flow
+through placement with its checks, the early sign-off, the four-state reset check, the floorplan check
+with its fault run and the fanout check.
 
 The RTL is frozen at commit fe33e9f (`runs/rtl_freeze.rst`). From then on an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The one change since, the per-frame read error status of
+release 1.3, is recorded there.
 
-`make signoff` rebuilds every stage whose inputs changed, up to the repaired routed database of
-release 1.2, its GDS and views, then the patched copy, its synthesis, the change in metal of release
-1.3, its GDS and views. It runs `signoff run signoff/svc.toml` and `signoff run signoff/svc_eco.toml`
-in full and the project's own checks: the scan shift simulation through all eight chains, the
-four-state reset check, the register fanout, the floorplan check, the clock report, the utilization and
-the spare cell check, each with its fault run, the decap map, the chain trace with its fault run, the
-same checks on release 1.3's database and netlist, and the comparison of release 1.3's LEF and pin
-order with release 1.2's. Open items stand in `signoff/pending`.
+`make signoff` rebuilds every stage whose inputs changed, the GDS and the views, runs `signoff run
+signoff/svc.toml` in full and then the project's own checks: the scan shift simulation through all eight
+chains, the four-state reset check, the register fanout, the floorplan check, the clock report, the
+count of delay and balance buffers, the utilization with its bounds, the spare cell check, the decap map,
+the chain trace and the comparison of the LEF and the pin order with release 1.3's, each with its fault
+run. Open items stand in `signoff/pending`. `make -n signoff` only prints what it would run.
 
 ## Layout of the repository
 
@@ -152,20 +150,21 @@ order with release 1.2's. Open items stand in `signoff/pending`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-exact reference model package |
 | `tb/` | self-checking testbench |
-| `tests/` | four-state reset bench and scan shift bench for the netlists, and the deliberate faults of release 1.3 (`tests/cases/`) |
+| `tests/` | four-state reset bench and scan shift bench for the netlists, and the deliberate faults of the read error status (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS synthesis settings, the own OpenROAD stages and the view scripts |
 | `scripts/` | the project's own checks and the pin order generator |
-| `signoff/` | sign-off configurations (`svc.toml` for release 1.2's database, `svc_eco.toml` for release 1.3's), the specification's limits and the open items |
-| `eco/` | release 1.3: the patch of the RTL and bench, the fix in metal, the list of used spare cells, the start database's checksum and the path report |
-| `doc/` | specification, interface, integration notes, pin order, design review |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `views/` | hand-off views copied from `build/svc/views` by `make views-commit` (generated files), and the checksum of release 1.3's LEF |
+| `doc/` | specification, interface, integration notes, pin order (generated), design review |
 | `runs/` | runs table and run records |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), Yosys with read_slang,
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout, `jq`, and the
-IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), `jq`, and the IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` and `patch`
+when they are missing.
 
 ## Make targets
 
@@ -178,8 +177,9 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make place` | the spare cell groups, then global and detailed placement with repair and reports |
 | `make stitch`, `cts`, `global-route`, `route` | scan chains, clock tree, global routing, decap and detailed routing |
 | `make eco` | four rounds of repair of the routed database, each on the parasitics that sign-off extracts from its input, to `build/svc/eco1`, `eco2`, `eco3` and `final` |
-| `make gds` | GDS of the final database |
-| `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, list of spare cells) with their checks |
+| `make gds` | GDS of the final database, written without date records |
+| `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, spare list, scan chain order, pin order, checksums) with their checks and fault runs |
+| `make views-commit` | copies the small views into `views/` and the pin order into `doc/pin_order.rst` |
 | `make pin-order` | the west-edge pin order document from the database |
 | `make signoff` | everything above, the full sign-off run and the project's own checks |
 | `make place-checks` | fails on an unmatched constraint, an unconstrained endpoint, a misplaced macro or an open supply |
@@ -187,23 +187,17 @@ IHP SG13G2 PDK at `$PDK_ROOT`. `.ci/run` installs `jq` when it is missing.
 | `make check-floorplan` | holds the placed design to the floorplan targets (`check-floorplan-fault` shows it failing) |
 | `make x-check` | four-state Icarus reset check on the synthesized netlist, with its failing counterpart |
 | `make scan-sim` | scan shift simulation through all eight chains of the final netlist, with a fault run |
+| `make trace-chains` | chain order traced from the final database, equal to the stitched order (`trace-chains-fault` shows it failing) |
 | `make clock-report` | insertion delay, register spread (at most 0.40 ns at the slow corner, with the deliberately skewed registers listed apart with their reason) and SRAM clock lead per corner (`clock-report-fault` shows it failing) |
-| `make utilization` | area and cell counts by kind (`utilization-fault` shows it failing) |
-| `make check-spares` | fails when a logic cell has no complete spare group within 150 um, when a spare cell is missing, moved, resized, not fixed, or not tied within its group, or when decap covers under 40% of the free row area (`check-spares-fault` shows it failing) |
-| `make decap-map` | decap capacitance in total and per 100 um tile beside the tile's switching power, from the last sign-off run, with a picture |
+| `make clock-power` | clock tree power by kind of cell and by level from the last sign-off run, and the delay and balance buffers against 1,259 (`clock-power-fault` shows it failing) |
+| `make utilization` | area and cell counts by kind, with at most 870 hold delay cells and 66,792 cells without spare, decap, tie and fill (`utilization-fault` shows it failing) |
+| `make check-spares` | fails when a logic cell has no complete spare group within 150 um or a spare kind beyond 150 um, when a spare cell is missing, moved, resized, not fixed, or not tied within its group, or when decap covers under 40% of the free row area (`check-spares-fault` shows it failing) |
+| `make decap-map` | decap capacitance in total and per 100 um tile beside the tile's switching power, from the last sign-off run, with a picture; fails on a tile above 0.1 mW without decap (`decap-map-fault` shows it failing) |
+| `make lef-unchanged`, `pin-order-unchanged` | the LEF against the checksum of release 1.3's, and the pin order against `doc/pin_order.rst`, each with a fault run |
 | `make cell-kinds` | cells and area by kind at every stage, from each stage's database |
-| `make clock-power` | clock tree power by kind of cell and by level, from the last sign-off run's power of each instance |
 | `make pictures` | the layout pictures of the final database (units, clock tree, spare groups and decap) |
 | `make early` | `signoff run signoff/svc.toml --early build/svc/place/svc.odb` |
-| `make eco-src`, `eco-synth` | release 1.3: the copy of the RTL and bench patched by `eco/svc.patch`, and its synthesis |
-| `make metal-fix` | release 1.3: the change in metal on release 1.2's final database (`eco/fix.tcl`), to `build/svc/metal_fix` |
-| `make eco-views` | the hand-off views of release 1.3 into `build/svc/views_metal_fix`, with the chain order for the tester |
-| `make trace-chains`, `eco-scan-sim` | chain order traced from a database (equal to the stitched order on release 1.2), and the scan shift simulation of release 1.3's netlist |
-| `make eco-check-spares`, `eco-clock-report`, `eco-utilization`, `eco-x-check` | the project checks on release 1.3's database or netlist |
-| `make lef-unchanged`, `pin-order-unchanged` | release 1.3's LEF and west-edge pin order against release 1.2's |
-| `make eco-paths` | setup, hold and clock pin slew of the paths that the change makes, on the last sign-off run's parasitics of `svc-eco` |
 
 Set `NUM_CORES` (default 12, the count at which the releases were built) to pin the thread count;
-another count gives other figures. A
-stage reruns only when the checksums of its
-inputs change. `build/` may be a link to a cache folder.
+another count gives other figures. A stage reruns only when the checksums of its inputs change.
+`build/` may be a link to a cache folder.

@@ -533,9 +533,10 @@ the cell placement, and the GDS written without date records.
        127 ends at ``sg13g2_buf_8`` the clock tree comes to about 20.3 mW
        against the bound of 20.2 mW.
      - medium
-     - The last round sizes its chain ends to 0.10 ns at the slow corner,
-       about 62 ps at the typical corner, which a ``sg13g2_buf_4`` meets for
-       seven pins.
+     - The last round sizes its chain ends to 0.08 ns at the slow corner on
+       placement estimates, once every chain is in. The 0.10 ns that the review
+       proposed left one end at 81.8 ps at the typical corner once routed (run
+       ends-1.4b).
      - ``make clock-power`` and sign-off's power on run clean-1.4
    * - S3
      - ``make views`` ended by checking the built files against the committed

@@ -1417,11 +1417,21 @@ changes against release 1.3.
        the other tree buffers, and sizes its chain ends after the leaf balance,
        because ends sized as each chain went in took the balance from 1,005 to
        1,234 delay buffers (runs tree-1.4a and tree-1.4b). The last round sizes
-       the end of each chain as it inserts it, to 0.10 ns, about 62 ps at the
-       typical corner. At 0.06 ns it put ``sg13g2_buf_8`` on 54 of 127 ends
-       (run ends-1.4a), each 9.2 uW more than a ``sg13g2_buf_2`` on the
-       sustained workload, which the clock power bound does not allow
-       (review finding S2).
+       each chain end to a slew of 0.08 ns at its clock pins on placement
+       estimates alone, once every chain is in, which gave 60
+       ``sg13g2_buf_2``, 57 ``sg13g2_buf_4`` and 10 ``sg13g2_buf_8`` on
+       release 1.2's third-round database (run ends-1.4e). Sized after the
+       extracted parasitics of the other nets were read again, every end stayed
+       ``sg13g2_buf_2`` (runs ends-1.4c and ends-1.4d), since the new nets
+       then read slews below their placement estimates. At 0.06 ns it put ``sg13g2_buf_8`` on 54
+       of 127 ends (run ends-1.4a), each 9.2 uW more than a ``sg13g2_buf_2`` on
+       the sustained workload, which the clock power bound does not allow
+       (review finding S2). Sized as they went in, the ends saw no wire on their
+       new nets, and at 0.10 ns one end of three registers far apart, estimated
+       at 0.102 ns once placed, reached 81.8 ps at the typical corner when
+       routed (run ends-1.4b). There the routed slews of the chain ends at the
+       typical corner came to 0.65 to 0.8 times the estimates at the slow
+       corner, so 0.08 ns keeps them under about 64 ps.
    * - Clock pin slew in the last round
      - After its balance, the last repair round gives each tree buffer whose
        slew at a register or gate clock pin exceeds 0.11 ns at the slow corner

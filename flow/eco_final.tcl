@@ -29,13 +29,17 @@ set_clock_uncertainty -setup 0.4 $gate_clock_pins
 set balance_window 0.34
 set balance_step 0.1
 
-# the stage at the registers takes the smallest size whose output slew at the slow corner stays within
-# 0.10 ns, about 62 ps at the typical corner. a sg13g2_buf_2 there drove up to seven clock pins at
-# 120.0 ps at the typical corner in release 1.3 (run clean-1.3b). the 0.06 ns of the tree stage put
-# sg13g2_buf_8 on 54 of 127 ends (run ends-1.4a), each 9.2 uW over a sg13g2_buf_2 on the sustained
-# workload, against 2.7 uW for a sg13g2_buf_4, which the clock power bound cannot take.
+# the stage at the registers takes the smallest size whose slew at its clock pins at the slow corner
+# stays within 0.08 ns on placement estimates, once every chain is in and its net estimated. a sg13g2_buf_2 there
+# drove up to seven clock pins at 120.0 ps at the typical corner in release 1.3 (run clean-1.3b). the
+# 0.06 ns of the tree stage put sg13g2_buf_8 on 54 of 127 ends (run ends-1.4a), each 9.2 uW over a
+# sg13g2_buf_2 on the sustained workload, against 2.7 uW for a sg13g2_buf_4, which the clock power
+# bound cannot take. ends sized as they went in saw no wire on their new nets, and one estimated at
+# 0.102 ns with three pins far apart reached 81.8 ps at the typical corner once routed (run ends-1.4b),
+# so 0.08 ns leaves room for the routed detour.
 set balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set balance_slew 0.10
+set balance_slew 0.08
+set balance_ends {}
 set balance_end_sizes [dict create]
 set balance_registers [lmap cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
     if {[string match spare_* [get_full_name $cell]]} continue
@@ -85,12 +89,7 @@ dict for {net cells} $balance_groups {
         [sta::sta_to_db_net $new_net] setSigType CLOCK
         set driver [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
         if {$stage == 1} {
-            set output [get_pins -of_objects $driver -filter "direction == output"]
-            foreach size $balance_sizes {
-                replace_cell $driver $size
-                if {[get_property $output slew_max] <= $balance_slew} break
-            }
-            dict incr balance_end_sizes $size
+            lappend balance_ends $driver
         }
         set load [get_pins -of_objects $driver -filter "direction == input"]
     }
@@ -98,9 +97,21 @@ dict for {net cells} $balance_groups {
     incr balanced [llength $cells]
     incr group
 }
-puts "final clock balance: $balanced registers behind $group new buffer chains, chain ends $balance_end_sizes"
+# the ends are sized on placement estimates alone. sized after the extracted parasitics were read
+# again, the new nets of the chains read slews below their estimates, and every end stayed
+# sg13g2_buf_2 (runs ends-1.4c and ends-1.4d).
 estimate_parasitics -placement
+foreach driver $balance_ends {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]] \
+        -filter "direction == input"]
+    foreach size $balance_sizes {
+        replace_cell $driver $size
+        if {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]] <= $balance_slew} break
+    }
+    dict incr balance_end_sizes $size
+}
 read_signoff_parasitics
+puts "final clock balance: $balanced registers behind $group new buffer chains, chain ends $balance_end_sizes"
 set arrivals [lmap cell $balance_registers {get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise}]
 puts [format "final clock balance after: registers %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 

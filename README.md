@@ -15,23 +15,17 @@ clock trunk in black. Release 1.3 has the same cells in the same places. `doc/im
 shows the clock tree alone, `doc/images/svc_spares_1_2.png` the 124 spare cell groups and the decap in
 the rows, and `doc/images/svc_eco_1_3.png` the change in metal of release 1.3.
 
-**The design is signed off, and release 1.3 (commit 16f2774) is the release.** Release 1.3 changes
-`status_rd_err` to report, for a whole frame, whether the frame before it had a read error (Bomura-SVC
-Interface, Read error status), and makes the change in metal alone on release 1.2's final database, with
-five cells of spare group 55 and new wires on Metal1 to Metal5 (`eco/fix.tcl`). The RTL, bench and flow
-scripts that build release 1.2 are unchanged; the change of function is `eco/svc.patch`, which make
-applies to a copy. Run clean-1.3b, `make signoff SIGNOFF_ARGS=--record` at 12 threads from a clean
-checkout of commit 16f2774 whose `build/` held only the release 1.2 stages of run clean-1.2c (reused,
-since their inputs are unchanged; the fix checks the start database's checksum), rebuilt the patched
-copy, its synthesis, the fix, its GDS and both sets of views, and ended SIGNOFF PASS for `svc` on
-release 1.2's database (28 checks) and for `svc-eco` on the fixed one (30 checks, `frozen` and three
-faults in the new logic included), with every project check passing. `signoff run signoff/svc_eco.toml
---release` on the fixed database ended SIGNOFF PASS with 31 checks, the record included (run
-release-1.3, DRC without the kit's extra rules and density, as sign-off notes). A run of `make signoff`
-from an empty `build/` (run clean-1.3, at commit 2cca2e3) rebuilt every database of release 1.2 and the
-fix byte for byte equal to those of runs clean-1.2c and clean-1.3b; its sign-off had not run when these
-records were written. `runs/release_1_3.rst` has the record. Commit 680f6dd builds release 1.0, 03c8b9b
-release 1.1 and 2e2a3b7 release 1.2.
+**Release 1.3 (commit 16f2774) is the release.** It changed `status_rd_err` to report, for a whole frame,
+whether the frame before it had a read error (Bomura-SVC Interface, Read error status), in metal alone on
+release 1.2's final database with five cells of spare group 55, and was signed off in runs clean-1.3b and
+release-1.3 (`runs/release_1_3.rst`). Commits 680f6dd, 03c8b9b, 2e2a3b7 and 16f2774 build releases 1.0,
+1.1, 1.2 and 1.3.
+
+Main builds release 1.4, a new spin of the base layers: the per-frame read error status is in the RTL,
+the whole flow builds the layout again from it on the same die, pins and floorplan, the spare groups are
+all unused again, the ends of the clock balance chains are sized to their load, decap fills the rows in
+front of the bank pins, and the hand-off views are kept in `views/` (Bomura-SVC Specification, Release
+1.4). Release 1.4 is not signed off yet; `runs/release_1_4.rst` records its runs.
 
 | Release 1.3 target | Release 1.2 (clean-1.2c) | Release 1.3 (clean-1.3b) | State |
 |---|---|---|---|

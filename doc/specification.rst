@@ -1440,9 +1440,8 @@ changes against release 1.3.
        0.11 ns is about 69 ps against the bound of 80 ps. In release 1.3 two
        ``sg13g2_buf_8`` leaf drivers of six and seven gate copies reached
        74 ps besides the chain ends. Those pins were the clock pins of gate
-       copies, which are no registers, and a larger driver barely changed
-       them, so the step leaves the gates out and takes back a size that gains
-       less than 5 ps.
+       copies, which sign-off does not bound, so the step leaves the gates out.
+       A size that gains less than 5 ps is taken back.
    * - Decap in the pin keep-outs
      - The 40 um keep-outs in front of the bank pins hold the placer off the
        pins. At the route stage each shrinks to the 5 um next to its bank, and

@@ -110,6 +110,9 @@ foreach driver $balance_ends {
     }
     dict incr balance_end_sizes $size
 }
+# the estimates are made again before the extracted parasitics, since the estimator keeps the sized
+# nets as changed, and the repair below stopped on that with EST-0104 (run ends-1.4e)
+estimate_parasitics -placement
 read_signoff_parasitics
 puts "final clock balance: $balanced registers behind $group new buffer chains, chain ends $balance_end_sizes"
 set arrivals [lmap cell $balance_registers {get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise}]
@@ -120,18 +123,18 @@ puts [format "final clock balance after: registers %.3f to %.3f ns" [tcl::mathfu
 # is about 130 ps at the slow corner (1.6 times, run clean-1.3b). a tree buffer whose slew at one of its
 # register clock pins exceeds 0.11 ns at the slow corner on these parasitics takes the next size, in
 # two passes, and goes back to its size where that gains less than 5 ps. the clock pins of the gates
-# are left out: they are no registers, and their worst slews, 74 ps at the typical corner in release
-# 1.3, come from long leaf wires that a larger driver barely changes (run ends-1.4a).
+# are left out, since sign-off bounds the registers' clock pins only.
 set clock_slew_bound 0.11
 set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_pins [lmap pin [get_pins -hierarchical */CLK] {
     expr {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
 }]
+# the drivers are kept as timer objects, since a name with a bus index does not find its cell again
 proc clock_driver_slews {} {
     set drivers [dict create]
     foreach pin $::clock_pins {
         set slew [get_property $pin slew_max]
-        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew} {
             dict set drivers $driver $slew
         }
@@ -140,40 +143,41 @@ proc clock_driver_slews {} {
 }
 foreach pass {1 2} {
     set resized [dict create]
-    dict for {name slew} [clock_driver_slews] {
+    dict for {driver slew} [clock_driver_slews] {
         if {$slew <= $clock_slew_bound} continue
-        set master [get_property [get_cells $name] ref_name]
+        set master [get_property $driver ref_name]
         set index [lsearch $clock_sizes $master]
         if {$index < 0 || $index == [llength $clock_sizes] - 1} {
-            puts [format "clock pin slew: %s (%s) at %.3f ns cannot be sized" $name $master $slew]
+            puts [format "clock pin slew: %s (%s) at %.3f ns cannot be sized" [get_full_name $driver] $master $slew]
             continue
         }
-        replace_cell [get_cells $name] [lindex $clock_sizes [expr {$index + 1}]]
-        dict set resized $name [list $master $slew]
+        replace_cell $driver [lindex $clock_sizes [expr {$index + 1}]]
+        dict set resized $driver [list $master $slew]
     }
     if {[dict size $resized] == 0} {
         puts "clock pin slew pass $pass: no buffer over the bound"
         break
     }
-    read_signoff_parasitics
     set slews [clock_driver_slews]
     set kept 0
-    dict for {name entry} $resized {
+    dict for {driver entry} $resized {
         lassign $entry master slew
-        set after [dict get $slews $name]
+        set after [dict get $slews $driver]
+        set tried [get_property $driver ref_name]
         if {$after > $slew - 0.005} {
-            set tried [get_property [get_cells $name] ref_name]
-            replace_cell [get_cells $name] $master
-            puts [format "clock pin slew: %s at %.3f ns, %.3f ns as %s, kept as %s" $name $slew $after $tried $master]
+            replace_cell $driver $master
+            puts [format "clock pin slew: %s at %.3f ns, %.3f ns as %s, kept as %s" [get_full_name $driver] $slew $after $tried $master]
             continue
         }
-        puts [format "clock pin slew: %s from %.3f to %.3f ns, %s to %s" $name $slew $after $master \
-            [get_property [get_cells $name] ref_name]]
+        puts [format "clock pin slew: %s from %.3f to %.3f ns, %s to %s" [get_full_name $driver] $slew $after $master $tried]
         incr kept
     }
-    read_signoff_parasitics
     puts "clock pin slew pass $pass: [dict size $resized] buffers tried, $kept resized"
 }
+# a resized driver keeps its net's extracted parasitics, and the estimates are made again before they
+# are read, for a consistent state in the repair below
+estimate_parasitics -placement
+read_signoff_parasitics
 set worst_clock_slew [tcl::mathfunc::max {*}[dict values [clock_driver_slews]]]
 puts [format "clock pin slew after: worst %.3f ns at register clock pins, slow corner" $worst_clock_slew]
 

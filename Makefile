@@ -103,8 +103,9 @@ $(build)/route/svc.odb: flow/route.tcl flow/decap.tcl flow/picture.py flow/setti
 # the round before it changed, since a round sees its own new wires only as placement estimates. the
 # first two rounds buffer and size, the last two size only, and the last one reads the extracted
 # parasitics again between its passes.
-# the first round balances the tree on the extracted parasitics and removes surplus cells, and the last
-# round has a step list of its own
+# the first round balances the tree on the extracted parasitics and removes surplus cells. the last
+# round balances again, since the repairs of the rounds between moved some leaves (run main-1.4), and
+# has a step list of its own.
 $(build)/eco1/svc.odb: flow/eco_first.tcl flow/eco.tcl flow/decap.tcl flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/route/svc.odb FORCE
 	$(call if_changed,eco1,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=route --only parasitics --out $(build)/route/signoff && \
@@ -120,10 +121,11 @@ $(build)/eco3/svc.odb: flow/eco.tcl flow/decap.tcl flow/settings.tcl $(build)/co
 	    signoff run signoff/svc.toml -D layout=eco2 --only parasitics --out $(build)/eco2/signoff && \
 	    SVC_ECO_FROM=eco2 SVC_ECO_TO=eco3 SVC_ECO_MOVES=sizing $(openroad) -log $(build)/eco3/eco.log flow/eco.tcl)
 
-$(build)/final/svc.odb: flow/eco_final.tcl flow/eco.tcl flow/decap.tcl flow/picture.py flow/settings.tcl $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
+$(build)/final/svc.odb: flow/eco_final.tcl flow/eco_first.tcl flow/eco.tcl flow/decap.tcl flow/picture.py flow/settings.tcl \
+        $(build)/constraints/svc_flow.sdc $(build)/eco3/svc.odb FORCE
 	$(call if_changed,final,$(filter-out FORCE,$^),\
 	    signoff run signoff/svc.toml -D layout=eco3 --only parasitics --out $(build)/eco3/signoff && \
-	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing SVC_ECO_STEPS=flow/eco_final.tcl \
+	    SVC_ECO_FROM=eco3 SVC_ECO_TO=final SVC_ECO_MOVES=sizing SVC_ECO_FIRST=flow/eco_first.tcl SVC_ECO_STEPS=flow/eco_final.tcl \
 	        $(openroad) -log $(build)/final/eco.log flow/eco.tcl && \
 	    klayout -zz -r flow/picture.py -rd def_file=$(build)/final/svc.def -rd "lef_files=$(layout_lefs)" \
 	        -rd layer_properties=$(platform_dir)/sg13g2.lyp -rd image_file=$(build)/final/reports/svc_final.png -rd width=1600)

@@ -496,7 +496,7 @@ Base-layer spin of release 1.4
 
 The plan of release 1.4 (Bomura-SVC Specification, Release 1.4) was reviewed
 against the requirements and release 1.3's figures after the tree stage of
-run clean-1.4 and before its detailed route, on that run's placed database.
+run main-1.4 and before its detailed route, on that run's placed database.
 S1 to S3 below are its findings. The review recomputed and found to hold the
 chain ends of a group of seven registers (one stage of ``sg13g2_buf_8``
 adds 0.099 ns at 0.052 ns of slew, slow), the spread after the tree stage's
@@ -525,7 +525,7 @@ the cell placement, and the GDS written without date records.
      - high
      - The decap of the freed rows is never lifted, so that no legalization
        puts logic there.
-     - ``make check-spares`` on the final database of run clean-1.4
+     - ``make check-spares`` on the final database of run main-1.4
    * - S2
      - Sized to 0.06 ns at the slow corner, most ends of the last round's
        balance chains take ``sg13g2_buf_8``, 9.2 uW each over a
@@ -537,7 +537,7 @@ the cell placement, and the GDS written without date records.
        placement estimates, once every chain is in. The 0.10 ns that the review
        proposed left one end at 81.8 ps at the typical corner once routed (run
        ends-1.4b).
-     - ``make clock-power`` and sign-off's power on run clean-1.4
+     - ``make clock-power`` and sign-off's power on run main-1.4
    * - S3
      - ``make views`` ended by checking the built files against the committed
        ``views/svc.sha256``, which did not exist yet, so ``make signoff`` from
@@ -547,4 +547,4 @@ the cell placement, and the GDS written without date records.
      - ``make views`` checks the built files against the manifest that it
        writes, and sign-off's ``rebuilt`` check compares the manifest with the
        committed copy.
-     - ``make views`` and sign-off's ``rebuilt`` check in run clean-1.4
+     - ``make views`` and sign-off's ``rebuilt`` check in run main-1.4

@@ -19,8 +19,9 @@ set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2
 set_clock_uncertainty -setup 0.4 $gate_clock_pins
 
 # clock balance of the early registers
-# the first round balances the tree on the route stage's wires and judges its own new buffers on
-# placement estimates. in run clean-1.2 the spread read 0.433 ns after that balance and 0.438 ns on the
+# the balance of flow/eco_first.tcl has run on the third round's wires before this list, and like the
+# first round it judges its own new buffers on placement estimates. the first round balances the tree
+# on the route stage's wires. in run clean-1.2 the spread read 0.433 ns after that balance and 0.438 ns on the
 # extracted wires of the next round, against the bound of 0.40 ns, with its late end set by leaves that
 # hold no delay buffer to remove. here, on the extracted wires of the third round, every register more
 # than 0.34 ns before the latest one gets buffers in front of it, by the net that clocks it, one for

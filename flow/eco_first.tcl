@@ -177,73 +177,77 @@ foreach cell [concat $balance_buffers [get_cells -quiet -filter "ref_name =~ sg1
 puts "clock balance sizes: $sized"
 balance_report after [balance_arrivals]
 
-# surplus delay cells
-# global route saw the west column 0.44 ns later than the tree stage had (run clean-1.1), so hold repair
-# put a second sg13g2_dlygate4sd3_1 on each of 318 input ports, which the balanced tree no longer needs.
-# a delay cell goes when the hold slack through it, less 1.2 times its own delay at the fast corner,
-# keeps 0.06 ns, the margin of hold repair. removal can only add setup slack.
-set delay_cells [get_cells -filter "ref_name =~ sg13g2_dlygate*" *]
-set surplus 0
-foreach entry [lsort -real -decreasing -index 1 [lmap cell $delay_cells {
-    list $cell [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
-}]] {
-    set cell [lindex $entry 0]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
-    if {[get_property $output slack_min] - 1.2 * $delay < 0.06} continue
-    remove_buffers $cell
-    incr surplus
-}
-puts "surplus delay cells removed: $surplus of [llength $delay_cells]"
+# the first round also removes surplus delay cells and shares the tie cells at the SRAM pins. the last
+# round balances once more and does neither, since its ties are already shared.
+if {$to eq "eco1"} {
+    # surplus delay cells
+    # global route saw the west column 0.44 ns later than the tree stage had (run clean-1.1), so hold repair
+    # put a second sg13g2_dlygate4sd3_1 on each of 318 input ports, which the balanced tree no longer needs.
+    # a delay cell goes when the hold slack through it, less 1.2 times its own delay at the fast corner,
+    # keeps 0.06 ns, the margin of hold repair. removal can only add setup slack.
+    set delay_cells [get_cells -filter "ref_name =~ sg13g2_dlygate*" *]
+    set surplus 0
+    foreach entry [lsort -real -decreasing -index 1 [lmap cell $delay_cells {
+        list $cell [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
+    }]] {
+        set cell [lindex $entry 0]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+        if {[get_property $output slack_min] - 1.2 * $delay < 0.06} continue
+        remove_buffers $cell
+        incr surplus
+    }
+    puts "surplus delay cells removed: $surplus of [llength $delay_cells]"
 
-# shared tie cells at the SRAM pins
-# the floorplan gives every tied pin a tie cell of its own, and 800 of the 824 tie cells of run clean-1.1
-# held one SRAM pin each (bit masks, unused write data, A_DLY and B_DLY). pins of one macro that are tied
-# to the same value share one tie cell in groups of eight neighbours, about 70 um of the pin row.
-set tie_group 8
-set shared_ties 0
-foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $sram_master} continue
-    set tied [dict create]
-    foreach term [$macro getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || ![$term isInputSignal]} continue
-        set driver ""
-        set others 0
-        foreach load [$net getITerms] {
-            set master [[$load getInst] getMaster]
-            if {[$load isOutputSignal]} {
-                set driver $load
-            } elseif {[$load getInst] ne $macro && [$master getName] ne "sg13g2_antennanp"} {
-                incr others
-            }
-        }
-        if {$driver eq "" || $others > 0} continue
-        set tie_master [[[$driver getInst] getMaster] getName]
-        if {$tie_master ni {sg13g2_tielo sg13g2_tiehi}} continue
-        lassign [$term getAvgXY] -> x y
-        dict lappend tied $tie_master [list $x $net [$driver getInst]]
-    }
-    dict for {tie_master entries} $tied {
-        set entries [lsort -integer -index 0 $entries]
-        for {set first 0} {$first < [llength $entries]} {incr first $tie_group} {
-            set group [lrange $entries $first [expr {$first + $tie_group - 1}]]
-            lassign [lindex $group [expr {[llength $group] / 2}]] -> kept_net kept_tie
-            foreach entry $group {
-                lassign $entry -> net tie
-                if {$net eq $kept_net} continue
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal]} {
-                        $load disconnect
-                        $load connect $kept_net
-                    }
+    # shared tie cells at the SRAM pins
+    # the floorplan gives every tied pin a tie cell of its own, and 800 of the 824 tie cells of run clean-1.1
+    # held one SRAM pin each (bit masks, unused write data, A_DLY and B_DLY). pins of one macro that are tied
+    # to the same value share one tie cell in groups of eight neighbours, about 70 um of the pin row.
+    set tie_group 8
+    set shared_ties 0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getName] ne $sram_master} continue
+        set tied [dict create]
+        foreach term [$macro getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$term isInputSignal]} continue
+            set driver ""
+            set others 0
+            foreach load [$net getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isOutputSignal]} {
+                    set driver $load
+                } elseif {[$load getInst] ne $macro && [$master getName] ne "sg13g2_antennanp"} {
+                    incr others
                 }
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $net
-                incr shared_ties
+            }
+            if {$driver eq "" || $others > 0} continue
+            set tie_master [[[$driver getInst] getMaster] getName]
+            if {$tie_master ni {sg13g2_tielo sg13g2_tiehi}} continue
+            lassign [$term getAvgXY] -> x y
+            dict lappend tied $tie_master [list $x $net [$driver getInst]]
+        }
+        dict for {tie_master entries} $tied {
+            set entries [lsort -integer -index 0 $entries]
+            for {set first 0} {$first < [llength $entries]} {incr first $tie_group} {
+                set group [lrange $entries $first [expr {$first + $tie_group - 1}]]
+                lassign [lindex $group [expr {[llength $group] / 2}]] -> kept_net kept_tie
+                foreach entry $group {
+                    lassign $entry -> net tie
+                    if {$net eq $kept_net} continue
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal]} {
+                            $load disconnect
+                            $load connect $kept_net
+                        }
+                    }
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $net
+                    incr shared_ties
+                }
             }
         }
     }
+    puts "tie cells removed at the SRAM pins: $shared_ties"
 }
-puts "tie cells removed at the SRAM pins: $shared_ties"

@@ -993,7 +993,8 @@ corner, 0.342 ns. No bit of the blend product was under 0.2 ns of setup after
 the first sizing pass, so release 1.2 has no useful skew. The chains end on
 an ``sg13g2_buf_2`` that drives up to seven clock pins, which raised the worst
 clock pin slew from 67.4 ps (run clean-1.2) to 120.0 ps, against the bound of
-150 ps.
+150 ps. Release 1.4 sizes those chain ends and runs the first round's balance
+in the last round before this step (section Release 1.4).
 
 Modes and scan
 ==============
@@ -1432,6 +1433,18 @@ changes against release 1.3.
        routed (run ends-1.4b). There the routed slews of the chain ends at the
        typical corner came to 0.65 to 0.8 times the estimates at the slow
        corner, so 0.08 ns keeps them under about 64 ps.
+   * - Balance in the last round
+     - The last repair round first runs the balance of the first round again,
+       on the third round's extraction: a register after the 0.34 ns window
+       that holds the most registers loses the delay buffer nearest to it
+       whose subtree stays in the window, and each early leaf group gets one
+       buffer. Its own balance of the early registers follows. In run
+       main-1.4 the second and third rounds left 15 registers of ``u_output``
+       at up to 2.814 ns, 0.1 ns after the rest, and the last round's own
+       balance, which only adds buffers, put 406 chains in front of 1,627
+       registers and still left 0.431 ns. With the balance run first, 17
+       delay buffers came out and 6 went in, and 39 chains followed, for
+       2.380 to 2.719 ns on the same parasitics.
    * - Clock pin slew in the last round
      - After its balance, the last repair round gives each tree buffer whose
        slew at a register or gate clock pin exceeds 0.11 ns at the slow corner

@@ -7,7 +7,7 @@ again from it, on the floorplan, pins, grid and spare lattice of release 1.2. Th
 Bomura-SVC Specification (Release 1.4), and its review in the Bomura-SVC Design Review (Base-layer spin
 of release 1.4).
 
-STATUS
+Release 1.4 is not signed off yet. The sections below record the runs made so far.
 
 Front end
 ---------
@@ -77,7 +77,7 @@ their clock pin slews read at the typical corner on sign-off's extraction.
    * - ends-1.4f
      - as ends-1.4e, with the estimates made again before the parasitics are read
      - 60, 57, 10
-     - ENDSF
+     - not routed when this record was written
 
 In run ends-1.4a the clock pin slew step of the last round also resized two ``sg13g2_buf_8`` drivers
 of gate copies without a change in their slew, which was read after the parasitics were estimated and
@@ -90,9 +90,12 @@ wrong.
 Run main-1.4
 ------------
 
-MAIN
+Run main-1.4 builds release 1.4 in the working checkout from an empty ``build/`` at 12 threads, stage
+by stage, each stage started once the commit that sets its inputs had landed or with the same content.
+The tree stage ran three times as its script changed (runs tree-1.4a, then the end sizing after the
+balance, once more for a comment). Its third and fourth repair rounds are described above.
 
 Not run or not met
 ------------------
 
-OPEN
+Sign-off has not run on release 1.4 yet.

@@ -752,6 +752,72 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 
      - 
      - `Release 1.3`_
+   * - front-1.4
+     - 7fe101b
+     - 8
+     - signoff --only lock,design,bench,mutants,coverage: 5 checks pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.4`_
+   * - tree-1.4a
+     - 4c00a4f before commit, working checkout, empty build, 12 threads
+     - 8
+     - tree stage with the chain ends sized as they went in: 1,234 delay buffers
+     - 0.00 (flow)
+     - 0
+     - +0.06 (flow)
+     - 
+     - 
+     - 1,785,673
+     - `Release 1.4`_
+   * - tree-1.4b
+     - the tree stage of tree-1.4a without the end sizing, own folder, 4 threads
+     - 8
+     - tree stage: 1,005 delay buffers, registers 2.064 to 2.221 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.4`_
+   * - ends-1.4a to ends-1.4f
+     - last round alone on clean-1.3's third-round database, own folders, 3 or 4 threads
+     - 8
+     - chain ends of the last round's balance, see the record
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `Release 1.4`_
+   * - main-1.4
+     - working checkout, empty build, 12 threads, stages started after their commits
+     - 8
+     - through the third round; the last round's own balance put 406 chains in and left 0.431 ns, stopped
+     - -1.06 (before repair of eco1), -0.05 (before repair of the last round)
+     - -21.28, -0.08
+     - -0.06, +0.06
+     - 0
+     - 0
+     - 1,810,430 (eco1)
+     - `Release 1.4`_
+   * - preview-1.4
+     - 870cada, third-round database of main-1.4, last round at 8 threads outside make
+     - 8
+     - signoff svc.toml: 30 checks pass; rebuilt (no committed views) and record fail
+     - +0.036
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,813,143
+     - `Release 1.4`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -776,3 +842,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: release_1_1.rst
 .. include:: release_1_2.rst
 .. include:: release_1_3.rst
+.. include:: release_1_4.rst

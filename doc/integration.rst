@@ -178,23 +178,23 @@ fetcher, the memory bridge and the pixel sink must be synchronous to
 From the ``clk`` pin a placed trunk of ``sg13g2_buf_16`` stages (an input
 buffer, one root per street and column, and eight branches) runs to 39 taps,
 each at the centre of the registers of its leaf region. Every clock gate is
-copied into each region that holds its registers, which gives 562 gates, and
-the tree builder adds buffers only below the taps and the gates, each sized
-by its load. Delay buffers at the inputs of the early subtrees then balance
-the leaves, the first repair round balances them again on the routed
-wires, and the last repair round puts ``sg13g2_buf_2`` chains in front of the
-registers that are still more than 0.34 ns early. In run clean-1.2c the
-routed registers see ``clk`` at 2.383 to 2.725 ns at the slow corner (a
-spread of 0.342 ns) and at 1.042 to 1.241 ns at the fast corner, and the worst
-clock pin slew is 120.0 ps at the typical corner. The tree is described in
-full in the Bomura-SVC Specification, section Clock tree. No register of
-release 1.2 gets useful skew. The spare flops have their clock pins tied low
-and are not clocked.
+copied into each region that holds its registers, and the tree builder adds
+buffers only below the taps and the gates, each sized by its load. Delay
+buffers at the inputs of the early subtrees then balance the leaves, the first
+and the last repair round balance them again on the routed wires, and the
+last round puts chains of buffers, each ending on a buffer sized to its clock
+pins, in front of the registers that are still more than 0.34 ns early. In run
+clean-1.4 the routed registers see ``clk`` at 2.309 to 2.653 ns at the slow
+corner (a spread of 0.344 ns) and at 0.990 to 1.216 ns at the fast corner, and
+the worst clock pin slew is 69.2 ps at the typical corner. The tree is
+described in full in the Bomura-SVC Specification, section Clock tree. No
+register gets useful skew. The spare flops have their clock pins tied low and
+are not clocked.
 
 The port budgets of the Bomura-SVC Interface document are external delays
 against the mean arrival of ``clk`` at the block's registers, and the port
-registers lie within 0.107 ns of that mean at the slow corner (run
-clean-1.2c).
+registers lie within 0.161 ns of that mean at the slow corner (run
+clean-1.4).
 The clock report and sign-off time ``clk`` from an ``sg13g2_buf_4``, as the
 constraints set it. The Liberty models time it from an ideal edge at the pin,
 so the chip counts its own clock driver once.
@@ -207,36 +207,36 @@ so the chip counts its own clock driver once.
      - Slow (ns)
      - Fast (ns)
      - Run
-   * - Insertion delay at the 6,429 register clock pins, min, mean and max
-     - 2.383, 2.521, 2.725
-     - 1.042, 1.127, 1.241
-     - clean-1.2c, ``make clock-report``
+   * - Insertion delay at the 6,430 register clock pins, min, mean and max
+     - 2.309, 2.454, 2.653
+     - 0.990, 1.082, 1.216
+     - clean-1.4, ``make clock-report``
    * - Mean arrival at the registers, as sign-off reads it
-     - 2.49
-     - 1.14
-     - clean-1.2c
+     - 2.42
+     - 1.09
+     - clean-1.4
    * - Lead of each SRAM clock over its read data registers
-     - 0.340 to 0.536
-     - 0.136 to 0.209
-     - clean-1.2c, ``make clock-report``
+     - 0.301 to 0.488
+     - 0.120 to 0.188
+     - clean-1.4, ``make clock-report``
    * - Liberty clock tree path of ``clk``, min (rise, fall)
-     - 1.879, 1.871
-     - 0.944, 0.930
-     - clean-1.2c
+     - 1.793, 1.735
+     - 0.873, 0.845
+     - clean-1.4
    * - Liberty clock tree path of ``clk``, max (rise, fall)
-     - 2.542, 2.506
-     - 1.287, 1.282
-     - clean-1.2c
+     - 2.474, 2.383
+     - 1.260, 1.217
+     - clean-1.4
    * - Liberty clock to output, 1 fF to 300 fF of load
-     - 2.739 to 4.814
-     - 1.348 to 2.240
-     - clean-1.2c
+     - 2.744 to 4.772
+     - 1.352 to 2.174
+     - clean-1.4
 
 The clock tree path of a model is the latency that the chip's tree builder
 balances the block's ``clk`` pin with. At the slow corner its minimum is the
 earliest SRAM clock pin and its maximum the latest register, both without the
-5% derate. The ``clk`` pin loads the chip's clock net with 18.6 fF at the
-slow corner and 21.0 fF at the fast corner (run clean-1.2c), which is mostly the
+5% derate. The ``clk`` pin loads the chip's clock net with 18.1 fF at the
+slow corner and 20.5 fF at the fast corner (run clean-1.4), which is mostly the
 input of the first trunk buffer.
 
 Each SRAM takes its clock from its own ``sg13g2_buf_8``, earlier than the
@@ -513,32 +513,31 @@ its spare groups are all unused (Bomura-SVC Specification, Release 1.4).
 Power
 =====
 
-Sign-off reads 64.7 mW on the sustained workload at the typical corner (run
-clean-1.2c, estimate), and 64.71 mW on the fixed database of release 1.3 (run
-clean-1.3b), whose clock tree takes 19.81 mW. The activity comes from the final netlist, simulated
+Sign-off reads 64.35 mW on the sustained workload at the typical corner (run
+clean-1.4, estimate), of which the clock tree takes 19.45 mW. Release 1.3 read
+64.71 mW (run clean-1.3b). The activity comes from the final netlist, simulated
 without cell delays through the 261 us of the bench run
 ``test=sustained_workload`` (16 lines of 1,280 entries, one tile miss per 64
 entries, 20 cycles of memory latency) at 6.734 ns, so glitch power is left
 out. The SRAM power comes from the SRAM's typical view. The figures include
-the leakage of the 84,143 decap cells (54 uW) and of the spare cells, which
-do not switch.
+the leakage of the decap cells and of the spare cells, which do not switch.
 
-.. list-table:: Power on the sustained workload, run clean-1.2c (estimate)
+.. list-table:: Power on the sustained workload, run clean-1.4 (estimate)
    :header-rows: 1
    :widths: 50 50
 
    * - Part
      - mW
    * - Clock tree
-     - 19.8
+     - 19.45
    * - Sequential cells
-     - 22.3
+     - 22.28
    * - Combinational logic
-     - 12.4
+     - 12.42
    * - SRAM macros
-     - 10.2
-   * - Total (internal 46.1, switching 18.6, leakage 0.07)
-     - 64.7
+     - 10.19
+   * - Total (internal 45.90, switching 18.36, leakage 0.08)
+     - 64.35
 
 Hand-off views
 ==============
@@ -627,8 +626,30 @@ capacitance at the slow corner and 0.88 times at the fast corner. Constant outpu
 and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 ``test_mode`` have no arcs.
 
-In run clean-1.2c ``make views`` passed every check and its fault run
+In run clean-1.4 ``make views`` passed every check and its fault run
 rejected every damaged copy.
+
+Changes in the views against release 1.3
+----------------------------------------
+
+The views of release 1.4 (run clean-1.4, ``views/``) against those of release
+1.3 (run clean-1.3b):
+
+- ``svc.lef`` is the same file, byte for byte (``make lef-unchanged``), and so
+  is the West-Edge Pin Order (``make pin-order-unchanged``).
+- ``svc_func.sdc`` and ``svc_shift.sdc`` differ only in the register whose
+  clock pin is the reference for the port budgets, now
+  ``u_color_a/g_row[1].product_high[29]``. The budgets are unchanged.
+- ``svc.v`` is the netlist of the new layout. The read error status is
+  ordinary logic of ``u_refill``, and no spare cell is used.
+- ``svc_spares.csv`` lists all 2,232 spare cells as unused.
+- ``svc_scan_chains.txt`` holds 6,430 flops in chains of 803 and 804.
+- ``svc_slow.lib`` and ``svc_fast.lib`` keep their pins and arcs. Their figures
+  follow the new tree (table Clock figures), and their area, 2,903,890 um2
+  against 2,712,847 um2, counts the decap in the rows in front of the bank
+  pins.
+- ``svc.gds``, ``svc.v`` and ``svc.spef`` are named by their checksums in
+  ``svc.sha256``.
 
 Changes in the views against release 1.2
 ----------------------------------------

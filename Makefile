@@ -374,13 +374,16 @@ decap-map:
 	python3 scripts/decap_map.py $(build)/decap_map/instances.tsv $(DECAP_POWER) $(build)/decap_map/capacitance.tsv \
 	    $(platform_dir)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(build)/decap_map
 
-# the map must fail when the decap of tile (8, 5), in front of bank b0's pins, is taken out
+# the map must fail when the decap of tile (8, 5), in front of bank b0's pins, is taken out, from the
+# instance table and from the power table alike
 .PHONY: decap-map-fault
 decap-map-fault:
 	@mkdir -p $(build)/decap_map/fault
 	awk -F '\t' '!($$2 ~ /^sg13g2_decap_/ && $$3 >= 800 && $$3 < 900 && $$4 >= 500 && $$4 < 600)' \
 	    $(build)/decap_map/instances.tsv > $(build)/decap_map/fault/instances.tsv
-	@if python3 scripts/decap_map.py $(build)/decap_map/fault/instances.tsv $(DECAP_POWER) $(build)/decap_map/capacitance.tsv \
+	awk -F '\t' 'NR == FNR { if ($$2 ~ /^sg13g2_decap_/ && $$3 >= 800 && $$3 < 900 && $$4 >= 500 && $$4 < 600) taken[$$1] = 1; next } \
+	    !($$1 in taken)' $(build)/decap_map/instances.tsv $(DECAP_POWER) > $(build)/decap_map/fault/power.tsv
+	@if python3 scripts/decap_map.py $(build)/decap_map/fault/instances.tsv $(build)/decap_map/fault/power.tsv $(build)/decap_map/capacitance.tsv \
 	        $(platform_dir)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(build)/decap_map/fault > $(build)/decap_map/fault/run.log 2>&1; then \
 	    echo "decap_map passed a busy tile without decap"; exit 1; \
 	fi

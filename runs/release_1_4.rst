@@ -7,7 +7,9 @@ again from it, on the floorplan, pins, grid and spare lattice of release 1.2. Th
 Bomura-SVC Specification (Release 1.4), and its review in the Bomura-SVC Design Review (Base-layer spin
 of release 1.4).
 
-Release 1.4 is not signed off yet. The sections below record the runs made so far.
+Run clean-1.4, ``make signoff SIGNOFF_ARGS=--record`` at 12 threads from a clean checkout with an
+empty ``build/``, ended SIGNOFF PASS with every project check passing but the fault run of the decap
+map, whose recipe was wrong. Section Sign-off gives the runs that followed.
 
 Front end
 ---------
@@ -47,8 +49,9 @@ Ends of the last round's balance chains
 
 Runs ends-1.4a to ends-1.4f ran the last repair round alone on the third-round database of run
 clean-1.3 (release 1.2's, with its sign-off parasitics), each in a folder of its own at 3 or 4 threads,
-to size the ends of the balance chains. Runs ends-1.4b and ends-1.4e were routed and extracted, and
-their clock pin slews read at the typical corner on sign-off's extraction.
+to size the ends of the balance chains. Run ends-1.4b was routed and extracted, and its clock pin
+slews read at the typical corner on sign-off's extraction. Runs ends-1.4a, ends-1.4c, ends-1.4d and
+ends-1.4f were stopped once their balance had been read, and ends-1.4e stopped with an error.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +80,8 @@ their clock pin slews read at the typical corner on sign-off's extraction.
    * - ends-1.4f
      - as ends-1.4e, with the estimates made again before the parasitics are read
      - 60, 57, 10
-     - not routed when this record was written
+     - the repair went on without an error; stopped before its route, since run preview-1.4 sizes
+       its chain ends the same way
 
 In run ends-1.4a the clock pin slew step of the last round also resized two ``sg13g2_buf_8`` drivers
 of gate copies without a change in their slew, which was read after the parasitics were estimated and
@@ -87,15 +91,210 @@ so the step now reads the slews at once and bounds the registers' clock pins alo
 The message of commit c8c5615 gives the earlier reading, that the leaf wire set those slews, which was
 wrong.
 
-Run main-1.4
-------------
+Runs main-1.4, preview-1.4 and clean-1.4
+----------------------------------------
 
-Run main-1.4 builds release 1.4 in the working checkout from an empty ``build/`` at 12 threads, stage
-by stage, each stage started once the commit that sets its inputs had landed or with the same content.
-The tree stage ran three times as its script changed (runs tree-1.4a, then the end sizing after the
-balance, once more for a comment). Its third and fourth repair rounds are described above.
+Run main-1.4 built release 1.4 in the working checkout from an empty ``build/`` at 12 threads, stage
+by stage, each stage started once its inputs had their committed content. The tree stage ran three
+times as its script changed (run tree-1.4a, then with the end sizing after the balance, then once more
+for a comment, with the same database). Its last repair round, as committed then, balanced only by
+adding buffers. The second and third rounds had left 15 registers of ``u_output`` at up to 2.814 ns,
+0.1 ns after the rest, on the third round's extraction, so that balance anchored its window there,
+put 406 chains in front of 1,627 registers and still left 0.431 ns. The round was stopped.
+
+.. code-block:: text
+
+   final clock balance: latest 2.814 ns, window from 2.474 ns, 1678 early registers on 418 nets
+   final clock balance: 1627 registers behind 406 new buffer chains, chain ends sg13g2_buf_2 221 sg13g2_buf_4 145 sg13g2_buf_8 40
+   final clock balance after: registers 2.383 to 2.814 ns
+
+The late registers sit below ``clock_delay15784`` and ``clock_delay16549``, delay buffers of the tree
+stage in the subtree of tap ``east_0_3``, which only a removal can make earlier. The last round now
+runs the first round's balance before its own (commit 870cada), which removes such a buffer before
+the incremental global route. Run preview-1.4 ran that round by hand on main-1.4's third-round
+database at 8 threads and then ``signoff run signoff/svc.toml``: 17 delay buffers came out, 6 went in,
+and 39 chains followed, for a spread of 0.339 ns on the round's parasitics.
+
+.. code-block:: text
+
+   clock balance before: registers 2.353 to 2.814, spread 0.461 ns
+   clock balance: 17 delay buffers removed, 6 early register groups
+   clock balance after: registers 2.363 to 2.726, spread 0.363 ns
+   final clock balance: latest 2.719 ns, window from 2.379 ns, 164 early registers on 39 nets
+   final clock balance: 164 registers behind 39 new buffer chains, chain ends sg13g2_buf_2 23 sg13g2_buf_4 14 sg13g2_buf_8 2
+   final clock balance after: registers 2.380 to 2.719 ns
+
+Run clean-1.4 is ``make gds`` at 12 threads from a clean checkout of commit c8c5615 with an empty
+``build/``, started while main-1.4 ran, at the lowest priority until main-1.4 stopped. Its make was
+stopped by mistake during the route stage (a ``pkill`` aimed at main-1.4's make matched it too). The
+route's OpenROAD session went on and wrote its database, and the two commands left of that recipe,
+the picture and the move of the stage's checksum file, were run by hand with the recipe's arguments.
+``make gds`` then went on from the checkout at commit 870cada, whose inputs to every stage before the
+repair rounds equal c8c5615's, so that make kept them. Every database of clean-1.4 from placement to
+the third round is byte for byte main-1.4's, and its final database is byte for byte preview-1.4's,
+so the figures of preview-1.4's sign-off are clean-1.4's. ``make views`` followed, and the small views
+were committed (commit ce16405). The synthesized netlists differ only in the source paths that Yosys
+writes into its attributes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Notes
+   * - placement (flow)
+     - 0.00
+     - 0.00
+     - -0.64
+     - before the tree
+   * - tree (flow)
+     - 0.00
+     - 0.00
+     - +0.05
+     - 1,005 delay buffers, 18 chain ends resized
+   * - global route (flow)
+     - -0.06
+     - -0.11
+     - +0.03
+     - overflow 0
+   * - route (flow)
+     - -0.56
+     - -4.99
+     - -0.07
+     - 100,900 decap cells, 8 keep-outs shrunk, 0 violations
+   * - first round, before / after
+     - -1.06 / -0.38
+     - -21.28 / -0.96
+     - -0.06 / 0.00
+     - 24 delay buffers removed, 76 inserted
+   * - second round, before / after
+     - -0.78 / 0.00
+     - -5.39 / 0.00
+     - 0.00 / +0.05
+     - 228 nets routed again
+   * - third round, before / after
+     - -0.05 / 0.00
+     - -0.08 / 0.00
+     - +0.06 / +0.06
+     - 49 nets routed again
+   * - last round, before / after
+     - 0.00 / 0.00
+     - 0.00 / 0.00
+     - +0.06 / +0.04
+     - 17 removed, 6 inserted, 39 chains, 464 nets routed again
+   * - sign-off
+     - +0.036
+     - 0
+     - +0.038
+     - slow corner setup, fast corner hold
+
+The "before" figures are the round's own timing on sign-off's parasitics of its input, the others the
+flow's extraction of the stage's database. The last pass of the last round read -0.039 ns on re-read
+parasitics against its aim of +0.2 ns, with the clock gates' setup uncertainty raised by 0.2 ns for the
+round, and sign-off read +0.036 ns at ``u_color_b/g_row[1].product_high[14]``, a matrix product of
+``u_color_b``. Release 1.3 had +0.277 ns.
+
+Sign-off
+--------
+
+In run clean-1.4 ``make signoff SIGNOFF_ARGS=--record`` found every stage unchanged, built the views
+again (the ``rebuilt`` check compares them with the committed ones of commit ce16405), ran the sign-off
+command and wrote its figures to ``runs/signoff.csv``. DRC, the longest check, took 26 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 106 s
+   PASS  clocks       10 of 10 items passed, 226 s
+   PASS  drc          3 of 3 items passed, 1565 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 40 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS svc: 30 passed; not applicable: lock, frozen, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (clean-1.3b)
+     - Release 1.4 (clean-1.4)
+   * - Setup WNS, ``func`` / ``shift``; TNS
+     - +0.277 / +26.331; 0
+     - +0.036 / +26.292; 0
+   * - Worst clock gating check, ``func`` (OpenSTA on sign-off's database and slow SPEF)
+     - +0.419
+     - +0.286 (``u_lut_input/u_gate_entry/u_icg``)
+   * - Hold, fast / slow
+     - +0.060 / +0.071
+     - +0.038 / +0.095
+   * - Clock pin slew, typical (ps)
+     - 120.0
+     - 69.2 (``u_output/g_word[2].word[5]``)
+   * - Register spread, slow / fast (``make clock-report``)
+     - 0.342 / 0.199
+     - 0.344 / 0.226
+   * - Delay and balance buffers (``make clock-power``)
+     - 1,074 and 185
+     - 964 and 121
+   * - Power: clock tree / total, typical, sustained workload
+     - 19.81 / 64.71
+     - 19.45 / 64.35
+   * - IR drop, VDD
+     - 0.218%
+     - 0.224%
+   * - Hold delay cells; cells without spare, decap, tie and fill (``make utilization``)
+     - 855; 66,039
+     - 860; 66,100
+   * - Spare groups, worst reach of a complete group, worst reach of a kind (``make check-spares``)
+     - 124, 5 cells used; 200.1 um; 186.2 um for three used kinds
+     - 124, none used; 144.4 um; 137.0 um
+   * - Decap: share of the free row area, cells, capacitance; tile (8, 5)
+     - 93.4%, 84,143, 2.44 nF; none
+     - 94.4%, 99,340, 2.96 nF; 262 cells, 9.28 pF
+   * - Wire length (um), vias; DRC, LVS, antenna
+     - 4,609,895, 478,322; 0, pass, pass
+     - 4,579,267, 476,887; 0, pass, pass
+   * - LEF, West-Edge Pin Order
+     - 
+     - equal to release 1.3's (``make lef-unchanged``, ``pin-order-unchanged``)
+
+The figures of the decap and the tile come from ``make decap-map`` on the run's power of each instance;
+the tile now lies over the rows freed from bank b0's keep-out.
+
+Own checks
+----------
+
+Of the project's checks that ``make signoff`` runs after the command, 24 passed and
+``decap-map-fault`` failed: its copy took tile (8, 5)'s decap out of the instance table but not out
+of sign-off's power table, so the map stopped on 262 power rows without an instance before it judged
+the tile. The recipe now takes the cells out of both tables, and run alone it passes with the
+expected message. Run clean-1.4b is ``make signoff`` again at commit 3a8787f in the same folder.
+
+.. code-block:: text
+
+   FAIL 262 power rows with power have no instance in the database, first decap_42939
+   FAIL tile (8, 5) at (800, 500) um has 0.163 mW of switching power and no decap
+   decap_map rejected tile (8, 5) without decap as expected
+
+``make -n signoff`` in a clean checkout printed 92 lines, created no ``build/`` and started no run.
+The CI dry run (``.ci/run`` in a clean clone of commit 312dffb with an empty ``HOME`` and
+``NUM_CORES=4``) passed its 7 steps.
 
 Not run or not met
 ------------------
 
-Sign-off has not run on release 1.4 yet.
+- The stages of run clean-1.4 up to the route were started at commit c8c5615 and the rest at 870cada,
+  after its make had been stopped and the rest of the route recipe run by hand (section above). The
+  inputs of those stages are equal at both commits, and each database equals main-1.4's.
+- The lock check has nothing to judge in the run's folder, which has no locked copy beside it. It
+  passes in the working checkout (run front-1.4).
+- Setup slack fell from +0.277 ns to +0.036 ns, on the matrix products of ``u_color_b``, and the last
+  repair pass read -0.039 ns with the gates' raised uncertainty against its aim of +0.2 ns.
+- Release 1.3 still has no sign-off from an empty build at its own commit (run clean-1.3 rebuilt its
+  databases but stopped before sign-off).
+- ``scripts/check_spares.tcl`` computes the pin keep-outs from the banks and the halo, as
+  ``flow/macros.tcl`` draws them, and the rows within 5 um of a bank as ``flow/decap.tcl`` keeps them.
+  The check repeats those rules instead of reading them.
+- Hold at the fast corner fell from +0.060 ns to +0.038 ns.

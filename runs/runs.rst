@@ -818,6 +818,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,813,143
      - `Release 1.4`_
+   * - clean-1.4
+     - c8c5615 to the route, 870cada from the repair rounds on, clean checkout, empty build, 12 threads
+     - 8
+     - make gds, make views, make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (30 checks); 24 of 25 project checks pass, decap-map-fault failed on its own recipe
+     - +0.036
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,813,143
+     - `Release 1.4`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

@@ -6,116 +6,87 @@ cache of eight 256 x 32 two-port SRAMs filled over an AXI4 read master, filters,
 blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4-Stream. It is one hard
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz.
 
-![Run clean-1.2c: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
+![Run clean-1.4: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
 
 The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run
-clean-1.2c: the eight banks in two pairs of rows, the two source streets between them, the west
-column at the left and the east column at the right, the standard cells coloured by unit and the
-clock trunk in black. Release 1.3 has the same cells in the same places. `doc/images/svc_clock.png`
-shows the clock tree alone, `doc/images/svc_spares_1_2.png` the 124 spare cell groups and the decap in
-the rows, and `doc/images/svc_eco_1_3.png` the change in metal of release 1.3.
+clean-1.4: the eight banks in two pairs of rows, the two source streets between them, the west column
+at the left and the east column at the right, the standard cells coloured by unit and the clock trunk in
+black. `doc/images/svc_clock.png` shows the clock tree alone and `doc/images/svc_spares.png` the 124
+spare cell groups and the decap in the rows.
 
-**Release 1.3 (commit 16f2774) is the release.** It changed `status_rd_err` to report, for a whole frame,
-whether the frame before it had a read error (Bomura-SVC Interface, Read error status), in metal alone on
-release 1.2's final database with five cells of spare group 55, and was signed off in runs clean-1.3b and
-release-1.3 (`runs/release_1_3.rst`). Commits 680f6dd, 03c8b9b, 2e2a3b7 and 16f2774 build releases 1.0,
-1.1, 1.2 and 1.3.
+**Release 1.4 is the candidate, and release 1.3 (commit 16f2774) stays the release until release
+1.4's sign-off run below has landed.** Run clean-1.4, `make signoff SIGNOFF_ARGS=--record` at 12 threads
+from a clean checkout with an empty `build/`, ended SIGNOFF PASS for `svc` (30 checks; `lock` has
+nothing to judge outside the project's folder, `frozen`, `levels` and `record` do not apply), and every
+project check passed but `decap-map-fault`, whose recipe was wrong and is mended (commit 3a8787f).
+`runs/release_1_4.rst` has the record and says how the run was made.
 
-Main builds release 1.4, a new spin of the base layers: the per-frame read error status is in the RTL,
-the whole flow builds the layout again from it on the same die, pins and floorplan, the spare groups are
-all unused again, the ends of the clock balance chains are sized to their load, decap fills the rows in
-front of the bank pins, and the hand-off views are kept in `views/` (Bomura-SVC Specification, Release
-1.4). Release 1.4 is not signed off yet; `runs/release_1_4.rst` records its runs.
+Commits 680f6dd, 03c8b9b, 2e2a3b7 and 16f2774 build releases 1.0, 1.1, 1.2 and 1.3. Release 1.3 changed
+`status_rd_err` to report, for a whole frame, whether the frame before it had a read error (Bomura-SVC
+Interface, Read error status), in metal alone on release 1.2's layout with five cells of spare group 55
+(`runs/release_1_3.rst`). Release 1.4 is a new spin of the base layers: the per-frame read error status
+is in the RTL, the whole flow builds the layout again from it on the same die, pins and floorplan, the
+spare groups are all unused again, the ends of the clock balance chains are sized to their load, the
+last repair round balances the tree again, decap fills the rows in front of the bank pins, and the
+small hand-off views are kept in `views/` (Bomura-SVC Specification, Release 1.4).
 
-| Release 1.3 target | Release 1.2 (clean-1.2c) | Release 1.3 (clean-1.3b) | State |
+| Release 1.4 target | Release 1.3 (clean-1.3b) | Release 1.4 (clean-1.4) | State |
 |---|---|---|---|
-| Base layers kept: `frozen` with `base_layers`, `pins`, `pin_order`, `outline`, TopVia1 to TopMetal2 | | 0 changes; cells added, removed, resized, moved 0; 17 nets rerouted | met |
-| Start database is release 1.2's, and `signoff/svc.toml` passes on it | | checksum equal to run clean-1.2c's final database; SIGNOFF PASS | met |
-| `equiv` against the resynthesized patched RTL, `rtl` against the patched RTL | | both pass (`svc-eco`) | met |
-| Bench covers the new behaviour, fails on release 1.2's RTL, passes on the patched RTL and the fixed netlist from random starts and all ones | | 3 runs fail on release 1.2's RTL; bench and gatesim pass | met |
-| A mutant of the new logic caught; mutants and coverage at release 1.2's figures or better | 29 of 30, 19 of 20; 100% of 555 lines and 173 branches | three faults in the new logic caught; 29 of 30, 19 of 20; 100% of 560 lines and 177 branches | met |
-| Full scan holds: 6,430 scan flops, shift simulation through all eight chains, chain order written again | 6,429 | 6,430, chain 2 at 804; `eco-scan-sim` passes; `svc_scan_chains.txt` in the views | met |
-| SIGNOFF PASS, setup WNS at least 0 and TNS 0 in both modes | +0.277 / +26.332 ns | +0.277 ns `func`, +26.331 ns `shift` | met |
-| Every clock gating check at +0.05 ns or more (`func`) | +0.419 ns | +0.419 ns | met |
-| Hold at both corners, no slew, capacitance or fanout miss, DRC 0, LVS and antenna, IR drop, port budgets, register fanout | met | met; hold +0.060 ns fast, +0.071 ns slow; IR 0.218% | met |
-| Register spread at most 0.40 ns, slow | 0.342 ns | 0.342 ns (6,430 registers) | met |
-| Clock pin slew at most 150 ps (typical) | 120.0 ps | 120.0 ps; 30.8 ps at the new flop | met |
-| Clock tree at most 27.5 mW, total at most 73 mW | 19.8, 64.7 mW | 19.8, 64.7 mW | met |
-| LEF byte-identical, West-Edge Pin Order unchanged | | `make lef-unchanged`, `pin-order-unchanged` pass | met |
-| Only the kinds that the fix used exceed 150 um from an unused spare of their kind | 144.9 um to a complete group | `sg13g2_a21oi_1` 186.2 um, `sg13g2_mux2_1` 185.3 um, `sg13g2_sdfrbpq_1` 186.2 um; every other kind 137.0 um at most | met |
-
-| Release 1.2 target | Release 1.1 (clean-1.1b) | Release 1.2 (clean-1.2c) | State |
-|---|---|---|---|
-| SIGNOFF PASS, DRC 0, LVS, antenna, IR drop, hold at both corners, no slew, capacitance or fanout miss | met | met; IR drop 0.218%, hold +0.060 ns fast, +0.071 ns slow | met |
-| Setup WNS at least 0 and TNS 0 in both modes | +0.170 ns, +26.387 ns | +0.277 ns in `func`, +26.332 ns in `shift` | met |
-| Every clock gating check at +0.05 ns or more (`func`) | +0.417 ns | +0.419 ns (`u_address/u_gate_address/u_icg_street_b_0_1`) | met |
-| Every logic cell within 150 um of a complete spare group (`make check-spares`) | no spares | worst 144.9 um (`bank_buffer_1026`, group 17), 124 groups of 18 cells | met |
-| Decap at least 40% of the row area free of other cells (`make check-spares`) | no decap | 93.4% (84,143 cells, 2.44 nF by `make decap-map`) | met |
-| Register spread at most 0.40 ns at the slow corner (`make clock-report`) | 0.393 ns | 0.342 ns (2.383 to 2.725 ns) | met |
-| Clock pin slew at most 150 ps (typical) | 69.3 ps | 120.0 ps | met |
-| Clock tree power at most 27.5 mW, total at most 73 mW (typical, sustained workload, decap and spare leakage included) | 19.3, 64.1 mW | 19.8, 64.7 mW | met |
-| Hold delay cells at most 870 (`make utilization`) | 855 | 855 | met |
-| Cells other than spare, decap, tie and fill at most 66,792 (`make utilization`) | 66,191 | 66,039 | met |
-| Same die, macros and pins | 2146.56 x 1440.18 um | same die, macros and pins; the LEF is the same file | met |
-
-| Release 1.1 target | Release 1.0 (rounds) | Release 1.1 (clean-1.1b) | State |
-|---|---|---|---|
-| Clock tree power at most 27.5 mW (typical corner, sustained workload) | 36.7 mW | 19.3 mW | met |
-| Total power at most 73 mW | 81.7 mW | 64.1 mW | met |
-| Every clock gating check at +0.05 ns or more (`func`), setup WNS at least 0 and TNS 0 in both modes | +0.001 ns | worst gating check +0.417 ns (OpenSTA on sign-off's database and SPEF), WNS +0.170 ns in `func` and +26.387 ns in `shift`, TNS 0 | met |
-| Register spread at most 0.40 ns at the slow corner, skewed registers apart | 0.364 ns | 0.393 ns (2.329 to 2.721 ns), five skewed registers apart | met |
-| Hold delay cells at most 870 | 870 | 855 | met |
-| Cells without fill at most 66,792 | 66,792 | 66,327 | met |
-| SIGNOFF PASS, hold, electrical, DRC, LVS, antenna, IR drop, ports, same die and pins | met | met | met |
+| RTL equals release 1.3's patched copy; bench passes on the RTL, gatesim on the synthesized and final netlists from random starts and all ones; `equiv`, `rtl` | patched copy | `rtl/` equals it; bench 12 of 12, gatesim 24 of 24, equiv and rtl pass | met |
+| Mutants at least 29 of 30 and 19 of 20, the three faults of the new logic caught, coverage 100% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; `faults` 3 of 3; 100% of 560 lines and 177 branches | met |
+| Hit latency 17 cycles on every hit, sustained run at most 40,960 cycles | 17, 38,745 | 17 (spread 0), 38,745 | met |
+| Same die, macros and pins; LEF byte-identical to release 1.3's; West-Edge Pin Order unchanged | 2146.56 x 1440.18 um | the same; `make lef-unchanged` and `pin-order-unchanged` pass | met |
+| Worst clock pin slew at most 80 ps (typical) | 120.0 ps | 69.2 ps (`u_output/g_word[2].word[5]`) | met |
+| Register spread at most 0.40 ns (slow) | 0.342 ns | 0.344 ns (`make clock-report`) | met |
+| Delay and balance buffers at most 1,259 | 1,074 and 185 | 964 and 121, 1,085 in all | met |
+| Clock tree at most 20.2 mW, total at most 66.0 mW (typical, sustained workload) | 19.81, 64.71 mW | 19.45, 64.35 mW | met |
+| SIGNOFF PASS; setup WNS at least 0, TNS 0, both modes | +0.277, +26.331 ns | SIGNOFF PASS (30 checks); +0.036 ns `func`, +26.292 ns `shift`, TNS 0 | met |
+| Every clock gating check at +0.05 ns or more (`func`) | +0.419 ns | +0.286 ns (`u_lut_input/u_gate_entry/u_icg`) | met |
+| Hold at both corners; slew, capacitance, fanout; DRC 0; LVS, antenna; IR drop at most 3%; port budgets | met | hold +0.038 ns fast, +0.095 ns slow; no limit missed; DRC 0; LVS and antenna pass; IR 0.224%; port registers within 0.161 ns | met |
+| No datapath register over 24 sinks; hold delay cells at most 870; cells without spare, decap, tie and fill at most 66,792 | met; 855; 66,039 | `check-fanout` passes; 860; 66,100 (`make utilization`) | met |
+| Full scan in eight chains, order written for the tester | 6,430 | 6,430 flops; `views/svc_scan_chains.txt`; `make scan-sim` passes | met |
+| Every spare group complete and unused; every logic cell within 150 um of a complete group, every spare kind within 150 um | 186.2 um for three used kinds | 124 groups complete, none used; worst logic cell 144.4 um from a complete group, every kind within 137.0 um (`make check-spares`) | met |
+| Decap at least 40% of the free row area; tile (8, 5) holds decap | 93.4%; tile (8, 5) none | 94.4% of the free row area, 99,340 cells, 2.96 nF; tile (8, 5) holds 262 decap cells, 9.28 pF (`make check-spares`, `make decap-map`) | met |
+| Hand-off views in the repository, held to the built ones; GDS, netlist and SPEF named by checksum | none kept | `views/`, `doc/pin_order.rst`; `rebuilt` passes; `views/svc.sha256` | met |
+| `make -n signoff` starts no run | started runs | prints only | met |
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, and come from the sign-off command's own
-extraction and timing of the fixed database of release 1.3 (configuration `svc-eco`) in run
-clean-1.3b at commit 16f2774, except where another run is named. Release 1.2's figures (run clean-1.2c)
-are the same unless the release tables above say otherwise. Runs are listed in `runs/runs.rst`.
+extraction and timing of the final database of run clean-1.4, except where another run is named. Runs
+are listed in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.277 ns, TNS 0; typical and fast corners met | clean-1.3b | met |
-| Hold uncertainty 50 ps, slow and fast corners | +0.071 ns at the slow corner, +0.060 ns at the fast corner | clean-1.3b | met |
-| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.3 ns), hold as in `func`; scan shift simulation passes through all eight chains of the fixed netlist | clean-1.3b | met |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.107 ns of the mean clock arrival | clean-1.3b | met |
-| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 60.1% utilization without decap and fill | clean-1.3b | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | clean-1.3b | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | clean-1.3b | met |
-| Static IR drop 3% per rail | 0.218% (2.61 mV) on VDD, 0.192% (2.31 mV) on VSS, fed over the 57 TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | clean-1.3b | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | clean-1.3b (bench on the patched RTL) | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | clean-1.3b (bench on the patched RTL) | met |
-| No datapath register drives more than 24 sinks after placement | check-fanout passes | clean-1.3b | met |
-| About 32,000 standard cells (estimate) | 51,900 cells at synthesis of the patched RTL (49,274 logic cells), 66,039 in the final database without spare, decap, tie and fill cells | clean-1.3b | over the estimate, `runs/cell_kinds.rst` |
-| Full scan and clock gating | 6,430 scan flops in eight chains, 171 clock gates, copied to 556 | clean-1.3b | met |
-| Clock: register spread at most 0.40 ns routed, slow corner, registers with deliberate skew listed apart (project target) | 2.383 to 2.725 ns (0.342 ns), no register with deliberate skew; fast: 1.042 to 1.241 ns | clean-1.3b, `make eco-clock-report` | met |
-| Clock pin slew at most 150 ps (typical) | worst 120.0 ps | clean-1.3b | met |
-| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes | clean-1.3b | met |
-| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes (the release run left out the kit's extra rules and density, as sign-off notes) | clean-1.3b, release-1.3 | met |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.036 ns, TNS 0; typical (+1.745 ns) and fast (+2.246 ns) corners met | clean-1.4 | met |
+| Hold uncertainty 50 ps, slow and fast corners | +0.095 ns at the slow corner, +0.038 ns at the fast corner | clean-1.4 | met |
+| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.3 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | clean-1.4 | met |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.161 ns of the mean clock arrival | clean-1.4 | met |
+| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 60.2% utilization without decap and fill | clean-1.4 | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | clean-1.4 | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | clean-1.4 | met |
+| Static IR drop 3% per rail | 0.224% (2.69 mV), fed over the TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | clean-1.4 | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | clean-1.4 | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | clean-1.4 | met |
+| No datapath register drives more than 24 sinks after placement | check-fanout passes | clean-1.4 | met |
+| About 32,000 standard cells (estimate) | 51,900 cells at synthesis (49,274 logic cells), 66,100 in the final database without spare, decap, tie and fill cells | clean-1.4 | over the estimate, `runs/cell_kinds.rst` |
+| Full scan and clock gating | 6,430 scan flops in eight chains, 171 clock gates and their copies | clean-1.4 | met |
+| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes | clean-1.4 | met |
+| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes | clean-1.4 | met |
 
-Power on the sustained workload is 64.7 mW, of which 19.8 mW in the clock tree, 10.2 mW in the
-SRAMs and 0.07 mW of leakage, 0.05 mW of it in the decap (run clean-1.3b, typical corner, estimate on
-the SRAM's typical view). The gate-level bench passes on the synthesized and the final netlist from
-three random starts and from all ones, and equivalence and the RTL comparison of the final netlist
-pass.
+Power on the sustained workload is 64.35 mW, of which 19.45 mW in the clock tree, 10.19 mW in the SRAMs
+and 0.08 mW of leakage (run clean-1.4, typical corner, estimate on the SRAM's typical view). The
+gate-level bench passes on the synthesized and the final netlist from three random starts and from all
+ones, and equivalence and the RTL comparison of the final netlist pass.
 
-### Closed and open
+### Open
 
-Closed in release 1.3, against release 1.2: `status_rd_err` reports read errors per frame, made in
-metal alone with every figure of release 1.2 held; the spare check now fails on the loss of the
-highest-numbered group (on release 1.2's check that loss passed outright, since every logic cell still
-had a complete group within 144.9 um), tells used spare cells from unused ones and bounds the reach of
-each unused kind.
-
-Open, with reasons: the balance chains of release 1.2 end on an `sg13g2_buf_2` that drives up to seven
-clock pins, which keeps the worst clock pin slew at 120.0 ps against the bound of 150 ps; a metal change
-cannot resize it, so a larger last stage waits for the next release that may change the base layers.
-After the change the nearest unused `sg13g2_a21oi_1`, `sg13g2_mux2_1` and `sg13g2_sdfrbpq_1` are up to
-186.2, 185.3 and 186.2 um from a logic cell near group 55, and a complete group up to 200.1 um. Tile
-(8, 5) of the decap map, at bank b0's pin row, holds no decap. `runs/release_1_3.rst` lists the other
-weaknesses found. No item of `signoff/pending` is left.
+Not met as written: the sign-off run of record (clean-1.4) was made from an empty `build/` at one
+commit for the stages up to the route and at a later one from the repair rounds on, after its make had
+been stopped by mistake and the rest of the route stage's recipe run by hand (`runs/release_1_4.rst`).
+Setup slack is +0.036 ns, against +0.277 ns in release 1.3, on a matrix product of `u_color_b`. The
+lock check was N/A in the run's folder; it passes in the working checkout (run front-1.4). No item of
+`signoff/pending` is left.
 
 ## Verification
 

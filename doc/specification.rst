@@ -1410,29 +1410,33 @@ changes against release 1.3.
    * - Ends of the balance chains
      - A chain of delay buffers ends on the buffer that drives a group of up
        to eight clock pins. The chains of the tree stage and of the last repair
-       round end on ``sg13g2_buf_2``, and in release 1.3 those of the last round
-       drove up to seven pins at 120.0 ps at the typical corner. Each chain end
-       now takes the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``,
-       ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose output slew at the slow
-       corner stays within a bound. The tree stage uses 0.06 ns, the rule of
-       the other tree buffers, and sizes its chain ends after the leaf balance,
-       because ends sized as each chain went in took the balance from 1,005 to
-       1,234 delay buffers (runs tree-1.4a and tree-1.4b). The last round sizes
-       each chain end to a slew of 0.08 ns at its clock pins on placement
-       estimates alone, once every chain is in, which gave 60
-       ``sg13g2_buf_2``, 57 ``sg13g2_buf_4`` and 10 ``sg13g2_buf_8`` on
-       release 1.2's third-round database (run ends-1.4e). Sized after the
-       extracted parasitics of the other nets were read again, every end stayed
+       round ended on ``sg13g2_buf_2``, and in release 1.3 those of the last
+       round drove up to seven pins at 120.0 ps at the typical corner. Each
+       chain end now takes the smallest of ``sg13g2_buf_2``, ``sg13g2_buf_4``,
+       ``sg13g2_buf_8`` and ``sg13g2_buf_16`` that keeps its slew within a
+       bound at the slow corner.
+
+       The tree stage uses 0.06 ns of output slew, the rule of the other tree
+       buffers, and sizes its chain ends after the leaf balance. Ends sized as
+       each chain went in took the balance from 1,005 to 1,234 delay buffers
+       (runs tree-1.4a and tree-1.4b).
+
+       The last round sizes each chain end to 0.08 ns at its clock pins, on
+       placement estimates alone, once every chain is in. On release 1.2's
+       third-round database this gave 60 ``sg13g2_buf_2``, 57 ``sg13g2_buf_4``
+       and 10 ``sg13g2_buf_8`` (run ends-1.4e). The other rules tried fail as
+       follows. At 0.06 ns, 54 of 127 ends took ``sg13g2_buf_8`` (run
+       ends-1.4a), each 9.2 uW more than a ``sg13g2_buf_2`` on the sustained
+       workload, which the clock power bound does not allow (review finding
+       S2). Sized as they went in, the ends saw no wire on their new nets, and
+       at 0.10 ns an end of three registers far apart reached 81.8 ps at the
+       typical corner once routed (run ends-1.4b). Sized after the extracted
+       parasitics of the other nets were read again, every end stayed
        ``sg13g2_buf_2`` (runs ends-1.4c and ends-1.4d), since the new nets
-       then read slews below their placement estimates. At 0.06 ns it put ``sg13g2_buf_8`` on 54
-       of 127 ends (run ends-1.4a), each 9.2 uW more than a ``sg13g2_buf_2`` on
-       the sustained workload, which the clock power bound does not allow
-       (review finding S2). Sized as they went in, the ends saw no wire on their
-       new nets, and at 0.10 ns one end of three registers far apart, estimated
-       at 0.102 ns once placed, reached 81.8 ps at the typical corner when
-       routed (run ends-1.4b). There the routed slews of the chain ends at the
-       typical corner came to 0.65 to 0.8 times the estimates at the slow
-       corner, so 0.08 ns keeps them under about 64 ps.
+       then read slews below their placement estimates. In run ends-1.4b the
+       routed slews of the chain ends at the typical corner came to 0.65 to
+       0.8 times their estimates at the slow corner, so 0.08 ns keeps them
+       under about 64 ps.
    * - Balance in the last round
      - The last repair round first runs the balance of the first round again,
        on the third round's extraction: a register after the 0.34 ns window
@@ -1447,7 +1451,7 @@ changes against release 1.3.
        2.380 to 2.719 ns on the same parasitics.
    * - Clock pin slew in the last round
      - After its balance, the last repair round gives each tree buffer whose
-       slew at a register or gate clock pin exceeds 0.11 ns at the slow corner
+       slew at a register clock pin exceeds 0.11 ns at the slow corner
        on the extracted parasitics the next size up, in two passes. The slow
        corner's clock pin slew is about 1.6 times the typical corner's, so
        0.11 ns is about 69 ps against the bound of 80 ps. In release 1.3 two

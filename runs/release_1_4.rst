@@ -7,9 +7,11 @@ again from it, on the floorplan, pins, grid and spare lattice of release 1.2. Th
 Bomura-SVC Specification (Release 1.4), and its review in the Bomura-SVC Design Review (Base-layer spin
 of release 1.4).
 
-Run clean-1.4, ``make signoff SIGNOFF_ARGS=--record`` at 12 threads from a clean checkout with an
-empty ``build/``, ended SIGNOFF PASS with every project check passing but the fault run of the decap
-map, whose recipe was wrong. Section Sign-off gives the runs that followed.
+Release 1.4 is signed off. Run clean-1.4 built it from a clean checkout with an empty ``build/`` and
+ran ``make signoff SIGNOFF_ARGS=--record``, which ended SIGNOFF PASS with every project check passing
+but the fault run of the decap map, whose recipe was wrong. Run clean-1.4b, ``make signoff`` in the same
+folder at commit 3a8787f, ended SIGNOFF PASS with 31 checks, the record included, and all 20 project
+checks passing, and run release-1.4, ``signoff run signoff/svc.toml --release``, ended SIGNOFF PASS.
 
 Front end
 ---------
@@ -266,11 +268,26 @@ the tile now lies over the rows freed from bank b0's keep-out.
 Own checks
 ----------
 
-Of the project's checks that ``make signoff`` runs after the command, 24 passed and
+Of the 20 project checks that ``make signoff`` runs after the command, 19 passed in run clean-1.4 and
 ``decap-map-fault`` failed: its copy took tile (8, 5)'s decap out of the instance table but not out
 of sign-off's power table, so the map stopped on 262 power rows without an instance before it judged
 the tile. The recipe now takes the cells out of both tables, and run alone it passes with the
-expected message. Run clean-1.4b is ``make signoff`` again at commit 3a8787f in the same folder.
+expected message.
+
+Run clean-1.4b is ``make signoff`` again at commit 3a8787f in the same folder, which holds the record
+of clean-1.4 in ``runs/signoff.csv``. It kept every stage, built the views again, and ended SIGNOFF PASS
+with 31 checks, the record within 2% of clean-1.4's on every figure, and all 20 project checks passing.
+Run release-1.4 is ``signoff run signoff/svc.toml --release -j 6`` in the same folder with its own
+output folder, started once the views of clean-1.4b were written. It ended SIGNOFF PASS with 31
+checks, and DRC ran without the kit's extra rules and density, as sign-off notes for a release of over
+10,000 cells.
+
+.. code-block:: text
+
+   clean-1.4b   PASS  record       18 of 18 items passed, 0 s
+   clean-1.4b   SIGNOFF PASS svc: 31 passed; not applicable: lock, frozen, levels
+   clean-1.4b   PASS  decap-map-fault
+   release-1.4  SIGNOFF PASS svc: 31 passed; not applicable: lock, frozen, levels
 
 .. code-block:: text
 
@@ -279,8 +296,8 @@ expected message. Run clean-1.4b is ``make signoff`` again at commit 3a8787f in 
    decap_map rejected tile (8, 5) without decap as expected
 
 ``make -n signoff`` in a clean checkout printed 92 lines, created no ``build/`` and started no run.
-The CI dry run (``.ci/run`` in a clean clone of commit 312dffb with an empty ``HOME`` and
-``NUM_CORES=4``) passed its 7 steps.
+The CI dry runs (``.ci/run`` in clean clones of commits 312dffb and ad9112c with an empty ``HOME``
+and ``NUM_CORES=4``) passed their 7 steps.
 
 Not run or not met
 ------------------

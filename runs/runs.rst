@@ -821,7 +821,29 @@ OpenROAD reports, with the eight macros (770,133 um2).
    * - clean-1.4
      - c8c5615 to the route, 870cada from the repair rounds on, clean checkout, empty build, 12 threads
      - 8
-     - make gds, make views, make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (30 checks); 24 of 25 project checks pass, decap-map-fault failed on its own recipe
+     - make gds, make views, make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS (30 checks); 19 of 20 project checks pass, decap-map-fault failed on its own recipe
+     - +0.036
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,813,143
+     - `Release 1.4`_
+   * - clean-1.4b
+     - 3a8787f, the folder of clean-1.4
+     - 8
+     - make signoff: SIGNOFF PASS (31 checks, record included), 20 of 20 project checks pass
+     - +0.036
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,813,143
+     - `Release 1.4`_
+   * - release-1.4
+     - 3a8787f, final database of clean-1.4, in its folder
+     - 8
+     - signoff svc.toml --release: SIGNOFF PASS (31 checks)
      - +0.036
      - 0
      - +0.038

@@ -14,12 +14,13 @@ at the left and the east column at the right, the standard cells coloured by uni
 black. `doc/images/svc_clock.png` shows the clock tree alone and `doc/images/svc_spares.png` the 124
 spare cell groups and the decap in the rows.
 
-**Release 1.4 is the candidate, and release 1.3 (commit 16f2774) stays the release until release
-1.4's sign-off run below has landed.** Run clean-1.4, `make signoff SIGNOFF_ARGS=--record` at 12 threads
-from a clean checkout with an empty `build/`, ended SIGNOFF PASS for `svc` (30 checks; `lock` has
-nothing to judge outside the project's folder, `frozen`, `levels` and `record` do not apply), and every
-project check passed but `decap-map-fault`, whose recipe was wrong and is mended (commit 3a8787f).
-`runs/release_1_4.rst` has the record and says how the run was made.
+**The design is signed off, and release 1.4 (commit 3a8787f) is the release.** Run clean-1.4b, `make
+signoff` at 12 threads in a clean checkout whose `build/` was built from empty by run clean-1.4, ended
+SIGNOFF PASS for `svc` with 31 checks (the record included; `lock` has nothing to judge outside the
+project's folder, `frozen` and `levels` do not apply) and every one of the 20 project checks passing.
+`signoff run signoff/svc.toml --release` on the same database ended SIGNOFF PASS with 31 checks (run
+release-1.4, DRC without the kit's extra rules and density, as sign-off notes). `runs/release_1_4.rst`
+has the record and says how the build was made.
 
 Commits 680f6dd, 03c8b9b, 2e2a3b7 and 16f2774 build releases 1.0, 1.1, 1.2 and 1.3. Release 1.3 changed
 `status_rd_err` to report, for a whole frame, whether the frame before it had a read error (Bomura-SVC
@@ -40,7 +41,7 @@ small hand-off views are kept in `views/` (Bomura-SVC Specification, Release 1.4
 | Register spread at most 0.40 ns (slow) | 0.342 ns | 0.344 ns (`make clock-report`) | met |
 | Delay and balance buffers at most 1,259 | 1,074 and 185 | 964 and 121, 1,085 in all | met |
 | Clock tree at most 20.2 mW, total at most 66.0 mW (typical, sustained workload) | 19.81, 64.71 mW | 19.45, 64.35 mW | met |
-| SIGNOFF PASS; setup WNS at least 0, TNS 0, both modes | +0.277, +26.331 ns | SIGNOFF PASS (30 checks); +0.036 ns `func`, +26.292 ns `shift`, TNS 0 | met |
+| SIGNOFF PASS; setup WNS at least 0, TNS 0, both modes | +0.277, +26.331 ns | SIGNOFF PASS (31 checks, clean-1.4b; release-1.4 with `--release`); +0.036 ns `func`, +26.292 ns `shift`, TNS 0 | met |
 | Every clock gating check at +0.05 ns or more (`func`) | +0.419 ns | +0.286 ns (`u_lut_input/u_gate_entry/u_icg`) | met |
 | Hold at both corners; slew, capacitance, fanout; DRC 0; LVS, antenna; IR drop at most 3%; port budgets | met | hold +0.038 ns fast, +0.095 ns slow; no limit missed; DRC 0; LVS and antenna pass; IR 0.224%; port registers within 0.161 ns | met |
 | No datapath register over 24 sinks; hold delay cells at most 870; cells without spare, decap, tie and fill at most 66,792 | met; 855; 66,039 | `check-fanout` passes; 860; 66,100 (`make utilization`) | met |
@@ -81,11 +82,12 @@ ones, and equivalence and the RTL comparison of the final netlist pass.
 
 ### Open
 
-Not met as written: the sign-off run of record (clean-1.4) was made from an empty `build/` at one
-commit for the stages up to the route and at a later one from the repair rounds on, after its make had
-been stopped by mistake and the rest of the route stage's recipe run by hand (`runs/release_1_4.rst`).
-Setup slack is +0.036 ns, against +0.277 ns in release 1.3, on a matrix product of `u_color_b`. The
-lock check was N/A in the run's folder; it passes in the working checkout (run front-1.4). No item of
+Not met as written: the build of record (run clean-1.4) started from an empty `build/` at commit c8c5615
+and went on at 870cada from the repair rounds on, after its make had been stopped by mistake during the
+route stage and the rest of that recipe run by hand; the inputs of the earlier stages are equal at both
+commits (`runs/release_1_4.rst`). Setup slack is +0.036 ns, against +0.277 ns in release 1.3, on a
+matrix product of `u_color_b`, and hold at the fast corner +0.038 ns against +0.060 ns. The lock check
+was N/A in the run's folder and passes in the working checkout (run front-1.4). No item of
 `signoff/pending` is left.
 
 ## Verification

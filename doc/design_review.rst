@@ -525,7 +525,7 @@ the cell placement, and the GDS written without date records.
      - high
      - The decap of the freed rows is never lifted, so that no legalization
        puts logic there.
-     - ``make check-spares`` on the final database of run main-1.4
+     - ``make check-spares`` on the final database of run clean-1.4b (reach 144.4 um, every kind within 137.0 um)
    * - S2
      - Sized to 0.06 ns at the slow corner, most ends of the last round's
        balance chains take ``sg13g2_buf_8``, 9.2 uW each over a
@@ -537,7 +537,7 @@ the cell placement, and the GDS written without date records.
        placement estimates, once every chain is in. The 0.10 ns that the review
        proposed left one end at 81.8 ps at the typical corner once routed (run
        ends-1.4b).
-     - ``make clock-power`` and sign-off's power on run main-1.4
+     - ``make clock-power`` and sign-off's power in run clean-1.4b (clock tree 19.45 mW)
    * - S3
      - ``make views`` ended by checking the built files against the committed
        ``views/svc.sha256``, which did not exist yet, so ``make signoff`` from
@@ -547,4 +547,4 @@ the cell placement, and the GDS written without date records.
      - ``make views`` checks the built files against the manifest that it
        writes, and sign-off's ``rebuilt`` check compares the manifest with the
        committed copy.
-     - ``make views`` and sign-off's ``rebuilt`` check in run main-1.4
+     - ``make views`` and sign-off's ``rebuilt`` check in run clean-1.4b

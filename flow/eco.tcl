@@ -125,13 +125,20 @@ foreach lib [[ord::get_db] getLibs] {
 # slew and capacitance first, on the routed detours, then setup with buffering and sizing. buffers are
 # not removed, because each removal would take two routed nets apart. the margins cover the difference
 # between a new net's placement estimate and its routed wire.
+# the setup repair of a round splits loads and clones gates but does not rebuffer: its rebuffer move
+# strung chains of sg13g2_buf_2, each cell driving only the next, in front of side loads. the second
+# round of run main-1.5 inserted 195 buffers, 123 of them in such chains, and one chain of 19 cells
+# added 2.3 ns before u_color_b/g_row[0].product_low[4] (-0.49 ns at 6.06 ns on sign-off's
+# extraction, where the repair had seen -0.118 ns). the chains can only be removed before the round's
+# incremental route session (GRT-0703), so the round does not make them.
 # a round with a step list of its own, such as the last round of release 1.1, runs it here instead
 if {[info exists ::env(SVC_ECO_STEPS)]} {
     source $::env(SVC_ECO_STEPS)
 } else {
     repair_design -slew_margin 10 -cap_margin 10
     if {$moves eq "all"} {
-        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 1
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -max_buffer_percent 1 \
+            -sequence "sizeup,swap,clone,split"
     } else {
         repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
     }

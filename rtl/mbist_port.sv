@@ -194,22 +194,13 @@ module mbist_port (
     end
 
     logic       select_issued_clk;
-    logic       select_captured_clk;
     logic [2:0] select_issued;
-    logic [2:0] select_captured;
 
     clock_gate u_gate_select_issued (
         .clk         (clk),
         .enable      (mbist_ready & ((a_men & a_ren) | (b_men & b_ren))),
         .test_enable (scan_en),
         .gated_clk   (select_issued_clk)
-    );
-
-    clock_gate u_gate_select_captured (
-        .clk         (clk),
-        .enable      (a_read_issued | b_read_issued),
-        .test_enable (scan_en),
-        .gated_clk   (select_captured_clk)
     );
 
     always_ff @(posedge select_issued_clk or negedge rst_n) begin
@@ -220,11 +211,50 @@ module mbist_port (
         end
     end
 
-    always_ff @(posedge select_captured_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            select_captured <= '0;
-        end else begin
-            select_captured <= select_issued;
+    // read-back select, one-hot by macro
+    // the select of the captured read is decoded when it is captured, so that the read-back mux is an
+    // AND of each macro's word with its own select bit and an OR over the eight macros. a three-bit
+    // select drove the 64 muxes of each port across the whole macro row and set the worst path at the
+    // 165 MHz grade (Speed grade section of the specification). each port and each half word holds its
+    // own copy behind its own gate, loaded on a read of that port, so that synthesis cannot merge the
+    // copies and each select bit drives 16 gates. after reset the copies select macro 0, as the
+    // three-bit select did.
+    logic [1:0][1:0][7:0] selected_captured;
+
+    for (genvar port = 0; port < 2; port++) begin : g_read_port
+        for (genvar half = 0; half < 2; half++) begin : g_half
+            logic select_captured_clk;
+
+            clock_gate u_gate_select_captured (
+                .clk         (clk),
+                .enable      (port == 0 ? a_read_issued : b_read_issued),
+                .test_enable (scan_en),
+                .gated_clk   (select_captured_clk)
+            );
+
+            always_ff @(posedge select_captured_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    selected_captured[port][half] <= 8'd1;
+                end else begin
+                    for (int macro = 0; macro < 8; macro++) begin
+                        selected_captured[port][half][macro] <= select_issued == 3'(macro);
+                    end
+                end
+            end
+        end
+    end
+
+    logic [31:0] a_read_word;
+    logic [31:0] b_read_word;
+
+    always_comb begin
+        a_read_word = '0;
+        b_read_word = '0;
+        for (int macro = 0; macro < 8; macro++) begin
+            a_read_word = a_read_word | (macro_a_dout[32*macro +: 32]
+                & {{16{selected_captured[0][1][macro]}}, {16{selected_captured[0][0][macro]}}});
+            b_read_word = b_read_word | (macro_b_dout[32*macro +: 32]
+                & {{16{selected_captured[1][1][macro]}}, {16{selected_captured[1][0][macro]}}});
         end
     end
 
@@ -249,7 +279,7 @@ module mbist_port (
         if (!rst_n) begin
             mbist_a_dout <= '0;
         end else begin
-            mbist_a_dout <= macro_a_dout[32*select_captured +: 32];
+            mbist_a_dout <= a_read_word;
         end
     end
 
@@ -257,7 +287,7 @@ module mbist_port (
         if (!rst_n) begin
             mbist_b_dout <= '0;
         end else begin
-            mbist_b_dout <= macro_b_dout[32*select_captured +: 32];
+            mbist_b_dout <= b_read_word;
         end
     end
 

@@ -87,3 +87,69 @@ The front end on this RTL (run front-1.5, ``signoff run signoff/svc.toml --only
 lock,design,bench,mutants,coverage``): 12 of 12 bench runs pass, the sustained run takes 38,745 cycles,
 hits take 17 cycles, mutants 29 of 30 and 19 of 20 are caught (the survivors of release 1.4), and
 coverage reads 100% of 560 lines and 177 branches.
+
+Change after the freeze: BIST read-back select at the 165 MHz grade
+-------------------------------------------------------------------
+
+After the second repair round of run main-1.5, timed at 6.06 ns on sign-off's slow extraction, the
+worst path of the block was the BIST read-back of port A:
+
+.. code-block:: text
+
+   u_mbist/select_captured[2] CLK->Q              3.156
+   fanout15678 .. place13534 (6 buffers)          5.569   select bit to 64 read-back muxes
+   u_mbist/_1372_ (sg13g2_nand2b_1)               5.785
+   u_mbist/place12979 (sg13g2_buf_4, 562 fF)      6.163   across the macro row
+   u_mbist/_1373_ (sg13g2_nand3_1, 0.573 ns in)   7.245
+   ... mux tree                                    8.394   u_mbist/mbist_a_dout[28] D
+   slack                                          -0.711 ns
+
+The three-bit select ``select_captured`` chose one of the eight macros' read-back words in 64 muxes
+per port, which stand between the macros' capture registers and the north edge. The select is now
+decoded when it is captured: ``selected_captured`` holds one bit per macro, in four copies (port A and
+B, low and high half word), each behind its own clock gate and loaded on a read of its port, so that
+synthesis cannot merge them and each bit drives 16 AND gates. The read-back
+word is the OR of the eight gated words. After reset the copies select macro 0, as the three-bit
+select did, and each port's output register still loads only on a read of that port, so the ports see
+the same words in the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/mbist_port.sv``
+     - ``select_captured`` (3 bits, one gate) replaced by ``selected_captured`` (one-hot, 4 x 8 bits,
+       four gates), and the read-back mux by an AND-OR over the macros
+
+The front end on this RTL (run front-1.5b, the same command as run front-1.5): the bench check passed
+all 15 of its items, the twelve runs among them, with 38,745 cycles for the sustained run and 17 for a
+hit; mutants 29 of 30 and 19 of 20 are caught (the same two survivors); coverage reads 100% of 569
+lines and 177 branches.
+
+Two changes to the colour gain stage were synthesized in trial clones of commit 484b56a and not taken
+(netlist timing at 6.06 ns with ideal wires, slow corner; the base is run main-1.5's synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst slack of ``u_color_a`` corrected (ns)
+     - Cells of one colour unit
+   * - base (one gain copy per channel, multipliers shared by the three rows)
+     - +1.325
+     - 12,377
+   * - radix-4 gain product, 3 x gain formed at edge 9
+     - +1.200
+     - 12,135
+   * - a gain copy per row and channel, each row with its own multipliers
+     - not timed
+     - 15,876
+   * - both
+     - not timed
+     - 14,975
+
+The radix-4 product is slower after ABC's mapping. A gain copy per row and channel ends the sharing of
+one multiplier by the three rows, whose output drives three corrected registers up to 650 um apart
+(``u_color_a/place10882``, 182 fF, in run main-1.5), but adds about 3,500 cells per colour unit, more
+than the room under the cell bound of 69,400 (release 1.4: 66,100).

@@ -1568,7 +1568,9 @@ logic depth.
      - -0.20, -0.10, -0.18
      - above +2
      - The write enable crosses the street to the bank's gate, the BIST
-       select drives 64 read-back muxes at eight banks, and
+       select drives 64 read-back muxes at eight banks (now decoded one-hot
+       by macro when it is captured, RTL freeze record; -0.71 ns after the
+       second repair round of run main-1.5 before the change), and
        ``s_axis_lut_tready`` leaves 3.16 ns inside the block. The path from
        ``m_axis_pix_tready`` to ``u_output/counted`` (-0.14 ns) shares its
        port stem, and a 0.589 ns hold delay cell on it, with the
@@ -1622,6 +1624,16 @@ Changes of the flow
        incremental router cannot follow a removed buffer (GRT-0703, review
        finding G1). On the database of run grade-1 this removed 170 cells and
        took the worst slack on placement estimates from -1.21 to -0.24 ns.
+   * - Moves of the repair rounds
+     - The setup repair of a routed round sizes, swaps pins, clones gates
+       and splits loads, but does not rebuffer. Its rebuffer move strung
+       chains inside one call: the second round of run main-1.5 inserted 195
+       buffers, 123 of them in chains, one of 19 ``sg13g2_buf_2`` (2.3 ns)
+       before ``u_color_b/g_row[0].product_low[4]``, which missed 6.06 ns by
+       0.49 ns on sign-off's extraction where the repair had seen -0.118 ns.
+       The same path had +1.19 ns on the routed database before the rounds.
+       Removing the chains inside a round would need a buffer removal in its
+       incremental route session (GRT-0703), so the round makes none.
    * - SRAM taps on the routed tree
      - The first and the last repair round read each bank's SRAM clock lead
        on the extracted parasitics after their register balance. A bank

@@ -950,6 +950,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - ci-1.5b
+     - 4934170, clean clone, empty HOME, NUM_CORES=3
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

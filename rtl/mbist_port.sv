@@ -244,19 +244,50 @@ module mbist_port (
         end
     end
 
+    // read-back chains
+    // the macros stand in four rows, a0 and a2 in the northern one down to b1 and b3 in the southern
+    // one, with a0, a1, b0 and b1 in the west half and a2, a3, b2 and b3 in the east half (Bomura-SVC
+    // Specification, Macro rows). the words of each half join in a chain that starts at its southern
+    // macro and runs north, so that no word travels further than from its macro to the BIST registers
+    // at the north edge, and the two chains meet at the output register. synthesis had joined the
+    // eight words in an order of its own, from macro to macro across both halves
+    // (u_mbist/mbist_b_dout[15], -0.97 ns at 6.06 ns after the detailed route of run main-1.5b).
+    localparam int WEST [4] = '{5, 4, 1, 0};
+    localparam int EAST [4] = '{7, 6, 3, 2};
+
+    logic [1:0][4:0][31:0] west_chain;
+    logic [1:0][4:0][31:0] east_chain;
+
+    for (genvar port = 0; port < 2; port++) begin : g_chain_port
+        assign west_chain[port][0] = '0;
+        assign east_chain[port][0] = '0;
+
+        for (genvar stage = 0; stage < 4; stage++) begin : g_stage
+            mbist_readback #(
+                .FIRST (stage == 0)
+            ) u_west (
+                .chain_in  (west_chain[port][stage]),
+                .word      (port == 0 ? macro_a_dout[32*WEST[stage] +: 32] : macro_b_dout[32*WEST[stage] +: 32]),
+                .selected  ({selected_captured[port][1][WEST[stage]], selected_captured[port][0][WEST[stage]]}),
+                .chain_out (west_chain[port][stage+1])
+            );
+
+            mbist_readback #(
+                .FIRST (stage == 0)
+            ) u_east (
+                .chain_in  (east_chain[port][stage]),
+                .word      (port == 0 ? macro_a_dout[32*EAST[stage] +: 32] : macro_b_dout[32*EAST[stage] +: 32]),
+                .selected  ({selected_captured[port][1][EAST[stage]], selected_captured[port][0][EAST[stage]]}),
+                .chain_out (east_chain[port][stage+1])
+            );
+        end
+    end
+
     logic [31:0] a_read_word;
     logic [31:0] b_read_word;
 
-    always_comb begin
-        a_read_word = '0;
-        b_read_word = '0;
-        for (int macro = 0; macro < 8; macro++) begin
-            a_read_word = a_read_word | (macro_a_dout[32*macro +: 32]
-                & {{16{selected_captured[0][1][macro]}}, {16{selected_captured[0][0][macro]}}});
-            b_read_word = b_read_word | (macro_b_dout[32*macro +: 32]
-                & {{16{selected_captured[1][1][macro]}}, {16{selected_captured[1][0][macro]}}});
-        end
-    end
+    assign a_read_word = west_chain[0][4] | east_chain[0][4];
+    assign b_read_word = west_chain[1][4] | east_chain[1][4];
 
     logic a_out_clk;
     logic b_out_clk;

@@ -127,6 +127,46 @@ all 15 of its items, the twelve runs among them, with 38,745 cycles for the sust
 hit; mutants 29 of 30 and 19 of 20 are caught (the same two survivors); coverage reads 100% of 569
 lines and 177 branches.
 
+The one-hot select alone did not shorten the path. After the detailed route of run main-1.5b (commit
+484b56a), timed the same way, the read-back was still the worst path:
+
+.. code-block:: text
+
+   u_mbist/selected_captured[20] CLK->Q           3.103
+   u_mbist/place13850 (sg13g2_buf_2, 319 fF)      3.757   (891, 922)
+   u_mbist/_0880_ (sg13g2_inv_1)                  4.847   (877, 491)
+   u_mbist/_0883_, place11884                     5.592   (770, 518)
+   u_mbist/_0884_ (sg13g2_a221oi_1)               6.416   (1193, 522)
+   u_mbist/wire15579, place11732, wire19389       7.745   (1033, 518) (859, 533) (298, 605)
+   u_mbist/_0885_, place11646                     8.809   (860, 922) (671, 1183)
+   slack, u_mbist/mbist_b_dout[15]               -0.967 ns
+
+ABC had joined the eight gated words in an order of its own, and the placer put each gate at the
+macro of its inputs, so the path went from macro to macro across both halves of the macro rows (cell
+positions in um). The words now join in two chains, one per half of the macro rows (a0, a1, b0 and b1
+in the west half, a2, a3, b2 and b3 in the east half, Bomura-SVC Specification, Macro rows), each from
+its southern macro north to the BIST registers, and the two chains meet at the output register. Each
+stage is an instance of the new module ``mbist_readback`` (``rtl/mbist_readback.sv``), which synthesis
+keeps as a level of hierarchy, so that the chain keeps its order. The first stage of a chain has no
+chain input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/mbist_readback.sv``
+     - new: one stage, the chain word OR this macro's word gated by its select bits
+   * - ``rtl/mbist_port.sv``
+     - the AND-OR over the macros replaced by two chains of four ``mbist_readback`` stages per port
+   * - ``design.json``
+     - ``rtl/mbist_readback.sv`` added before ``rtl/mbist_port.sv``
+
+The front end on this RTL (run front-1.5c, commit fde7746): the bench check passed all 15 of its items
+with 38,745 and 17 cycles, mutants 29 of 30 and 19 of 20 are caught (the same two survivors), and
+coverage reads 100% of 563 lines and 177 branches. The synthesized netlist (trial clone of the same
+files) keeps the sixteen stages as modules.
+
 Two changes to the colour gain stage were synthesized in trial clones of commit 484b56a and not taken
 (netlist timing at 6.06 ns with ideal wires, slow corner; the base is run main-1.5's synthesis):
 

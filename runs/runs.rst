@@ -873,6 +873,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      - `Release 1.5`_
+   * - front-1.5c
+     - fde7746
+     - 8
+     - RTL bench, mutants and coverage: 15 of 15 bench items, 29 of 30 and 19 of 20, 100% of 563 lines and 177 branches
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5`_
    * - grade-read
      - 3a8787f, final database of clean-1.4b timed at 6.06 ns
      - 8

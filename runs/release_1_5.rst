@@ -208,3 +208,81 @@ runs and project checks had not run. What the next runs need, in this order:
   whose +0.05 ns margin is not yet shown (review finding G2).
 - A run of the resulting flow to its views, the views and ``runs/signoff.csv`` committed from it, and
   then the build of record from a clean checkout at that commit.
+
+Repair rounds without rebuffering (trial eco-norebuffer)
+--------------------------------------------------------
+
+On run main-1.5's second round, 123 of the 195 buffers that the setup repair inserted stood in chains,
+each cell driving only the next; the chain of 19 ``sg13g2_buf_2`` before
+``u_color_b/g_row[0].product_low[4]`` took 2.3 ns, and the same endpoint had +1.19 ns on the routed
+database before the rounds. Trial eco-norebuffer ran the second round again from main-1.5's first
+round (4 threads) with the setup moves limited to ``sizeup,swap,clone,split`` (``flow/eco.tcl`` of
+484b56a). Timed at 6.06 ns on sign-off's extraction of each result (same RTL, OpenROAD outside the
+flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second round
+     - Buffers inserted by the setup repair
+     - WNS (ns)
+     - TNS (ns)
+     - Worst ``u_color_b`` product
+   * - main-1.5 (with rebuffering)
+     - 195
+     - -0.68
+     - -14.14
+     - -0.49
+   * - eco-norebuffer
+     - 0
+     - -0.70
+     - -5.63
+     - -0.36
+
+The worst path stays the BIST read-back of that RTL; the total falls to 40%. The rounds of the flow
+now run without the rebuffer move.
+
+Run main-1.5b
+-------------
+
+Run main-1.5b is ``make signoff NUM_CORES=12`` in a clean clone of commit 484b56a (one-hot read-back
+select, repair rounds without rebuffering) with an empty ``build/``. It was stopped by its process
+group after its first repair round, because its timing called for the read-back chains of fde7746.
+Run time at 12 threads: synthesis 0.7 min, floorplan to placement 4 min, scan stitching and clock tree
+4 min, global route 8 min, detailed route 56 min, first repair round 37 min.
+
+.. code-block:: text
+
+   6.06 ns, sign-off's extraction           WNS     TNS     hold (fast)
+   route (before the first round)          -0.97  -10.97   -0.01
+   first round                             -0.90   -7.28   +0.03
+
+   first round, worst endpoints by class
+   u_mbist/mbist_b_dout[15]                             -0.90
+   u_lut_input/u_gate_entry/u_icg, u_gate_skid/u_icg    -0.29, -0.29
+   u_blend/product_high[12]                             -0.25
+   u_color_a/g_row[2].corrected[21]                     -0.19
+   u_refill/u_gate_capture/u_icg                        -0.19
+   u_address/u_gate_address/u_icg_street_b_0_1         -0.16
+   u_color_b/g_row[0].product_low[16]                   -0.10
+
+The global route read -0.42 ns on its own parasitics (run grade-2: -0.80 ns), and the detailed route
+left no DRC marker. Three findings from its paths:
+
+- The read-back path ran from macro to macro across both halves of the macro rows (RTL freeze record),
+  which the chains of fde7746 remove.
+- The first round made the entry gate's enable worse, -0.19 to -0.29 ns, although its repair read the
+  path above -0.118 ns. Its electrical repair split the net of ``fanout18546``, which drives the tag
+  compare from ``u_address/lookup_valid``, and put ``fanout20864`` and ``fanout20863`` (0.65 ns)
+  into the path, for the library's fanout limit of 8. Such nets pass that limit only after the
+  global route: the antenna diodes that the global and detailed routes add count as loads
+  (``fanout18548``: 18 loads after the route). The electrical repair of the rounds does not weigh
+  timing, so each round can lengthen a critical path that it buffers for fanout.
+- A clock gating check is timed at the gate's clock pin, which the tree reaches 0.5 to 0.9 ns before
+  the registers below the gate: ``u_lut_input/u_gate_entry/u_icg`` at 1.763 ns, its launching
+  register ``u_address/lookup_valid`` at 2.699 ns (route, slow corner). The stall loop has that much
+  less time than a register-to-register path of the same logic. Gate copies nearer the leaves would
+  give it back, at the cost of more copies on the enable net.
+
+Run main-1.5c is the same command in a clean clone of commit fde7746 (read-back chains), running when
+this was written.

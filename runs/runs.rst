@@ -950,6 +950,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,830,334 (eco2)
      - `Release 1.5`_
+   * - eco-norebuffer
+     - cae2e42 as run main-1.5, ``flow/eco.tcl`` of 484b56a, 4 threads
+     - 8
+     - second repair round again from main-1.5's first, without the rebuffer move
+     - -0.70 at 6.06 ns in ``func``
+     - -5.63
+     -
+     -
+     -
+     -
+     - `Release 1.5`_
+   * - main-1.5b
+     - 484b56a in a clean clone, empty build, 12 threads
+     - 8
+     - first repair round; stopped by its process group for the RTL of fde7746
+     - -0.42 (global route), -0.97 (before repair of eco1), -0.90 after eco1, at 6.06 ns in ``func``
+     - -27.13, -10.97, -7.28
+     - +0.01, -0.01, +0.03
+     - 0
+     - 0
+     - 1,825,310 (route)
+     - `Release 1.5`_
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

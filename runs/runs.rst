@@ -972,6 +972,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,825,310 (route)
      - `Release 1.5`_
+   * - gain-csa, gain-prefix
+     - 532deea with the gain product written out, trial clones
+     - 8
+     - synthesis, netlist timed without wires at 6.06 ns
+     - +1.835, +2.128 (colour gain; base +1.325)
+     -
+     -
+     -
+     -
+     - 53,778 and 56,670 cells (base 52,324)
+     - `Speed grade`_
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

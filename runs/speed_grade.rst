@@ -151,3 +151,44 @@ both colour units to the centre of their loads after global placement, as the bl
 The placer had left those of ``u_color_b`` up to 600 um north of their products. At global route the
 worst slack on placement estimates was -0.16 ns against 0.00 ns in run grade-2, and -0.86 ns against
 -0.80 ns on the global routes, so the move was not taken into the flow.
+
+Gain product structure (trials gain-csa and gain-prefix)
+--------------------------------------------------------
+
+After the detailed route and global route of runs main-1.5b and main-1.5c, the colour gain path
+(``u_bilinear_a/rgb_out`` or a gain copy to ``u_color_a/g_row[*].corrected``) is the deepest path of the
+grade: -0.40 and -0.89 ns on the global routes of the two runs, with the same netlist of the colour
+units. On the synthesized netlist of commit 532deea, timed at 6.06 ns without wires, the path is a
+carry-save part of about eight XOR levels followed by a carry chain of 16 ``sg13g2_nand2`` and
+``sg13g2_nand3`` gates (1.34 ns of the 4.33 ns arrival); on main-1.5c's global routes the same chain
+takes 2.6 ns. ABC's area script, which the flow uses, maps the final adder of the product as one carry
+chain. The speed script (``ABC_AREA = 0``) was slower on the same netlist (+0.795 ns against +1.325 ns
+on the gain) and added 10,005 cells, so it is not a way out.
+
+Two gain products written out in the RTL were synthesized in trial clones of 532deea. Each computes
+``(colour * gain + 128) >> 8`` from ten partial products and the rounding constant, reduced three rows to
+two in five levels, with a Kogge-Stone adder for the last two rows; one product serves the three rows of
+a colour unit, as the merged multipliers of synthesis do now. Both equal the RTL's expression on all
+1,048,576 inputs (Verilator, exhaustive). Netlist timing at 6.06 ns without wires, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst slack of ``u_color_a`` corrected (ns)
+     - Cells of the design
+   * - base (532deea)
+     - +1.325
+     - 52,324
+   * - gain-csa: reduction and adder in one kept module
+     - +1.835
+     - 53,778 (+1,454)
+   * - gain-prefix: each level of the adder a kept module
+     - +2.128
+     - 56,670 (+4,346)
+
+In trial gain-csa ABC again mapped the adder as a chain of 17 gates, so its gain comes from the
+reduction. Trial gain-prefix keeps the adder's five levels, but the ports of the level modules cost 1,050
+inverters and 378 buffers, and its cells would take the design past the specification's bound of 69,400
+(release 1.4: 66,100). Neither is in the RTL. A carry-select or two-level lookahead adder over the upper
+twelve bits, kept in fewer modules, is the next candidate.

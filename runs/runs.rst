@@ -983,6 +983,39 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      - 53,778 and 56,670 cells (base 52,324)
      - `Speed grade`_
+   * - gain-select
+     - 532deea with a carry-select gain product, trial clone
+     - 8
+     - synthesis, netlist timed without wires at 6.06 ns
+     - +1.659 (colour gain; base +1.325)
+     -
+     -
+     -
+     -
+     - 53,142 cells (base 52,324)
+     - `Speed grade`_
+   * - gate-leaf
+     - main-1.5b's stitched database, gate copies of at most 8 registers, 3 threads
+     - 8
+     - clock tree
+     - -0.04 (placement estimates); stall gates +0.049 to +0.103 against +0.093 to +0.259
+     - -0.08
+     -
+     -
+     -
+     -
+     - `Speed grade`_
+   * - ci-1.5c
+     - 7721023, clean clone, empty HOME, NUM_CORES=3
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

@@ -192,3 +192,47 @@ reduction. Trial gain-prefix keeps the adder's five levels, but the ports of the
 inverters and 378 buffers, and its cells would take the design past the specification's bound of 69,400
 (release 1.4: 66,100). Neither is in the RTL. A carry-select or two-level lookahead adder over the upper
 twelve bits, kept in fewer modules, is the next candidate.
+
+A carry-select adder (trial gain-select) in place of the Kogge-Stone adder of trial gain-csa, with the
+two six-bit blocks of bits 8 to 19 each in a kept module per carry in, gave +1.659 ns with 53,142 cells
+(+818) on the same netlist timing: its blocks were again mapped as carry chains, 0.9 ns for six bits.
+
+Clock gate copies at the leaves (trial gate-leaf)
+-------------------------------------------------
+
+A clock gating check is timed at the gate's clock pin, which the tree reaches 0.5 to 0.9 ns before the
+registers below the gate (run main-1.5b). Trial gate-leaf cut each region's registers of a gate in
+halves along their longer side until a group held at most 8, and gave each group a gate copy of its
+own, so that no buffer stands below a gate. It ran the clock tree stage of run main-1.5b's stitched
+database again at 3 threads. The gating checks were timed on placement estimates with the built tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - main-1.5b
+     - gate-leaf
+   * - Gate copies
+     - 367
+     - 962
+   * - Clock buffers of the builder (sizes 2, 4, 8, 16)
+     - 2,364
+     - 3,809
+   * - Delay buffers of the leaf balance
+     - 1,132
+     - 1,271
+   * - Balance target (slow corner)
+     - 2.178 ns
+     - 2.031 ns
+   * - ``u_lut_input/u_gate_entry``: copies, worst gating slack
+     - 2, +0.259 ns
+     - 16, +0.103 ns
+   * - ``u_lut_input/u_gate_skid``
+     - 3, +0.093 ns
+     - 19, +0.049 ns
+   * - ``u_address/u_gate_address``
+     - 11, +0.153 ns
+     - 29, +0.057 ns
+
+The tree's latency fell by 0.15 ns only, and the enable of each critical gate reached 16 to 29 copies
+instead of 2 to 11, so every stall gate lost slack. The copies stay by region.

@@ -9,6 +9,7 @@ module address_unit #(
     input  logic                      rst_n,
     input  logic                      scan_en,
     input  logic                      entry_move,
+    input  logic                      address_enable,
     input  logic                      stall,
     input  logic [75:0]               entry_fields,
     input  logic                      entry_first,
@@ -125,7 +126,7 @@ module address_unit #(
 
     clock_gate u_gate_address (
         .clk         (clk),
-        .enable      (entry_move),
+        .enable      (address_enable),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
     );

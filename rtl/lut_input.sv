@@ -16,6 +16,7 @@ module lut_input (
     input  logic         credit_available,
     input  logic         bist_request,
     output logic         entry_move,
+    output logic         address_enable,
     output logic         entry_loaded,
     output logic [108:0] entry_fields,
     output logic         entry_first,
@@ -66,6 +67,55 @@ module lut_input (
     assign skid_push = port_handshake && !load_from_port;
     assign skid_valid_next = skid_push || (skid_valid && !load_from_skid);
 
+    // clock gate enables with the stall last
+    // the stall comes from the tag compare late in the cycle, and the gates of the skid buffer, the
+    // entry register and the address registers time it at their clock pins, which the tree reaches
+    // before the registers below them (Speed grade section of the specification). each enable is
+    // therefore formed for both values of the stall from the early signals, and a late_select takes
+    // the stall last. the stall enters only through entry_move, so the selected value equals the
+    // enable above.
+    logic entry_free_stalled;
+    logic entry_free_moving;
+    logic [1:0] load_open_by_stall;
+    logic [1:0] load_from_skid_by_stall;
+    logic [1:0] load_from_port_by_stall;
+    logic [1:0] skid_push_by_stall;
+    logic [1:0] entry_load_by_stall;
+    logic       skid_enable;
+    logic       entry_enable;
+
+    assign entry_free_stalled = !entry_valid || config_ready;
+    assign entry_free_moving = entry_free_stalled || (entry_valid && !entry_config);
+    assign load_open_by_stall = {entry_free_stalled, entry_free_moving} & {2{!bist_request}};
+
+    for (genvar stalled = 0; stalled < 2; stalled++) begin : g_by_stall
+        assign load_from_skid_by_stall[stalled] = load_open_by_stall[stalled] && skid_valid && (skid_config || credit_available);
+        assign load_from_port_by_stall[stalled] = load_open_by_stall[stalled] && !skid_valid && port_handshake && credit_available;
+        assign skid_push_by_stall[stalled] = port_handshake && !load_from_port_by_stall[stalled];
+        assign entry_load_by_stall[stalled] = load_from_skid_by_stall[stalled] || load_from_port_by_stall[stalled];
+    end
+
+    late_select u_skid_enable (
+        .select    (stall),
+        .when_high (skid_push_by_stall[1]),
+        .when_low  (skid_push_by_stall[0]),
+        .out       (skid_enable)
+    );
+
+    late_select u_entry_enable (
+        .select    (stall),
+        .when_high (entry_load_by_stall[1]),
+        .when_low  (entry_load_by_stall[0]),
+        .out       (entry_enable)
+    );
+
+    late_select u_address_enable (
+        .select    (stall),
+        .when_high (1'b0),
+        .when_low  (entry_valid && !entry_config),
+        .out       (address_enable)
+    );
+
     // valid flags, ready and the credit taken at this edge
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -86,7 +136,7 @@ module lut_input (
 
     clock_gate u_gate_skid (
         .clk         (clk),
-        .enable      (skid_push),
+        .enable      (skid_enable),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
     );
@@ -104,7 +154,7 @@ module lut_input (
 
     clock_gate u_gate_entry (
         .clk         (clk),
-        .enable      (load_from_skid || load_from_port),
+        .enable      (entry_enable),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
     );
@@ -147,5 +197,8 @@ module lut_input (
     assign drained = !entry_valid && !lookup_valid && (quiet_cycles >= 4'd4) && !refill_busy;
 
     assert property (@(posedge clk) disable iff (!rst_n) !(s_axis_lut_tready && skid_valid));
+    assert property (@(posedge clk) disable iff (!rst_n) skid_enable == skid_push);
+    assert property (@(posedge clk) disable iff (!rst_n) entry_enable == (load_from_skid || load_from_port));
+    assert property (@(posedge clk) disable iff (!rst_n) address_enable == entry_move);
 
 endmodule

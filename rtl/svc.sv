@@ -77,6 +77,7 @@ module svc #(
     logic         credit_available;
     logic         bist_request;
     logic         entry_move;
+    logic         address_enable;
     logic         entry_loaded;
     logic [108:0] entry_fields;
     logic         entry_first;
@@ -102,6 +103,7 @@ module svc #(
         .credit_available  (credit_available),
         .bist_request      (bist_request),
         .entry_move        (entry_move),
+        .address_enable    (address_enable),
         .entry_loaded      (entry_loaded),
         .entry_fields      (entry_fields),
         .entry_first       (entry_first),
@@ -159,6 +161,7 @@ module svc #(
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .entry_move   (entry_move),
+        .address_enable (address_enable),
         .stall        (stall),
         .entry_fields (entry_fields[75:0]),
         .entry_first  (entry_first),

@@ -1,6 +1,6 @@
 {
   "top": "svc",
-  "files": ["rtl/clock_gate.sv", "rtl/reset_sync.sv", "rtl/pipe_delay.sv", "rtl/sram_2p_256x32.sv", "rtl/sram_bank.sv", "rtl/late_select.sv", "rtl/lut_input.sv", "rtl/config_regs.sv", "rtl/address_unit.sv", "rtl/tag_unit.sv", "rtl/refill_unit.sv", "rtl/bilinear.sv", "rtl/color_correct.sv", "rtl/blend.sv", "rtl/output_fifo.sv", "rtl/mbist_readback.sv", "rtl/mbist_port.sv", "rtl/svc.sv"],
+  "files": ["rtl/clock_gate.sv", "rtl/reset_sync.sv", "rtl/pipe_delay.sv", "rtl/sram_2p_256x32.sv", "rtl/sram_bank.sv", "rtl/late_select.sv", "rtl/lut_input.sv", "rtl/config_regs.sv", "rtl/address_unit.sv", "rtl/tag_unit.sv", "rtl/refill_unit.sv", "rtl/bilinear.sv", "rtl/row_adder.sv", "rtl/gain_product.sv", "rtl/color_correct.sv", "rtl/blend.sv", "rtl/output_fifo.sv", "rtl/mbist_readback.sv", "rtl/mbist_port.sv", "rtl/svc.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 6.734, "target_ns": 6.734}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -121,6 +121,17 @@ module color_correct (
         .gated_clk   (out_clk)
     );
 
+    // gain products, one per channel, shared by the three rows
+    logic [2:0][11:0] gain_corrected;
+
+    for (genvar channel = 0; channel < 3; channel++) begin : g_gain_product
+        gain_product u_gain_product (
+            .colour    (rgb_in[10*channel +: 10]),
+            .gain      (gain[channel]),
+            .corrected (gain_corrected[channel])
+        );
+    end
+
     // one output channel per matrix row, R first
     for (genvar row = 0; row < 3; row++) begin : g_row
         logic             gain_clk;
@@ -145,7 +156,7 @@ module color_correct (
                 corrected <= '0;
             end else begin
                 for (int channel = 0; channel < 3; channel++) begin
-                    corrected[channel] <= 12'((20'(rgb_in[10*channel +: 10]) * 20'(gain[channel]) + 20'd128) >> 8);
+                    corrected[channel] <= gain_corrected[channel];
                 end
             end
         end

@@ -193,3 +193,77 @@ The radix-4 product is slower after ABC's mapping. A gain copy per row and chann
 one multiplier by the three rows, whose output drives three corrected registers up to 650 um apart
 (``u_color_a/place10882``, 182 fF, in run main-1.5), but adds about 3,500 cells per colour unit, more
 than the room under the cell bound of 69,400 (release 1.4: 66,100).
+
+Change after the freeze: stall last in the clock gate enables
+-------------------------------------------------------------
+
+After the detailed route of run main-1.5c (commit fde7746), timed at 6.06 ns on sign-off's slow
+extraction, the skid and entry gates missed their gating checks:
+
+.. code-block:: text
+
+   u_address/tile_x_b[2] CLK->Q                    3.246
+   u_tag_b compare, hit and miss                    6.047
+   _09_ (sg13g2_or2_1), stall                       6.298
+   place10356 (sg13g2_buf_8)                        6.509
+   u_lut_input/_316_ .. _325_ (7 gates)             7.843   u_lut_input/u_gate_skid/u_icg/GATE
+   slack                                           -0.33 ns  (u_gate_entry: -0.31 ns)
+
+The stall enters the enables only through ``entry_move``, and seven gates of the entry and skid
+decisions followed it. Each of the three enables (skid buffer, entry register, address registers) is
+now formed for both values of the stall from the early signals, and an instance of the new module
+``late_select`` (``rtl/late_select.sv``), which synthesis keeps, takes the stall as its select, the last
+gate before the clock gate. Three assertions in ``rtl/lut_input.sv`` hold each new enable equal to the
+expression it replaces. The valid flags, ready and the data registers keep their logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/late_select.sv``
+     - new: a kept two-way select
+   * - ``rtl/lut_input.sv``
+     - the skid and entry gate enables from two ``late_select`` instances, and the new output
+       ``address_enable`` from a third
+   * - ``rtl/address_unit.sv``, ``rtl/svc.sv``
+     - the address gate takes ``address_enable`` instead of ``entry_move``
+   * - ``design.json``
+     - ``rtl/late_select.sv`` added
+
+At the clock tree stage of a trial clone at 3 threads (placement estimates, built tree), the worst
+gating slack of the entry gate was +0.330 ns and of the skid gate +0.451 ns, against +0.021 and
++0.108 ns at the same stage of run main-1.5c; the address gate read +0.073 against +0.220 ns, within
+the spread that the placement of another thread count gives. The front end (run front-1.5d, commit
+27c46a3): 15 of 15 bench items, mutants 29 of 30 and 19 of 20, coverage 100% of 564 lines and 179
+branches.
+
+Change after the freeze: colour gain product
+--------------------------------------------
+
+The colour gain was the worst class on the global routes of run main-1.5c (-0.89 ns at
+``u_color_a/g_row[0].corrected[34]``, 6.06 ns) and the worst path that the first repair round of that
+run could not repair (-0.358 ns in its own timing). Synthesis had mapped ``rgb * gain`` as rows of
+adders ending in a carry chain of 16 gates (Speed grade record, trials gain-csa to gain-select). The
+new module ``gain_product`` (``rtl/gain_product.sv``) forms ``(colour * gain + 128) >> 8`` from the ten
+partial products and the rounding constant, reduced three rows to two in five levels, and the kept
+module ``row_adder`` (``rtl/row_adder.sv``) adds the last two rows. One product per channel serves the
+three rows, as the merged multipliers did. The product equals the old expression on all 1,048,576
+inputs (Verilator, exhaustive, outside the bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/gain_product.sv``, ``rtl/row_adder.sv``
+     - new
+   * - ``rtl/color_correct.sv``
+     - three ``gain_product`` instances; each row's corrected register loads their outputs
+   * - ``design.json``
+     - the two files added
+
+On the synthesized netlist at 6.06 ns without wires the worst gain path rose from +1.325 to +1.952 ns,
+and the design has 53,928 cells, 1,604 more. The front end (run front-1.5e, commit 76a5fb5): 15 of 15
+bench items with 38,745 and 17 cycles, mutants 29 of 30 (one more mutant proved equivalent) and 19 of
+20, coverage 100% of 571 lines and 179 branches.

@@ -884,6 +884,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      - `Release 1.5`_
+   * - front-1.5d
+     - 27c46a3
+     - 8
+     - RTL bench, mutants and coverage: 15 of 15 bench items, 29 of 30 and 19 of 20, 100% of 564 lines and 179 branches
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5`_
+   * - front-1.5e
+     - 76a5fb5
+     - 8
+     - RTL bench, mutants and coverage: 15 of 15 bench items, 29 of 30 and 19 of 20, 100% of 571 lines and 179 branches
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5`_
    * - grade-read
      - 3a8787f, final database of clean-1.4b timed at 6.06 ns
      - 8
@@ -1016,6 +1038,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - main-1.5c
+     - fde7746 in a clean clone, empty build, 12 threads
+     - 8
+     - first repair round; stopped by its process group for the RTL of 76a5fb5
+     - -0.89 (global route), -1.58 (before repair of eco1) at 6.06 ns in ``func``
+     - -50.21, -24.07
+     - +0.01, -0.08
+     - 0
+     - 0
+     - 1,826,290 (route)
+     - `Release 1.5`_
+   * - late-stall
+     - 27c46a3 in a trial clone, 3 threads
+     - 8
+     - clock tree
+     - -0.05 (placement estimates); entry and skid gates +0.330 and +0.451
+     - -0.17
+     -
+     -
+     -
+     -
+     - `RTL freeze`_
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

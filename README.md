@@ -35,7 +35,7 @@ committed. The state of each target is in the table below, with the run that gav
 |---|---|---|---|
 | Locked limits of `svc_165` copied, configuration `svc_165` judging the layout files of `svc` | none | `signoff lock` passes; `signoff/svc_165.toml` and the shared `signoff/svc_layout.toml` | met |
 | RTL changes for timing only, each with its path report, recorded | | the sideband change, `runs/rtl_freeze.rst` (path reports of runs grade-read and grade-1) | met |
-| Bench on the RTL in all runs, mutants at least 29 of 30 and 19 of 20, coverage 100% | 12 of 12; 29 of 30, 19 of 20; 100% | 12 of 12; 29 of 30, 19 of 20; 100% of 563 lines and 177 branches (run front-1.5c) | met |
+| Bench on the RTL in all runs, mutants at least 29 of 30 and 19 of 20, coverage 100% | 12 of 12; 29 of 30, 19 of 20; 100% | 12 of 12; 29 of 30, 19 of 20; 100% of 571 lines and 179 branches (run front-1.5e) | met |
 | Hit latency 17 cycles, sustained run at most 40,960 cycles, at both grades | 17, 38,745 | 17 (spread 0), 38,745 at both periods (runs front-1.5 and the bench of `svc_165`) | met |
 | Plan by path class with the fix at cause and its cost, reviewed before the first full run | | Specification, Speed grade; review G1 to G9 in the design review | met |
 | Placed timing of the grade within 5% of 6.06 ns before the first detailed route | | run grade-2: 0.00 ns on placement estimates at global route, -0.80 ns on the global routes | met on placement estimates |
@@ -102,13 +102,13 @@ was N/A in the run's folder and passes in the working checkout (run front-1.4). 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
 lock,design,bench,mutants,coverage`. All twelve bench runs pass, 29 of 30 mutants over all modules and
 19 of 20 in control logic are caught (the two survivors change nothing at the ports, `runs/mutants.rst`),
-and coverage reads 100% of 563 lines and 177 branches (run front-1.5c). CI (`.ci/run`) also runs the flow
+and coverage reads 100% of 571 lines and 179 branches (run front-1.5e). CI (`.ci/run`) also runs the flow
 through placement with its checks, the early sign-off of both configurations, the four-state reset check,
 the floorplan check with its fault run and the fanout check (run ci-1.5: 7 passed, 0 failed).
 
 The RTL is frozen at commit fe33e9f (`runs/rtl_freeze.rst`). From then on an RTL change needs a reason
 from a report, a review or a failing test. The changes since, the per-frame read error status of
-release 1.3, and the sideband loads and the BIST read-back select of release 1.5, are recorded there.
+release 1.3, and the sideband loads, the BIST read-back, the stall-last gate enables and the colour gain product of release 1.5, are recorded there.
 
 `make signoff` rebuilds every stage whose inputs changed, the GDS and the views, runs `signoff run
 signoff/svc.toml` and `signoff run signoff/svc_165.toml` in full and then the project's own checks: the

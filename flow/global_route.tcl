@@ -102,6 +102,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_second_pass.rpt
 
+# third pass
+# the incremental routes of the second pass moved the wires of other nets, and its global route ended
+# with 67 pins over their slew limit (run main-1.5c), among them the BIST read-back chain where it
+# crosses the macro rows from street B to street A: u_mbist/g_chain_port[0].g_stage[2].u_west/_071_,
+# an sg13g2_inv_1, drove 2.19 ns of slew into a net of 420 um and reached 2.79 ns once routed. one more
+# pass on the final routes sized that driver and buffered its net, and left 42 pins of 103 over their
+# limit in a trial on the same database
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_third_pass.rpt
+
 # antennas on the routing guides
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement

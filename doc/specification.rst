@@ -1538,7 +1538,12 @@ logic depth.
    * - Gain (``corrected``)
      - -0.48
      - +1.33
-     - The same, on the gain copies.
+     - The same, on the gain copies. On the global routes of release 1.5's
+       runs the gain became the worst class (-0.40 to -0.89 ns): synthesis
+       maps the product as rows of adders ending in a carry chain of 16
+       gates. The product is now reduced in carry-save form before one kept
+       row adder (RTL freeze record), +1.952 against +1.325 ns without
+       wires, for 1,604 cells.
    * - Blend products
      - -0.56, 15 endpoints
      - +1.76
@@ -1556,7 +1561,11 @@ logic depth.
        skid and address registers and of the first sideband stages. The
        first sideband stages now load on every lookup (RTL freeze record),
        which takes them off the stall, and the entry and address gates must
-       keep it by design. The last repair round keeps its 0.2 ns of extra
+       keep it by design. The gate enables of the skid, entry and address
+       registers now take the stall as their last gate, through a kept
+       select (RTL freeze record): seven gates followed it before, and the
+       check is timed at the gate's clock pin, 0.5 to 0.9 ns earlier than
+       the registers below the gate. The last repair round keeps its 0.2 ns of extra
        uncertainty at the gates' clock pins.
    * - SRAM read
      - +0.08 to +0.14
@@ -1634,6 +1643,13 @@ Changes of the flow
        The same path had +1.19 ns on the routed database before the rounds.
        Removing the chains inside a round would need a buffer removal in its
        incremental route session (GRT-0703), so the round makes none.
+   * - Third electrical pass of the global route
+     - After the second pass's incremental routes, one more ``repair_design``
+       on the final global routes, ahead of the antenna repair. Run
+       main-1.5c's global route ended with 67 pins over their slew limit,
+       among them the BIST read-back chain where it crosses the macro rows
+       (2.19 ns, 2.79 ns once routed); the pass sized and buffered it and
+       left 42 of 103 pins over the limit in a trial on that database.
    * - SRAM taps on the routed tree
      - The first and the last repair round read each bank's SRAM clock lead
        on the extracted parasitics after their register balance. A bank

@@ -1060,6 +1060,28 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      - `RTL freeze`_
+   * - matrix-sum
+     - 770fa29 with a kept carry-save row sum, trial clone
+     - 8
+     - synthesis, netlist timed without wires at 6.06 ns
+     - +1.284 (colour row sum; base +1.350)
+     -
+     -
+     -
+     -
+     - 56,546 cells (base 53,928)
+     - `Speed grade`_
+   * - grt-third-pass
+     - main-1.5c's global route database, 3 threads
+     - 8
+     - one more ``repair_design`` on fresh global routes
+     - pins over the slew limit 103 before, 42 after; the read-back chain driver sized and buffered
+     -
+     -
+     -
+     -
+     -
+     - `Speed grade`_
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

@@ -236,3 +236,15 @@ database again at 3 threads. The gating checks were timed on placement estimates
 
 The tree's latency fell by 0.15 ns only, and the enable of each critical gate reached 16 to 29 copies
 instead of 2 to 11, so every stall gate lost slack. The copies stay by region.
+
+Matrix row sum (trial matrix-sum)
+---------------------------------
+
+On the global routes of run main-1.5d the worst class is the edge 12 sum of ``u_color_b`` and
+``u_color_a`` row 2 (-0.43 ns at ``u_color_b/g_row[2].result[6]``): the carry-save part of the six
+partial products runs to 5.62 ns and a carry chain of 16 gates to 7.64 ns, before the saturation
+select. A kept module that reduces the seven rows (six partial products and the offset) three to two in
+four levels before one ``row_adder`` (equal to the RTL's sum on 2,000,000 random inputs and the sign
+corners, Verilator) was synthesized in a trial clone of 770fa29: the worst sum path read +1.284 ns
+against +1.350 ns without it, with 56,546 cells against 53,928. The sum is already reduced in carry-save
+form by synthesis, so the trial is not taken; the carry chain of its last adder is what is left.

@@ -284,5 +284,44 @@ left no DRC marker. Three findings from its paths:
   less time than a register-to-register path of the same logic. Gate copies nearer the leaves would
   give it back, at the cost of more copies on the enable net.
 
-Run main-1.5c is the same command in a clean clone of commit fde7746 (read-back chains), running when
-this was written.
+Run main-1.5c
+-------------
+
+Run main-1.5c is the same command in a clean clone of commit fde7746 (read-back chains). It was
+stopped by its process group in its first repair round, for the RTL of 27c46a3 and 76a5fb5.
+
+.. code-block:: text
+
+   6.06 ns                                     WNS     TNS
+   global route (flow's parasitics)           -0.89  -50.21   u_color_a/g_row[0].corrected[34]
+   route, sign-off's extraction               -1.58  -24.07   u_mbist/mbist_a_dout[30]
+
+   route, worst endpoints by class
+   u_mbist/mbist_a_dout[30]                             -1.58
+   u_color_a/g_row[1].corrected[23]                     -0.55
+   u_address/hweights_b[11]                             -0.45
+   u_blend/product_low[28]                              -0.40
+   u_color_b/g_row[0].product_low[16]                   -0.35
+   u_lut_input/u_gate_skid/u_icg, u_gate_entry          -0.33, -0.31
+   u_address/u_gate_address/u_icg_street_b_2_1         -0.26
+
+The read-back chain now runs north as planned, but where it crosses the macro rows from street B to
+street A an ``sg13g2_inv_1`` of stage 2 (``u_mbist/g_chain_port[0].g_stage[2].u_west/_071_`` at
+(1103, 506) um, its load at (1100, 922) um) drove 420 um: 2.19 ns of slew on the global routes after the
+second electrical pass, 2.79 ns once routed, 1.85 ns of delay. One more ``repair_design`` on fresh
+global routes of that database (trial grt-third-pass, 3 threads) sized the driver to
+``sg13g2_inv_2``, buffered the net, and took the pins over the slew limit from 103 to 42; the global
+route stage now ends with that pass (2c5428d). The colour gain, at -0.89 ns on the global routes with
+the same colour netlist as run main-1.5b's -0.40 ns, led to the gain product of 76a5fb5, and the stall
+gates to the stall-last enables of 27c46a3 (RTL freeze record).
+
+Run main-1.5d
+-------------
+
+Run main-1.5d is ``make signoff NUM_CORES=12`` in a clean clone of commit 76a5fb5, with
+``flow/global_route.tcl`` of 2c5428d pulled in before its global route began; its flow from the global
+route on is that of 2c5428d, and the earlier stages do not read that file. Its global route read
+-0.43 ns and -14.41 ns TNS on the flow's parasitics (runs main-1.5b and main-1.5c: -0.42 and -0.89 ns),
+with 26 lines of electrical violations in its report against 67 in run main-1.5c. The worst class
+there is the edge 12 sum of the colour units (``u_color_b/g_row[2].result[6]``, -0.43 ns; trial
+matrix-sum in the Speed grade record).

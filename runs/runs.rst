@@ -1081,7 +1081,7 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
-     - `Speed grade`_
+     - `Release 1.5`_
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

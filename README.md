@@ -23,18 +23,21 @@ passed (run release-1.4, `runs/release_1_4.rst`). Commits 680f6dd, 03c8b9b, 2e2a
 
 Release 1.5 adds a 165 MHz speed grade of the same hard macro: one GDS, one LEF and one pin order,
 signed off both at 148.5 MHz (`signoff/svc.toml`) and at 165 MHz, 6.06 ns (`signoff/svc_165.toml`, the
-specification's limits in `signoff/svc_165.limits.toml`). Main builds release 1.5's flow, which closes
-the grade: the flow constraints and synthesis take 6.06 ns, the first sideband stages load on every
-lookup so that the stall leaves their clock gates, and the repair rounds cut back rebuffer chains and
-route again the nets of every cell sized in place (Bomura-SVC Specification, Speed grade;
-`runs/speed_grade.rst`, `runs/release_1_5.rst`). What is open is the build of record: one uninterrupted
-`make signoff` from a clean checkout with an empty `build/`, after the views of the same flow are
-committed. The state of each target is in the table below, with the run that gave each figure.
+specification's limits in `signoff/svc_165.limits.toml`). Main builds release 1.5's flow at the grade:
+the flow constraints and synthesis take 6.06 ns; the first sideband stages load on every lookup; the
+BIST read-back joins the macros' words in two chains north along the macro rows; the gate enables of
+the skid, entry and address registers take the stall last; the colour gain product is reduced in
+carry-save form before one adder; the global route ends with a third electrical pass; and the repair
+rounds cut back rebuffer chains, do not rebuffer, and route again the nets of every cell sized in place
+(Bomura-SVC Specification, Speed grade; `runs/rtl_freeze.rst`, `runs/speed_grade.rst`,
+`runs/release_1_5.rst`). The grade does not close yet: no run of the flow has reached its views at
+6.06 ns without setup misses, so the views are not committed and the build of record has not run. The
+state of each target is in the table below, with the run that gave each figure.
 
 | Release 1.5 target | Release 1.4 (clean-1.4b) | Release 1.5, best run | State |
 |---|---|---|---|
 | Locked limits of `svc_165` copied, configuration `svc_165` judging the layout files of `svc` | none | `signoff lock` passes; `signoff/svc_165.toml` and the shared `signoff/svc_layout.toml` | met |
-| RTL changes for timing only, each with its path report, recorded | | the sideband change, `runs/rtl_freeze.rst` (path reports of runs grade-read and grade-1) | met |
+| RTL changes for timing only, each with its path report, recorded | | sideband loads, BIST read-back chains, stall-last gate enables, colour gain product; `runs/rtl_freeze.rst`, with the path reports of runs grade-read, grade-1, main-1.5, main-1.5b and main-1.5c | met |
 | Bench on the RTL in all runs, mutants at least 29 of 30 and 19 of 20, coverage 100% | 12 of 12; 29 of 30, 19 of 20; 100% | 12 of 12; 29 of 30, 19 of 20; 100% of 571 lines and 179 branches (run front-1.5e) | met |
 | Hit latency 17 cycles, sustained run at most 40,960 cycles, at both grades | 17, 38,745 | 17 (spread 0), 38,745 at both periods (runs front-1.5 and the bench of `svc_165`) | met |
 | Plan by path class with the fix at cause and its cost, reviewed before the first full run | | Specification, Speed grade; review G1 to G9 in the design review | met |

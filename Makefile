@@ -491,6 +491,13 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan_shift_tb.v
 	grep -q "^chain 3: length [0-9]*, bits checked [0-9]*, mismatches [1-9]" $(SCAN_SIM_DIR)/fault.log
 	@echo "scan-sim: a chain file one flop short on chain 3 failed as expected"
 
+# setup timing of a routed stage at 6.06 ns by endpoint class, on the parasitics that sign-off extracted
+# from it (GRADE_STAGE=route, eco1, eco2, eco3 or final); an analysis report, not a check
+GRADE_STAGE ?= final
+.PHONY: grade-timing
+grade-timing:
+	GRADE_STAGE=$(GRADE_STAGE) $(openroad) -log $(build)/$(GRADE_STAGE)/grade_timing.log scripts/grade_timing.tcl
+
 # front end of sign-off: lock, design, bench, mutants and coverage
 bench:
 	signoff run signoff/svc.toml --only lock,design,bench

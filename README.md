@@ -166,6 +166,7 @@ when they are missing.
 | `make scan-sim` | scan shift simulation through all eight chains of the final netlist, with a fault run |
 | `make trace-chains` | chain order traced from the final database, equal to the stitched order (`trace-chains-fault` shows it failing) |
 | `make clock-report` | insertion delay, register spread (at most 0.40 ns at the slow corner, with the deliberately skewed registers listed apart with their reason), and per corner each bank's SRAM clock lead beside the read and input slacks that it trades at 6.06 ns (`clock-report-fault` shows it failing) |
+| `make grade-timing GRADE_STAGE=route` | setup timing of a routed stage at 6.06 ns by endpoint class, on the parasitics that sign-off extracted from it (`build/svc/<stage>/grade_timing.rpt`); an analysis report, not a check |
 | `make clock-power` | clock tree power by kind of cell and by level from the last sign-off run, and the delay and balance buffers against 1,259 (`clock-power-fault` shows it failing) |
 | `make utilization` | area and cell counts by kind, with at most 900 hold delay cells and 69,400 cells without spare, decap, tie and fill (`utilization-fault` shows it failing) |
 | `make check-spares` | fails when a logic cell has no complete spare group within 150 um or a spare kind beyond 150 um, when a spare cell is missing, moved, resized, not fixed, or not tied within its group, or when decap covers under 40% of the free row area (`check-spares-fault` shows it failing) |

@@ -1082,6 +1082,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      - `Release 1.5`_
+   * - ci-1.5d
+     - 24384e9, clean clone, empty HOME, NUM_CORES=3
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

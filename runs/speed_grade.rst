@@ -248,3 +248,7 @@ four levels before one ``row_adder`` (equal to the RTL's sum on 2,000,000 random
 corners, Verilator) was synthesized in a trial clone of 770fa29: the worst sum path read +1.284 ns
 against +1.350 ns without it, with 56,546 cells against 53,928. The sum is already reduced in carry-save
 form by synthesis, so the trial is not taken; the carry chain of its last adder is what is left.
+
+OpenROAD's ``restructure -target timing`` (slack threshold 1.6 ns, on run main-1.5d's synthesized
+netlist with the grade's constraints) stopped with signal 11 after its first cone searches, so logic
+restructuring of the carry chains by the tool was not measured.

@@ -325,3 +325,27 @@ route on is that of 2c5428d, and the earlier stages do not read that file. Its g
 with 26 lines of electrical violations in its report against 67 in run main-1.5c. The worst class
 there is the edge 12 sum of the colour units (``u_color_b/g_row[2].result[6]``, -0.43 ns; trial
 matrix-sum in the Speed grade record).
+
+What the next runs need
+-----------------------
+
+In the order of the classes' misses on the routed databases of runs main-1.5b to main-1.5d (6.06 ns,
+sign-off's extraction):
+
+- Carry chains of the arithmetic. ABC's area script maps the last adder of every product and sum as one
+  carry chain (16 gates in the colour gain and in the matrix row sum); the speed script is slower and
+  larger on this design (Speed grade record), and splitting the adder into kept modules costs more
+  cells than the bound leaves (trial gain-prefix). The gain's carry-save reduction is in the RTL; what
+  is left is an adder structure that keeps its depth through the area script at a cost of a few hundred
+  cells, for the gain, the matrix row sums, the matrix products and the blend.
+- The stall gates. The gating check is timed at the gate's clock pin, 0.5 to 0.9 ns before the
+  registers below it; the enables now take the stall last, and copies at the leaves were worse (trial
+  gate-leaf). The address gate's enable still reaches 10 to 11 copies across both streets.
+- Electrical repair inside the repair rounds. The rounds' ``repair_design`` splits nets for the fanout
+  limit of 8 that the antenna diodes of the global and detailed routes push over it, and does so on the
+  critical enable of the entry gate (run main-1.5b). The diodes belong before the last electrical pass,
+  or on jumpers (``repair_antennas -jumper_only``), which add no load.
+- Then a run of the resulting flow to its views, the views and ``runs/signoff.csv`` committed from it,
+  and the build of record from a clean checkout at that commit, in a session of its own: the flow takes
+  about four and a half hours at 12 threads (run main-1.5b: 73 minutes to the end of the detailed route,
+  37 minutes per repair round).

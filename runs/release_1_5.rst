@@ -326,6 +326,31 @@ with 26 lines of electrical violations in its report against 67 in run main-1.5c
 there is the edge 12 sum of the colour units (``u_color_b/g_row[2].result[6]``, -0.43 ns; trial
 matrix-sum in the Speed grade record).
 
+Its detailed route (``make grade-timing GRADE_STAGE=route``, 6.06 ns, sign-off's extraction) misses at
+46 endpoints with -7.10 ns in total, against 154 endpoints and -24.07 ns in run main-1.5c:
+
+.. code-block:: text
+
+   -1.793  12  u_mbist/mbist_a_dout[*]/D
+   -0.506   1  u_mbist/mbist_b_dout[*]/D
+   -0.397   2  u_address/u_gate_address/u_icg*/GATE
+   -0.171   8  u_color_a/g_row[*].corrected[*]/D
+   -0.139  10  u_color_b/g_row[*].result[*]/D
+   -0.101   2  u_address/needed_b[*]/D
+   -0.091   2  u_address/hweights_b[*]/D
+   -0.070   2  u_blend/product_high[*]/D
+   ...      7  classes above -0.04
+
+The skid and entry gates no longer miss, and the gain class fell from -0.55 to -0.17 ns. The read-back
+chain is the worst path by 1.3 ns, again where it crosses the macro rows: stage 2 of the east chain
+(``u_mbist/g_chain_port[0].g_stage[2].u_east/_144_``, an ``sg13g2_inv_1`` at (1305, 510) um) drives its
+load at (1303, 930) um through 0.397 pF, 2.49 ns of slew and 1.73 ns of delay. Between the two points
+stand macro rows 2 and 3 of the east half, which block Metal1 to Metal4, so the wire detours to a
+channel or to the east column; on the global routes the third electrical pass did not see it over its
+limit. The 128 read-back bits that cross the macro rows (B words of both ports in both halves) need a
+driver and repeaters sized for the detour that the detailed route takes, planned in the flow like the
+bank buffers, rather than left to the repair.
+
 What the next runs need
 -----------------------
 

@@ -1093,6 +1093,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - ci-1.5e
+     - a87f5ef, clean clone, empty HOME, NUM_CORES=3
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

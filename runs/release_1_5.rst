@@ -351,6 +351,26 @@ limit. The 128 read-back bits that cross the macro rows (B words of both ports i
 driver and repeaters sized for the detour that the detailed route takes, planned in the flow like the
 bank buffers, rather than left to the repair.
 
+Its first repair round repaired in its own timing to -0.034 ns (``u_bank_b0/rd_data[16]``), inserted 62
+buffers for slew and 48 for hold, and routed its changes. On sign-off's extraction of its database
+(``make grade-timing GRADE_STAGE=eco1``) it misses at 22 endpoints by up to -0.66 ns, -3.19 ns in total,
+with hold at -0.00 ns on the flow's constraints:
+
+.. code-block:: text
+
+   -0.663   6  u_address/u_gate_address/u_icg*/GATE
+   -0.165  10  u_color_b/g_row[*].result[*]/D
+   -0.112   2  u_address/needed_a[*]/D
+   -0.071   2  u_address/vweights_a[*]/D
+   -0.040   1  u_mbist/mbist_a_dout[*]/D
+   -0.030   1  u_blend/product_high[*]/D
+
+The round's electrical repair buffered the read-back crossing (-1.79 to -0.04 ns). The address gate's
+enable, which reaches its copies in both streets, went from -0.40 to -0.66 ns in the same round, as the
+entry gate's did in run main-1.5b. Run main-1.5d went on into its second round when this was written;
+its last rounds, views, sign-off runs and project checks had not run, so no sign-off figure of release
+1.5 exists yet and ``signoff/pending`` holds nothing for it.
+
 What the next runs need
 -----------------------
 

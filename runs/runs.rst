@@ -1104,6 +1104,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - main-1.5d
+     - 76a5fb5 in a clean clone, empty build, 12 threads; ``flow/global_route.tcl`` of 2c5428d from the global route on
+     - 8
+     - second repair round (running when recorded)
+     - -0.43 (global route), -1.79 (route), -0.66 after eco1, at 6.06 ns in ``func``
+     - -14.41, -7.10, -3.19
+     - +0.03, -0.02, -0.00
+     - 0
+     - 0
+     - 1,841,034 (route)
+     - `Release 1.5`_
    * - ci-1.5
      - 359e2c5 and 5f37ccf, clean clones, empty HOME, NUM_CORES=3
      - 8

@@ -42,7 +42,7 @@ state of each target is in the table below, with the run that gave each figure.
 | Hit latency 17 cycles, sustained run at most 40,960 cycles, at both grades | 17, 38,745 | 17 (spread 0), 38,745 at both periods (runs front-1.5 and the bench of `svc_165`) | met |
 | Plan by path class with the fix at cause and its cost, reviewed before the first full run | | Specification, Speed grade; review G1 to G9 in the design review | met |
 | Placed timing of the grade within 5% of 6.06 ns before the first detailed route | | run grade-2: 0.00 ns on placement estimates at global route, -0.80 ns on the global routes | met on placement estimates |
-| SIGNOFF PASS for `svc_165` and `svc`, setup WNS at least 0 and TNS 0, gating checks at +0.05 ns | SIGNOFF PASS at 6.734 ns; +0.036 ns; gating +0.215 ns | no sign-off run yet; after the second repair round of run main-1.5, -0.68 ns and -14.14 ns TNS at 6.06 ns on sign-off's extraction (BIST read-back, colour gain and matrix products), no gating check below zero | open |
+| SIGNOFF PASS for `svc_165` and `svc`, setup WNS at least 0 and TNS 0, gating checks at +0.05 ns | SIGNOFF PASS at 6.734 ns; +0.036 ns; gating +0.215 ns | no sign-off run yet; after the first repair round of run main-1.5d, -0.66 ns and -3.19 ns TNS at 22 endpoints at 6.06 ns on sign-off's extraction (address gate enable -0.66, colour row sum -0.17, all others above -0.12 ns) | open |
 | Power at most 75.0 mW (clock tree 22.5 mW) at 6.06 ns and 67.5 mW (20.2 mW) at 6.734 ns | 64.35 mW, 19.45 mW at 6.734 ns | estimate 71.6 mW and 21.6 mW at 6.06 ns, scaled from release 1.4 | open |
 | Hold, slew, DRC, LVS, antenna, IR drop, fanout, hold delay cells at most 900, cells at most 69,400, spares, decap, clock slew and spread, buffers at most 1,259 | met (hold delay cells 860, cells 66,100) | bounds in `make utilization`, `make check-gating`, `make clock-report` ready | open |
 | Same die, pins and LEF as release 1.4, pin order unchanged; views committed for both grades | met | `views/release_1_4_lef.sha256`; `views/svc_func_165.sdc` is written by `make views` | open |

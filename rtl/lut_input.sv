@@ -43,9 +43,11 @@ module lut_input (
 
     logic entry_config;
     logic skid_config;
+    logic port_config;
 
     assign entry_config = entry_beat[1];
     assign skid_config = skid_beat[1];
+    assign port_config = port_beat[1];
 
     // entry register decisions
     logic config_ready;
@@ -63,7 +65,8 @@ module lut_input (
     assign load_open = entry_free && !bist_request;
     assign load_from_skid = load_open && skid_valid && (skid_config || credit_available);
     assign port_handshake = s_axis_lut_tvalid && s_axis_lut_tready;
-    assign load_from_port = load_open && !skid_valid && port_handshake && credit_available;
+    // a configuration beat takes no credit, whether it comes from the port or from the skid buffer
+    assign load_from_port = load_open && !skid_valid && port_handshake && (port_config || credit_available);
     assign skid_push = port_handshake && !load_from_port;
     assign skid_valid_next = skid_push || (skid_valid && !load_from_skid);
 
@@ -90,7 +93,7 @@ module lut_input (
 
     for (genvar stalled = 0; stalled < 2; stalled++) begin : g_by_stall
         assign load_from_skid_by_stall[stalled] = load_open_by_stall[stalled] && skid_valid && (skid_config || credit_available);
-        assign load_from_port_by_stall[stalled] = load_open_by_stall[stalled] && !skid_valid && port_handshake && credit_available;
+        assign load_from_port_by_stall[stalled] = load_open_by_stall[stalled] && !skid_valid && port_handshake && (port_config || credit_available);
         assign skid_push_by_stall[stalled] = port_handshake && !load_from_port_by_stall[stalled];
         assign entry_load_by_stall[stalled] = load_from_skid_by_stall[stalled] || load_from_port_by_stall[stalled];
     end

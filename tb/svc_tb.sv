@@ -260,6 +260,10 @@ module svc_tb;
   int resets = 0;
   logic beat_at_first_edge = 1'b0;
   logic peers_reset = 1'b1;
+  int   last_lut_handshake = -1;
+  logic last_lut_entry = 1'b0;
+  int   config_hold_cycle = -1;
+  int   configs_at_limit = 0;
 
   // read errors by frame since the last reset, and the frame edges seen at the ports
   bit   frame_errors [$];
@@ -400,6 +404,8 @@ module svc_tb;
     m_axi_rresp = 2'b00;
     m_axi_arready = 1'b0;
     bist_ready_cycle = -1;
+    last_lut_handshake = -1;
+    config_hold_cycle = -1;
   endfunction
 
   function automatic int lookup_entry(entry_t e, int index, int frame_index, config_t with_configuration);
@@ -643,6 +649,13 @@ module svc_tb;
     end
   endfunction
 
+  function automatic bit open_entries_hit();
+    foreach (expected[i])
+      if (!expected[i].hit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // drivers, run after the handshakes of the edge
 
   function automatic void drive_lut(bit handshake);
@@ -863,6 +876,26 @@ module svc_tb;
       $display("trace %0d r last", cycle);
     if (trace && now_seen.mbist_ready != last_seen.mbist_ready)
       $display("trace %0d mbist_ready %0b", cycle, now_seen.mbist_ready);
+    // a configuration beat taken right behind an entry, with every open entry a hit, enters the entry
+    // register at its handshake, since it takes no credit, and holds it until it is written. only the
+    // beat handshaken at the next edge can go to the skid buffer meanwhile.
+    if (mbist_en || !functional)
+      config_hold_cycle = -1;
+    if (lut_handshake && config_hold_cycle >= 0 && cycle >= config_hold_cycle + 2 &&
+        cycle <= config_hold_cycle + CONFIG_WAIT)
+      fail($sformatf("LUT beat accepted %0d edges after a configuration beat that waits in the entry register",
+                     cycle - config_hold_cycle));
+    if (lut_handshake && s_axis_lut_tuser[1] && last_lut_entry && last_lut_handshake == cycle - 1 &&
+        open_entries_hit() && bursts.size() == 0 && reads_expected.size() == 0 && mbist_off_edges > 8) begin
+      config_hold_cycle = cycle;
+      if (!now_seen.lut_tready)
+        configs_at_limit++;
+    end
+    if (lut_handshake) begin
+      last_lut_handshake = cycle;
+      last_lut_entry = !s_axis_lut_tuser[1];
+    end
+
     if (lut_handshake) begin
       if (mbist_en_edges >= 3)
         fail("LUT beat accepted more than two edges after mbist_en was sampled");
@@ -1718,6 +1751,28 @@ module svc_tb;
         fail($sformatf("entry %0d behind %0d configuration beats presented %0d cycles after entry %0d, expected %0d",
                        first + 1, beats, spacing, first, CONFIG_WAIT + beats));
     end
+
+    // a color beat behind a stream of hits, with the pixel port stalled for one to three cycles at an
+    // offset swept across its arrival, so that the credits run out at the edge that takes it
+    for (int round = 0; round < 48 * 3; round++) begin
+      for (int k = 0; k < 61; k++) begin
+        if (k == 30) begin
+          send_color(round % 4, random_range(128, 512), random_matrix(200));
+        end else begin
+          e = make_entry(random_coordinate(x_low, x_low + tile_width() - 1),
+                         random_coordinate(y_low, y_low + tile_height() - 1),
+                         random_coordinate(x_low, x_low + tile_width() - 1),
+                         random_coordinate(y_low, y_low + tile_height() - 1), random_range(0, 255), 0, 1);
+          send_entry(e);
+        end
+      end
+      run_cycles(round / 3);
+      pix_stall_left = round % 3 + 1;
+      wait_idle(2000);
+    end
+    if (configs_at_limit == 0)
+      fail("no configuration beat arrived as the credits ran out");
+    $display("note: %0d configuration beats arrived as the credits ran out", configs_at_limit);
 
     // configuration beats between irregular traffic
     lut_gap_percent = 30;

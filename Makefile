@@ -1,6 +1,18 @@
 # the releases were built at 12 threads, and another count gives other figures
 NUM_CORES ?= 12
 
+# the configuration whose clock period the flow closes (svc or svc_165), and the configurations that
+# make signoff judges: svc alone, or both once the flow closes the grade
+FLOW_GRADE ?= svc
+export FLOW_GRADE
+ifeq ($(FLOW_GRADE),svc)
+signoff_configs := svc
+else ifeq ($(FLOW_GRADE),svc_165)
+signoff_configs := svc svc_165
+else
+$(error FLOW_GRADE is '$(FLOW_GRADE)', not svc or svc_165)
+endif
+
 # releases 1.0 to 1.3 are built by commits 680f6dd, 03c8b9b, 2e2a3b7 and 16f2774
 
 build := build/svc
@@ -42,12 +54,15 @@ endef
 # the functional ones, so the case analysis is dropped from the functional constraints. the flow also
 # repairs slews over 1 ns, well inside the library's 2.5 ns, because a nand2b_1 beside a bank drove the
 # bist read-back 2 mm across the die with 2.6 ns of delay once routed.
-# the flow closes the 165 MHz grade, and the 148.5 MHz product is signed off on the same layout.
-$(build)/constraints/svc_flow.sdc: constraints/svc_func_165.sdc constraints/svc_func.sdc Makefile
+# the flow closes the period of configuration FLOW_GRADE: svc, 6.734 ns (148.5 MHz), or svc_165, the
+# 6.06 ns of the 165 MHz grade. synthesis takes the same period (flow/config.mk). the file is written
+# again only when its text changes, so that the stages after it see its content, not its date.
+$(build)/constraints/svc_flow.sdc: constraints/svc_func_165.sdc constraints/svc_func.sdc FORCE
 	@mkdir -p $(@D)
-	grep '^set clock_period' constraints/svc_func_165.sdc > $@
-	sed '/^set_case_analysis/d' constraints/svc_func.sdc >> $@
-	echo 'set_max_transition 1.0 [current_design]' >> $@
+	@{ $(if $(filter svc_165,$(FLOW_GRADE)),grep '^set clock_period' constraints/svc_func_165.sdc;) \
+	    sed '/^set_case_analysis/d' constraints/svc_func.sdc; \
+	    echo 'set_max_transition 1.0 [current_design]'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow constraints of $(FLOW_GRADE) written"; fi
 
 # synthesis
 $(build)/synth/svc.v: design.json $(rtl_files) flow/config.mk $(build)/constraints/svc_flow.sdc FORCE
@@ -296,8 +311,7 @@ place-checks: $(build)/place/svc.odb
 	$(openroad) -log $(build)/place/checks.log flow/place_checks.tcl
 
 early: $(build)/place/svc.odb
-	signoff run signoff/svc.toml --early $<
-	signoff run signoff/svc_165.toml --early $<
+	for config in $(signoff_configs); do signoff run signoff/$$config.toml --early $< || exit 1; done
 
 check-floorplan: $(build)/place/svc.odb
 	$(openroad) scripts/check_floorplan.tcl
@@ -399,21 +413,22 @@ decap-map-fault:
 	@grep "FAIL tile (8, 5) .* no decap" $(build)/decap_map/fault/run.log
 	@echo "decap_map rejected tile (8, 5) without decap as expected"
 
-# setup of every clock gate's enable in mode func at least 0.05 ns, at both grades, from the timing tables
-# of the last sign-off runs
+# setup of every clock gate's enable in mode func at least 0.05 ns, in each configuration that make signoff
+# judges, from the timing tables of the last sign-off runs
 .PHONY: check-gating check-gating-fault
 check-gating:
-	python3 scripts/check_gating.py svc_165 svc
+	python3 scripts/check_gating.py $(signoff_configs)
 
-# the check must fail on a copy of the grade's table in which one gate's enable has 0.04 ns
+# the check must fail on a copy of the table of the flow's configuration in which one gate's enable has 0.04 ns
+gating_fault_config := $(lastword $(signoff_configs))
 check-gating-fault:
-	@rm -rf $(build)/fault/gating && mkdir -p $(build)/fault/gating/svc_165/timing/func/slow_fault
+	@rm -rf $(build)/fault/gating && mkdir -p $(build)/fault/gating/$(gating_fault_config)/timing/func/slow_fault
 	awk -F '\t' -v OFS='\t' '!done && $$1 == "slack" && $$3 == "setup" && $$6 ~ /\/u_icg.*\/GATE$$/ { $$5 = "0.04"; done = 1 } { print }' \
-	    build/signoff/svc_165/timing/func/slow_*/sta.tsv > $(build)/fault/gating/svc_165/timing/func/slow_fault/sta.tsv
-	@if GATING_SIGNOFF_DIR=$(build)/fault/gating python3 scripts/check_gating.py svc_165 > $(build)/fault/gating/check.log 2>&1; then \
+	    build/signoff/$(gating_fault_config)/timing/func/slow_*/sta.tsv > $(build)/fault/gating/$(gating_fault_config)/timing/func/slow_fault/sta.tsv
+	@if GATING_SIGNOFF_DIR=$(build)/fault/gating python3 scripts/check_gating.py $(gating_fault_config) > $(build)/fault/gating/check.log 2>&1; then \
 	    echo "check_gating passed a gate enable with 0.04 ns"; exit 1; \
 	fi
-	@grep "FAIL svc_165: .*/GATE has +0.040 ns, under +0.05 ns" $(build)/fault/gating/check.log
+	@grep "FAIL $(gating_fault_config): .*/GATE has +0.040 ns, under +0.05 ns" $(build)/fault/gating/check.log
 	@echo "check_gating rejected the gate enable with 0.04 ns as expected"
 
 # area and utilization by kind of cell
@@ -518,8 +533,9 @@ SIGNOFF_ARGS ?=
 signoff: $(build)/final/svc.gds views
 	@mkdir -p $(build)/own_checks
 	@status=0; \
-	signoff run signoff/svc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/svc_165.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(signoff_configs); do \
+	    signoff run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	for check in $(own_checks); do \
 	    if $(make_quiet) $$check > $(build)/own_checks/$$check.log 2>&1; then \
 	        echo "PASS  $$check"; \

@@ -8,7 +8,8 @@ export WORK_HOME = $(project_root)/build/svc/orfs
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(project_root)/,$(shell jq -r '.files[]' $(project_root)/design.json))
 export SDC_FILE = $(project_root)/build/svc/constraints/svc_flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 6060
+# the period of the configuration that the flow closes (FLOW_GRADE in the Makefile)
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter svc_165,$(FLOW_GRADE)),6060,6734)
 
 # sram macro
 sram_views = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -9,24 +9,26 @@ test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
 specified in the Bomura-SVC Interface document.
 
-The block is signed off as release 1.2. In run clean-1.2c every sign-off
-check passes. The worst setup slack is +0.277 ns at the slow corner, on
-``u_address/hweights_b[17]``, the worst clock gating check has +0.419 ns,
-and the worst hold slack is +0.060 ns at the fast corner. No pin is over its
-slew, capacitance or fanout limit, DRC shows no marker, and LVS, the antenna
-check and the IR drop check pass. No item is open.
+The block is signed off as release 1.4, built by commit 3a8787f. In run
+clean-1.4b every sign-off check passes at 148.5 MHz. The worst setup slack is
++0.036 ns at the slow corner, on ``u_color_b/g_row[1].product_high[14]``, the
+worst clock gating check has +0.215 ns, and the worst hold slack is +0.038 ns
+at the fast corner and +0.095 ns at the slow corner. No pin is over its slew,
+capacitance or fanout limit, DRC shows no marker, and LVS, the antenna check
+and the IR drop check (0.224%) pass. The 165 MHz grade is not signed off (see
+Speed grades).
 
 Every figure names the run that gave it. Runs are listed in the Runs
-document. Run clean-1.2c is ``make signoff`` from a clean checkout of commit
-2e2a3b7 with an empty build folder, which builds the hand-off views from the
-final database before sign-off reads it. Release 1.2 adds spare cell groups
-and decap to release 1.1 (run clean-1.1b), which changed the clock tree and
-the repair of the routed database of release 1.0 (run rounds). All three
-releases keep the floorplan and the pins, so the outline, pin and layer
-figures of run rounds below hold for each, and the LEF of release 1.2 is the
-same file, byte for byte, as that of release 1.1. Figures marked (estimate)
-rest on the SRAM's typical or abstract view. Slow is 1.08 V and 125 C,
-typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
+document. Release 1.4's build of record is not one uninterrupted run: run
+clean-1.4 built it from a clean checkout with an empty build folder, begun at
+commit c8c5615 and continued at 870cada after its make was stopped during the
+route stage, and run clean-1.4b is ``make signoff`` at 3a8787f in the same
+folder (Release 1.4 record). Each release keeps the floorplan and the pins of
+release 1.0, so the outline, pin and layer figures of run rounds below hold
+for each, and the LEF of release 1.4 is the same file, byte for byte, as that
+of release 1.3. A table that names an earlier run gives that run's figures.
+Figures marked (estimate) rest on the SRAM's typical or abstract view. Slow is
+1.08 V and 125 C, typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
 
 Outline and pins
 ================
@@ -169,10 +171,11 @@ which must then be counted in the chip's 2%.
 Speed grades
 ============
 
-One GDS, one LEF and one netlist serve two speed grades. The chip clocks
-``clk`` at 148.5 MHz or at 165 MHz, and the function, the pins, the pin order,
-the hit latency of 17 cycles and every other figure in cycles are the same at
-both.
+One GDS, one LEF and one netlist are planned to serve two speed grades, with
+the function, the pins, the pin order, the hit latency of 17 cycles and every
+other figure in cycles the same at both. Only the 148.5 MHz grade is signed
+off. No layout has closed 6.06 ns yet, so ``views/svc_func_165.sdc`` is not
+delivered and the chip must clock ``clk`` at 148.5 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +303,10 @@ The requirements on the reset are the following.
 * The memory bridge must be reset together with the block. AXI cannot cancel
   a burst, and R beats of a burst issued before the reset would be taken as
   data of the next refill.
+* The LUT source and the pixel sink must be reset with the block as well, or
+  hold ``s_axis_lut_tvalid`` and ``m_axis_pix_tready`` low while ``rst_n``
+  falls, because the outputs fall asynchronously. A reset drops every beat,
+  entry and pixel that the block holds.
 * ``rst_n`` has no clocked budget. Inside the block its path to the flops is
   held within 3.3 ns in mode ``func`` and 30 ns in mode ``shift``.
 * ``scan_en`` and ``test_mode`` must be 0 in function. In ``test_mode`` the
@@ -314,8 +321,9 @@ bridge can rely on the following.
 * One ID is used, so the block has no ARID or RID. It has no ARLOCK, ARCACHE,
   ARPROT or ARQOS either, and the bridge drives its own defaults for them.
 * One refill is outstanding at a time. A refill is two bursts to adjacent
-  256-byte blocks, and the second AR follows the first on the next edge,
-  before any data.
+  256-byte blocks. ``m_axi_arvalid`` stays high after the first AR handshake
+  and presents the second burst from the edge of that handshake, before any
+  data.
 * Every burst is INCR (ARBURST 1) with 16-byte beats (ARSIZE 4) and 16 beats
   (ARLEN 15), 256-byte aligned, and never crosses a 4 KiB boundary.
 * Every address lies in the 16 MiB frame of its camera.
@@ -325,8 +333,9 @@ bridge can rely on the following.
 
 The bridge must return the beats of the two bursts of a refill in order and
 must never send a beat that was not requested. An error response
-(``m_axi_rresp`` other than 0) still completes the refill and sets
-``status_rd_err``, which stays 1 until reset. The chip should route
+(``m_axi_rresp`` other than 0) still completes the refill and is shown on
+``status_rd_err`` for the whole of the next frame (Bomura-SVC Interface, Read
+error status), so the chip samples it once a frame. The chip should route
 ``status_rd_err`` to a status or interrupt register.
 
 BIST
@@ -362,7 +371,7 @@ again.
 Scan
 ====
 
-All 6,429 flops are muxed scan flops in eight chains, each from
+All 6,430 flops are muxed scan flops in eight chains, each from
 ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. The
 tester sets the mode with two static inputs.
 

@@ -545,7 +545,7 @@ missed.
 
 ``m_axi_arvalid`` rises at the third edge after the cycle in which the miss
 is seen. With 8 slots it stays high after the first AR handshake and presents
-the second burst from the next edge. ``m_axi_rready`` rises together with the
+the second burst from the edge of that handshake. ``m_axi_rready`` rises together with the
 first ``m_axi_arvalid`` of a refill and falls one cycle after the last R beat
 of the refill, so it is also 1 in the cycle after that beat. It is 0 at all
 other times. R beats are counted. Beat k of a burst carries quad k of the
@@ -556,7 +556,7 @@ requires for one ID, and must not send beats that were not requested.
 
 No burst leaves the frame. Edge clamping keeps all lookups inside the
 2048 x 2048 texel space, so all addresses lie between base and
-base + 16 MiB - 1. Each burst is aligned to its length and does not cross a
+base + 16 MiB - 1. base + 16 MiB must not exceed 2^32. Each burst is aligned to its length and does not cross a
 4 KiB boundary.
 
 An R beat with ``m_axi_rresp`` other than 0 is taken like any other beat.
@@ -731,7 +731,11 @@ While the block is in reset, ``s_axis_lut_tready``, ``m_axi_arvalid``,
 are invalid after reset and the camera registers hold their reset values. SRAM
 contents are not cleared.
 
-The memory bridge must be reset together with the block. In ``test_mode``
+The memory bridge must be reset together with the block. The LUT source and
+the pixel sink must be reset with the block as well, or hold
+``s_axis_lut_tvalid`` and ``m_axis_pix_tready`` low while ``rst_n`` falls,
+because the outputs fall asynchronously. A reset drops every beat, entry and
+pixel that the block holds. In ``test_mode``
 the reset synchronizer is bypassed, and the block is in reset while
 ``rst_n`` is low.
 

@@ -485,9 +485,9 @@ edge, and the testbench compares every pixel bit for bit with the reference
 model.
 
 The AR is held until ``m_axi_arready``. With 8 slots ``m_axi_arvalid`` stays
-high after the first handshake and presents the second burst on the next
-edge, before any data of the first burst. ``m_axi_rready`` stays high until
-one cycle after the last beat of the refill. This is harmless, because no
+high after the first handshake and presents the second burst from the edge
+of that handshake, before any data of the first burst. ``m_axi_rready``
+stays high until one cycle after the last beat of the refill. This is harmless, because no
 other burst is outstanding then.
 
 Frame start, configuration and base beats
@@ -761,7 +761,11 @@ Every run starts with a reset of the minimum length, so the gatesim check
 applies that reset to each random start state. A pulse shorter than the
 minimum, ``mbist_en`` held high across a reset, a reset of the block alone
 during a burst and a reset of the memory bridge alone are not specified and
-are not tested.
+are not tested. The reset of the block alone with running partners shows
+only that no transfer is made in reset: its outputs fall asynchronously, so
+the LUT source and the pixel sink must be reset with the block or hold
+``s_axis_lut_tvalid`` and ``m_axis_pix_tready`` low (Bomura-SVC Interface,
+Reset).
 
 Clocking
 ========
@@ -1742,7 +1746,9 @@ Throughput
 ----------
 
 The sustained run has 16 lines of 1,280 entries (20,480 entries), one tile
-miss per 64 entries (320 misses) and a memory latency of 20 cycles. It must
+miss per 64 entries (320 misses) and a memory latency of 20 cycles. The
+memory latency is the number of edges from an AR handshake to the handshake
+of its first R beat. It must
 finish within the specification's 40,960 cycles. A hit costs one cycle. A
 miss costs three cycles to the AR, the 20-cycle latency, one cycle per beat
 and three cycles for the last write, the tag update and the repeated compare.
@@ -1785,5 +1791,7 @@ Power
 -----
 
 Static IR drop is limited to 3% on each rail (VDD and VSS). The plan
-estimated about 0.7%. The drop has not been analysed yet, because the flow
-has not reached routing.
+estimated about 0.7%. In run clean-1.4 (release 1.4) the worst static drop is
+0.224% (2.69 mV) on VDD, at the typical corner with the power of the
+sustained workload and every TopMetal2 pin shape of a rail held at the ideal
+supply (an estimate, since the SRAMs are abstracts).

@@ -402,15 +402,15 @@ period). In ``test_mode`` the read data registers beside the SRAMs capture
 their scan input instead of the SRAM output, and the SRAMs are covered by
 BIST.
 
-.. list-table:: Chain lengths, run clean-1.2c (``make scan-sim`` on the final netlist)
+.. list-table:: Chain lengths, run clean-1.4 (``views/svc_scan_chains.txt``)
    :header-rows: 1
    :widths: 50 50
 
    * - Chains
      - Flops
-   * - 0, 2, 5
+   * - 0, 4
      - 803 each
-   * - 1, 3, 4, 6, 7
+   * - 1, 2, 3, 5, 6, 7
      - 804 each
 
 Spare cells and metal-only changes

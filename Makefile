@@ -178,7 +178,9 @@ gds_without_dates = import sys, klayout.db as db; layout = db.Layout(); layout.r
 # a hand-off copy can be checked with sha256sum --check.
 views_db = $(build)/final/svc.odb
 views_dir = $(build)/views
-committed_views := svc.lef svc_slow.lib svc_fast.lib svc_func.sdc svc_func_165.sdc svc_shift.sdc svc_spares.csv svc_scan_chains.txt svc.sha256
+# the grade's SDC is written always, and delivered only when the flow closes the grade
+committed_views := svc.lef svc_slow.lib svc_fast.lib svc_func.sdc $(if $(filter svc_165,$(FLOW_GRADE)),svc_func_165.sdc) \
+    svc_shift.sdc svc_spares.csv svc_scan_chains.txt svc.sha256
 .PHONY: views views-fault views-commit pin-order
 views: $(build)/final/svc.odb $(build)/final/svc.gds $(build)/final/reports/scan_chains.txt
 	rm -rf $(views_dir) && mkdir -p $(views_dir)/work

@@ -23,3 +23,8 @@ max = 22.5
 [[goal]]
 figure = "power_mw"
 max = 75.0
+
+# the grade's SDC view, delivered once the flow closes the grade (make views-commit with FLOW_GRADE=svc_165)
+[[rebuilt]]
+committed = "views/svc_func_165.sdc"
+built = "build/svc/views/svc_func_165.sdc"

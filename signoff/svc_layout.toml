@@ -64,10 +64,6 @@ committed = "views/svc_func.sdc"
 built = "build/svc/views/svc_func.sdc"
 
 [[rebuilt]]
-committed = "views/svc_func_165.sdc"
-built = "build/svc/views/svc_func_165.sdc"
-
-[[rebuilt]]
 committed = "views/svc_shift.sdc"
 built = "build/svc/views/svc_shift.sdc"
 

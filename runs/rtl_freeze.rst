@@ -267,3 +267,32 @@ On the synthesized netlist at 6.06 ns without wires the worst gain path rose fro
 and the design has 53,928 cells, 1,604 more. The front end (run front-1.5e, commit 76a5fb5): 15 of 15
 bench items with 38,745 and 17 cycles, mutants 29 of 30 (one more mutant proved equivalent) and 19 of
 20, coverage 100% of 571 lines and 179 branches.
+
+Change of function after the freeze: credit of a configuration beat from the port
+--------------------------------------------------------------------------------
+
+The Bomura-SVC Specification (Credit rule) lets a pixel-producing entry into the entry register only
+while the credit count C is below K = 19, and takes no credit for a configuration beat. The skid
+buffer's load terms exempted a configuration beat, and the port's did not. A colour beat handshaken
+in the cycle after C reached 19, while the entry ahead of it left the entry register, therefore went
+into the skid buffer and entered the entry register one edge late. ``s_axis_lut_tready`` rose again
+for one cycle, one more LUT beat was taken while the colour beat waited, and a beat waiting in the skid
+buffer when ``mbist_en`` was sampled high took effect only after BIST mode. No pixel value was wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/lut_input.sv``
+     - ``load_from_port`` and its two copies by stall value take a beat with ``tuser[1]`` = 1 without
+       ``credit_available``, as ``load_from_skid`` does
+
+The locked bench holds the case in run ``test=config``: a colour beat behind a stream of hits, with
+the pixel port stalled for one to three cycles at an offset swept across its arrival. On the RTL
+before the change that run fails (run front-1.4.1-pre, commit 9fffbec with the locked bench: a LUT
+beat accepted 2 edges after a configuration beat that waits in the entry register, at cycle 15,843),
+and with the change all 15 bench runs pass (run front-1.4.1, commit 19be1ab): 38,745 cycles sustained,
+17 cycles on every hit, mutants 29 of 30 and 19 of 20 with the survivors of run front-1.5e
+(``rtl/tag_unit.sv:166``, ``rtl/refill_unit.sv:193``), coverage 100% of 571 lines and 179 branches.
+Synthesis at 6.734 ns gives 53,890 cells (run main-1.4.1).

@@ -253,3 +253,38 @@ report_worst_slack -max -digits 3
 unset_dont_use sg13g2_dlygate4sd*
 repair_timing -hold -hold_margin 0.06 -setup_margin 0.2 -max_buffer_percent 5
 unset_clock_uncertainty -setup $gate_clock_pins
+
+# registers that drive a long wire
+# a register placed with the logic that loads it can still drive a net that crosses the die: the
+# colour matrix registers stand in the west column and feed the products of both streets, and the tile
+# registers of u_address feed the gate enables of both streets. after the second round of run
+# main-1.4.1, u_color_b/matrix[1] (sg13g2_sdfrbpq_2, the largest scan flop with Q) drove 268 fF at
+# 0.86 ns of slew and 0.92 ns from its clock, and its path ended at -0.169 ns on sign-off's parasitics,
+# with u_address/tile_y_a[8] at 0.71 ns of slew and -0.089 ns. sizing cannot help there, since no larger
+# flop exists and a larger first buffer loads the register more. each register whose output slew on
+# the re-read parasitics is over 0.4 ns at the slow corner, and whose launched paths keep less than
+# 0.1 ns of setup, gets a sg13g2_buf_8 at its output that takes over the whole net, when its launched
+# paths keep 0.15 ns of hold, which the shorter delay of the register can take back. the step comes
+# last, because a pass on re-read parasitics would judge the split net on its old wire.
+set output_buffers 0
+foreach register [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
+    if {[string match spare_* [get_full_name $register]]} continue
+    set output [get_pins -of_objects $register -filter "name == Q"]
+    if {[llength $output] != 1} continue
+    set slew [get_property $output slew_max]
+    set setup [get_property $output slack_max]
+    if {$slew eq "" || $setup eq "" || $slew <= 0.4 || $setup >= 0.1} continue
+    set hold [get_property $output slack_min]
+    set name [get_full_name $register]
+    if {$hold < 0.15} {
+        puts [format "no output buffer at %s: slew %.3f ns, setup %.3f ns, hold %.3f ns" $name $slew $setup $hold]
+        continue
+    }
+    lassign [[sta::sta_to_db_inst $register] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $output] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name output_buffer_final_$output_buffers -net_name output_final_$output_buffers
+    puts [format "output buffer at %s: slew %.3f ns, setup %.3f ns, hold %.3f ns" $name $slew $setup $hold]
+    incr output_buffers
+}
+puts "registers with an output buffer: $output_buffers"

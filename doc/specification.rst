@@ -1125,11 +1125,17 @@ rails. These figures were read back from the placed database of run trunk.
 Sizes
 -----
 
-The floorplan script derives the outline from the synthesized netlist. It
-counts each flop at the area of its scan twin, because scan replacement
-follows, and sizes the core for the specification's 53% starting utilization
-at 1.5:1, rounded to whole rows (3.78 um) and sites (0.48 um). The margins to
-the die are 10 um rounded up to whole sites and rows. The figures below are
+The outline was derived from the frozen netlist. Each flop counts at the
+area of its scan twin, because scan replacement follows, and the core is
+sized for the specification's 53% starting utilization at 1.5:1, rounded to
+whole rows (3.78 um) and sites (0.48 um). The margins to the die are 10 um
+rounded up to whole sites and rows. The floorplan script now sets that core,
+2,126.4 x 1,417.5 um, and no longer derives it, because the chip's view of
+the block is fixed: the RTL of run main-1.4.1 would have given a core of
+2,137.4 x 1,425.1 um and a die of 3,123,642 um2, over the specification's
+3,100,000 um2, with every pin moved. The script prints the utilization of
+the netlist that it places and the outline that this netlist alone would
+give. The figures below are
 those of run trunk, whose floorplan, macro, pin and placement stages run
 rounds and release 1.0 reuse. A result marked with a stage is printed in
 that stage's log, and the others are worked out from those.
@@ -1493,6 +1499,24 @@ within 150 um of every logic cell, and tile (8, 5) of the decap map holds
 decap. The LEF is held to the checksum of release 1.3's LEF, and the pin order
 to ``doc/pin_order.rst``.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a new spin of the base layers at 148.5 MHz. Its RTL takes
+a configuration beat from the port into the entry register without a credit,
+as the Credit rule above states, where release 1.4 held it to the credit
+count and put it into the skid buffer once the count reached K. It also
+holds the changes for timing alone that the 165 MHz grade called for
+(section Speed grade and the RTL freeze record). The flow of the grade builds
+it with ``FLOW_GRADE`` = ``svc``, so that synthesis and every repair aim at
+6.734 ns. The chip sees the die, macro places, pins and abstract of release
+1.4, and the LEF is held to release 1.4's checksum. The targets are those of
+release 1.4, with the bounds that the grade set for a layout at 6.734 ns:
+67.5 mW in total and 20.2 mW in the clock tree at the typical corner on the
+sustained workload, at most 900 hold delay cells, at most 69,400 cells
+without spare, decap, tie and fill, and every clock gating check of
+``func`` at +0.05 ns or more.
+
 Speed grade
 -----------
 
@@ -1623,8 +1647,11 @@ Changes of the flow
    * - Item
      - Change and reason
    * - Period of the flow
-     - The flow constraints and the synthesis target take 6.06 ns, so every
-       repair from placement to the last round aims at the grade.
+     - The flow constraints and the synthesis target take the period of the
+       configuration that ``FLOW_GRADE`` names: 6.06 ns with ``svc_165``, so
+       that every repair from placement to the last round aims at the grade,
+       and 6.734 ns with ``svc``, the default while the grade does not close
+       (Release 1.4.1).
    * - Rebuffer chains
      - Setup repair with buffering can put one rebuffer cell behind another
        on a side load of a critical net. At the grade it left a chain of 51
@@ -1668,6 +1695,14 @@ Changes of the flow
        well as those whose pins moved. The first round of run grade-2 sized a
        balance driver where it stood, kept the old wire, and left
        ``clock_net_root_east`` open at the new pin.
+   * - Registers that drive a long wire
+     - The last round, after its last pass, puts an ``sg13g2_buf_8`` at the
+       output of each register whose output slew is over 0.4 ns at the slow
+       corner and whose launched paths keep less than 0.1 ns of setup and at
+       least 0.15 ns of hold. No larger flop with Q exists, and a larger
+       first buffer loads the register more: after the second round of run
+       main-1.4.1, ``u_color_b/matrix[1]`` drove 268 fF at 0.86 ns of slew,
+       to -0.169 ns at 6.734 ns.
    * - Reset bound
      - ``rst_n`` is bounded at 3.3 ns in both grades, which is what a cycle
        of 6.06 ns leaves after the 2.7 ns outside budget (review finding G8).

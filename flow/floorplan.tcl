@@ -43,9 +43,17 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$core_site getWidth]) / $dbu}]
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+# the outline is the one that the frozen netlist gave at the starting utilization and the aspect of
+# the specification (Sizes), 2126.4 x 1417.5 um of core, and it stays fixed, since the chip's view of
+# the block is release 1.4's. derived from a later netlist it would move every pin: the RTL of run
+# main-1.4.1, with 53,890 cells at synthesis against release 1.4's 51,900, gave a core of
+# 2137.4 x 1425.1 um, a die of 3,123,642 um2 against the specification's 3,100,000 and a LEF that was not
+# release 1.4's. the utilization of the netlist in that outline is printed.
+set core_width 2126.4
+set core_height 1417.5
+set derived_height [expr {round(sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect) / $row_height) * $row_height}]
+puts [format "outline that this netlist alone would give: core %.1f x %.1f um" \
+    [expr {round($derived_height * $core_aspect / $site_width) * $site_width}] $derived_height]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 puts [format "cells %.0f um2 (%d flops at scan area), macros %.0f um2, core %.1f x %.1f um, utilization %.2f%%" \

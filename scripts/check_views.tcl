@@ -4,11 +4,11 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$buil
 set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/final/svc.odb"}]
 set checks [expr {[info exists ::env(VIEWS_CHECK)] ? $::env(VIEWS_CHECK) : "netlist lef spef sdc_func"}]
 foreach check $checks {
-    if {$check ni {netlist lef spef sdc_func sdc_shift liberty spares}} {
+    if {$check ni {netlist lef spef sdc_func sdc_func_165 sdc_shift liberty spares}} {
         error "no check $check"
     }
 }
-if {"sdc_func" in $checks && "sdc_shift" in $checks} {
+if {[llength [lsearch -all -glob $checks sdc_*]] > 1} {
     error "each mode's SDC is checked in a session of its own"
 }
 set sdc_mode [lindex [lsearch -all -inline -glob $checks sdc_*] 0]

@@ -1137,6 +1137,72 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - front-1.4.1-pre
+     - 9fffbec with the locked bench that holds run ``test=config``
+     - 8
+     - RTL bench: run ``test=config`` fails (a LUT beat accepted 2 edges after a configuration beat that waits in the entry register, cycle 15,843)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4.1`_
+   * - front-1.4.1-bench
+     - 19be1ab
+     - 8
+     - RTL bench: 15 of 15 items, 38,745 cycles sustained, 17 cycles a hit
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4.1`_
+   * - front-1.4.1
+     - 19be1ab
+     - 8
+     - RTL bench, mutants and coverage: 15 of 15 bench items, 29 of 30 and 19 of 20, 100% of 571 lines and 179 branches
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4.1`_
+   * - ci-1.4.1
+     - 06fe205, clean clone, empty HOME, NUM_CORES=3
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - main-1.4.1
+     - fd6cb08 with ``flow/eco_final.tcl`` of 4ccdf0b, empty build, 12 threads
+     - 8
+     - views (outline derived from the netlist: die 2157.6 x 1447.74 um, over the specification's area; not taken)
+     - -0.07 (global route), -0.68 (route), +0.042 (last round), at 6.734 ns
+     - -0.32, -3.87, 0
+     - +0.05, -0.05, +0.063
+     - 0
+     - 0
+     - 1,824,403 (last round, flow)
+     - `Release 1.4.1`_
+   * - main-1.4.1b
+     - 02afb5d, the folder of main-1.4.1, 12 threads, every stage again from the floorplan
+     - 8
+     - running when recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4.1`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -1164,3 +1230,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: release_1_4.rst
 .. include:: speed_grade.rst
 .. include:: release_1_5.rst
+.. include:: release_1_4_1.rst

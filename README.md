@@ -15,24 +15,37 @@ at the left and the east column at the right, the standard cells coloured by uni
 black. `doc/images/svc_clock.png` shows the clock tree alone and `doc/images/svc_spares.png` the 124
 spare cell groups and the decap in the rows.
 
-**Release 1.4 (commit 3a8787f) is the signed-off release, and release 1.5 is not signed off yet.** Release
-1.4 was signed off at 148.5 MHz: run clean-1.4b, `make signoff` at 12 threads, ended SIGNOFF PASS for
-`svc` with 31 checks and all 20 project checks passing, and `signoff run signoff/svc.toml --release`
-passed (run release-1.4, `runs/release_1_4.rst`). Commits 680f6dd, 03c8b9b, 2e2a3b7, 16f2774 and
-3a8787f build releases 1.0 to 1.4, and release 1.4 stays buildable from its commit.
+**Release 1.4 (commit 3a8787f) is the signed-off release. Release 1.4.1, which mends the credit rule of
+configuration beats, is being laid out and is not signed off yet, and the 165 MHz grade of release 1.5
+is not signed off.** Release 1.4 was signed off at 148.5 MHz: run clean-1.4b, `make signoff` at 12
+threads, ended SIGNOFF PASS for `svc` with 31 checks and all 20 project checks passing, and `signoff run
+signoff/svc.toml --release` passed (run release-1.4, `runs/release_1_4.rst`). Commits 680f6dd, 03c8b9b,
+2e2a3b7, 16f2774 and 3a8787f build releases 1.0 to 1.4, and release 1.4 stays buildable from its commit.
+
+Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins and LEF of release 1.4.
+Its RTL takes a configuration beat from the LUT port into the entry register without a credit, as the
+specification's credit rule states; release 1.4 put such a beat, taken just as the credits ran out, into
+the skid buffer, so that one more LUT beat was taken while it waited and, with `mbist_en` behind it, it
+took effect only after BIST mode (no pixel value was wrong). The locked bench holds the case in run
+`test=config`, which fails on release 1.4's RTL and passes now (runs front-1.4.1-pre and front-1.4.1).
+Main builds release 1.4.1 by default: `FLOW_GRADE=svc` makes the flow constraints and synthesis take
+6.734 ns, and `make signoff` judges `svc`. The layout run main-1.4.1b was running when this state was
+recorded (`runs/release_1_4_1.rst`); the run before it, main-1.4.1, ended at +0.042 ns of setup and
++0.063 ns of hold but derived a larger outline from the netlist, which the floorplan now keeps at
+release 1.4's.
 
 Release 1.5 adds a 165 MHz speed grade of the same hard macro: one GDS, one LEF and one pin order,
 signed off both at 148.5 MHz (`signoff/svc.toml`) and at 165 MHz, 6.06 ns (`signoff/svc_165.toml`, the
-specification's limits in `signoff/svc_165.limits.toml`). Main builds release 1.5's flow at the grade:
-the flow constraints and synthesis take 6.06 ns; the first sideband stages load on every lookup; the
-BIST read-back joins the macros' words in two chains north along the macro rows; the gate enables of
-the skid, entry and address registers take the stall last; the colour gain product is reduced in
-carry-save form before one adder; the global route ends with a third electrical pass; and the repair
-rounds cut back rebuffer chains, do not rebuffer, and route again the nets of every cell sized in place
-(Bomura-SVC Specification, Speed grade; `runs/rtl_freeze.rst`, `runs/speed_grade.rst`,
-`runs/release_1_5.rst`). The grade does not close yet: no run of the flow has reached its views at
-6.06 ns without setup misses, so the views are not committed and the build of record has not run. The
-state of each target is in the table below, with the run that gave each figure.
+specification's limits in `signoff/svc_165.limits.toml`). `make signoff FLOW_GRADE=svc_165` builds its
+flow at the grade and judges both configurations. Release 1.4.1 carries its changes: the first sideband
+stages load on every lookup; the BIST read-back joins the macros' words in two chains north along the
+macro rows; the gate enables of the skid, entry and address registers take the stall last; the colour
+gain product is reduced in carry-save form before one adder; the global route ends with a third
+electrical pass; and the repair rounds cut back rebuffer chains, do not rebuffer, and route again the
+nets of every cell sized in place (Bomura-SVC Specification, Speed grade; `runs/rtl_freeze.rst`,
+`runs/speed_grade.rst`, `runs/release_1_5.rst`). The grade does not close yet: no run of the flow has
+reached its views at 6.06 ns without setup misses. The state of each target of release 1.5 is in the
+table below, with the run that gave each figure.
 
 | Release 1.5 target | Release 1.4 (clean-1.4b) | Release 1.5, best run | State |
 |---|---|---|---|
@@ -103,18 +116,21 @@ was N/A in the run's folder and passes in the working checkout (run front-1.4). 
 ## Verification
 
 The test command is `make test`, that is `signoff run signoff/svc.toml --only
-lock,design,bench,mutants,coverage`. All twelve bench runs pass, 29 of 30 mutants over all modules and
-19 of 20 in control logic are caught (the two survivors change nothing at the ports, `runs/mutants.rst`),
-and coverage reads 100% of 571 lines and 179 branches (run front-1.5e). CI (`.ci/run`) also runs the flow
-through placement with its checks, the early sign-off of both configurations, the four-state reset check,
-the floorplan check with its fault run and the fanout check (run ci-1.5: 7 passed, 0 failed).
+lock,design,bench,mutants,coverage`. All 15 bench items pass, `test=config` among them, 29 of 30 mutants
+over all modules and 19 of 20 in control logic are caught (the two survivors change nothing at the ports,
+`runs/mutants.rst`), and coverage reads 100% of 571 lines and 179 branches (run front-1.4.1). CI
+(`.ci/run`) also runs the flow through placement with its checks, the early sign-off of the configuration
+that the flow closes, the four-state reset check, the floorplan check with its fault run and the fanout
+check (run ci-1.4.1: 7 passed, 0 failed).
 
 The RTL is frozen at commit fe33e9f (`runs/rtl_freeze.rst`). From then on an RTL change needs a reason
 from a report, a review or a failing test. The changes since, the per-frame read error status of
-release 1.3, and the sideband loads, the BIST read-back, the stall-last gate enables and the colour gain product of release 1.5, are recorded there.
+release 1.3, the sideband loads, the BIST read-back, the stall-last gate enables and the colour gain
+product of the grade work, and the credit of a configuration beat of release 1.4.1, are recorded there.
 
 `make signoff` rebuilds every stage whose inputs changed, the GDS and the views, runs `signoff run
-signoff/svc.toml` and `signoff run signoff/svc_165.toml` in full and then the project's own checks: the
+signoff/svc.toml` in full, and `signoff run signoff/svc_165.toml` too with `FLOW_GRADE=svc_165`, and then
+the project's own checks: the
 scan shift simulation through all eight chains, the four-state reset check, the register fanout, the
 floorplan check, the clock gating margin, the clock report, the count of delay and balance buffers, the
 utilization with its bounds, the spare cell check, the decap map, the chain trace and the comparison of
@@ -158,7 +174,7 @@ when they are missing.
 | `make views` | hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, spare list, scan chain order, pin order, checksums) with their checks and fault runs |
 | `make views-commit` | copies the small views into `views/` and the pin order into `doc/pin_order.rst` |
 | `make pin-order` | the west-edge pin order document from the database |
-| `make signoff` | everything above, the full sign-off runs of `svc` and `svc_165` and the project's own checks |
+| `make signoff` | everything above, the full sign-off run of `svc` (and of `svc_165` with `FLOW_GRADE=svc_165`) and the project's own checks |
 | `make place-checks` | fails on an unmatched constraint, an unconstrained endpoint, a misplaced macro or an open supply |
 | `make check-fanout` | fails if a datapath register drives more than 24 sinks after placement |
 | `make check-floorplan` | holds the placed design to the floorplan targets (`check-floorplan-fault` shows it failing) |
@@ -172,11 +188,12 @@ when they are missing.
 | `make check-spares` | fails when a logic cell has no complete spare group within 150 um or a spare kind beyond 150 um, when a spare cell is missing, moved, resized, not fixed, or not tied within its group, or when decap covers under 40% of the free row area (`check-spares-fault` shows it failing) |
 | `make decap-map` | decap capacitance in total and per 100 um tile beside the tile's switching power, from the last sign-off run, with a picture; fails on a tile above 0.1 mW without decap (`decap-map-fault` shows it failing) |
 | `make lef-unchanged`, `pin-order-unchanged` | the LEF against the checksum of release 1.4's, and the pin order against `doc/pin_order.rst`, each with a fault run |
-| `make check-gating` | every clock gating check of `func` at +0.05 ns or more in both configurations, from sign-off's timing tables (`check-gating-fault` shows it failing) |
+| `make check-gating` | every clock gating check of `func` at +0.05 ns or more in each configuration that `make signoff` judges, from sign-off's timing tables (`check-gating-fault` shows it failing) |
 | `make cell-kinds` | cells and area by kind at every stage, from each stage's database |
 | `make pictures` | the layout pictures of the final database (units, clock tree, spare groups and decap) |
-| `make early` | `signoff run --early build/svc/place/svc.odb` for `signoff/svc.toml` and `signoff/svc_165.toml` |
+| `make early` | `signoff run --early build/svc/place/svc.odb` for each configuration that `make signoff` judges |
 
-Set `NUM_CORES` (default 12, the count at which the releases were built) to pin the thread count;
+Set `FLOW_GRADE` (default `svc`, 6.734 ns; `svc_165` for the 165 MHz grade's flow) to choose the period
+that the flow closes. Set `NUM_CORES` (default 12, the count at which the releases were built) to pin the thread count;
 another count gives other figures. A stage reruns only when the checksums of its inputs change.
 `build/` may be a link to a cache folder.

@@ -435,8 +435,9 @@ the skid buffer is occupied, so it falls one cycle after the hold begins, and
 the one beat that can be handshaken in that cycle is kept in the skid buffer.
 Beats are processed in the order of their handshakes. The entry register is
 held while an entry misses in the cache, while a configuration beat waits,
-while the credit limit is reached (see Pixel stream), during BIST entry and
-BIST mode, and in reset.
+while the credit limit is reached for an entry (see Pixel stream; a
+configuration beat takes no credit and is loaded at its handshake), during
+BIST entry and BIST mode, and in reset.
 
 Pixel stream
 ============

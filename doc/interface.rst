@@ -436,7 +436,8 @@ the one beat that can be handshaken in that cycle is kept in the skid buffer.
 Beats are processed in the order of their handshakes. The entry register is
 held while an entry misses in the cache, while a configuration beat waits,
 while the credit limit is reached for an entry (see Pixel stream; a
-configuration beat takes no credit and is loaded at its handshake), during
+configuration beat takes no credit and is loaded at the edge of its handshake
+when the entry register is free), during
 BIST entry and BIST mode, and in reset.
 
 Pixel stream

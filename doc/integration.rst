@@ -9,24 +9,25 @@ test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
 specified in the Bomura-SVC Interface document.
 
-The block is signed off as release 1.4, built by commit 3a8787f. In run
-clean-1.4b every sign-off check passes at 148.5 MHz. The worst setup slack is
-+0.036 ns at the slow corner, on ``u_color_b/g_row[1].product_high[14]``, the
-worst clock gating check has +0.215 ns, and the worst hold slack is +0.038 ns
-at the fast corner and +0.095 ns at the slow corner. No pin is over its slew,
-capacitance or fanout limit, DRC shows no marker, and LVS, the antenna check
-and the IR drop check (0.224%) pass. The 165 MHz grade is not signed off (see
-Speed grades).
+The block is signed off as release 1.4.1. Release 1.4.1 takes a
+configuration beat from the LUT port into the entry register without a credit
+(Bomura-SVC Specification, Credit rule) and keeps the die, pins, pin order and
+LEF of release 1.4. In run main-1.4.1b every sign-off check passes at
+148.5 MHz. The worst setup slack is +0.215 ns at the slow corner, on
+``u_address/vweights_b[10]``, the worst clock gating check has +0.362 ns,
+and the worst hold slack is +0.061 ns at the fast corner and +0.124 ns at the
+slow corner. No pin is over its slew, capacitance or fanout limit, DRC shows
+no marker, and LVS, the antenna check and the IR drop check (0.202%) pass.
+The 165 MHz grade is not signed off (see Speed grades).
 
 Every figure names the run that gave it. Runs are listed in the Runs
-document. Release 1.4's build of record is not one uninterrupted run: run
-clean-1.4 built it from a clean checkout with an empty build folder, begun at
-commit c8c5615 and continued at 870cada after its make was stopped during the
-route stage, and run clean-1.4b is ``make signoff`` at 3a8787f in the same
-folder (Release 1.4 record). Each release keeps the floorplan and the pins of
-release 1.0, so the outline, pin and layer figures of run rounds below hold
-for each, and the LEF of release 1.4 is the same file, byte for byte, as that
-of release 1.3. A table that names an earlier run gives that run's figures.
+document. Run main-1.4.1b built the layout with ``make views`` at 12 threads
+at commit 02afb5d, in the folder of run main-1.4.1, and the sign-off command
+and the project's own checks ran on it once its views were committed (Release
+1.4.1 record). Each release keeps the floorplan and the pins of release 1.0,
+so the outline, pin and layer figures of run rounds below hold for each, and
+the LEF of release 1.4.1 is the same file, byte for byte, as that of releases
+1.3 and 1.4. A table that names an earlier run gives that run's figures.
 Figures marked (estimate) rest on the SRAM's typical or abstract view. Slow is
 1.08 V and 125 C, typical 1.20 V and 25 C, and fast 1.32 V and -40 C.
 
@@ -371,7 +372,7 @@ again.
 Scan
 ====
 
-All 6,430 flops are muxed scan flops in eight chains, each from
+All 6,459 flops are muxed scan flops in eight chains, each from
 ``scan_in[i]`` to ``scan_out[i]``, stitched by location after placement. The
 tester sets the mode with two static inputs.
 
@@ -402,16 +403,16 @@ period). In ``test_mode`` the read data registers beside the SRAMs capture
 their scan input instead of the SRAM output, and the SRAMs are covered by
 BIST.
 
-.. list-table:: Chain lengths, run clean-1.4 (``views/svc_scan_chains.txt``)
+.. list-table:: Chain lengths, run main-1.4.1b (``views/svc_scan_chains.txt``)
    :header-rows: 1
    :widths: 50 50
 
    * - Chains
      - Flops
-   * - 0, 4
-     - 803 each
-   * - 1, 2, 3, 5, 6, 7
-     - 804 each
+   * - 0, 1, 3, 4, 6
+     - 807 each
+   * - 2, 5, 7
+     - 808 each
 
 Spare cells and metal-only changes
 ==================================
@@ -672,8 +673,29 @@ capacitance at the slow corner and 0.88 times at the fast corner. Constant outpu
 and ``m_axis_pix_tdata[31:30]``), unread inputs and ``scan_en`` and
 ``test_mode`` have no arcs.
 
-In run clean-1.4 ``make views`` passed every check and its fault run
+In run main-1.4.1b ``make views`` passed every check and its fault run
 rejected every damaged copy.
+
+Changes in the views against release 1.4
+----------------------------------------
+
+The views of release 1.4.1 (run main-1.4.1b, ``views/``) against those of
+release 1.4 (run clean-1.4):
+
+- ``svc.lef`` is the same file, byte for byte (``make lef-unchanged``), and so
+  is the West-Edge Pin Order (``make pin-order-unchanged``).
+- ``svc_func.sdc`` and ``svc_shift.sdc`` differ only in the register whose
+  clock pin is the reference for the port budgets, now
+  ``u_color_a/g_row[1].corrected[11]``. The budgets are unchanged.
+- ``svc.v`` is the netlist of the new layout, with the credit change of
+  ``u_lut_input`` and the changes for timing of the grade work.
+- ``svc_spares.csv`` lists the same 2,232 spare cells, all unused.
+- ``svc_scan_chains.txt`` holds 6,459 flops in chains of 807 and 808.
+- ``svc_slow.lib`` and ``svc_fast.lib`` keep their pins and arcs. Their
+  figures follow the new tree, and their area is 2,903,972 um2 against
+  2,903,890 um2.
+- ``svc.gds``, ``svc.v`` and ``svc.spef`` are named by their checksums in
+  ``svc.sha256``.
 
 Changes in the views against release 1.3
 ----------------------------------------

@@ -1826,7 +1826,8 @@ Power
 -----
 
 Static IR drop is limited to 3% on each rail (VDD and VSS). The plan
-estimated about 0.7%. In run clean-1.4 (release 1.4) the worst static drop is
-0.224% (2.69 mV) on VDD, at the typical corner with the power of the
-sustained workload and every TopMetal2 pin shape of a rail held at the ideal
-supply (an estimate, since the SRAMs are abstracts).
+estimated about 0.7%. In run main-1.4.1b (release 1.4.1) the worst static
+drop is 0.202% (2.43 mV) on VDD and 0.18% (2.13 mV) on VSS, at the typical
+corner with the power of the sustained workload and every TopMetal2 pin shape
+of a rail held at the ideal supply (an estimate, since the SRAMs are
+abstracts).

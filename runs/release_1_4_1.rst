@@ -111,6 +111,160 @@ buffer (``u_address/camera_b[1]`` and ``u_address/tile_y_a[8]``).
 Run main-1.4.1b
 ---------------
 
-Run main-1.4.1b is ``make views NUM_CORES=12`` in the same folder at commit 02afb5d, which builds every
-stage again from the floorplan on the fixed outline (synthesis unchanged). It was running when this
-record was written.
+Run main-1.4.1b is ``make views NUM_CORES=12`` in the same folder at commit 02afb5d, which built every
+stage again from the floorplan on the fixed outline; synthesis was unchanged. The floorplan placed the
+netlist at 53.63% in the core of 2126.4 x 1417.5 um, and the die is release 1.4's, 2146.56 x 1440.18 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - WNS / TNS (ns), hold (ns)
+   * - floorplan, macros, pins, scan, grid, spares
+     - 0.4
+     -
+   * - placement
+     - 1.9
+     - -0.57 / -29.49 at 6.06 ns (the placement report times the grade's constraints)
+   * - scan stitching
+     - 0.6
+     -
+   * - clock tree
+     - 3.1
+     - 0.00 / 0.00, +0.05 (placement estimates)
+   * - global route
+     - 2.8
+     - -0.01 / -0.01, +0.05 (global routes)
+   * - detailed route
+     - 49.7
+     - -0.18 / -0.79, -0.03 (flow); -0.55 / -5.95, -0.02 on sign-off's parasitics
+   * - first repair round, with the extraction of its input
+     - 46.9
+     - -0.08 / -0.19, +0.03 on sign-off's parasitics of its output; 658 nets routed again
+   * - second repair round
+     - 28.3
+     - -0.18 / -0.20, +0.06 (``u_address/u_gate_address/u_icg_street_b_0_1/GATE`` from
+       ``u_address/tile_x_b[6]``, 0.57 ns of output slew); 87 nets routed again
+   * - third repair round
+     - 19.6
+     - +0.014, +0.06; the worst check is the gate enable ``u_icg_street_a_1_0`` from
+       ``u_address/lookup_valid``; 14 nets routed again
+   * - last repair round
+     - 24.5
+     - 0.00 / 0.00, +0.07 (flow); +0.215, +0.061 at sign-off; 192 balance chains in front of 745 early
+       registers, no register output buffer needed; 601 nets routed again
+   * - GDS and views
+     - 3.5
+     - every view check and fault run passed; the LEF equals release 1.4's
+
+The figures of each repair round are sign-off's timing of the round's output, which the next round reads
+before it repairs, except where marked (flow), the flow's own extraction. The last round's passes aimed
+at +0.2 ns with the clock gates' setup uncertainty raised by 0.2 ns, and its step for registers that
+drive a long wire found none short of setup.
+
+Sign-off
+--------
+
+Once ``make views`` of run main-1.4.1b had passed, its small views were committed (commit 2d0269d), and
+``signoff run signoff/svc.toml -j 12 --record`` ran in the same folder and wrote its figures to
+``runs/signoff.csv``, followed by each of the project's own checks as ``make signoff`` runs them. The
+sign-off command took 26 minutes, DRC the longest check (1,495 s).
+
+.. code-block:: text
+
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 126 s
+   PASS  power        3 of 3 items passed, 296 s
+   PASS  ir           2 of 2 items passed, 495 s
+   PASS  lvs          10 of 10 items passed, 508 s
+   PASS  routing      6 of 6 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 1495 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 45 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS svc: 31 passed; not applicable: frozen, levels, record
+
+All 22 project checks then passed: ``scan-sim`` (eight chains of 807 and 808 flops), ``x-check``,
+``check-fanout`` (worst datapath register 23 sinks), ``check-floorplan`` and its fault run,
+``check-gating`` (565 gating checks, worst +0.362 ns) and its fault run, ``clock-report`` and its fault
+run, ``clock-power`` and its fault run, ``utilization`` and its fault run, ``check-spares`` and its fault
+run, ``decap-map`` and its fault run, ``trace-chains`` and its fault run, ``lef-unchanged`` and its
+fault run, and ``pin-order-unchanged``.
+
+Release 1.4 against release 1.4.1
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (clean-1.4, clean-1.4b)
+     - Release 1.4.1 (main-1.4.1b)
+   * - RTL
+     - per-frame read error status
+     - credit of a configuration beat from the port; the sideband loads, BIST read-back chains,
+       stall-last gate enables and colour gain product of the grade work (record RTL freeze)
+   * - Synthesized cells (sign-off's count), at 6.734 ns
+     - 51,900
+     - 53,882 (51,406 logic cells)
+   * - Setup WNS, ``func`` / ``shift``; TNS
+     - +0.036 / +26.292; 0
+     - +0.215 / +26.389; 0 (``u_address/vweights_b[10]`` from ``u_lut_input/entry_beat[57]``)
+   * - Worst clock gating check, ``func``
+     - +0.215
+     - +0.362 (``u_address/u_gate_address/u_icg_street_b_0_1/GATE``)
+   * - Hold, fast / slow
+     - +0.038 / +0.095
+     - +0.061 / +0.124
+   * - Clock pin slew, typical (ps)
+     - 69.2
+     - 66.4
+   * - Register insertion delay, slow, min to max; spread slow (``make clock-report``)
+     - 2.309 to 2.653; 0.344
+     - 2.328 to 2.677; 0.349
+   * - SRAM clock lead over the read data registers, slow
+     - 0.301 to 0.488
+     - 0.392 to 0.499
+   * - Delay and balance buffers (``make clock-power``)
+     - 964 and 121, 1,085
+     - 1,193 together (192 balance chains of the last round in front of 745 registers)
+   * - Power: clock tree / total, typical, sustained workload
+     - 19.45 / 64.35
+     - 20.02 / 65.30 (bounds 20.2 / 67.5)
+   * - IR drop, VDD
+     - 0.224%
+     - 0.202% (2.43 mV)
+   * - Hold delay cells; cells without spare, decap, tie and fill (``make utilization``)
+     - 860; 66,100
+     - 857; 67,580 (bounds 900; 69,400)
+   * - Scan flops in eight chains
+     - 6,430
+     - 6,459
+   * - Spare groups, worst reach of a complete group, worst reach of a kind (``make check-spares``)
+     - 124, none used; 144.4 um; 137.0 um
+     - 124, none used; 144.9 um; 137.0 um
+   * - Decap: share of the free row area, cells, capacitance; tile (8, 5)
+     - 94.4%, 99,340, 2.96 nF; 262 cells, 9.28 pF
+     - 94.4%, 98,918, 2.94 nF; 269 cells, 9.42 pF
+   * - Wire length (um), vias; DRC, LVS, antenna
+     - 4,579,267, 476,887; 0, pass, pass
+     - 4,415,206, 477,396; 0, pass, pass
+   * - Die; LEF, West-Edge Pin Order
+     - 2146.56 x 1440.18 um
+     - the same die; equal to release 1.4's (``make lef-unchanged``, ``pin-order-unchanged``)
+
+Not run or not met
+------------------
+
+- The build is not one uninterrupted ``make signoff`` from an empty ``build/``. Run main-1.4.1 built
+  every stage in the working checkout's cache folder; run main-1.4.1b built them again from the
+  floorplan in the same folder; sign-off and the own checks ran there once the views were committed,
+  as ``signoff run signoff/svc.toml -j 12 --record`` and one ``make`` call for each own check, the
+  commands that ``make signoff`` runs after the views, which it would have built a second time.
+- ``signoff run signoff/svc.toml --release`` was not run.
+- The lock check passed in the working checkout, which holds the locked copy beside it.
+- The clock tree takes 20.02 mW against the bound of 20.2 mW, 0.57 mW more than release 1.4's. Its 210
+  balance buffers, most of them in the 192 chains that the last round put in front of 745 early
+  registers, take 0.886 mW (``make clock-power``).
+- The configuration ``svc_165`` was not run on this layout, and the 165 MHz grade is not signed off.

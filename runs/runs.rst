@@ -1193,15 +1193,15 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 1,824,403 (last round, flow)
      - `Release 1.4.1`_
    * - main-1.4.1b
-     - 02afb5d, the folder of main-1.4.1, 12 threads, every stage again from the floorplan
+     - 02afb5d, the folder of main-1.4.1, 12 threads, every stage again from the floorplan; views committed at 2d0269d
      - 8
-     - running when recorded
-     -
-     -
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS for ``svc`` (31 checks, ``--record``), all 22 project checks pass
+     - -0.01 (global route), -0.55 (route), +0.215 (sign-off), at 6.734 ns
+     - -0.01, -5.95, 0
+     - +0.05, -0.02, +0.061
+     - 0
+     - 0
+     - 1,823,588 (last round, flow)
      - `Release 1.4.1`_
 
 .. include:: mutants.rst

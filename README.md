@@ -7,32 +7,30 @@ blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz, or at 165 MHz in the faster
 speed grade of the same layout.
 
-![Run clean-1.4: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
+![Run main-1.4.1b: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
 
 The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run
-clean-1.4: the eight banks in two pairs of rows, the two source streets between them, the west column
+main-1.4.1b: the eight banks in two pairs of rows, the two source streets between them, the west column
 at the left and the east column at the right, the standard cells coloured by unit and the clock trunk in
 black. `doc/images/svc_clock.png` shows the clock tree alone and `doc/images/svc_spares.png` the 124
 spare cell groups and the decap in the rows.
 
-**Release 1.4 (commit 3a8787f) is the signed-off release. Release 1.4.1, which mends the credit rule of
-configuration beats, is being laid out and is not signed off yet, and the 165 MHz grade of release 1.5
-is not signed off.** Release 1.4 was signed off at 148.5 MHz: run clean-1.4b, `make signoff` at 12
-threads, ended SIGNOFF PASS for `svc` with 31 checks and all 20 project checks passing, and `signoff run
-signoff/svc.toml --release` passed (run release-1.4, `runs/release_1_4.rst`). Commits 680f6dd, 03c8b9b,
-2e2a3b7, 16f2774 and 3a8787f build releases 1.0 to 1.4, and release 1.4 stays buildable from its commit.
-
-Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins and LEF of release 1.4.
-Its RTL takes a configuration beat from the LUT port into the entry register without a credit, as the
-specification's credit rule states; release 1.4 put such a beat, taken just as the credits ran out, into
-the skid buffer, so that one more LUT beat was taken while it waited and, with `mbist_en` behind it, it
-took effect only after BIST mode (no pixel value was wrong). The locked bench holds the case in run
-`test=config`, which fails on release 1.4's RTL and passes now (runs front-1.4.1-pre and front-1.4.1).
-Main builds release 1.4.1 by default: `FLOW_GRADE=svc` makes the flow constraints and synthesis take
-6.734 ns, and `make signoff` judges `svc`. The layout run main-1.4.1b was running when this state was
-recorded (`runs/release_1_4_1.rst`); the run before it, main-1.4.1, ended at +0.042 ns of setup and
-+0.063 ns of hold but derived a larger outline from the netlist, which the floorplan now keeps at
-release 1.4's.
+**Release 1.4.1 is the signed-off release, and the 165 MHz grade of release 1.5 is not signed off.**
+Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins, pin order and LEF of
+release 1.4. Its RTL takes a configuration beat from the LUT port into the entry register without a
+credit, as the specification's credit rule states; release 1.4 put such a beat, taken just as the
+credits ran out, into the skid buffer, so that one more LUT beat was taken while it waited and, with
+`mbist_en` behind it, it took effect only after BIST mode (no pixel value was wrong). The locked bench
+holds the case in run `test=config`, which fails on release 1.4's RTL and passes now (runs
+front-1.4.1-pre and front-1.4.1). Run main-1.4.1b built the layout at commit 02afb5d (`make views
+NUM_CORES=12`, after run main-1.4.1 in the same folder), its views are committed at 2d0269d, and
+`signoff run signoff/svc.toml --record` on it ended SIGNOFF PASS with 31 checks, followed by the
+project's own checks (`runs/release_1_4_1.rst`). Main builds release 1.4.1 by default: `FLOW_GRADE=svc`
+makes the flow constraints and synthesis take 6.734 ns, and `make signoff` judges `svc`. Commits
+680f6dd, 03c8b9b, 2e2a3b7, 16f2774 and 3a8787f build releases 1.0 to 1.4, and release 1.4 stays
+buildable from its commit. The build of release 1.4.1 is not one uninterrupted `make signoff` from an
+empty `build/`: the stages came from `make views` runs in one folder, and sign-off and the own checks
+ran after the views were committed.
 
 Release 1.5 adds a 165 MHz speed grade of the same hard macro: one GDS, one LEF and one pin order,
 signed off both at 148.5 MHz (`signoff/svc.toml`) and at 165 MHz, 6.06 ns (`signoff/svc_165.toml`, the
@@ -61,57 +59,51 @@ table below, with the run that gave each figure.
 | Same die, pins and LEF as release 1.4, pin order unchanged; views committed for both grades | met | `views/release_1_4_lef.sha256`; `views/svc_func_165.sdc` is written by `make views` | open |
 | One uninterrupted `make signoff` from a clean checkout with an empty `build/`, and `--release` for both configurations | stitched build (clean-1.4, clean-1.4b) | not run | open |
 
-The release 1.4 figures below are those of its signed-off build.
+The figures below are those of release 1.4.1's sign-off, run main-1.4.1b.
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, and come from the sign-off command's own
-extraction and timing of the final database of run clean-1.4, except where another run is named. Runs
-are listed in `runs/runs.rst`.
+extraction and timing of the final database of run main-1.4.1b, except where another run is named. Runs
+are listed in `runs/runs.rst`, and release 1.4's figures beside these in `runs/release_1_4_1.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.036 ns, TNS 0; typical (+1.745 ns) and fast (+2.246 ns) corners met | clean-1.4 | met |
-| Hold uncertainty 50 ps, slow and fast corners | +0.095 ns at the slow corner, +0.038 ns at the fast corner | clean-1.4 | met |
-| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.3 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | clean-1.4 | met |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.161 ns of the mean clock arrival | clean-1.4 | met |
-| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), 60.2% utilization without decap and fill | clean-1.4 | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes | clean-1.4 | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | clean-1.4 | met |
-| Static IR drop 3% per rail | 0.224% (2.69 mV), fed over the TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | clean-1.4 | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | clean-1.4 | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | clean-1.4 | met |
-| No datapath register drives more than 24 sinks after placement | check-fanout passes | clean-1.4 | met |
-| About 32,000 standard cells (estimate) | 51,900 cells at synthesis (49,274 logic cells), 66,100 in the final database without spare, decap, tie and fill cells | clean-1.4 | over the estimate, `runs/cell_kinds.rst` |
-| Full scan and clock gating | 6,430 scan flops in eight chains, 171 clock gates and their copies | clean-1.4 | met |
-| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes | clean-1.4 | met |
-| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes | clean-1.4 | met |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.215 ns, TNS 0; typical (+1.745 ns) and fast (+2.314 ns) corners met; every clock gating check at +0.362 ns or more | main-1.4.1b | met |
+| Hold uncertainty 50 ps, slow and fast corners | +0.124 ns at the slow corner, +0.061 ns at the fast corner | main-1.4.1b | met |
+| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.4 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist (807 and 808 flops) | main-1.4.1b | met |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.118 ns of the mean clock arrival | main-1.4.1b | met |
+| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), release 1.4's; 60.5% utilization without decap and fill | main-1.4.1b | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes; LEF and pin order equal to release 1.4's | main-1.4.1b | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | main-1.4.1b | met |
+| Static IR drop 3% per rail | 0.202% (2.43 mV) on VDD, 0.18% on VSS, fed over the TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | main-1.4.1b | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | main-1.4.1b | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | main-1.4.1b | met |
+| No datapath register drives more than 24 sinks after placement | check-fanout passes (worst datapath register 23 sinks) | main-1.4.1b | met |
+| About 32,000 standard cells (estimate) | 53,882 cells at synthesis (51,406 logic cells), 67,580 in the final database without spare, decap, tie and fill cells | main-1.4.1b | over the estimate, `runs/cell_kinds.rst` |
+| Full scan and clock gating | 6,459 scan flops in eight chains, 174 clock gates and their copies (565 in all) | main-1.4.1b | met |
+| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes; worst clock pin slew 66.4 ps at the typical corner | main-1.4.1b | met |
+| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes | main-1.4.1b | met |
+| Power at most 67.5 mW, clock tree at most 20.2 mW (typical, sustained workload) | 65.30 mW, of which 20.02 mW in the clock tree | main-1.4.1b | met |
 
-Power on the sustained workload is 64.35 mW, of which 19.45 mW in the clock tree, 10.19 mW in the SRAMs
-and 0.08 mW of leakage (run clean-1.4, typical corner, estimate on the SRAM's typical view). The
+Power on the sustained workload is 65.30 mW, of which 20.02 mW in the clock tree, 10.19 mW in the SRAMs
+and 0.08 mW of leakage (run main-1.4.1b, typical corner, estimate on the SRAM's typical view). The
 gate-level bench passes on the synthesized and the final netlist from three random starts and from all
 ones, and equivalence and the RTL comparison of the final netlist pass.
 
 ### Open
 
-Release 1.5: no routed database of its flow has been signed off yet. Run main-1.5 (a clean clone at 12
-threads) was in its third repair round when this state was recorded, and its stages are kept outside
-the repository. Before the first round's repair it read -0.95 ns and -23.6 ns TNS on sign-off's
-extraction, against -1.06 ns and -21.3 ns for release 1.4 at 6.734 ns at the same point. After the
-second round it misses 6.06 ns at 63 endpoints by up to -0.68 ns (-14.1 ns TNS): the BIST read-back,
-the gain products of `u_color_a` (-0.57 ns) and the matrix products of `u_color_b` (-0.49 ns), with no
-clock gating check below zero (`runs/release_1_5.rst`, State of run main-1.5, with the next steps). The build of record of
-release 1.5 must follow a run of the same flow whose views are committed first, because sign-off's
-`rebuilt` check holds the committed views to the built ones. The clock tree is release 1.4's; whether
-the grade closes without a shorter tree is not yet shown.
+Release 1.4.1, not met as written: the build is not one uninterrupted `make signoff` from an empty
+`build/`. Run main-1.4.1 built every stage in the working checkout's cache folder, run main-1.4.1b built
+them again from the floorplan on in the same folder once the outline was fixed, and sign-off and the own
+checks ran there after the views of main-1.4.1b were committed, as `signoff run signoff/svc.toml
+--record` and one `make` call for each own check, the commands that `make signoff` runs after the views.
+`signoff run signoff/svc.toml --release` was not run. No item of `signoff/pending` is left.
 
-Release 1.4, not met as written: the build of record (run clean-1.4) started from an empty `build/` at commit c8c5615
-and went on at 870cada from the repair rounds on, after its make had been stopped by mistake during the
-route stage and the rest of that recipe run by hand; the inputs of the earlier stages are equal at both
-commits (`runs/release_1_4.rst`). Setup slack is +0.036 ns, against +0.277 ns in release 1.3, on a
-matrix product of `u_color_b`, and hold at the fast corner +0.038 ns against +0.060 ns. The lock check
-was N/A in the run's folder and passes in the working checkout (run front-1.4). No item of
-`signoff/pending` is left.
+Release 1.5: the grade does not close. After the first repair round of run main-1.5d at 6.06 ns it
+missed at 22 endpoints by up to -0.66 ns (-3.19 ns TNS) on sign-off's extraction, at the address gate
+enable, the colour row sum and a few others (`runs/release_1_5.rst`, with the next steps). Release
+1.4.1 carries the RTL and flow of that work at 6.734 ns.
 
 ## Verification
 

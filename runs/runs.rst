@@ -1203,6 +1203,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      - 1,823,588 (last round, flow)
      - `Release 1.4.1`_
+   * - ci-1.4.1b
+     - 167d0ee and 2d0269d, clean clones, empty HOME, NUM_CORES=3
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed, at both commits
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

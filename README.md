@@ -113,7 +113,7 @@ over all modules and 19 of 20 in control logic are caught (the two survivors cha
 `runs/mutants.rst`), and coverage reads 100% of 571 lines and 179 branches (run front-1.4.1). CI
 (`.ci/run`) also runs the flow through placement with its checks, the early sign-off of the configuration
 that the flow closes, the four-state reset check, the floorplan check with its fault run and the fanout
-check (run ci-1.4.1: 7 passed, 0 failed).
+check (runs ci-1.4.1 and ci-1.4.1b: 7 passed, 0 failed).
 
 The RTL is frozen at commit fe33e9f (`runs/rtl_freeze.rst`). From then on an RTL change needs a reason
 from a report, a review or a failing test. The changes since, the per-frame read error status of

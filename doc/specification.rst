@@ -1711,8 +1711,8 @@ Changes of the flow
        constraints. The clock report gives, beside each bank's SRAM clock
        lead, the worst setup slack of its read path and the worst setup and
        hold slack of its inputs. ``make check-gating`` holds every clock
-       gating check of ``func`` to +0.05 ns in both configurations, from the
-       timing tables of sign-off. ``make utilization`` bounds the hold delay
+       gating check of ``func`` to +0.05 ns in each configuration that
+       ``make signoff`` judges, from the timing tables of sign-off. ``make utilization`` bounds the hold delay
        cells at 900 and the cells without spare, decap, tie and fill at
        69,400.
    * - Views

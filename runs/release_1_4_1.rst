@@ -192,6 +192,15 @@ run, ``clock-power`` and its fault run, ``utilization`` and its fault run, ``che
 run, ``decap-map`` and its fault run, ``trace-chains`` and its fault run, ``lef-unchanged`` and its
 fault run, and ``pin-order-unchanged``.
 
+Run release-1.4.1 is ``signoff run signoff/svc.toml --release -j 12`` in the same folder with its
+own output folder, at commit 527bf99, which holds the record of the sign-off run in
+``runs/signoff.csv``. It ended SIGNOFF PASS with 32 checks, the record among them.
+
+.. code-block:: text
+
+   release-1.4.1  PASS  record       18 of 18 items passed, 0 s
+   release-1.4.1  SIGNOFF PASS svc: 32 passed; not applicable: frozen, levels
+
 Release 1.4 against release 1.4.1
 ---------------------------------
 
@@ -262,7 +271,6 @@ Not run or not met
   floorplan in the same folder; sign-off and the own checks ran there once the views were committed,
   as ``signoff run signoff/svc.toml -j 12 --record`` and one ``make`` call for each own check, the
   commands that ``make signoff`` runs after the views, which it would have built a second time.
-- ``signoff run signoff/svc.toml --release`` was not run.
 - The lock check passed in the working checkout, which holds the locked copy beside it.
 - The clock tree takes 20.02 mW against the bound of 20.2 mW, 0.57 mW more than release 1.4's. Its 210
   balance buffers, most of them in the 192 chains that the last round put in front of 745 early

@@ -1214,6 +1214,17 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - release-1.4.1
+     - 527bf99, the folder of main-1.4.1b, 12 threads
+     - 8
+     - ``signoff run signoff/svc.toml --release``: SIGNOFF PASS, 32 checks, record included
+     - +0.215
+     - 0
+     - +0.061
+     - 0
+     - 0
+     -
+     - `Release 1.4.1`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

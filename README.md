@@ -24,8 +24,9 @@ credits ran out, into the skid buffer, so that one more LUT beat was taken while
 holds the case in run `test=config`, which fails on release 1.4's RTL and passes now (runs
 front-1.4.1-pre and front-1.4.1). Run main-1.4.1b built the layout at commit 02afb5d (`make views
 NUM_CORES=12`, after run main-1.4.1 in the same folder), its views are committed at 2d0269d, and
-`signoff run signoff/svc.toml --record` on it ended SIGNOFF PASS with 31 checks, followed by the
-project's own checks (`runs/release_1_4_1.rst`). Main builds release 1.4.1 by default: `FLOW_GRADE=svc`
+`signoff run signoff/svc.toml --record` on it ended SIGNOFF PASS with 31 checks, followed by all 22
+project checks passing, and `signoff run signoff/svc.toml --release` passed with 32 checks (run
+release-1.4.1, `runs/release_1_4_1.rst`). Main builds release 1.4.1 by default: `FLOW_GRADE=svc`
 makes the flow constraints and synthesis take 6.734 ns, and `make signoff` judges `svc`. Commits
 680f6dd, 03c8b9b, 2e2a3b7, 16f2774 and 3a8787f build releases 1.0 to 1.4, and release 1.4 stays
 buildable from its commit. The build of release 1.4.1 is not one uninterrupted `make signoff` from an
@@ -98,7 +99,7 @@ Release 1.4.1, not met as written: the build is not one uninterrupted `make sign
 them again from the floorplan on in the same folder once the outline was fixed, and sign-off and the own
 checks ran there after the views of main-1.4.1b were committed, as `signoff run signoff/svc.toml
 --record` and one `make` call for each own check, the commands that `make signoff` runs after the views.
-`signoff run signoff/svc.toml --release` was not run. No item of `signoff/pending` is left.
+No item of `signoff/pending` is left.
 
 Release 1.5: the grade does not close. After the first repair round of run main-1.5d at 6.06 ns it
 missed at 22 endpoints by up to -0.66 ns (-3.19 ns TNS) on sign-off's extraction, at the address gate

@@ -318,13 +318,15 @@ early: $(build)/place/svc.odb
 check-floorplan: $(build)/place/svc.odb
 	$(openroad) scripts/check_floorplan.tcl
 
-# the check must reject a copy of the placed design with bank a2 turned away from its street
+# the check must reject a copy of the placed design with bank a2 turned away from its street and the
+# seam between the back-to-back rows closed
 check-floorplan-fault: $(build)/place/svc.odb
 	$(openroad) scripts/floorplan_fault.tcl
 	@if PLACED_DB=$(build)/fault/svc.odb $(openroad) scripts/check_floorplan.tcl > $(build)/fault/check.log 2>&1; then \
 	    echo "check_floorplan passed a bad floorplan"; exit 1; \
 	fi
 	@grep "u_bank_a2" $(build)/fault/check.log
+	@grep "back to back" $(build)/fault/check.log
 	@echo "check_floorplan rejected the bad floorplan as expected"
 
 FORCE:

@@ -28,7 +28,7 @@ set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 set columns [expr {$core_x1 - $core_x0 - 2 * $macro_width - $macro_gap}]
 set west_column [expr {round($columns * $west_share / 0.48) * 0.48}]
-set street [expr {($core_y1 - $core_y0 - 4 * $macro_height) / 2}]
+set street [expr {($core_y1 - $core_y0 - 4 * $macro_height - $macro_seam) / 2}]
 if {$columns < 0 || $street < 2 * $macro_halo} {
     error [format "core too small for the banks: columns %.1f um, streets %.1f um" $columns $street]
 }
@@ -43,7 +43,7 @@ puts [format "west column %.1f um, east column %.1f um, streets %.1f um" \
 # R0 keeps the pins on the south edge and MX turns them to the north.
 set north_row [expr {$core_y1 - $macro_height}]
 set a_south_row [expr {$north_row - $street - $macro_height}]
-set b_north_row [expr {$a_south_row - $macro_height}]
+set b_north_row [expr {$a_south_row - $macro_seam - $macro_height}]
 set south_row $core_y0
 set placement [dict create \
     a0 [list $west_x $north_row R0] \

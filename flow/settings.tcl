@@ -25,6 +25,9 @@ set site CoreSite
 # macros
 set macro_halo 40.0
 set macro_gap 40.0
+# the banks' nwell reaches their non-pin edge and their Metal2 comes within 0.03 um of it, so the two
+# rows that stand back to back keep this seam, over the 1.8 um of NW.b1 and six Metal2 tracks wide
+set macro_seam 2.52
 set west_share [expr {2.0 / 3.0}]
 
 # routing and grid

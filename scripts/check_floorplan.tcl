@@ -125,8 +125,11 @@ if {[dict exists $banks u_bank_a0/u_sram/u_macro] && [dict exists $banks u_bank_
     }
 }
 if {[dict exists $banks u_bank_a1/u_sram/u_macro] && [dict exists $banks u_bank_b0/u_sram/u_macro]} {
-    if {[[[dict get $banks u_bank_a1/u_sram/u_macro] getBBox] yMin] != [[[dict get $banks u_bank_b0/u_sram/u_macro] getBBox] yMax]} {
-        fail "source A banks 1 and 3 and source B banks 0 and 2 are not back to back"
+    set seam [microns [expr {[[[dict get $banks u_bank_a1/u_sram/u_macro] getBBox] yMin] \
+        - [[[dict get $banks u_bank_b0/u_sram/u_macro] getBBox] yMax]}]]
+    if {abs($seam - $macro_seam) > 0.001} {
+        fail [format "source A banks 1 and 3 stand %.3f um from source B banks 0 and 2, not %.2f um back to back" \
+            $seam $macro_seam]
     }
 }
 

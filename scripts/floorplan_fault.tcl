@@ -14,5 +14,14 @@ lassign [$bank getLocation] x y
 $bank setLocation [expr {$x + $x0 - [$after xMin]}] [expr {$y + $y0 - [$after yMin]}]
 $bank setPlacementStatus LOCKED
 
+# source B banks 0 and 2 moved north against the row above, closing the seam
+foreach name {u_bank_b0/u_sram/u_macro u_bank_b2/u_sram/u_macro} {
+    set bank [[ord::get_db_block] findInst $name]
+    lassign [$bank getLocation] x y
+    $bank setPlacementStatus PLACED
+    $bank setLocation $x [expr {$y + round($macro_seam * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    $bank setPlacementStatus LOCKED
+}
+
 file mkdir $build_dir/fault
 write_db $build_dir/fault/svc.odb

@@ -530,7 +530,8 @@ test:
 # signoff/pending lists it under its target name, and as failed otherwise.
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault check-gating check-gating-fault clock-report \
     clock-report-fault clock-power clock-power-fault utilization utilization-fault check-spares \
-    check-spares-fault decap-map decap-map-fault trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged
+    check-spares-fault decap-map decap-map-fault trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged \
+    macro-drc macro-drc-fault
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -550,6 +551,23 @@ signoff: $(build)/final/svc.gds views
 	    fi; \
 	done; \
 	exit $$status
+
+# the kit's main and maximal decks on bands along every macro edge, where sign-off sees the macro as a
+# black box. the fault run must catch the back-to-back rows with their seam closed.
+.PHONY: macro-drc macro-drc-fault
+macro_drc_threads = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
+macro-drc: $(build)/final/svc.gds
+	$(PYTHON_EXE) scripts/check_macro_drc.py $< $(build)/macro_drc --threads $(macro_drc_threads)
+
+macro-drc-fault: $(build)/final/svc.gds
+	@mkdir -p $(build)/macro_drc_fault
+	$(PYTHON_EXE) scripts/macro_drc_fault.py $< $(build)/macro_drc_fault/svc.gds
+	@if $(PYTHON_EXE) scripts/check_macro_drc.py $(build)/macro_drc_fault/svc.gds $(build)/macro_drc_fault \
+	        --threads $(macro_drc_threads) > $(build)/macro_drc_fault/check.log 2>&1; then \
+	    echo "check_macro_drc passed a layout with the seam closed"; exit 1; \
+	fi
+	@grep "deck NW.b:" $(build)/macro_drc_fault/check.log
+	@echo "check_macro_drc rejected the closed seam as expected"
 
 # scan chain order traced from the final database's netlist, for the tester and the shift simulation. it
 # must equal the order that the stitching wrote.

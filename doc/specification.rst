@@ -1058,7 +1058,7 @@ source has a horizontal street with its four banks facing it.
    * - 2
      - A bank 1, A bank 3
      - MX, pins up
-   * - 3, back to back with row 2
+   * - 3, back to back with row 2, 2.52 um below it
      - B bank 0, B bank 2
      - R0, pins down
    * - street B
@@ -1090,6 +1090,23 @@ of rule NW.b1, and gave 150 markers. With the rows on the site grid, the
 nearest row end in the macro stage of run trunk lies 2.48 um from a macro
 side, which leaves at least 2.24 um of PWell. Sign-off's DRC of run trunk
 found no NW.b1 marker, nor any other.
+
+Rows 2 and 3 turn their non-pin edges to each other and stand 2.52 um
+apart. The NWell of a bank reaches that edge, so abutted banks leave notches
+of NWell under the 0.62 um of rule NW.b all along the seam. The seam is wider
+than the 1.8 um of rule NW.b1, six Metal2 tracks (0.42 um) wide, and narrower
+than a cell row, so no row is left in it. Each row moves 1.26 um from the
+middle of the core, and each street loses 1.26 um.
+
+Sign-off's DRC takes the kit's SRAM as a black box, so it does not see a
+fault between a bank's own shapes and those beside it. ``make macro-drc``
+runs the kit's main and maximal decks on windows that hold whole banks and
+15 um around them, and counts every marker within 12 um of a bank edge. A
+marker on a window edge comes from the cut, and one deeper in a bank lies in
+the kit's own layout, so both are listed and not counted. Sign-off runs the
+kit's extra rules on the whole block too (``extra_rules`` in
+``signoff/svc.toml``), which it would otherwise leave out on a block of this
+size.
 
 Each BIST input register drives the same pin of all eight macros, and the
 pins of banks 0 to 3 of source A face street A while those of source B face
@@ -1170,11 +1187,11 @@ that stage's log, and the others are worked out from those.
      - core + 2 x 10.08 um and + 2 x 11.34 um (floorplan stage)
      - 2,146.56 x 1,440.18 um
    * - Street height between macro rows
-     - (1,417.5 - 4 x 136.97) / 2 (macro stage)
-     - 434.8 um
+     - (1,417.5 - 4 x 136.97 - 2.52) / 2 (macro stage of run main-1.4.2)
+     - 433.6 um
    * - Street height free for cells
-     - 434.81 - 2 x 40
-     - 354.8 um
+     - 433.55 - 2 x 40
+     - 353.6 um
    * - Both columns
      - 2,126.4 - 2 x 702.83 - 40
      - 680.7 um

@@ -10,6 +10,10 @@ sdc = ["constraints/svc_func.sdc"]
 name = "shift"
 sdc = ["constraints/svc_shift.sdc"]
 
+# the kit's extra rules too, which a release of this size would leave out
+[decks]
+extra_rules = true
+
 # clock tree power and total power on the sustained workload, typical corner
 [[goal]]
 figure = "clock_power_mw"

@@ -126,8 +126,9 @@ signoff/svc.toml` in full, and `signoff run signoff/svc_165.toml` too with `FLOW
 the project's own checks: the
 scan shift simulation through all eight chains, the four-state reset check, the register fanout, the
 floorplan check, the clock gating margin, the clock report, the count of delay and balance buffers, the
-utilization with its bounds, the spare cell check, the decap map, the chain trace and the comparison of
-the LEF and the pin order with release 1.4's, each with its fault run. Open items stand in `signoff/pending`. `make -n signoff` only prints what it would run.
+utilization with its bounds, the spare cell check, the decap map, the chain trace, the comparison of
+the LEF and the pin order with release 1.4's, and the kit's decks along the bank edges, each with its
+fault run. Open items stand in `signoff/pending`. `make -n signoff` only prints what it would run.
 
 ## Layout of the repository
 
@@ -181,6 +182,7 @@ when they are missing.
 | `make check-spares` | fails when a logic cell has no complete spare group within 150 um or a spare kind beyond 150 um, when a spare cell is missing, moved, resized, not fixed, or not tied within its group, or when decap covers under 40% of the free row area (`check-spares-fault` shows it failing) |
 | `make decap-map` | decap capacitance in total and per 100 um tile beside the tile's switching power, from the last sign-off run, with a picture; fails on a tile above 0.1 mW without decap (`decap-map-fault` shows it failing) |
 | `make lef-unchanged`, `pin-order-unchanged` | the LEF against the checksum of release 1.4's, and the pin order against `doc/pin_order.rst`, each with a fault run |
+| `make macro-drc` | the kit's main and maximal decks on windows around the eight banks, failing on any marker within 12 um of a bank edge, where sign-off takes the bank as a black box (`macro-drc-fault` shows it failing on a copy with rows 2 and 3 abutted) |
 | `make check-gating` | every clock gating check of `func` at +0.05 ns or more in each configuration that `make signoff` judges, from sign-off's timing tables (`check-gating-fault` shows it failing) |
 | `make cell-kinds` | cells and area by kind at every stage, from each stage's database |
 | `make pictures` | the layout pictures of the final database (units, clock tree, spare groups and decap) |

@@ -20,6 +20,13 @@ slow corner. No pin is over its slew, capacitance or fanout limit, DRC shows
 no marker, and LVS, the antenna check and the IR drop check (0.202%) pass.
 The 165 MHz grade is not signed off (see Speed grades).
 
+The GDS of release 1.4.1 breaks rules NW.b and M2.b of the kit's main deck
+along the seam between bank rows 2 and 3 (y = 720.09 um), where the two rows
+abut. Sign-off's DRC takes the kit's SRAM as a black box and does not see
+these markers. Release 1.4.2 sets the rows 2.52 um apart and keeps the die,
+pins, pin order and LEF. It is not signed off yet, so no GDS of this block
+is fit for tape-out.
+
 Every figure names the run that gave it. Runs are listed in the Runs
 document. Run main-1.4.1b built the layout with ``make views`` at 12 threads
 at commit 02afb5d, in the folder of run main-1.4.1, and the sign-off command

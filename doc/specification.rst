@@ -1534,6 +1534,16 @@ sustained workload, at most 900 hold delay cells, at most 69,400 cells
 without spare, decap, tie and fill, and every clock gating check of
 ``func`` at +0.05 ns or more.
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 is release 1.4.1 with rows 2 and 3 of the banks 2.52 um apart
+(section Macro rows). The RTL, the constraints, the die, the pins, the pin
+order and the LEF are those of release 1.4.1, and so are its targets. The
+kit's main and maximal decks must leave no marker within 12 um of a bank
+edge (``make macro-drc``), and sign-off runs the kit's extra rules on the
+whole block.
+
 Speed grade
 -----------
 

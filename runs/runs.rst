@@ -1225,6 +1225,62 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 0
      -
      - `Release 1.4.1`_
+   * - seam-pair
+     - two macros as rows 2 and 3, no flow (``scripts/check_macro_drc.py``, 1 thread per deck)
+     - 8
+     - abutted: 76 M2.b and 2 NW.b markers of the main deck within 12 um of the edges, none of the
+       maximal deck; 2.52 um apart: none of either
+     -
+     -
+     -
+     -
+     - 78, 0
+     -
+     - `Release 1.4.2`_
+   * - main-1.4.2
+     - f2a626e, empty build, 12 threads
+     - 8
+     - third repair round, going on at the time of this row
+     -
+     -
+     -
+     - 0
+     - 0 (drc-route)
+     -
+     - `Release 1.4.2`_
+   * - macro-drc-route
+     - main-1.4.2's routed GDS, 66efc31's check, 1 thread per deck
+     - 8
+     - ``make macro-drc`` passes: 0 markers in the bands from the main and the maximal deck
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.4.2`_
+   * - drc-route
+     - main-1.4.2's routed GDS, ``signoff run -D layout=route --only drc -j 2`` with the extra rules
+     - 8
+     - drc passes, 3 of 3 items, 8,792 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.4.2`_
+   * - ci-1.4.2
+     - 66efc31, clean clone, empty HOME, NUM_CORES=2
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst
@@ -1253,3 +1309,4 @@ OpenROAD reports, with the eight macros (770,133 um2).
 .. include:: speed_grade.rst
 .. include:: release_1_5.rst
 .. include:: release_1_4_1.rst
+.. include:: release_1_4_2.rst

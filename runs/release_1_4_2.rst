@@ -1,0 +1,106 @@
+Release 1.4.2
+=============
+
+Release 1.4.2 is release 1.4.1 with bank rows 2 and 3 set 2.52 um apart. In the GDS of release 1.4.1
+the two rows stood back to back with no gap, at y = 720.09 um, and the kit's main deck finds NW.b and
+M2.b markers all along that seam. The RTL, the constraints, the die, the pins and the LEF are those of
+release 1.4.1.
+
+The fault
+---------
+
+The NWell of a bank reaches its non-pin edge, and about a thousand Metal2 shapes along that edge end
+0.03 um from it. Abutted, the mirrored banks of rows 2 and 3 leave notches of NWell under the 0.62 um of
+NW.b and Metal2 shapes 0.06 um apart, under the 0.21 um of M2.b. Sign-off's drc took the
+kit's SRAM as a black box and passed. The floorplan check required the rows to touch.
+
+A layout of two macros placed as rows 2 and 3 (R0 below, MX above, the same x) was checked with
+``scripts/check_macro_drc.py``, which counts the markers within 12 um of a bank edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seam
+     - Main deck
+     - Maximal deck
+   * - 0 (release 1.4.1)
+     - 76 M2.b, 2 NW.b, among them (416.91, 200.00) and (285.94, 200.00), 416.9 um and 285.9 um from the
+       west edge as the markers at x = 880.65 um and 1492.74 um of the release 1.4.1 layout
+     - 0
+   * - 2.52 um
+     - 0
+     - 0
+
+In both layouts the maximal deck also gives 6 M2.c1 markers (Metal2 end-cap enclosure of Via1) inside
+the kit's row decoder cell ``RM_IHPSG13_2P_ROWDEC6``, about 55 um from the nearest bank edge. A lone
+macro gives none. They are the kit's own layout and are listed, not counted.
+
+The fix
+-------
+
+Each row moves 1.26 um (three Metal2 tracks) away from the middle of the core, so the seam is 2.52 um:
+over the 1.8 um of NW.b1, six Metal2 tracks wide, and narrower than a cell row (3.78 um), so no row is
+left in it (``macro_seam`` in ``flow/settings.tcl``, commit f2a626e). Each street loses 1.26 um, from
+434.8 um to 433.6 um. ``scripts/check_floorplan.tcl`` holds the seam to the setting, and its fault run
+also closes the seam of banks b0 and b2.
+
+``make macro-drc`` runs the kit's main and maximal decks on six windows that hold whole banks and 15 um
+around them, and fails on every marker within 12 um of a bank edge (commit 66efc31). ``make
+macro-drc-fault`` moves the banks of row 2 down against row 3 in a copy of the GDS and must fail with
+NW.b. ``signoff/svc.toml`` sets ``extra_rules``, so that sign-off runs the kit's extra rules on the
+whole block as well.
+
+Run main-1.4.2
+--------------
+
+Run main-1.4.2 is ``make views NUM_CORES=12`` at commit f2a626e with an empty ``build/``. The macro stage
+reports streets of 433.6 um, and the floorplan check passes with the seam at 2.52 um; its fault run now
+reports ``source A banks 1 and 3 stand 0.000 um from source B banks 0 and 2, not 2.52 um back to
+back``. Between 00:22 and 01:20 up to eight threads of deck runs on the two-macro layouts ran beside it,
+and from 02:48 on the two probes below took three more, so its stage times are not those of a quiet
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - synthesis
+     - 1.2
+   * - floorplan, macros, pins, scan, grid, spares
+     - 0.6
+   * - placement
+     - 6.5
+   * - scan stitching
+     - 1.3
+   * - clock tree
+     - 5.9
+   * - global route
+     - 6.6
+   * - detailed route, with three rounds of antenna repair
+     - 112.8
+   * - first repair round, with the extraction of its input
+     - 95.0
+   * - second repair round
+     - 49.4
+
+Two probes ran on its routed database, streamed with ``make build/svc/route/svc.gds``:
+
+.. code-block:: text
+
+   macro-drc-route  macro-drc: 8 macros in 6 windows, bands of +-12 um along their edges
+   macro-drc-route  macro-drc: main deck, 0 markers in the bands, 10521 on window edges, 705 s
+   macro-drc-route  macro-drc: maximal deck, 0 markers in the bands, 2512 on window edges, 1767 s
+   macro-drc-route  macro-drc: maximal deck M2.c1: 6 markers inside a macro, beyond the bands, not counted
+   drc-route        PASS  drc          3 of 3 items passed, 8792 s
+   drc-route                note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+Run drc-route is ``signoff run signoff/svc.toml -D layout=route --only drc -j 2`` with ``extra_rules``
+set. At two threads sign-off runs the extra rules as one deck on one core, which took 140 minutes.
+
+Not run or not met
+------------------
+
+- At the time of this record run main-1.4.2 was in its third repair round. Its last round, views and
+  sign-off had not run, so release 1.4.2 is not signed off, and ``views/`` holds release 1.4.1's views.
+- ``signoff run --release`` has not run on release 1.4.2.

@@ -15,7 +15,18 @@ at the left and the east column at the right, the standard cells coloured by uni
 black. `doc/images/svc_clock.png` shows the clock tree alone and `doc/images/svc_spares.png` the 124
 spare cell groups and the decap in the rows.
 
-**Release 1.4.1 is the signed-off release, and the 165 MHz grade of release 1.5 is not signed off.**
+**Release 1.4.2 mends a DRC fault of release 1.4.1 and is not signed off yet.** In the GDS of release
+1.4.1 bank rows 2 and 3 stand back to back with no gap, at y = 720.09 um. The bank's NWell reaches that
+edge and Metal2 shapes end 0.03 um from it, so the kit's main deck finds NW.b and M2.b markers along the
+seam, which sign-off's drc does not see because it takes the kit's SRAM as a black box. Main now sets
+the two rows 2.52 um apart (commit f2a626e), checks the bank edges with the kit's main and maximal decks
+in `make macro-drc` (commit 66efc31), and has sign-off run the kit's extra rules on the whole block. Run
+main-1.4.2 builds the layout from an empty `build/`; its routed database passes `make macro-drc` and
+sign-off's drc with the extra rules (runs macro-drc-route and drc-route, `runs/release_1_4_2.rst`). Its
+repair rounds, views and sign-off had not finished at commit time, so the views in `views/` and every
+figure below are still release 1.4.1's, whose layout holds the fault.
+
+**Release 1.4.1 was the signed-off release, and the 165 MHz grade of release 1.5 is not signed off.**
 Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins, pin order and LEF of
 release 1.4. Its RTL takes a configuration beat from the LUT port into the entry register without a
 credit, as the specification's credit rule states; release 1.4 put such a beat, taken just as the

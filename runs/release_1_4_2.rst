@@ -83,6 +83,19 @@ machine.
      - 95.0
    * - second repair round
      - 49.4
+   * - third repair round
+     - 50.7
+   * - last repair round
+     - 64.8
+   * - GDS and views
+     - 6.3
+
+The last round put 607 balance chains in front of 2,561 early registers (release 1.4.1: 192 chains in
+front of 745), which left the registers at 2.278 to 2.723 ns of insertion delay at the slow corner,
+gave one register an output buffer and routed 1,562 nets again, with two rounds of antenna repair. On
+the flow's own extraction it ends at 0.00 ns of setup slack and +0.04 ns of hold, in a design area of
+1,833,088 um2. ``make views`` passed every view check, every fault run rejected its damaged copy, and
+``svc.lef`` and the West-Edge Pin Order are unchanged (views committed at 6ce4b42).
 
 Two probes ran on its routed database, streamed with ``make build/svc/route/svc.gds``:
 
@@ -101,6 +114,18 @@ set. At two threads sign-off runs the extra rules as one deck on one core, which
 Not run or not met
 ------------------
 
-- At the time of this record run main-1.4.2 was in its third repair round. Its last round, views and
-  sign-off had not run, so release 1.4.2 is not signed off, and ``views/`` holds release 1.4.1's views.
+- Sign-off of the final database of run main-1.4.2, ``signoff run signoff/svc.toml -j 12 --record``,
+  started at 07:01 once the views were copied. With the extra rules its DRC runs as about a dozen
+  decks in four lanes, and it had not ended when this record was written, so release 1.4.2 is not
+  signed off and ``runs/signoff.csv`` still holds release 1.4.1's figures. The figures of the table
+  in the README are release 1.4.1's.
+- The own checks that read sign-off's reports (``check-gating``, ``clock-power`` and ``decap-map``,
+  each with its fault run) have not run on release 1.4.2.
 - ``signoff run --release`` has not run on release 1.4.2.
+- The last round's 607 balance chains are about three times release 1.4.1's, and the clock tree power
+  of release 1.4.1 was already 20.02 mW against the bound of 20.2 mW. Whether release 1.4.2 meets that
+  bound is not known until sign-off's power check has run.
+- The stage times are longer than release 1.4.1's (detailed route 112.8 minutes against 49.7, the
+  repair rounds 260 minutes against 119). Deck runs beside the flow took up to eight more threads during
+  placement and routing, and the detailed route and the repair rounds each needed two or three rounds of
+  antenna repair.

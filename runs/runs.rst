@@ -1240,13 +1240,13 @@ OpenROAD reports, with the eight macros (770,133 um2).
    * - main-1.4.2
      - f2a626e, empty build, 12 threads
      - 8
-     - third repair round, going on at the time of this row
-     -
-     -
-     -
+     - views (every view check and fault run passes, LEF unchanged); sign-off not ended at the time of this row
+     - 0.00 (last round, flow)
+     - 0.00
+     - +0.04 (flow)
      - 0
      - 0 (drc-route)
-     -
+     - 1,833,088 (last round, flow)
      - `Release 1.4.2`_
    * - macro-drc-route
      - main-1.4.2's routed GDS, 66efc31's check, 1 thread per deck

@@ -21,10 +21,11 @@ edge and Metal2 shapes end 0.03 um from it, so the kit's main deck finds NW.b an
 seam, which sign-off's drc does not see because it takes the kit's SRAM as a black box. Main now sets
 the two rows 2.52 um apart (commit f2a626e), checks the bank edges with the kit's main and maximal decks
 in `make macro-drc` (commit 66efc31), and has sign-off run the kit's extra rules on the whole block. Run
-main-1.4.2 builds the layout from an empty `build/`; its routed database passes `make macro-drc` and
-sign-off's drc with the extra rules (runs macro-drc-route and drc-route, `runs/release_1_4_2.rst`). Its
-repair rounds, views and sign-off had not finished at commit time, so the views in `views/` and every
-figure below are still release 1.4.1's, whose layout holds the fault.
+main-1.4.2 built the layout from an empty `build/` with `make views NUM_CORES=12`, and its views, with
+the LEF and pin order of release 1.4.1, are committed at 6ce4b42. Its routed database passes `make
+macro-drc` and sign-off's drc with the extra rules (runs macro-drc-route and drc-route). Sign-off of its
+final database had not ended when this was written, so the figures below are still release 1.4.1's,
+whose layout holds the fault (`runs/release_1_4_2.rst`).
 
 **Release 1.4.1 was the signed-off release, and the 165 MHz grade of release 1.5 is not signed off.**
 Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins, pin order and LEF of

@@ -290,7 +290,7 @@ pin-order: $(PIN_DB)
 check-spares: $(build)/final/svc.odb
 	$(openroad) scripts/check_spares.tcl
 
-# the check must reject a copy of the final design without groups 1 and 123, with the flop of group 2
+# the check must reject a copy of the final design without group 1 and the last group, with the flop of group 2
 # moved 20 um east and with an inverter output of group 3 on a logic net, read with a list that names
 # the still tied spare_5_nor_0 as used
 check-spares-fault: $(build)/final/svc.odb
@@ -301,7 +301,7 @@ check-spares-fault: $(build)/final/svc.odb
 	    echo "check_spares passed a bad spare set"; exit 1; \
 	fi
 	@grep "FAIL groups: group 1 is missing" $(build)/fault/spares_check/check_spares.txt
-	@grep "FAIL groups: group 123 is missing" $(build)/fault/spares_check/check_spares.txt
+	@grep "FAIL groups: group $$(cat $(build)/fault/spares_last_group.txt) is missing" $(build)/fault/spares_check/check_spares.txt
 	@grep "FAIL groups: spare_2_flop moved by (20.00, 0.00) um" $(build)/fault/spares_check/check_spares.txt
 	@grep "FAIL connections: spare_3_inv_0/Y is on net .*, not open" $(build)/fault/spares_check/check_spares.txt
 	@grep "FAIL used: spare_5_nor_0 is listed as used, but every input is still on a tie net" $(build)/fault/spares_check/check_spares.txt

@@ -6,11 +6,21 @@ set fault_db [expr {[info exists ::env(SPARES_FAULT_DB)] ? $::env(SPARES_FAULT_D
 read_db $spares_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach name {spare_1_flop spare_2_flop spare_3_inv_0 spare_5_nor_0 spare_123_flop} {
+set last_group 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && $group > $last_group} {
+        set last_group $group
+    }
+}
+foreach name [list spare_1_flop spare_2_flop spare_3_inv_0 spare_5_nor_0 spare_${last_group}_flop] {
     if {[$block findInst $name] eq "NULL"} {
         error "no $name in $spares_db"
     }
 }
+file mkdir [file dirname $fault_db]
+set last_file [open [file dirname $fault_db]/spares_last_group.txt w]
+puts $last_file $last_group
+close $last_file
 
 # the fault run lists spare_5_nor_0 as used, which only fails while the cell is still tied
 foreach term [[$block findInst spare_5_nor_0] getITerms] {
@@ -23,8 +33,8 @@ foreach term [[$block findInst spare_5_nor_0] getITerms] {
 # odb refuses to change a dont_touch cell or net and to move a FIRM one, so each change lifts the
 # mark first
 
-# groups 1 and 123, the last one, removed with their tie nets
-foreach group {1 123} {
+# groups 1 and the last one removed with their tie nets
+foreach group [list 1 $last_group] {
     foreach net [$block getNets] {
         if {[string match spare_${group}_* [$net getName]]} {
             $net setDoNotTouch 0

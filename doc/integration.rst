@@ -25,7 +25,10 @@ along the seam between bank rows 2 and 3 (y = 720.09 um), where the two rows
 abut. Sign-off's DRC takes the kit's SRAM as a black box and does not see
 these markers. Release 1.4.2 sets the rows 2.52 um apart and keeps the die,
 pins, pin order and LEF. It is not signed off yet, so no GDS of this block
-is fit for tape-out.
+is fit for tape-out. ``views/`` holds the views of release 1.4.2 (run
+main-1.4.2), whose spare list has 120 groups and 2,160 cells. The views of
+release 1.4.1, which the figures of this document describe, are those of
+commit 2d0269d.
 
 Every figure names the run that gave it. Runs are listed in the Runs
 document. Run main-1.4.1b built the layout with ``make views`` at 12 threads

@@ -1343,7 +1343,9 @@ place outside it. The spare stage then samples every row every 8 um and at its
 last site, outside the macros and hard keep-outs, and adds a group wherever
 a sample is more than 146 um from the farthest cell of every group. On the
 floorplan of release 1.1 the lattice gives 98 groups and the coverage pass
-26 more, 124 groups and 2,232 cells in all.
+26 more, 124 groups and 2,232 cells in all. With the seam of release 1.4.2
+the rows beside the four middle banks change, and the coverage pass adds 22,
+so release 1.4.2 has 120 groups and 2,160 cells (run main-1.4.2).
 
 The groups are placed after the power grid and before global placement, so
 the logic is placed around them. Each spare cell is FIRM, which the placer,
@@ -1353,7 +1355,7 @@ scan stitch and the clock tree's register lists leave out the prefix
 ``spare_``, and the clock report leaves out a spare flop whose clock pin is
 tied. The check ``check-spares`` reads the final database and repeats the
 group placement of the spare stage from the floorplan alone, so it knows the
-124 groups without reading them. It fails when a group is missing or stands
+groups without reading them. It fails when a group is missing or stands
 off its place, when a group lacks a cell or has a cell moved, resized or not
 FIRM, when a spare input is not on a tie cell of its own group, when a spare
 output is connected, or when a logic cell has no complete group within

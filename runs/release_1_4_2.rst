@@ -111,6 +111,42 @@ Two probes ran on its routed database, streamed with ``make build/svc/route/svc.
 Run drc-route is ``signoff run signoff/svc.toml -D layout=route --only drc -j 2`` with ``extra_rules``
 set. At two threads sign-off runs the extra rules as one deck on one core, which took 140 minutes.
 
+Sign-off and own checks
+-----------------------
+
+Once the views were copied, ``signoff run signoff/svc.toml -j 12 --record`` started in the folder of
+the run, and beside it the own checks that need no sign-off report, at six threads (``macro-drc`` runs
+each deck at three). By 07:20 these sign-off checks had passed, among them slack (39 of 39 items),
+corners, electrical, power, IR drop and LVS:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 248 s
+   PASS  power        3 of 3 items passed, 520 s
+   PASS  ir           2 of 2 items passed, 887 s
+   PASS  lvs          10 of 10 items passed, 1134 s
+
+Of the own checks ``scan-sim``, ``x-check``, ``check-fanout``, ``check-floorplan`` and its fault run,
+``clock-report-fault``, ``utilization`` and its fault run, ``check-spares`` and its fault run,
+``trace-chains`` and its fault run, ``lef-unchanged`` and its fault run and ``pin-order-unchanged``
+passed. ``clock-report`` failed:
+
+.. code-block:: text
+
+   insertion delay, min                2.212 ns
+   insertion delay, max                2.622 ns
+   skew, max - min                     0.410 ns
+   skew, 95% - 5%                      0.166 ns
+   FAIL register spread 0.410 ns exceeds 0.40 ns
+
+The spread of the register clock pins at the slow corner is 0.410 ns against the bound of 0.40 ns
+(release 1.4.1: 0.349 ns). It is a miss of release 1.4.2. The SRAM clock leads over the read data
+registers are 0.456 to 0.567 ns at the slow corner.
+
+``check-spares-fault`` first stopped at its own precheck, because it removed group 123 and run
+main-1.4.2 has 120 groups (98 on the lattice and 22 for coverage, where release 1.4.1 had 26). It now
+removes group 1 and the highest-numbered group (commit 38d3257) and rejects the bad copy.
+
 Not run or not met
 ------------------
 
@@ -121,6 +157,8 @@ Not run or not met
   in the README are release 1.4.1's.
 - The own checks that read sign-off's reports (``check-gating``, ``clock-power`` and ``decap-map``,
   each with its fault run) have not run on release 1.4.2.
+- ``clock-report`` fails: the register spread at the slow corner is 0.410 ns, over the bound of
+  0.40 ns.
 - ``signoff run --release`` has not run on release 1.4.2.
 - The last round's 607 balance chains are about three times release 1.4.1's, and the clock tree power
   of release 1.4.1 was already 20.02 mW against the bound of 20.2 mW. Whether release 1.4.2 meets that

@@ -106,6 +106,12 @@ ones, and equivalence and the RTL comparison of the final netlist pass.
 
 ### Open
 
+Release 1.4.2 is not signed off. Sign-off of the final database of run main-1.4.2 had not ended when
+this was written, the own checks that read its reports had not run, and `make clock-report` fails on
+it: the register spread at the slow corner is 0.410 ns against the bound of 0.40 ns
+(`runs/release_1_4_2.rst`). The GDS of release 1.4.1 breaks NW.b and M2.b of the kit's main deck
+between bank rows 2 and 3.
+
 Release 1.4.1, not met as written: the build is not one uninterrupted `make signoff` from an empty
 `build/`. Run main-1.4.1 built every stage in the working checkout's cache folder, run main-1.4.1b built
 them again from the floorplan on in the same folder once the outline was fixed, and sign-off and the own

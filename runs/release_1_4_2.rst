@@ -97,6 +97,11 @@ the flow's own extraction it ends at 0.00 ns of setup slack and +0.04 ns of hold
 1,833,088 um2. ``make views`` passed every view check, every fault run rejected its damaged copy, and
 ``svc.lef`` and the West-Edge Pin Order are unchanged (views committed at 6ce4b42).
 
+.. figure:: ../doc/images/svc_units_1_4_2.png
+
+   Final layout of run main-1.4.2 (``make pictures``, ``flow/picture_layout.py``), with the seam
+   between banks a1, a3 and b0, b2.
+
 Two probes ran on its routed database, streamed with ``make build/svc/route/svc.gds``:
 
 .. code-block:: text

@@ -25,7 +25,8 @@ main-1.4.2 built the layout from an empty `build/` with `make views NUM_CORES=12
 the LEF and pin order of release 1.4.1, are committed at 6ce4b42. Its routed database passes `make
 macro-drc` and sign-off's drc with the extra rules (runs macro-drc-route and drc-route). Sign-off of its
 final database had not ended when this was written, so the figures below are still release 1.4.1's,
-whose layout holds the fault (`runs/release_1_4_2.rst`).
+whose layout holds the fault (`runs/release_1_4_2.rst`). `doc/images/svc_units_1_4_2.png` shows the
+final layout of run main-1.4.2 with the seam.
 
 **Release 1.4.1 was the signed-off release, and the 165 MHz grade of release 1.5 is not signed off.**
 Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins, pin order and LEF of

@@ -121,8 +121,8 @@ Sign-off and own checks
 
 Once the views were copied, ``signoff run signoff/svc.toml -j 12 --record`` started in the folder of
 the run, and beside it the own checks that need no sign-off report, at six threads (``macro-drc`` runs
-each deck at three). By 07:20 these sign-off checks had passed, among them slack (39 of 39 items),
-corners, electrical, power, IR drop and LVS:
+each deck at three). By 07:44 these sign-off checks had passed, among them slack (39 of 39 items),
+corners, electrical, power, IR drop, LVS and routing:
 
 .. code-block:: text
 
@@ -130,11 +130,22 @@ corners, electrical, power, IR drop and LVS:
    PASS  power        3 of 3 items passed, 520 s
    PASS  ir           2 of 2 items passed, 887 s
    PASS  lvs          10 of 10 items passed, 1134 s
+   PASS  routing      6 of 6 items passed, 2206 s
 
 Of the own checks ``scan-sim``, ``x-check``, ``check-fanout``, ``check-floorplan`` and its fault run,
-``clock-report-fault``, ``utilization`` and its fault run, ``check-spares`` and its fault run,
+``clock-report-fault``, ``utilization`` and its fault run, ``macro-drc``, ``check-spares`` and its fault run,
 ``trace-chains`` and its fault run, ``lef-unchanged`` and its fault run and ``pin-order-unchanged``
-passed. ``clock-report`` failed:
+passed. On the final GDS ``macro-drc`` read:
+
+.. code-block:: text
+
+   macro-drc: 8 macros in 6 windows, bands of +-12 um along their edges
+   macro-drc: main deck, 0 markers in the bands, 10540 on window edges, 409 s
+   macro-drc: maximal deck, 0 markers in the bands, 2531 on window edges, 1658 s
+   macro-drc: maximal deck M2.c1: 6 markers inside a macro, beyond the bands, not counted
+   macro-drc passed: the kit's main and maximal decks find no fault along the macro edges
+
+``clock-report`` failed:
 
 .. code-block:: text
 
@@ -162,6 +173,8 @@ Not run or not met
   in the README are release 1.4.1's.
 - The own checks that read sign-off's reports (``check-gating``, ``clock-power`` and ``decap-map``,
   each with its fault run) have not run on release 1.4.2.
+- ``macro-drc-fault`` started at 07:43 on the final GDS and had not ended when this record was written.
+  Its check rejected the abutted two-macro layout (run seam-pair).
 - ``clock-report`` fails: the register spread at the slow corner is 0.410 ns, over the bound of
   0.40 ns.
 - ``signoff run --release`` has not run on release 1.4.2.

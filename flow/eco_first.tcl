@@ -92,7 +92,7 @@ puts [format "clock balance window %.3f to %.3f ns" $low $high]
 set subtrees [dict create]
 dict for {name path} $balance_paths {
     foreach ancestor $path {
-        if {[string match clock_delay* $ancestor]} {
+        if {[string match *clock_delay* $ancestor]} {
             dict lappend subtrees $ancestor $name
         }
     }

@@ -9,26 +9,29 @@ test controller reaches the SRAMs through the BIST port on the north edge, and
 the scan ports are on the south edge. The behaviour at every port is
 specified in the Bomura-SVC Interface document.
 
-The block is signed off as release 1.4.1. Release 1.4.1 takes a
-configuration beat from the LUT port into the entry register without a credit
-(Bomura-SVC Specification, Credit rule) and keeps the die, pins, pin order and
-LEF of release 1.4. In run main-1.4.1b every sign-off check passes at
-148.5 MHz. The worst setup slack is +0.215 ns at the slow corner, on
-``u_address/vweights_b[10]``, the worst clock gating check has +0.362 ns,
-and the worst hold slack is +0.061 ns at the fast corner and +0.124 ns at the
-slow corner. No pin is over its slew, capacitance or fanout limit, DRC shows
-no marker, and LVS, the antenna check and the IR drop check (0.202%) pass.
-The 165 MHz grade is not signed off (see Speed grades).
+No release of this block is signed off. Release 1.4.1 passed every check
+of the sign-off command, but its GDS breaks rules NW.b and M2.b of the kit's
+main deck along the seam between bank rows 2 and 3 (y = 720.09 um), where
+the two rows abut. Sign-off's DRC takes the kit's SRAM as a black box, so it
+does not see these markers. Release 1.4.1 takes a configuration beat from
+the LUT port into the entry register without a credit (Bomura-SVC
+Specification, Credit rule) and keeps the die, pins, pin order and LEF of
+release 1.4. In run main-1.4.1b the worst setup slack is +0.215 ns at the
+slow corner, on ``u_address/vweights_b[10]``, the worst clock gating check
+has +0.362 ns, and the worst hold slack is +0.061 ns at the fast corner and
++0.124 ns at the slow corner. No pin is over its slew, capacitance or fanout
+limit, sign-off's DRC shows no marker outside the SRAMs, and LVS, the
+antenna check and the IR drop check (0.202%) pass. The 165 MHz grade is not
+signed off (see Speed grades).
 
-The GDS of release 1.4.1 breaks rules NW.b and M2.b of the kit's main deck
-along the seam between bank rows 2 and 3 (y = 720.09 um), where the two rows
-abut. Sign-off's DRC takes the kit's SRAM as a black box and does not see
-these markers. Release 1.4.2 sets the rows 2.52 um apart and keeps the die,
-pins, pin order and LEF. It is not signed off yet, so no GDS of this block
-is fit for tape-out. ``views/`` holds the views of release 1.4.2 (run
-main-1.4.2), whose spare list has 120 groups and 2,160 cells. The views of
-release 1.4.1, which the figures of this document describe, are those of
-commit 2d0269d.
+Release 1.4.2 sets rows 2 and 3 of the banks 2.52 um apart and keeps the
+die, pins, pin order and LEF. Its first layout, run main-1.4.2, fails
+sign-off on the clock tree power (21.754 mW against 20.2 mW) and misses the
+register spread (0.410 ns against 0.40 ns) and the gating margin
+(+0.043 ns against +0.05 ns), so no GDS of this block is fit for tape-out
+yet. ``views/`` holds the views of run main-1.4.2, whose spare list has 120
+groups and 2,160 cells. The views of release 1.4.1, which the figures of
+this document describe, are those of commit 2d0269d.
 
 Every figure names the run that gave it. Runs are listed in the Runs
 document. Run main-1.4.1b built the layout with ``make views`` at 12 threads

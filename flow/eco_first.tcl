@@ -143,8 +143,10 @@ foreach buffer $removed {
         }
     }
 }
+# the buffers go by their timer objects, since remove_buffers escapes the brackets of a name again
+# and found no u_output/g_word\[14\].u_gate_word/clock_delay15470
 if {[llength $removed] > 0} {
-    remove_buffers {*}$removed
+    remove_buffers {*}[lmap buffer $removed {get_cells $buffer}]
 }
 set balance_drivers [lsort -unique [lmap name $balance_drivers {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
 set dbu [$block getDbUnitsPerMicron]

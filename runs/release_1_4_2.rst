@@ -119,49 +119,65 @@ set. At two threads sign-off runs the extra rules as one deck on one core, which
 Sign-off and own checks
 -----------------------
 
-Once the views were copied, ``signoff run signoff/svc.toml -j 12 --record`` started in the folder of
-the run, and beside it the own checks that need no sign-off report, at six threads (``macro-drc`` runs
-each deck at three). By 07:44 these sign-off checks had passed, among them slack (39 of 39 items),
-corners, electrical, power, IR drop, LVS and routing:
+Once the views were copied, ``signoff run signoff/svc.toml -j 12 --record`` ran in the folder of the
+run, and beside it the own checks that need no sign-off report, at six threads (``macro-drc`` runs each
+deck at three). Sign-off ended after 3,426 s:
 
 .. code-block:: text
 
    PASS  slack        39 of 39 items passed, 248 s
    PASS  power        3 of 3 items passed, 520 s
-   PASS  ir           2 of 2 items passed, 887 s
    PASS  lvs          10 of 10 items passed, 1134 s
    PASS  routing      6 of 6 items passed, 2206 s
+   PASS  drc          3 of 3 items passed, 3339 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail clock_power_mw: 21.754 (at most 20.2)
+   SIGNOFF FAIL svc (not signed off): 30 passed; failed: goals; not applicable: frozen, levels, record
 
-Of the own checks ``scan-sim``, ``x-check``, ``check-fanout``, ``check-floorplan`` and its fault run,
-``clock-report-fault``, ``utilization`` and its fault run, ``macro-drc``, ``check-spares`` and its fault run,
-``trace-chains`` and its fault run, ``lef-unchanged`` and its fault run and ``pin-order-unchanged``
-passed. On the final GDS ``macro-drc`` read:
-
-.. code-block:: text
-
-   macro-drc: 8 macros in 6 windows, bands of +-12 um along their edges
-   macro-drc: main deck, 0 markers in the bands, 10540 on window edges, 409 s
-   macro-drc: maximal deck, 0 markers in the bands, 2531 on window edges, 1658 s
-   macro-drc: maximal deck M2.c1: 6 markers inside a macro, beyond the bands, not counted
-   macro-drc passed: the kit's main and maximal decks find no fault along the macro edges
-
-``clock-report`` failed:
+Setup slack is +0.043 ns, hold +0.057 ns and power 67.119 mW. Of the own checks ``scan-sim``,
+``x-check``, ``check-fanout``, ``check-floorplan``, ``clock-report-fault``, ``utilization``,
+``macro-drc``, ``check-spares``, ``trace-chains``, ``lef-unchanged``, ``pin-order-unchanged``,
+``decap-map`` and the fault runs of each passed. Three failed:
 
 .. code-block:: text
 
-   insertion delay, min                2.212 ns
-   insertion delay, max                2.622 ns
-   skew, max - min                     0.410 ns
-   skew, 95% - 5%                      0.166 ns
-   FAIL register spread 0.410 ns exceeds 0.40 ns
+   clock-report   insertion delay, min 2.212 ns, max 2.622 ns
+                  FAIL register spread 0.410 ns exceeds 0.40 ns
+   clock-power    balance buffer    675   1.337  0.621  0.682   2.640 mW
+                  delay buffer     1168   2.705  0.418  0.856   3.979 mW
+                  total            4830  13.441  4.216  4.096  21.752 mW
+                  delay and balance buffers: 1843, bound 1259
+   check-gating   FAIL svc: u_address/u_gate_address/u_icg_street_b_1_1/GATE has +0.043 ns, under +0.05 ns
+                  FAIL svc: u_address/u_gate_address/u_icg_street_b_2_1/GATE has +0.048 ns, under +0.05 ns
 
-The spread of the register clock pins at the slow corner is 0.410 ns against the bound of 0.40 ns
-(release 1.4.1: 0.349 ns). It is a miss of release 1.4.2. The SRAM clock leads over the read data
-registers are 0.456 to 0.567 ns at the slow corner.
+The balance buffers take 1.75 mW more than in release 1.4.1 (0.886 mW in 210), which is the whole
+excess over the bound. The last round balances every register more than 0.34 ns before the latest
+one, and on the third round's wires the latest were the read address registers of bank a0 at
+2.723 ns and the registers of pixel words 13 and 14 at 2.67 to 2.69 ns, while the first balance of
+the round had set its window at 2.262 to 2.602 ns. Each of these groups hangs below a delay buffer that
+the tree stage put inside the hierarchy of its clock gate:
 
-``check-spares-fault`` first stopped at its own precheck, because it removed group 123 and run
-main-1.4.2 has 120 groups (98 on the lattice and 22 for coverage, where release 1.4.1 had 26). It now
-removes group 1 and the highest-numbered group (commit 38d3257) and rejects the bad copy.
+.. code-block:: text
+
+   clkbuf_1_1__f_u_bank_a0/read_address_clk       sg13g2_buf_4    in 2.515 out 2.720 fanout 4
+   clkbuf_0_u_bank_a0/read_address_clk            sg13g2_buf_2    in 2.280 out 2.512 fanout 2
+   u_bank_a0/u_gate_read_address/u_icg            sg13g2_slgcp_1          out 2.278 fanout 1
+   u_bank_a0/u_gate_read_address/clock_delay15251 sg13g2_buf_2    in 1.872 out 2.021 fanout 1
+   u_bank_a0/u_gate_read_address/clock_delay15702 sg13g2_buf_2    in 1.754 out 1.872 fanout 1
+
+The balance found delay buffers by the pattern ``clock_delay*``, which misses the 82 of 1,168 whose
+names carry a hierarchy, so it could not take these groups into the window. The last round then
+balanced against 2.723 ns: 2,730 early registers on 649 nets, 607 chains. With ``*clock_delay*``
+the same balance on the third round's database removes 9 buffers instead of 4 and leaves the registers
+at 2.261 to 2.623 ns (run balance-probe). Removing the three buffers in the pixel word gates also
+needed the timer's objects, since ``remove_buffers`` escapes a database name's brackets once more
+(STA-0349). Both fixes are in ``flow/eco_first.tcl``, which the first and last rounds use, so run
+main-1.4.2b builds again from the first repair round.
+
+The gating checks lie on the path from ``u_address/lookup_valid`` through the tag compare and the stall
+to the address enable, whose launch clock passes seven delay buffers below ``clock_tap_west_0_3``.
+In the last round the flow aims these checks 0.2 ns higher and read -0.152 ns against that aim, so
+sizing alone could not reach it.
 
 Not run or not met
 ------------------

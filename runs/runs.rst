@@ -1240,12 +1240,13 @@ OpenROAD reports, with the eight macros (770,133 um2).
    * - main-1.4.2
      - f2a626e, empty build, 12 threads
      - 8
-     - views (every view check and fault run passes, LEF unchanged); sign-off not ended at the time of this row
-     - 0.00 (last round, flow)
-     - 0.00
-     - +0.04 (flow)
+     - views (every view check and fault run passes, LEF unchanged); sign-off SIGNOFF FAIL, clock tree
+       21.754 mW against 20.2 mW, every other check passes; clock-report, clock-power and check-gating fail
+     - +0.043
      - 0
-     - 0 (drc-route)
+     - +0.057
+     - 0
+     - 0
      - 1,833,088 (last round, flow)
      - `Release 1.4.2`_
    * - macro-drc-route
@@ -1281,6 +1282,18 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - balance-probe
+     - main-1.4.2's third round, its extracted wires, the last round's balance alone (no database written)
+     - 8
+     - with ``*clock_delay*`` and removal by timer objects: 9 delay buffers removed against 4, and the
+       registers at 2.261 to 2.623 ns against 2.261 to 2.723 ns after the balance
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4.2`_
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

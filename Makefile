@@ -531,7 +531,7 @@ test:
 own_checks := scan-sim x-check check-fanout check-floorplan check-floorplan-fault check-gating check-gating-fault clock-report \
     clock-report-fault clock-power clock-power-fault utilization utilization-fault check-spares \
     check-spares-fault decap-map decap-map-fault trace-chains trace-chains-fault lef-unchanged lef-unchanged-fault pin-order-unchanged \
-    macro-drc macro-drc-fault
+    macro-drc macro-drc-fault macro-drc-inside-fault
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -552,9 +552,10 @@ signoff: $(build)/final/svc.gds views
 	done; \
 	exit $$status
 
-# the kit's main and maximal decks on bands along every macro edge, where sign-off sees the macro as a
-# black box. the fault run must catch the back-to-back rows with their seam closed.
-.PHONY: macro-drc macro-drc-fault
+# the kit's main and maximal decks on windows around the macros, which sign-off sees as black boxes. the
+# fault runs must catch the back-to-back rows with their seam closed, and a block shape too close to a
+# bank shape deep inside a bank.
+.PHONY: macro-drc macro-drc-fault macro-drc-inside-fault
 macro_drc_threads = $(shell echo $$(( $(NUM_CORES) / 2 > 0 ? $(NUM_CORES) / 2 : 1 )))
 macro-drc: $(build)/final/svc.gds
 	$(PYTHON_EXE) scripts/check_macro_drc.py $< $(build)/macro_drc --threads $(macro_drc_threads)
@@ -568,6 +569,16 @@ macro-drc-fault: $(build)/final/svc.gds
 	fi
 	@grep "deck NW.b:" $(build)/macro_drc_fault/check.log
 	@echo "check_macro_drc rejected the closed seam as expected"
+
+macro-drc-inside-fault: $(build)/final/svc.gds
+	@mkdir -p $(build)/macro_drc_inside_fault
+	$(PYTHON_EXE) scripts/macro_drc_inside_fault.py $< $(build)/macro_drc_inside_fault/svc.gds
+	@if $(PYTHON_EXE) scripts/check_macro_drc.py $(build)/macro_drc_inside_fault/svc.gds $(build)/macro_drc_inside_fault \
+	        --threads $(macro_drc_threads) > $(build)/macro_drc_inside_fault/check.log 2>&1; then \
+	    echo "check_macro_drc passed a layout with a Metal2 shape 0.1 um from a bank shape"; exit 1; \
+	fi
+	@grep "main deck M2.b:" $(build)/macro_drc_inside_fault/check.log
+	@echo "check_macro_drc rejected the shape inside the bank as expected"
 
 # scan chain order traced from the final database's netlist, for the tester and the shift simulation. it
 # must equal the order that the stitching wrote.

@@ -1100,11 +1100,17 @@ middle of the core, and each street loses 1.26 um.
 
 Sign-off's DRC takes the kit's SRAM as a black box, so it does not see a
 fault between a bank's own shapes and those beside it. ``make macro-drc``
-runs the kit's main and maximal decks on windows that hold whole banks and
-15 um around them, and counts every marker within 12 um of a bank edge. A
-marker on a window edge comes from the cut, and one deeper in a bank lies in
-the kit's own layout, so both are listed and not counted. Sign-off runs the
-kit's extra rules on the whole block too (``extra_rules`` in
+runs the kit's main and maximal decks in deep mode on windows that hold
+whole banks and 15 um around them. Every marker in a window counts, inside a
+bank too, except one within 1.5 um of a window edge, which comes from the
+cut. The deep mode of a deck can give markers that a flat run of the same
+layout does not, such as the six M2.c1 markers that the maximal deck gives
+in the row decoders (``RM_IHPSG13_2P_ROWDEC6``) of the final layout. When
+a deck gives markers, the check runs it again in flat mode on clips of the
+window that reach 20 um past each marker. A marker that the flat run does
+not give is the deck's, so it is printed with the flat result and not
+counted. A flat run that does not finish fails the check. Sign-off runs
+the kit's extra rules on the whole block too (``extra_rules`` in
 ``signoff/svc.toml``), which it would otherwise leave out on a block of this
 size.
 
@@ -1542,8 +1548,8 @@ Release 1.4.2
 Release 1.4.2 is release 1.4.1 with rows 2 and 3 of the banks 2.52 um apart
 (section Macro rows). The RTL, the constraints, the die, the pins, the pin
 order and the LEF are those of release 1.4.1, and so are its targets. The
-kit's main and maximal decks must leave no marker within 12 um of a bank
-edge (``make macro-drc``), and sign-off runs the kit's extra rules on the
+kit's main and maximal decks must leave no marker in the windows around the
+banks (``make macro-drc``), and sign-off runs the kit's extra rules on the
 whole block.
 
 Speed grade

@@ -15,7 +15,8 @@ NW.b and Metal2 shapes 0.06 um apart, under the 0.21 um of M2.b. Sign-off's drc 
 kit's SRAM as a black box and passed. The floorplan check required the rows to touch.
 
 A layout of two macros placed as rows 2 and 3 (R0 below, MX above, the same x) was checked with
-``scripts/check_macro_drc.py``, which counts the markers within 12 um of a bank edge:
+``scripts/check_macro_drc.py`` as it stood at commit 66efc31, which counted the markers within 12 um of
+a bank edge:
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +32,11 @@ A layout of two macros placed as rows 2 and 3 (R0 below, MX above, the same x) w
      - 0
      - 0
 
-In both layouts the maximal deck also gives 6 M2.c1 markers (Metal2 end-cap enclosure of Via1) inside
-the kit's row decoder cell ``RM_IHPSG13_2P_ROWDEC6``, about 55 um from the nearest bank edge. A lone
-macro gives none. They are the kit's own layout and are listed, not counted.
+In both layouts the maximal deck in deep mode, the kit's default, also gives 6 M2.c1 markers (Metal2
+end-cap enclosure of Via1) inside the kit's row decoder cell ``RM_IHPSG13_2P_ROWDEC6``, about 55 um
+from the nearest bank edge, where an R0 bank stands with an MX bank above it. A lone bank in either
+orientation gives none, nor do two banks of one orientation, and a flat run of the same layout gives
+none either. The markers come from the deck's hierarchical mode, not from the layout.
 
 The fix
 -------
@@ -45,7 +48,11 @@ left in it (``macro_seam`` in ``flow/settings.tcl``, commit f2a626e). Each stree
 also closes the seam of banks b0 and b2.
 
 ``make macro-drc`` runs the kit's main and maximal decks on six windows that hold whole banks and 15 um
-around them, and fails on every marker within 12 um of a bank edge (commit 66efc31). ``make
+around them, and fails on every marker in the windows, inside a bank too, apart from those within
+1.5 um of a window edge, which the cut makes. A deck that gives markers runs again in flat mode on
+clips 20 um around them, and a marker that the flat run does not give is printed as the deck's and
+not counted. ``make macro-drc-inside-fault`` draws a Metal2 box of the block's own 0.1 um from a bank's
+Metal2 shape 67.84 um inside the bank, and the check must fail with M2.b. ``make
 macro-drc-fault`` moves the banks of row 2 down against row 3 in a copy of the GDS and must fail with
 NW.b. ``signoff/svc.toml`` sets ``extra_rules``, so that sign-off runs the kit's extra rules on the
 whole block as well.
@@ -178,6 +185,34 @@ The gating checks lie on the path from ``u_address/lookup_valid`` through the ta
 to the address enable, whose launch clock passes seven delay buffers below ``clock_tap_west_0_3``.
 In the last round the flow aims these checks 0.2 ns higher and read -0.152 ns against that aim, so
 sizing alone could not reach it.
+
+Markers inside the banks
+------------------------
+
+Up to commit 66efc31 ``make macro-drc`` counted only the markers within 12 um of a bank edge and passed
+any marker deeper in a bank as the kit's. A copy of main-1.4.2's final GDS with a Metal2 box 0.1 um from
+a bank shape, 67.84 um inside bank a1 (``scripts/macro_drc_inside_fault.py``), passed that check:
+
+.. code-block:: text
+
+   macro-drc: main deck M2.b: 1 markers inside a macro, beyond the bands, not counted
+   macro-drc passed: the kit's main and maximal decks find no fault along the macro edges
+
+The check now counts every marker in its windows and settles the deep-mode markers by a flat run
+(run macro-drc-1.4.2, each deck at one thread, on main-1.4.2's final GDS):
+
+.. code-block:: text
+
+   macro-drc: main deck in deep mode, 0 markers in the windows, 10540 on window edges, 615 s at 1 thread
+   macro-drc: maximal deck in deep mode, 6 markers in the windows, 2531 on window edges, 1889 s at 1 thread
+   macro-drc: maximal deck in flat mode, 1123 markers in 2 clips around those, 22 s at 1 thread
+   macro-drc: maximal deck M2.c1 at (805.090, 88.175): deep 1, flat 0, the deck's hierarchical mode
+   macro-drc passed: the kit's main and maximal decks find no fault in the windows around the macros
+
+Every marker of the flat run lies on a clip edge. ``macro-drc-inside-fault`` fails the check with
+``main deck M2.b: 1 markers, at (815.175, 650.545)``, and ``macro-drc-fault`` with 2,068 M2.b and 8 NW.b
+markers of the main deck along the closed seam. In both fault runs the same six M2.c1 markers are
+settled as the deck's.
 
 Not run or not met
 ------------------

@@ -1282,6 +1282,18 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      -
+   * - macro-drc-1.4.2
+     - main-1.4.2's final GDS, the check that counts markers inside the banks, 1 thread per deck
+     - 8
+     - ``make macro-drc`` passes, 6 M2.c1 markers of the maximal deck settled by a flat run;
+       ``macro-drc-fault`` and ``macro-drc-inside-fault`` fail the check as they must
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.4.2`_
    * - balance-probe
      - main-1.4.2's third round, its extracted wires, the last round's balance alone (no database written)
      - 8

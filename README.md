@@ -24,11 +24,12 @@ in `make macro-drc` (commit 66efc31), and has sign-off run the kit's extra rules
 main-1.4.2 built the layout from an empty `build/` with `make views NUM_CORES=12`, and its views, with
 the LEF and pin order of release 1.4.1, are committed at 6ce4b42. Its routed database passes `make
 macro-drc` and sign-off's drc with the extra rules (runs macro-drc-route and drc-route). Sign-off of its
-final database had not ended when this was written, so the figures below are still release 1.4.1's,
-whose layout holds the fault (`runs/release_1_4_2.rst`). `doc/images/svc_units_1_4_2.png` shows the
+final database ended SIGNOFF FAIL on the clock tree power, 21.754 mW against 20.2 mW, with every other
+check passing, so the figures below are still release 1.4.1's, whose layout holds the fault
+(`runs/release_1_4_2.rst`). `doc/images/svc_units_1_4_2.png` shows the
 final layout of run main-1.4.2 with the seam.
 
-**Release 1.4.1 was the signed-off release, and the 165 MHz grade of release 1.5 is not signed off.**
+**Release 1.4.1 passed sign-off, whose DRC does not look inside the SRAMs, and the 165 MHz grade of release 1.5 is not signed off.**
 Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins, pin order and LEF of
 release 1.4. Its RTL takes a configuration beat from the LUT port into the entry register without a
 credit, as the specification's credit rule states; release 1.4 put such a beat, taken just as the
@@ -97,7 +98,7 @@ are listed in `runs/runs.rst`, and release 1.4's figures beside these in `runs/r
 | About 32,000 standard cells (estimate) | 53,882 cells at synthesis (51,406 logic cells), 67,580 in the final database without spare, decap, tie and fill cells | main-1.4.1b | over the estimate, `runs/cell_kinds.rst` |
 | Full scan and clock gating | 6,459 scan flops in eight chains, 174 clock gates and their copies (565 in all) | main-1.4.1b | met |
 | Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes; worst clock pin slew 66.4 ps at the typical corner | main-1.4.1b | met |
-| DRC and LVS, no waiver | 0 DRC markers, LVS passes, antenna passes | main-1.4.1b | met |
+| DRC and LVS, no waiver | sign-off's DRC finds 0 markers with the SRAMs as black boxes, but the kit's main deck finds NW.b and M2.b along the seam of bank rows 2 and 3; LVS and antenna pass | main-1.4.1b | not met |
 | Power at most 67.5 mW, clock tree at most 20.2 mW (typical, sustained workload) | 65.30 mW, of which 20.02 mW in the clock tree | main-1.4.1b | met |
 
 Power on the sustained workload is 65.30 mW, of which 20.02 mW in the clock tree, 10.19 mW in the SRAMs
@@ -107,9 +108,10 @@ ones, and equivalence and the RTL comparison of the final netlist pass.
 
 ### Open
 
-Release 1.4.2 is not signed off. Sign-off of the final database of run main-1.4.2 had not ended when
-this was written, the own checks that read its reports had not run, and `make clock-report` fails on
-it: the register spread at the slow corner is 0.410 ns against the bound of 0.40 ns
+Release 1.4.2 is not signed off. On run main-1.4.2 sign-off ends SIGNOFF FAIL on the clock tree power
+(21.754 mW against 20.2 mW), and three own checks fail: `make clock-report` (register spread 0.410 ns
+against 0.40 ns), `make clock-power` (1,843 delay and balance buffers against 1,259) and `make
+check-gating` (+0.043 ns against +0.05 ns). Each miss stands in `signoff/pending` with its figure
 (`runs/release_1_4_2.rst`). The GDS of release 1.4.1 breaks NW.b and M2.b of the kit's main deck
 between bank rows 2 and 3.
 
@@ -118,7 +120,6 @@ Release 1.4.1, not met as written: the build is not one uninterrupted `make sign
 them again from the floorplan on in the same folder once the outline was fixed, and sign-off and the own
 checks ran there after the views of main-1.4.1b were committed, as `signoff run signoff/svc.toml
 --record` and one `make` call for each own check, the commands that `make signoff` runs after the views.
-No item of `signoff/pending` is left.
 
 Release 1.5: the grade does not close. After the first repair round of run main-1.5d at 6.06 ns it
 missed at 22 endpoints by up to -0.66 ns (-3.19 ns TNS) on sign-off's extraction, at the address gate
@@ -201,7 +202,7 @@ when they are missing.
 | `make check-spares` | fails when a logic cell has no complete spare group within 150 um or a spare kind beyond 150 um, when a spare cell is missing, moved, resized, not fixed, or not tied within its group, or when decap covers under 40% of the free row area (`check-spares-fault` shows it failing) |
 | `make decap-map` | decap capacitance in total and per 100 um tile beside the tile's switching power, from the last sign-off run, with a picture; fails on a tile above 0.1 mW without decap (`decap-map-fault` shows it failing) |
 | `make lef-unchanged`, `pin-order-unchanged` | the LEF against the checksum of release 1.4's, and the pin order against `doc/pin_order.rst`, each with a fault run |
-| `make macro-drc` | the kit's main and maximal decks on windows around the eight banks, failing on any marker within 12 um of a bank edge, where sign-off takes the bank as a black box (`macro-drc-fault` shows it failing on a copy with rows 2 and 3 abutted) |
+| `make macro-drc` | the kit's main and maximal decks on windows around the eight banks, which sign-off takes as black boxes, failing on any marker in the windows, inside a bank too, apart from those on a window edge and those that a flat run of the deck shows to come from its deep mode (`macro-drc-fault` shows it failing on a copy with rows 2 and 3 abutted, `macro-drc-inside-fault` on a copy with a Metal2 shape 0.1 um from a bank shape deep inside the bank) |
 | `make check-gating` | every clock gating check of `func` at +0.05 ns or more in each configuration that `make signoff` judges, from sign-off's timing tables (`check-gating-fault` shows it failing) |
 | `make cell-kinds` | cells and area by kind at every stage, from each stage's database |
 | `make pictures` | the layout pictures of the final database (units, clock tree, spare groups and decap) |

@@ -25,13 +25,14 @@ antenna check and the IR drop check (0.202%) pass. The 165 MHz grade is not
 signed off (see Speed grades).
 
 Release 1.4.2 sets rows 2 and 3 of the banks 2.52 um apart and keeps the
-die, pins, pin order and LEF. Its first layout, run main-1.4.2, fails
-sign-off on the clock tree power (21.754 mW against 20.2 mW) and misses the
-register spread (0.410 ns against 0.40 ns) and the gating margin
-(+0.043 ns against +0.05 ns), so no GDS of this block is fit for tape-out
-yet. ``views/`` holds the views of run main-1.4.2, whose spare list has 120
-groups and 2,160 cells. The views of release 1.4.1, which the figures of
-this document describe, are those of commit 2d0269d.
+die, pins, pin order and LEF. Its layout, run main-1.4.2b, passes every
+sign-off check but one: the clock tree takes 20.244 mW against 20.2 mW. The
+kit's main and maximal decks find no marker in the windows around the banks
+(``make macro-drc``). Release 1.4.2 is therefore not signed off, and no GDS
+of this block is fit for tape-out yet. ``views/`` holds the views of run
+main-1.4.2b, whose spare list has 120 groups and 2,160 cells. The tables of
+this document give the figures of release 1.4.1, whose views are those of
+commit 2d0269d.
 
 Every figure names the run that gave it. Runs are listed in the Runs
 document. Run main-1.4.1b built the layout with ``make views`` at 12 threads

@@ -1306,6 +1306,29 @@ OpenROAD reports, with the eight macros (770,133 um2).
      -
      -
      - `Release 1.4.2`_
+   * - main-1.4.2b
+     - 4b181e2, main-1.4.2's folder, repair rounds rebuilt, 12 threads
+     - 8
+     - views; sign-off SIGNOFF OPEN, clock tree 20.244 mW against 20.2 mW, every other check passes;
+       every own check passes (``macro-drc-fault`` not finished)
+     - +0.077
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 1,825,417 (last round, flow)
+     - `Release 1.4.2`_
+   * - ci-1.4.2b
+     - 17c02d3, clean clone, empty HOME, NUM_CORES=2
+     - 8
+     - ``.ci/run``: 7 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. include:: mutants.rst
 .. include:: synthesis_slots.rst

@@ -7,29 +7,28 @@ blends both sources, and sends one 10:10:10 RGB pixel per entry on a 32-bit AXI4
 macro on IHP SG13G2 (level and top module `svc`), clocked at 148.5 MHz, or at 165 MHz in the faster
 speed grade of the same layout.
 
-![Run main-1.4.1b: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
+![Run main-1.4.2b: cells by unit, macros and the clock trunk](doc/images/svc_units.png)
 
 The picture (drawn by `flow/picture_layout.py`, `make pictures`) shows the final layout of run
-main-1.4.1b: the eight banks in two pairs of rows, the two source streets between them, the west column
-at the left and the east column at the right, the standard cells coloured by unit and the clock trunk in
-black. `doc/images/svc_clock.png` shows the clock tree alone and `doc/images/svc_spares.png` the 124
-spare cell groups and the decap in the rows.
+main-1.4.2b: the eight banks in two pairs of rows with the 2.52 um seam between rows 2 and 3, the two
+source streets between them, the west column at the left and the east column at the right, the
+standard cells coloured by unit and the clock trunk in black. `doc/images/svc_clock.png` shows the
+clock tree alone and `doc/images/svc_spares.png` the 120 spare cell groups and the decap in the rows.
 
-**Release 1.4.2 mends a DRC fault of release 1.4.1 and is not signed off yet.** In the GDS of release
-1.4.1 bank rows 2 and 3 stand back to back with no gap, at y = 720.09 um. The bank's NWell reaches that
-edge and Metal2 shapes end 0.03 um from it, so the kit's main deck finds NW.b and M2.b markers along the
-seam, which sign-off's drc does not see because it takes the kit's SRAM as a black box. Main now sets
-the two rows 2.52 um apart (commit f2a626e), checks the bank edges with the kit's main and maximal decks
-in `make macro-drc` (commit 66efc31), and has sign-off run the kit's extra rules on the whole block. Run
-main-1.4.2 built the layout from an empty `build/` with `make views NUM_CORES=12`, and its views, with
-the LEF and pin order of release 1.4.1, are committed at 6ce4b42. Its routed database passes `make
-macro-drc` and sign-off's drc with the extra rules (runs macro-drc-route and drc-route). Sign-off of its
-final database ended SIGNOFF FAIL on the clock tree power, 21.754 mW against 20.2 mW, with every other
-check passing, so the figures below are still release 1.4.1's, whose layout holds the fault
-(`runs/release_1_4_2.rst`). `doc/images/svc_units_1_4_2.png` shows the
-final layout of run main-1.4.2 with the seam.
+**Release 1.4.2 mends a DRC fault of release 1.4.1 and is not signed off: its clock tree takes
+20.244 mW against the bound of 20.2 mW.** In the GDS of release 1.4.1 bank rows 2 and 3 stand back to
+back with no gap, at y = 720.09 um, and the kit's main deck finds NW.b and M2.b markers along the seam,
+which sign-off's drc does not see because it takes the kit's SRAM as a black box. Release 1.4.2 sets
+the two rows 2.52 um apart (commit f2a626e), checks windows around the banks with the kit's main and
+maximal decks in `make macro-drc`, counting markers inside the banks too, and has sign-off run the
+kit's extra rules on the whole block. Run main-1.4.2b (`make views NUM_CORES=12` at commit 4b181e2,
+the repair rounds rebuilt in the folder of run main-1.4.2) has its views committed at a6ca5be, with the
+LEF and pin order of release 1.4.1. `signoff run signoff/svc.toml -j 14 --record` on it ended SIGNOFF
+OPEN: 30 checks pass, drc with the extra rules among them, and the one open item is the clock tree
+power, listed in `signoff/pending`. Every own check passes on it except `macro-drc-fault`, whose run
+did not finish (`runs/release_1_4_2.rst`). The table below gives its figures.
 
-**Release 1.4.1 passed sign-off, whose DRC does not look inside the SRAMs, and the 165 MHz grade of release 1.5 is not signed off.**
+**Release 1.4.1 passed sign-off, whose DRC does not look inside the SRAMs, but its GDS breaks NW.b and M2.b, and the 165 MHz grade of release 1.5 is not signed off.**
 Release 1.4.1 is a new spin of the base layers at 148.5 MHz with the die, pins, pin order and LEF of
 release 1.4. Its RTL takes a configuration beat from the LUT port into the entry register without a
 credit, as the specification's credit rule states; release 1.4 put such a beat, taken just as the
@@ -74,46 +73,46 @@ table below, with the run that gave each figure.
 | Same die, pins and LEF as release 1.4, pin order unchanged; views committed for both grades | met | `views/release_1_4_lef.sha256`; `views/svc_func_165.sdc` is written by `make views` | open |
 | One uninterrupted `make signoff` from a clean checkout with an empty `build/`, and `--release` for both configurations | stitched build (clean-1.4, clean-1.4b) | not run | open |
 
-The figures below are those of release 1.4.1's sign-off, run main-1.4.1b.
+The figures below are those of release 1.4.2's sign-off, run main-1.4.2b.
 
 ## Targets
 
 Figures are at the slow corner (1.08 V, 125 C) unless stated, and come from the sign-off command's own
-extraction and timing of the final database of run main-1.4.1b, except where another run is named. Runs
-are listed in `runs/runs.rst`, and release 1.4's figures beside these in `runs/release_1_4_1.rst`.
+extraction and timing of the final database of run main-1.4.2b, except where another run is named. Runs
+are listed in `runs/runs.rst`, and release 1.4.1's figures in `runs/release_1_4_1.rst`.
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.215 ns, TNS 0; typical (+1.745 ns) and fast (+2.314 ns) corners met; every clock gating check at +0.362 ns or more | main-1.4.1b | met |
-| Hold uncertainty 50 ps, slow and fast corners | +0.124 ns at the slow corner, +0.061 ns at the fast corner | main-1.4.1b | met |
-| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.4 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist (807 and 808 flops) | main-1.4.1b | met |
-| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.118 ns of the mean clock arrival | main-1.4.1b | met |
-| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), release 1.4's; 60.5% utilization without decap and fill | main-1.4.1b | met |
-| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes; LEF and pin order equal to release 1.4's | main-1.4.1b | met |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | main-1.4.1b | met |
-| Static IR drop 3% per rail | 0.202% (2.43 mV) on VDD, 0.18% on VSS, fed over the TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | main-1.4.1b | met |
-| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | main-1.4.1b | met |
-| Sustained run within 40,960 cycles | 38,745 cycles | main-1.4.1b | met |
-| No datapath register drives more than 24 sinks after placement | check-fanout passes (worst datapath register 23 sinks) | main-1.4.1b | met |
-| About 32,000 standard cells (estimate) | 53,882 cells at synthesis (51,406 logic cells), 67,580 in the final database without spare, decap, tie and fill cells | main-1.4.1b | over the estimate, `runs/cell_kinds.rst` |
-| Full scan and clock gating | 6,459 scan flops in eight chains, 174 clock gates and their copies (565 in all) | main-1.4.1b | met |
-| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes; worst clock pin slew 66.4 ps at the typical corner | main-1.4.1b | met |
-| DRC and LVS, no waiver | sign-off's DRC finds 0 markers with the SRAMs as black boxes, but the kit's main deck finds NW.b and M2.b along the seam of bank rows 2 and 3; LVS and antenna pass | main-1.4.1b | not met |
-| Power at most 67.5 mW, clock tree at most 20.2 mW (typical, sustained workload) | 65.30 mW, of which 20.02 mW in the clock tree | main-1.4.1b | met |
+| Clock 148.5 MHz (6.734 ns), setup uncertainty 0.2 ns, 5% OCV, slow corner | setup WNS +0.077 ns, TNS 0; typical (+1.734 ns) and fast (+2.320 ns) corners met; every clock gating check at +0.077 ns or more | main-1.4.2b | met |
+| Hold uncertainty 50 ps, slow and fast corners | +0.168 ns at the slow corner, +0.063 ns at the fast corner | main-1.4.2b | met |
+| Scan shift mode at 25 MHz | setup met in mode `shift` (+26.4 ns), hold as in `func`; scan shift simulation passes through all eight chains of the final netlist | main-1.4.2b | met |
+| Port budgets 2.7 ns (LUT, pixel, BIST, status), 3.4 ns (read master) | sdc, constrained and port skew checks pass, port registers within 0.153 ns of the mean clock arrival | main-1.4.2b | met |
+| Outline 1.5:1, die at most 3,100,000 um2 | die 2146.56 x 1440.18 um (3,091,433 um2), release 1.4's; 60.6% utilization without decap and fill | main-1.4.2b | met |
+| Pin edges (LUT and read master west, pixel east, BIST north) | floorplan check passes; LEF and pin order equal to release 1.4's | main-1.4.2b | met |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | routing check passes, no net above Metal5 or TopMetal2 | main-1.4.2b | met |
+| Static IR drop 3% per rail | 0.209% (2.51 mV), fed over the TopMetal2 pin shapes of each rail (estimate, SRAM abstract) | main-1.4.2b | met |
+| Hit latency at most 20 cycles, constant | 17 cycles in every run, spread 0 | main-1.4.2b | met |
+| Sustained run within 40,960 cycles | 38,745 cycles | main-1.4.2b | met |
+| No datapath register drives more than 24 sinks after placement | check-fanout passes | main-1.4.2b | met |
+| About 32,000 standard cells (estimate) | 53,882 cells at synthesis (51,406 logic cells), 67,856 in the final database without spare, decap, tie and fill cells | main-1.4.2b | over the estimate, `runs/cell_kinds.rst` |
+| Full scan and clock gating | 6,459 scan flops in eight chains, 575 clock gate cells | main-1.4.2b | met |
+| Slew, capacitance and fanout limits | no pin over a limit at any corner, in both modes; worst clock pin slew 64.6 ps at the typical corner | main-1.4.2b | met |
+| DRC and LVS, no waiver | sign-off's DRC with the extra rules finds 0 markers; `make macro-drc` finds 0 in the windows around the banks from the kit's main and maximal decks; LVS and antenna pass | main-1.4.2b | met |
+| Power at most 67.5 mW, clock tree at most 20.2 mW (typical, sustained workload) | 65.62 mW, of which 20.244 mW in the clock tree | main-1.4.2b | not met (clock tree) |
 
-Power on the sustained workload is 65.30 mW, of which 20.02 mW in the clock tree, 10.19 mW in the SRAMs
-and 0.08 mW of leakage (run main-1.4.1b, typical corner, estimate on the SRAM's typical view). The
-gate-level bench passes on the synthesized and the final netlist from three random starts and from all
-ones, and equivalence and the RTL comparison of the final netlist pass.
+Power on the sustained workload is 65.62 mW, of which 20.244 mW in the clock tree, 10.19 mW in the SRAMs
+and 0.08 mW of leakage (run main-1.4.2b, typical corner, estimate on the SRAM's typical view). The
+gate-level bench passes on the synthesized and the final netlist, and equivalence and the RTL
+comparison of the final netlist pass.
 
 ### Open
 
-Release 1.4.2 is not signed off. On run main-1.4.2 sign-off ends SIGNOFF FAIL on the clock tree power
-(21.754 mW against 20.2 mW), and three own checks fail: `make clock-report` (register spread 0.410 ns
-against 0.40 ns), `make clock-power` (1,843 delay and balance buffers against 1,259) and `make
-check-gating` (+0.043 ns against +0.05 ns). Each miss stands in `signoff/pending` with its figure
-(`runs/release_1_4_2.rst`). The GDS of release 1.4.1 breaks NW.b and M2.b of the kit's main deck
-between bank rows 2 and 3.
+Release 1.4.2 is not signed off. On run main-1.4.2b the clock tree takes 20.244 mW against the bound
+of 20.2 mW, listed in `signoff/pending`: 1,165 delay buffers of the tree stage take 3.939 mW and the
+leaf drivers 6.363 mW, while the last round's balance buffers, which broke the bound in run main-1.4.2
+(21.754 mW), now take 0.347 mW. `make macro-drc-fault` did not finish on main-1.4.2b (it passed on
+main-1.4.2's GDS). `signoff run --release` has not run. The GDS of release 1.4.1 breaks NW.b and M2.b
+of the kit's main deck between bank rows 2 and 3, so no GDS of this block is fit for tape-out.
 
 Release 1.4.1, not met as written: the build is not one uninterrupted `make signoff` from an empty
 `build/`. Run main-1.4.1 built every stage in the working checkout's cache folder, run main-1.4.1b built

@@ -310,8 +310,11 @@ Sign-off of run main-1.4.2b
 
 Every own check passed on main-1.4.2b: ``scan-sim``, ``x-check``, ``check-fanout``, ``check-floorplan``,
 ``clock-report``, ``clock-power``, ``check-gating``, ``utilization``, ``check-spares``, ``decap-map``,
-``trace-chains``, ``lef-unchanged``, ``pin-order-unchanged``, ``macro-drc`` and ``macro-drc-inside-fault``,
-with the fault run of each where it has one. ``macro-drc`` read 0 markers in the windows from the main
+``trace-chains``, ``lef-unchanged``, ``pin-order-unchanged``, ``macro-drc``, ``macro-drc-fault`` and
+``macro-drc-inside-fault``, with the fault run of each where it has one. ``macro-drc-fault`` first stopped
+before its check, because it and ``macro-drc-inside-fault`` were started side by side and both wrote the
+flow constraints. Run again alone at four threads a deck, it failed the check with 8 NW.b markers of
+the main deck along the closed seam, as it must (1,641 s). ``macro-drc`` read 0 markers in the windows from the main
 deck (10,546 on window edges, 667 s) and settled the six M2.c1 markers of the maximal deck by its flat
 run. The clock tree misses its bound by 0.044 mW. The balance that broke it in main-1.4.2 now takes
 0.347 mW, and the rest lies in the 1,165 delay buffers that the tree stage put in (3.939 mW) and in the
@@ -322,9 +325,6 @@ Not run or not met
 
 - Release 1.4.2 is not signed off. Its clock tree takes 20.244 mW against 20.2 mW (run main-1.4.2b),
   listed in ``signoff/pending``. Two layouts were judged: main-1.4.2 (21.754 mW) and main-1.4.2b.
-- ``macro-drc-fault`` on main-1.4.2b first failed before its check ran, because it and
-  ``macro-drc-inside-fault`` were started side by side and both rewrote the flow constraints. Its run
-  again was not finished when this record was written. It passed on main-1.4.2's GDS.
 - ``signoff run --release`` has not run on release 1.4.2.
 - Run main-1.4.2b is not one uninterrupted ``make signoff`` from an empty ``build/``: its repair rounds
   were rebuilt in the folder of run main-1.4.2, whose stages up to the route were kept.

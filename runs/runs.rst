@@ -1310,7 +1310,7 @@ OpenROAD reports, with the eight macros (770,133 um2).
      - 4b181e2, main-1.4.2's folder, repair rounds rebuilt, 12 threads
      - 8
      - views; sign-off SIGNOFF OPEN, clock tree 20.244 mW against 20.2 mW, every other check passes;
-       every own check passes (``macro-drc-fault`` not finished)
+       every own check passes
      - +0.077
      - 0
      - +0.063
